@@ -179,7 +179,12 @@ when the next gate 0 arrives early, so that gate 0 is the offending sample. A
 breach by a long pulse is seen at the first extra sample.
 
 A stream is synchronised at the first pulse that follows a pulse carrying the
-dwell tag. That pulse is pulse 0 of a dwell, and the phase code restarts there.
+dwell tag. While a stream is unsynchronised no rule is checked, and the gate 0
+that synchronises it is not checked against S2. A gate 0 with the dwell tag
+arms the synchronisation even when it is itself dropped. A dwell is complete
+once the last sample of its tagged pulse has arrived. A sample after that, and
+before the next gate 0, is a tag error that does not cancel the complete dwell.
+A 1024th pulse is a tag error whatever its tags. That pulse is pulse 0 of a dwell, and the phase code restarts there.
 A stream is unsynchronised after the core reset, while ``CTRL.ENABLE`` is 0,
 and after a tag error. Samples dropped while unsynchronised are counted, except
 while ``CTRL.ENABLE`` is 0.

@@ -147,10 +147,12 @@ sum of the same bin and trip, 1 to that count. A bin that only one PRT parity
 reaches (trip 2 with unequal PRTs) therefore keeps its true count, and the
 engine normalises by it and marks a lag that has no contribution.
 
-Each power or lag term is at most 2^23 in magnitude, because ``|s|^2 <= 2^30``
-and the terms are rounded by 2^7. A dwell of 128 pulses adds at most 2^30, so a
-full-scale dwell of up to 255 pulses cannot reach a limit. A sum that reaches
-its limit holds it, and the record shows ``sat``.
+Each power or lag term is at most 4,194,407 (just above 2^22) in magnitude,
+because ``|s| <= 23170 sqrt(2)`` and the terms are rounded by 2^7. A dwell of 128
+pulses adds at most 2^29, so a full-scale dwell of up to 511 pulses cannot reach
+a limit, and a power sum cannot reach its limit within 1023 pulses. A sum that
+reaches its limit keeps that value for the rest of the dwell, whatever the sign
+of later terms, and the record shows ``sat``.
 
 Memories and frame
 ------------------
