@@ -171,12 +171,15 @@ A sample is offending when one of these holds:
        (short pulse), or another sample with ``pulse_known`` and
        ``gate_count`` equal to ``GATES`` (long pulse)
    * - S4
-     - gate 0 of pulse 1023 of a synchronised dwell without the dwell tag
+     - gate 0 after pulse 1022 of a synchronised dwell (its 1024th pulse)
 
-An offending sample counts one tag error and one dropped sample. It clears
-``synced``, ``next_first`` and ``pulse_known``, so the stream then drops every
-sample until a good gate 0 with the dwell tag has been followed by the next
-good gate 0. A good sample is forwarded while ``synced`` is set, and so is a
+The rules are checked only while ``synced`` is set. An offending sample counts
+one tag error and one dropped sample. It clears ``synced`` and
+``pulse_known``, and sets ``next_first`` only when it is itself a gate 0 with
+the dwell tag, so the stream then drops every sample until a gate 0 with the
+dwell tag has been followed by the next gate 0. An unsynchronised stream
+checks nothing, and the gate 0 that synchronises it is taken whatever its
+spacing. A good sample is forwarded while ``synced`` is set, and so is a
 good gate 0 while ``next_first`` is set, which sets ``synced`` and marks the
 sample with ``in_first``. Every other sample that arrives while the stream is
 enabled is counted as dropped. Both counters saturate at 65535 and are cleared
@@ -192,8 +195,8 @@ Phase codes
 -----------
 
 ``ppp_phase_code`` keeps for each lane the phases of the next pulse: d(n),
-phi(n) and the step d(n+1) - d(n), all modulo 256. A good gate 0 with the dwell
-tag loads pulse 0 (d = 0, phi = 0, step = 2N). A forwarded gate 0 without it
+phi(n) and the step d(n+1) - d(n), all modulo 256. Every gate 0 with the dwell
+tag, good or dropped, loads pulse 0 (d = 0, phi = 0, step = 2N). A forwarded gate 0 without it
 advances the state, with ``d += step``, ``phi += d`` and ``step += 4N``. Either
 event sets a request for the lane. The sequencer serves one lane at a time
 with four reads of the 65-entry quarter-wave table ``ppp_sine_rom``: the cosine

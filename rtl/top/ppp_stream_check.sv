@@ -70,7 +70,7 @@ module ppp_stream_check (
   assign gap_error = is_pulse && since < 7'd64;
   assign short_error = is_pulse && pulse_known && gate_count != gates;
   assign long_error = !is_pulse && pulse_known && gate_count == gates;
-  assign count_error = is_pulse && synced && !next_first && !is_dwell && pulse_number == 10'd1022;
+  assign count_error = is_pulse && synced && !next_first && pulse_number == 10'd1022;
   assign sample_error = spacing_error || gap_error || short_error || long_error || count_error;
 
   // sample outcome
@@ -83,8 +83,10 @@ module ppp_stream_check (
   logic       ends_dwell;
   logic       abandon;
 
-  assign tag_error = enable && (arrive_late || (beat_start && sample_error));
-  assign good = enable && beat_start && !sample_error;
+  // An unsynchronised stream is not checked. Its samples are dropped, and any
+  // gate 0 after a dwell tag synchronises it whatever its spacing.
+  assign tag_error = enable && synced && (arrive_late || (beat_start && sample_error));
+  assign good = enable && beat_start && (!synced || !sample_error);
   assign starts_dwell = good && is_pulse && next_first;
   assign forward = good && (synced || starts_dwell);
   assign drop = enable && (arrive_late || (beat_start && !forward));
@@ -114,7 +116,7 @@ module ppp_stream_check (
 
       if (tag_error) begin
         pulse_known <= 1'b0;
-        next_first <= 1'b0;
+        next_first <= beat_start && is_pulse && is_dwell;
         synced <= 1'b0;
         in_dwell <= 1'b0;
       end else if (good) begin
@@ -171,7 +173,7 @@ module ppp_stream_check (
       fwd_first <= starts_dwell;
       fwd_dwell <= is_dwell;
       fwd_abandon <= abandon;
-      code_restart <= good && is_pulse && is_dwell;
+      code_restart <= enable && beat_start && is_pulse && is_dwell;
       code_advance <= forward && is_pulse && !is_dwell;
     end
   end
