@@ -1,0 +1,323 @@
+Verification plan
+=================
+
+The top-level testbench ``jinjar_ppp_tb`` (``tb/jinjar_ppp_tb.sv``) places
+``jinjar_ppp`` once as ``dut`` with its default parameters. It drives the four
+beamformer streams, the register port and ``rec_ready``, and it compares every
+record that leaves the block with the reference model, bit for bit and in
+order. The testbench was written from the Jinjar-PPP specification and the
+Jinjar-PPP interface document. It uses the ports only, so counters and status
+are read through the register port.
+
+Each run is selected with ``+test=NAME`` and reads its case from
+``tests/cases/NAME.hex`` (stimulus and parameters) and ``tests/cases/NAME.rec``
+(expected records). The cases are written by ``tests/gen_cases.py``, which runs
+the reference model on the same stimulus that the testbench generates.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Function
+   * - Clocks and resets
+     - ``clk`` has the period given by ``+period_ns`` (8.333 ns). ``reg_clk``
+       has a 40 ns period and starts 7.3 ns late, so its edges never line up
+       with ``clk``. Both resets are asserted at time 0 and released at
+       unrelated times. ``test_mode``, ``scan_en`` and ``scan_in`` are tied
+       to 0.
+   * - Stream generator
+     - One process a stream. It expands the pulse list of the case into
+       samples, one a clock when due, with ``bfN_pulse``, ``bfN_parity`` and
+       ``bfN_dwell`` on gate 0. In every run but ``workload`` the stream
+       ports carry pseudo-random values while ``bfN_valid`` is low, and
+       ``bfN_parity`` and ``bfN_dwell`` are random on the samples after gate
+       0, since the block must ignore them there.
+   * - Register host
+     - Four-phase handshake on ``reg_clk`` with a 64-cycle limit on each
+       phase. A request can be raised in the first ``reg_clk`` cycle after a
+       reset ends.
+   * - Record checker
+     - Takes a record in every ``clk`` cycle with ``rec_valid`` and
+       ``rec_ready`` high and compares it with the next expected record.
+   * - ``rec_ready`` pattern
+     - Segments of the case, each high, low, or high one cycle in 8.
+   * - Watchdog
+     - Ends the run with ``BENCH FAIL`` after the number of ``clk`` cycles
+       given by the case.
+
+A run prints ``BENCH PASS`` as its last line only when no check failed, at
+least one record was checked, and every expected record arrived. Any failure
+prints ``ERROR`` with the cycle and the reason (the first 20 are printed), and
+the run ends with ``BENCH FAIL``. A record mismatch prints the expected and
+the actual record in hex and decoded into its fields. A missing or unreadable
+case file also ends the run with ``BENCH FAIL``.
+
+Record checks
+~~~~~~~~~~~~~
+
+The checker holds the expected records in dumps of 512, one dump for every
+dwell that the lane must report. The first record of a dump selects the dump.
+In a run with a fixed dump order, the dump must be the next one in the file,
+which checks the lane order of the interface document. In the other runs it
+must be the next pending dump of the same lane. In both cases the 512 records
+must arrive without a gap and in bin and trip order. A record that matches no
+pending dump is an error, and a dwell that the specification drops or abandons
+has no dump in the file, so any record from it fails the run.
+
+The checker also checks the record port rules on every cycle. ``rec_valid``
+must be low from the second ``clk`` edge of every core reset, the first one
+included. Once the first reset has been released, ``rec_valid`` must stay high
+and ``rec_data`` must hold while ``rec_ready`` is low.
+
+On the register port, ``rp_rdata`` must be 0 while ``rp_ack`` is low and
+after a write, and ``rp_ack`` must not rise while ``rp_req`` is low.
+
+At the end of a traffic run the testbench reads the four counters of every
+lane, ``RECORDS`` and ``STATUS``. The expected counter values come from the
+case. A counter that depends on when a register write lands in the stream
+(``LANE_SAMPLES_DROPPED`` after a core reset or an ``ENABLE`` change) is not
+compared. ``STATUS`` must show no finished dwell, no dump and an empty FIFO.
+
+Stimulus time
+~~~~~~~~~~~~~
+
+Pulse start cycles, ``rec_ready`` segments and event times are given in
+stimulus cycles, counted from the start of the streams. A pulse may carry a
+barrier, which is a count of dumps. The pulse starts only when that many dumps
+have been received completely, the last of them at least 32 cycles earlier. While a barrier holds, the stimulus
+time stops for all four streams. Every gap in the streams can only grow, so
+the model's result does not change, and the dwell that follows a dump is never
+dropped whatever the dump rate of the design. A dwell that must start during a
+dump has no barrier and relies on ``rec_ready`` being held low.
+
+Stimulus
+--------
+
+Every sample is computed from integers, in the same way in the testbench and
+in ``tests/gen_cases.py``. The targets of a case each have a set of lanes, a
+trip, a span of ranges, an amplitude A (up to 17 bits), a Doppler step theta
+and a starting phase, both in units of 2^-8 turn. For gate g of a pulse, a
+first-trip target is at range g and is lit by the pulse itself. A second-trip
+target is at range g + G(prev) and is lit by the previous pulse, where G(prev)
+is ``PRT_LONG`` for a pulse of parity 1 and ``PRT_SHORT`` for parity 0. A
+target in range adds ``(A W(k)) >> 15`` to the sample, with W the phasor table
+of the specification and::
+
+    k = phi + phase + theta t   (mod 256)
+
+where phi is the transmit code phase and t the transmit time (in units of
+T1 / m) of the lighting pulse. Pulses of parity 0 advance t by m and pulses of
+parity 1 by m + 1. The noise of a stream is a 32-bit xorshift (shifts 13, 17
+and 5), stepped once for every sample. Its low and high halves, read as
+signed 16-bit values and shifted right by the case's noise shift, are added to
+I and Q. The sums are clamped to 16 bits. The phasor table is stored in
+``tests/cases/phasor.hex`` so that both sides use the same integers.
+
+With a pass-through filter (taps 16384, 0, 0) and the code on, a second-trip
+target with theta = 25 and m = 2 gives a velocity of 800 (2^-12 turn) in the
+model, which is m theta 16 as expected. With the default taps the velocity of
+that target is biased (1311), which is a property of the three-tap filter on a
+staggered signal and is the same in the model and in the design.
+
+Case files
+----------
+
+``python3 tests/gen_cases.py`` rewrites every case. The first line of each
+file says that it is generated. The generator reads ``CORDIC_STAGES`` from the
+parameter list of ``rtl/top/jinjar_ppp.sv`` (12 when it is absent) because the
+record values depend on it. It asserts that each case exercises what its run is
+for (for example, that the overdriven dwell has ``sat`` in its record), and it
+prints the dump order of each case.
+
+.. list-table:: ``NAME.hex``, 32-bit words
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Words
+     - Content
+   * - 0
+     - 0x4A505054, which marks a case file
+   * - 1 to 13
+     - ``GATES`` to ``FILT1_C2`` in register order, then ``CORDIC_STAGES``
+   * - 14 to 32
+     - target count, dump count, pulse count and first word of each stream,
+       noise seed and shift of each stream, fixed dump order flag
+   * - 33 to 49
+     - ``rec_ready`` segments (stimulus cycle, mode)
+   * - 50 to 66
+     - expected counters of each lane and ``RECORDS`` (0xFFFFFFFF when not
+       compared)
+   * - 67 to 79
+     - figure dwell, watchdog, reset segments, junk flag
+   * - 80 to 255
+     - values used by one run only
+   * - 256 to 319
+     - targets, 4 words each
+   * - 512 on
+     - pulses, 8 words each: start, flags (gates, sample spacing, parity,
+       dwell tag, barrier), code phases and G(prev), transmit times and
+       target mask, and an early sample (gate, cycles early)
+
+``NAME.rec`` holds the expected records, 16 hex digits a line, in dumps of
+512.
+
+Runs
+----
+
+All runs use the default parameters of ``jinjar_ppp``. The review findings
+are those of the Jinjar-PPP design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - Stimulus and checks
+     - Covers
+   * - ``workload``
+     - Default registers, four streams of 256 gates at one sample every 4
+       cycles, two dwells of 32 pulses with first- and second-trip targets.
+       The second dwell of lane L starts once its own dump is out, so it
+       bursts while the later lanes dump and the FIFO drains. Fixed dump
+       order. Prints ``FIGURE dump_cycles``.
+     - throughput, dump time, activity for power
+   * - ``staggered``
+     - GATES = 64, G = 200 and 250, B = 200, N = 8, m = 2. A dwell with a
+       first trip 30 dB above everything else, then two dwells with a weak
+       first trip and a second-trip target at a different velocity in each
+       lane. Every record against the model.
+     - DR-1, DR-3
+   * - ``resets``
+     - Core reset while lanes 0 and 1 are in mid-dwell and lanes 2 and 3 wait
+       for or are in their dump. The block is configured again from the first
+       ``reg_clk`` cycle after the reset. Records up to the reset must be a
+       prefix of the expected ones, nothing may come from the broken dwell,
+       and the next two dwells are checked. Then ``reg_rst_n`` alone during a
+       read while records flow, with a read of ``ID`` in the first cycle after
+       it. Then each reset at each of the four handshake steps (idle,
+       request, acknowledge, closing) with the outcome of the reset table, a
+       10 ns ``rst_n`` pulse between two ``reg_clk`` edges during a read, and
+       a 3 ns ``reg_rst_n`` pulse between two ``clk`` edges of a write at six
+       points of the handshake.
+     - DR-6, DR-7, R2-4, R2-5
+   * - ``bist``
+     - BIST started with ``ENABLE`` at 0 (``BUSY``, then ``DONE`` and
+       ``PASS``, ``BIST_FAIL`` 0). While it runs, ``ENABLE``, a configuration
+       write and a second start are refused. A start is refused with
+       ``ENABLE`` set and again with records waiting in the FIFO. A dwell
+       after BIST gives correct records. A second BIST run passes.
+     - memory BIST of the 18 macros
+   * - ``throttle``
+     - ``rec_ready`` low after the first dwell, so lane 0 fills the FIFO to
+       512 (checked in ``STATUS``) and lanes 1 to 3 wait. The second dwell
+       starts then and only lane 0 takes it. Then ``rec_ready`` one cycle in
+       8 with stalls of 3000 and 2000 cycles. ``LANE_DWELLS_DROPPED`` is 1
+       for lanes 1 to 3, and the third dwell of every lane is correct. N = 21
+       and m = 3.
+     - DR-4, DR-5
+   * - ``tag_errors``
+     - In mid-dwell: a sample one cycle early (S1) in lane 0, a pulse 60
+       cycles after the previous one (S2) in lane 1, a short pulse (S3) in
+       lane 2 and a long pulse (S3) in lane 3. No record comes from an
+       abandoned dwell, and the next dwell of each lane matches the model, so
+       no sums leak. Lanes 0 and 2 start a dwell inside the clear sweep, which
+       is dropped and counted. Lane 3 also sends a long last pulse. Lane 1
+       breaks a dwell that started while its dump was held. N = 3 and m = 4.
+     - R2-1, R2-3, requests that meet
+   * - ``short_pulses``
+     - GATES = 1 and G(short) = G(long), so every pulse reaches the same
+       trip-2 bin. Pulses at the minimum gap of 64 cycles in a 100-pulse
+       dwell, and one pulse at 60 (lane 1) or 63 (lane 2) cycles in the next
+       dwell, which is a tag error. N = 13.
+     - DR-8
+   * - ``saturation``
+     - GATES = 1, code off, a constant full-scale sample. Lane 0 has a
+       128-pulse dwell and lane 3 a 1023-pulse dwell, neither with ``sat``.
+       Lane 1 has a 600-pulse dwell of one parity, whose T1 lag sum
+       saturates, and its record must show ``sat``. Lane 2 sends 1024 pulses
+       without a dwell tag (S4) and then a clean dwell. The filter taps are
+       set so that ``sat16`` clips in both directions.
+     - DR-2, S4
+   * - ``registers``
+     - Reset values, unmapped addresses (read 0, writes ignored), values out
+       of range and at the ends of each range, ``CTRL.CLEAR``. With traffic,
+       a configuration write while enabled (refused, ``CFG_ERROR``, records
+       unaffected), ``CLEAR`` of counters and ``RECORDS``, and ``ENABLE``
+       turned off and on in mid-dwell (that dwell gives no records, the next
+       one is correct). Once that dwell is dumped the stimulus is held and
+       every configuration register gets a new value (GATES = 12, N = 100,
+       m = 3, other PRTs, base and taps), and two more dwells are checked.
+     - register map
+   * - ``single_parity``
+     - G(short) = 500, G(long) = 540, B = 500. Trip-2 bins 0 to 39 are reached
+       by parity 0 only and must show ``velocity_invalid``,
+       ``width_invalid`` and a non-zero count, and ``LANE_RANGE_DROPPED``
+       must match the model. Lanes 2 and 3 carry noise of a few LSB only, so
+       their records mix invalid fields with a power clamped at 0.
+     - R2-2
+
+Figure
+------
+
+The ``workload`` run prints ``FIGURE dump_cycles N``, which sign-off reports
+as ``bench_dump_cycles``. N counts ``clk`` cycles from the cycle after the
+last sample of the first dwell on the last of the four streams to finish it,
+to the cycle in which the last of the 2,048 records of that dwell is taken
+with ``rec_ready`` high. ``rec_ready`` is held high throughout. The goal of
+the specification is at most 48,000 cycles, the 400 us re-steer gap at
+120 MHz.
+
+Running
+-------
+
+From the repository root::
+
+    python3 tests/gen_cases.py
+    verilator --binary --timing -DFUNCTIONAL -Wno-fatal --top-module jinjar_ppp_tb \
+        -Mdir build/bench/obj tb/jinjar_ppp_tb.sv rtl/*/*.sv \
+        $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+        $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+    build/bench/obj/Vjinjar_ppp_tb +test=workload +period_ns=8.333
+
+where ``$SRAM`` is ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog``. The
+clock gate cell ``sg13g2_slgcp_1`` needs a model that Verilator can read,
+because the cell file of the PDK uses primitives that Verilator rejects.
+
+Readings of the specification
+-----------------------------
+
+The testbench takes these readings where the documents leave a choice.
+
+- A dwell ends with the last sample of the pulse that carries the dwell tag.
+  A sample after it (a long last pulse) is a tag error outside any dwell, so
+  the finished dwell is still reported, and the stream needs a new dwell tag
+  to resynchronise.
+- A gate 0 that is itself the offending sample of a tag error still carries
+  its dwell tag, so the stream resynchronises at the next pulse. This follows
+  the interface rule that a stream is synchronised at the first pulse after a
+  pulse carrying the dwell tag.
+- A value out of range is judged on the whole written word, so 257 is refused
+  for ``GATES`` even though its low 9 bits are 1.
+- The filter taps are compared in bits 15:0 only, since the map does not say
+  whether a read sign-extends them.
+- Sums can reach their limits only through a lag sum of one parity. A power
+  term is at most 4,194,407, so 1,023 pulses stay below 2^32 - 1, and a
+  staggered dwell sends at most 511 terms to each lag sum.
+
+Not checked
+-----------
+
+- Saturation of the 16-bit lane counters and the wrap of ``RECORDS``, which
+  need more than 65,535 events.
+- ``LANE_SAMPLES_DROPPED`` after a core reset and after ``ENABLE`` is turned
+  on again, because it depends on when the register write lands.
+- The order of dumps in runs where lanes finish within one dump time of each
+  other. Only the order within each lane is checked there.
+- ``CORDIC_STAGES`` other than the default, because the testbench does not
+  override parameters.
+- Scan, which has its own shift simulation.

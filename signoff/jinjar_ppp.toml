@@ -1,0 +1,44 @@
+include = "signoff/jinjar_ppp.limits.toml"
+design = "designs/jinjar_ppp.json"
+patience = 4
+
+[files]
+synth = "build/flow/jinjar_ppp/1_synth.v"
+odb = "build/flow/jinjar_ppp/6_final.odb"
+gds = "build/flow/jinjar_ppp/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# the hardened lane, placed four times
+[[macro]]
+name = "ppp_lane"
+lef = "build/flow/ppp_lane/ppp_lane.lef"
+gds = "build/flow/ppp_lane/6_final.gds"
+lib = { slow = "build/flow/ppp_lane/ppp_lane_slow.lib", typical = "build/flow/ppp_lane/ppp_lane_typ.lib", fast = "build/flow/ppp_lane/ppp_lane_fast.lib" }
+report = "build/signoff/ppp_lane"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jinjar_ppp.sdc"]
+vars = { PPP_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jinjar_ppp.sdc"]
+vars = { PPP_MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/jinjar_ppp.sdc"]
+vars = { PPP_MODE = "bist" }
+
+# scan is stitched by the flow into the ports that the RTL declares
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis into the declared scan ports"

@@ -1,0 +1,32 @@
+include = "signoff/ppp_lane.limits.toml"
+design = "designs/ppp_lane.json"
+
+[files]
+synth = "build/flow/ppp_lane/1_synth.v"
+odb = "build/flow/ppp_lane/6_final.odb"
+gds = "build/flow/ppp_lane/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppp_lane.sdc"]
+vars = { PPP_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppp_lane.sdc"]
+vars = { PPP_MODE = "shift" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/ppp_lane.sdc"]
+vars = { PPP_MODE = "bist" }
+
+# scan is stitched by the flow into the ports that the RTL declares
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis into the declared scan ports"
