@@ -22,6 +22,10 @@ The macro wrapper ``ppp_sram_sp`` is in ``rtl/common``.
    * - ``ppp_lane_input``
      - ``u_input``
      - port registers, frame phase, gate count, pulse state, launch register
+   * - ``ppp_lane_multiplier``
+     - two or four in each unit below
+     - 16 x 16 multiplier over two cycles, operand and partial product
+       registers
    * - ``ppp_lane_cohere``
      - ``u_cohere``, ``u_filter/u_recohere``
      - complex multiply by a phasor with ``rnd(., 16)``, one multiplier
@@ -65,11 +69,12 @@ end of the next cycle in phase 3. Cycle t = 0 of the sample is the first cycle
 of that frame, so t = 0 falls between cycles a+2 and a+5. The gate count, the
 pulse number n, the parities of pulses n and n-1 and the phasors p1 and p2 are
 held once per pulse and are read by every stage. This is safe because the last
-use of a sample's pulse state is at t = 19, well inside the minimum pulse gap of
+use of a sample's pulse state is at t = 23, well inside the minimum pulse gap of
 64 cycles.
 
-The table gives the cycle of each step of one sample. A product is registered
-at the end of its cycle and its sum at the end of the next.
+The table gives the cycle of each step of one sample. The operands of a product
+are selected in the cycle given, and the sum that uses the product is
+registered at the end of the cycle two later.
 
 .. list-table::
    :header-rows: 1
@@ -78,54 +83,60 @@ at the end of its cycle and its sum at the end of the next.
    * - Cycle t
      - Step
    * - 0 to 3
-     - Cohere products xi p1i, xq p1q, xi p1q, xq p1i. s1 is registered at the
-       end of t = 4.
+     - Cohere operands xi p1i, xq p1q, xi p1q, xq p1i. s1 is registered at
+       the end of t = 5.
    * - 3
      - Trip-2 bin g2 = g + G(prev) - B and its range check. A sample of a pulse
-       n >= 2 whose g2 lies outside 0 to 255 is counted here.
+       n >= 2 whose g2 lies outside 0 to 255 is counted in the next cycle.
    * - 4, 6
      - ``u_hist`` word 0 of gate g is read, and {s1(n), s1(n-1)} is written
        back. The read word, s1(n-1) and s1(n-2), is copied at t = 6.
-   * - 5, 7, 8
-     - Trip-1 products. P1 is registered at t = 6, the lag real part at t = 8
-       and the imaginary part at t = 9.
-   * - 6 to 9
-     - Filter taps c0 s1(n), c1 s1(n-1), c2 s1(n-2) at t = 6 to 8. y is
-       registered at the end of t = 9.
+   * - 6, 8, 9
+     - Trip-1 operands. P1 is registered at the end of t = 8, the lag real part
+       at t = 10 and the imaginary part at t = 11.
+   * - 6 to 10
+     - Filter operands c0 s1(n), c1 s1(n-1), c2 s1(n-2) at t = 6 to 8. The sum
+       of the taps is registered at the end of t = 10.
    * - 8, 10
      - ``u_acc_a`` power word of bin g, read and written.
-   * - 9, 11
+   * - 11 to 16
+     - Re-cohere operands. s2 is registered at the end of t = 16.
+   * - 13, 15
      - ``u_acc_a`` T1 lag word (parity 0) or ``u_acc_b`` T2 lag word (parity 1)
        of bin g, read and written.
-   * - 10 to 13
-     - Re-cohere products. s2 is registered at the end of t = 14.
-   * - 13, 15
+   * - 17, 19
      - ``u_hist`` word 1 of bin g2 is read, and {s2(n), valid, n} is written.
-       The read word is copied at t = 15, where its valid bit and pulse number
-       decide whether the trip-2 lag applies.
-   * - 15, 17, 18
-     - Trip-2 products. P2 is registered at t = 16, the lag at t = 18 and 19.
-   * - 16, 18
-     - ``u_acc_b`` trip-2 power word of bin g2, read and written.
+       The read word is in the capture register at t = 19, where its valid bit
+       and pulse number decide whether the trip-2 lag applies.
+   * - 17, 19, 20
+     - Trip-2 operands. P2 is registered at the end of t = 19, the lag at
+       t = 21 and 22.
    * - 20, 22
+     - ``u_acc_b`` trip-2 power word of bin g2, read and written.
+   * - 24, 26
      - ``u_acc_c`` trip-2 lag word of bin g2 (word 0 when pulse n-1 has parity
        0, word 1 when it has parity 1), read and written.
 
-The s2 history of bin g2 is read at t = 13, when s2 of the sample is nearly
-ready, and written two cycles later in the same frame. The specification
+The s2 history of bin g2 is read at t = 17, when s2 of the sample is ready,
+and written two cycles later in the same frame. The specification
 describes an earlier read. Reading it late keeps the read and the write of a
-history word in one frame, like every other word update. The last history write of a
-sample is at most 20 cycles after its arrival, and its last accumulate write at
-most 27 cycles after it, both well inside the 60 cycles that the minimum pulse
-gap allows.
+history word in one frame, like every other word update. The last history
+write of a sample is at most 24 cycles after its arrival, and its last
+accumulate write at most 31 cycles after it, both well inside the 60 cycles
+that the minimum pulse gap allows.
 
 Multiplier sharing
 ------------------
 
-The lane has eight 16 x 16 multipliers. Each one is fed from registers through a
-2:1 or 3:1 operand multiplexer selected by the phase, and its product is
-registered, so no adder follows a multiplier in the same cycle. The step of a
-unit is the phase less the phase of its first product.
+The lane has eight 16 x 16 multipliers, each an instance of
+``ppp_lane_multiplier``. A unit selects the operands a and b by the phase
+through a 2:1 or 3:1 multiplexer, and the multiplier registers them. In the
+next cycle the multiplier forms and registers two partial products, a times
+the signed upper byte of b and a times the unsigned lower byte. The shifted add
+of the two partial products is made in the cycle after that, in the same adder
+as the sum of the unit, so a product selected in cycle c enters a sum that is
+registered at the end of c+2. The step of a unit is the phase less the phase of
+its first operand select.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +154,7 @@ unit is the phase less the phase of its first product.
      - xq p1q
      - xi p1q
      - xq p1i
-   * - ``u_trip1``, t = 5
+   * - ``u_trip1``, t = 6
      - 2
      - s1i s1i, s1q s1q
      - (idle)
@@ -155,22 +166,32 @@ unit is the phase less the phase of its first product.
      - c1 s1(n-1)
      - c2 s1(n-2)
      - (idle)
-   * - ``u_recohere``, t = 10
+   * - ``u_recohere``, t = 11
      - 1
      - yi p2i
      - yq p2q
      - yi p2q
      - yq p2i
-   * - ``u_trip2``, t = 15
+   * - ``u_trip2``, t = 17
      - 2
      - s2i s2i, s2q s2q
      - (idle)
      - s2i hi, s2q hq
      - s2q hi, s2i hq
 
-Here a1 is s1(n-1) and h is the s2 history word of bin g2. The filter
-multipliers work on the i and q components side by side, and the sum of the
-three taps is kept in 34 bits before ``rnd(., 14)`` and ``sat16``.
+Here a1 is s1(n-1) and h is the s2 history word of bin g2. In steps 2 and 3
+of a trip unit the second factors are a1 or h, and the multipliers keep them in
+step 3 instead of loading them again. ``u_trip2`` therefore takes h straight
+from the capture register of ``u_hist`` in the one cycle (t = 19) that holds
+it.
+
+The filter multipliers work on the i and q components side by side. They take
+the tap as operand a, because operand b is Booth recoded, and a tap register
+shared as b would drive the recoding of both multipliers. The sum of the taps
+is kept in 34 bits and starts from the rounding constant 2^13, loaded after the
+last tap of the previous sample. Bits 33:14 of the final sum are registered,
+and ``sat16`` is applied between that register and the operand select of
+``u_recohere``.
 
 Frame schedule
 --------------
@@ -181,7 +202,7 @@ writes the saturated sum in c+2, straight from the slice into ``A_DIN``. The
 table lists the accesses by phase, with the cycle t of the sample that makes
 them. Two accesses of a macro in one frame can belong to different samples. In
 ``u_hist``, for example, the read at t = 4 of one sample shares a frame with the
-read at t = 13 of a sample two frames older.
+read at t = 17 of a sample three frames older.
 
 .. list-table::
    :header-rows: 1
@@ -194,23 +215,23 @@ read at t = 13 of a sample two frames older.
      - Phase 3
    * - ``u_hist``
      - read word 0, t = 4
-     - read word 1, t = 13
+     - read word 1, t = 17
      - write word 0, t = 6
-     - write word 1, t = 15
+     - write word 1, t = 19
    * - ``u_acc_a``
      - read power, t = 8
-     - read T1 lag, t = 9
+     - read T1 lag, t = 13
      - write power, t = 10
-     - write T1 lag, t = 11
+     - write T1 lag, t = 15
    * - ``u_acc_b``
-     - read trip-2 power, t = 16
-     - read T2 lag, t = 9
-     - write trip-2 power, t = 18
-     - write T2 lag, t = 11
+     - read trip-2 power, t = 20
+     - read T2 lag, t = 13
+     - write trip-2 power, t = 22
+     - write T2 lag, t = 15
    * - ``u_acc_c``
-     - read trip-2 lag, t = 20
+     - read trip-2 lag, t = 24
      -
-     - write trip-2 lag, t = 22
+     - write trip-2 lag, t = 26
      -
 
 The port registers of each macro (``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR``)
@@ -238,7 +259,7 @@ of the first four is given in the specification. The following points are
 particular to the implementation.
 
 - A sample of the last pulse of a dwell whose gate is ``cfg_gates`` - 1 is
-  marked as the final sample. The lane enters DUMP at the end of t = 23 of that
+  marked as the final sample. The lane enters DUMP at the end of t = 27 of that
   sample, after its last write.
 - ``in_abandon`` moves the lane from ACCUMULATE to CLEAR and flushes the
   samples in the pipeline. It has no effect in the other states.
@@ -322,9 +343,9 @@ Size
 ----
 
 A synthesis to the slow standard-cell library (``synth -flatten``,
-``dfflibmap``, ``abc``, then ``stat``) gives the counts below, with the four
-macros as black boxes. The flow maps multipliers as Booth multipliers, so the
-second figure is the one to compare with the 16,000 cells of the
+``dfflibmap``, ``abc -D 8333``, then ``stat``) gives the counts below, with the
+four macros as black boxes. The flow maps multipliers as Booth multipliers, so
+the second figure is the one to compare with the 16,000 cells of the
 specification.
 
 .. list-table::
@@ -335,11 +356,50 @@ specification.
      - Cells
      - Flip-flops
    * - ``synth -flatten``
-     - 22,346
-     - 1,813
+     - 21,156
+     - 2,189
    * - ``synth -flatten -booth``
-     - 17,274
-     - 1,813
+     - 18,559
+     - 2,189
+
+Timing estimate
+---------------
+
+``tests/lane/timing/estimate_timing.sh`` gives an unplaced estimate of the
+lane at the slow corner. It synthesises the lane with ``-booth`` as above, then
+OpenROAD buffers the nets for a fanout limit of 8 and reports setup slack with
+an ideal clock of 8.333 ns, 0.25 ns uncertainty, a late derate of 1.05 and
+4.0 ns of every port path outside the lane. Wire delay is not included, so the
+script fails when the worst slack is below a margin of 1.0 ns (``MARGIN``). It
+also lists the worst slack of every register in ``families.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Paths, by endpoint
+     - Worst slack (ns)
+   * - multiplier partial product registers
+     - -0.51
+   * - accumulate into ``A_DIN`` of ``u_acc_c``, ``u_acc_b``, ``u_acc_a``
+     - 0.29, 0.79, 0.81
+   * - filter sum of taps
+     - 0.32
+   * - unit sums and terms (s1, s2, P1, P2, lag, term registers)
+     - 0.69
+   * - macro read data into the capture registers
+     - 1.14
+   * - ``rst_n`` recovery
+     - 1.18
+   * - control, dump, BIST compare and lane outputs
+     - above 1.5
+
+The estimate has 21 failing endpoints and a total negative slack of -6.55 ns,
+all of them in the partial product registers. In these paths the Booth
+recoding of operand b drives about 15 loads from unit-size cells, and the
+24-bit carry-propagate adder of each partial product is mapped as a ripple
+adder, because ``abc`` meets its own estimate of 8.333 ns with the smallest
+adder. Both are left to the repair steps of placement.
 
 Verification
 ------------

@@ -81,7 +81,6 @@ module ppp_lane (
   logic [15:0] s2_i;
   logic [15:0] s2_q;
   logic [63:0] prev;
-  logic [31:0] hist2;
   logic [23:0] power1;
   logic [24:0] lag1_re;
   logic [24:0] lag1_im;
@@ -262,7 +261,7 @@ module ppp_lane (
   );
 
   ppp_lane_products #(
-    .START (2'd1)
+    .START (2'd2)
   ) u_trip1 (
     .clk    (clk),
     .phase  (phase),
@@ -295,15 +294,16 @@ module ppp_lane (
     .s2_q    (s2_q)
   );
 
+  // the history word of bin g2 goes straight from the capture register into the multipliers
   ppp_lane_products #(
-    .START (2'd3)
+    .START (2'd1)
   ) u_trip2 (
     .clk    (clk),
     .phase  (phase),
     .a_i    (s2_i),
     .a_q    (s2_q),
-    .b_i    (hist2[31:16]),
-    .b_q    (hist2[15:0]),
+    .b_i    (hist_word[63:48]),
+    .b_q    (hist_word[47:32]),
     .power  (power2),
     .lag_re (lag2_re),
     .lag_im (lag2_im)
@@ -337,7 +337,6 @@ module ppp_lane (
     .read_c       (sched_read_c),
     .addr_c       (sched_addr_c),
     .prev         (prev),
-    .hist2        (hist2),
     .term_a_lag   (term_a_lag),
     .term_a_high  (term_a_high),
     .term_a_low   (term_a_low),

@@ -12,8 +12,9 @@ module ppp_lane_cohere #(
 );
 
   logic [1:0]         step;
-  logic signed [15:0] operand_x;
-  logic signed [15:0] operand_p;
+  logic [1:0]         late;
+  logic [15:0]        operand_x;
+  logic [15:0]        operand_p;
   logic signed [31:0] product;
   logic signed [31:0] product_held;
   // verilator lint_off UNUSEDSIGNAL
@@ -21,20 +22,29 @@ module ppp_lane_cohere #(
   // verilator lint_on UNUSEDSIGNAL
   logic [15:0]        real_part;
 
+  // a product selected in step k is used in step k + 2
   assign step = phase - START;
+  assign late = step - 2'd1;
 
   // products in the order xi pi, xq pq, xi pq, xq pi
   assign operand_x = step[0] ? x_q : x_i;
   assign operand_p = (step == 2'd1 || step == 2'd2) ? p_q : p_i;
 
+  ppp_lane_multiplier u_multiplier (
+    .clk     (clk),
+    .a       (operand_x),
+    .b       (operand_p),
+    .hold_b  (1'b0),
+    .product (product)
+  );
+
   always_ff @(posedge clk) begin
-    product <= operand_x * operand_p;
     product_held <= product;
   end
 
-  // step 2 sees the first pair of products, step 0 of the next frame the second
+  // late step 2 sees the first pair of products, late step 0 of the next frame the second
   always_comb begin
-    if (step == 2'd2) begin
+    if (late == 2'd2) begin
       sum = {product_held[31], product_held} - {product[31], product} + 33'sd32768;
     end else begin
       sum = {product_held[31], product_held} + {product[31], product} + 33'sd32768;
@@ -42,10 +52,10 @@ module ppp_lane_cohere #(
   end
 
   always_ff @(posedge clk) begin
-    if (step == 2'd2) begin
+    if (late == 2'd2) begin
       real_part <= sum[31:16];
     end
-    if (step == 2'd0) begin
+    if (late == 2'd0) begin
       s_i <= real_part;
       s_q <= sum[31:16];
     end

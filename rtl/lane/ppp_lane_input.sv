@@ -183,6 +183,10 @@ module ppp_lane_input (
   assign coef0 = parity ? coef0_odd : coef0_even;
   assign coef1 = parity ? coef1_odd : coef1_even;
   assign coef2 = parity ? coef2_odd : coef2_even;
-  assign range_offset = {1'b0, parity ? prt_long : prt_short} - {1'b0, trip2_base};
+
+  // registered, because the trip-2 bin and its range check follow in the launch cycle
+  always_ff @(posedge clk) begin
+    range_offset <= {1'b0, parity ? prt_long : prt_short} - {1'b0, trip2_base};
+  end
 
 endmodule

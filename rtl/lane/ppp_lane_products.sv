@@ -13,10 +13,12 @@ module ppp_lane_products #(
 );
 
   logic [1:0]         step;
-  logic signed [15:0] left_a;
-  logic signed [15:0] right_a;
-  logic signed [15:0] left_b;
-  logic signed [15:0] right_b;
+  logic [1:0]         late;
+  logic [15:0]        left_a;
+  logic [15:0]        right_a;
+  logic [15:0]        left_b;
+  logic [15:0]        right_b;
+  logic               keep_right;
   logic signed [31:0] product_a;
   logic signed [31:0] product_b;
   // verilator lint_off UNUSEDSIGNAL
@@ -24,6 +26,7 @@ module ppp_lane_products #(
   // verilator lint_on UNUSEDSIGNAL
 
   assign step = phase - START;
+  assign late = step - 2'd1;
 
   // step 0 squares, step 2 real lag, step 3 imaginary lag, step 1 idle
   assign left_a = (step == 2'd3) ? a_q : a_i;
@@ -31,13 +34,27 @@ module ppp_lane_products #(
   assign left_b = (step == 2'd3) ? a_i : a_q;
   assign right_b = step[1] ? b_q : a_q;
 
-  always_ff @(posedge clk) begin
-    product_a <= left_a * right_a;
-    product_b <= left_b * right_b;
-  end
+  // b is taken in step 2 only and kept for step 3, so it need not stay valid
+  assign keep_right = step == 2'd3;
+
+  ppp_lane_multiplier u_multiplier_a (
+    .clk     (clk),
+    .a       (left_a),
+    .b       (right_a),
+    .hold_b  (keep_right),
+    .product (product_a)
+  );
+
+  ppp_lane_multiplier u_multiplier_b (
+    .clk     (clk),
+    .a       (left_b),
+    .b       (right_b),
+    .hold_b  (keep_right),
+    .product (product_b)
+  );
 
   always_comb begin
-    if (step == 2'd0) begin
+    if (late == 2'd0) begin
       sum = {product_a[31], product_a} - {product_b[31], product_b} + 33'sd64;
     end else begin
       sum = {product_a[31], product_a} + {product_b[31], product_b} + 33'sd64;
@@ -45,13 +62,13 @@ module ppp_lane_products #(
   end
 
   always_ff @(posedge clk) begin
-    if (step == 2'd1) begin
+    if (late == 2'd1) begin
       power <= sum[30:7];
     end
-    if (step == 2'd3) begin
+    if (late == 2'd3) begin
       lag_re <= sum[31:7];
     end
-    if (step == 2'd0) begin
+    if (late == 2'd0) begin
       lag_im <= sum[31:7];
     end
   end

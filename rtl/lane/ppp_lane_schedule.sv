@@ -26,7 +26,6 @@ module ppp_lane_schedule (
   output logic        read_c,
   output logic [8:0]  addr_c,
   output logic [63:0] prev,
-  output logic [31:0] hist2,
   output logic        term_a_lag,
   output logic [24:0] term_a_high,
   output logic [24:0] term_a_low,
@@ -57,16 +56,21 @@ module ppp_lane_schedule (
   logic       stage2_trip2;
   logic       stage2_final;
   logic       stage3_valid;
+  logic [7:0] stage3_gate;
   logic [7:0] stage3_bin2;
   logic       stage3_trip2;
   logic       stage3_final;
   logic       stage4_valid;
   logic [7:0] stage4_bin2;
   logic       stage4_trip2;
-  logic       stage4_lag2;
   logic       stage4_final;
   logic       stage5_valid;
+  logic [7:0] stage5_bin2;
+  logic       stage5_trip2;
+  logic       stage5_lag2;
   logic       stage5_final;
+  logic       stage6_valid;
+  logic       stage6_final;
 
   assign lag1_ok = pulse_number != 10'd0;
   assign power2_ok = pulse_number[9:1] != 9'd0;
@@ -81,12 +85,14 @@ module ppp_lane_schedule (
       stage3_valid <= 1'b0;
       stage4_valid <= 1'b0;
       stage5_valid <= 1'b0;
+      stage6_valid <= 1'b0;
     end else if (phase == 2'd3) begin
       stage1_valid <= launch_valid & accumulating;
       stage2_valid <= stage1_valid & accumulating;
       stage3_valid <= stage2_valid & accumulating;
       stage4_valid <= stage3_valid & accumulating;
       stage5_valid <= stage4_valid & accumulating;
+      stage6_valid <= stage5_valid & accumulating;
     end
   end
 
@@ -100,27 +106,35 @@ module ppp_lane_schedule (
       stage2_bin2 <= stage1_bin2;
       stage2_trip2 <= stage1_trip2;
       stage2_final <= stage1_final;
+      stage3_gate <= stage2_gate;
       stage3_bin2 <= stage2_bin2;
       stage3_trip2 <= stage2_trip2;
       stage3_final <= stage2_final;
       stage4_bin2 <= stage3_bin2;
       stage4_trip2 <= stage3_trip2;
-      stage4_lag2 <= lag2_found;
       stage4_final <= stage3_final;
+      stage5_bin2 <= stage4_bin2;
+      stage5_trip2 <= stage4_trip2;
+      stage5_lag2 <= lag2_found;
       stage5_final <= stage4_final;
+      stage6_final <= stage5_final;
     end
   end
 
-  assign range_dropped = (phase == 2'd3) & launch_valid & accumulating & power2_ok & ~bin2_in_range;
-  assign dwell_end = (phase == 2'd3) & stage5_valid & stage5_final;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_dropped <= 1'b0;
+    end else begin
+      range_dropped <= (phase == 2'd3) & launch_valid & accumulating & power2_ok & ~bin2_in_range;
+    end
+  end
 
-  // history copies, taken in the one cycle that the capture register holds them
+  assign dwell_end = (phase == 2'd3) & stage6_valid & stage6_final;
+
+  // s1 history copy, taken in the one cycle that the capture register holds it
   always_ff @(posedge clk) begin
     if (phase == 2'd2) begin
       prev <= hist_word;
-    end
-    if (phase == 2'd3) begin
-      hist2 <= hist_word[63:32];
     end
   end
 
@@ -130,23 +144,23 @@ module ppp_lane_schedule (
     read_a = 1'b0;
     read_b = 1'b0;
     read_c = 1'b0;
-    addr_hist = {stage3_bin2, 1'b1};
-    addr_a = {stage2_gate, 1'b1};
-    addr_b = {stage2_gate, 1'b0};
-    addr_c = {stage4_bin2, parity_prev};
+    addr_hist = {stage4_bin2, 1'b1};
+    addr_a = {stage3_gate, 1'b1};
+    addr_b = {stage3_gate, 1'b0};
+    addr_c = {stage5_bin2, parity_prev};
     if (phase == 2'd3) begin
       read_hist = launch_valid & accumulating;
       addr_hist = {launch_gate, 1'b0};
       read_a = stage1_valid & accumulating;
       addr_a = {stage1_gate, 1'b0};
-      read_b = stage3_valid & stage3_trip2 & accumulating;
-      addr_b = {stage3_bin2, 1'b1};
-      read_c = stage4_valid & stage4_trip2 & stage4_lag2 & accumulating;
+      read_b = stage4_valid & stage4_trip2 & accumulating;
+      addr_b = {stage4_bin2, 1'b1};
+      read_c = stage5_valid & stage5_trip2 & stage5_lag2 & accumulating;
     end
     if (phase == 2'd0) begin
-      read_hist = stage3_valid & stage3_trip2 & accumulating;
-      read_a = stage2_valid & lag1_ok & ~parity & accumulating;
-      read_b = stage2_valid & lag1_ok & parity & accumulating;
+      read_hist = stage4_valid & stage4_trip2 & accumulating;
+      read_a = stage3_valid & lag1_ok & ~parity & accumulating;
+      read_b = stage3_valid & lag1_ok & parity & accumulating;
     end
   end
 
@@ -157,7 +171,7 @@ module ppp_lane_schedule (
       term_a_high <= {22'd0, lag1_ok & parity, lag1_ok & ~parity, 1'b1};
       term_a_low <= {1'b0, power1};
       term_b_lag <= 1'b0;
-      term_b_high <= {22'd0, stage4_lag2 & parity_prev, stage4_lag2 & ~parity_prev, 1'b1};
+      term_b_high <= {22'd0, stage5_lag2 & parity_prev, stage5_lag2 & ~parity_prev, 1'b1};
       term_b_low <= {1'b0, power2};
     end else begin
       term_a_lag <= 1'b1;
