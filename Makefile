@@ -1,0 +1,45 @@
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+PYTHON ?= python3
+JOBS ?= 8
+LEVELS := ppp_lane jinjar_ppp
+
+.PHONY: all model cases lint bench ci signoff signoff-early clean
+
+all: views
+
+# reference model
+model:
+	$(PYTHON) -m unittest discover -s model -t . -v
+
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+# function checks of both levels
+lint:
+	verilator --lint-only -Wno-fatal --timescale 1ns/1ps -DFUNCTIONAL --top-module jinjar_ppp \
+	  rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv \
+	  $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	  $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	  $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+bench:
+	for level in $(LEVELS); do \
+	  signoff run -j $(JOBS) signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
+	done
+
+include flow.mk
+
+# constraints and taps before routing
+signoff-early: place-ppp_lane synth-jinjar_ppp
+	signoff run -j $(JOBS) signoff/ppp_lane.toml --early build/flow/ppp_lane/3_place.odb
+	signoff run -j $(JOBS) signoff/jinjar_ppp.toml --early build/flow/jinjar_ppp/1_synth.v
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/*

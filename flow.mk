@@ -1,0 +1,83 @@
+FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_CORES ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+LANE_RTL ?= $(CURDIR)/rtl/common/ppp_sram_sp.sv \
+	$(wildcard $(CURDIR)/rtl/lane/*.sv)
+# The top reads ppp_lane from its Liberty view, so neither the lane's RTL nor
+# its SRAM wrapper is read there.
+TOP_RTL ?= $(addprefix $(CURDIR)/rtl/common/,ppp_sram_2p.sv ppp_clock_gate.sv ppp_sync.sv ppp_reset_sync.sv) \
+	$(wildcard $(CURDIR)/rtl/top/*.sv)
+export LANE_RTL TOP_RTL
+
+FLOW_SCRIPTS := $(wildcard $(CURDIR)/flow/scripts/*.tcl)
+LANE_DIR := $(FLOW_BUILD)/ppp_lane
+TOP_DIR := $(FLOW_BUILD)/jinjar_ppp
+LANE_VIEWS := $(LANE_DIR)/ppp_lane.lef $(LANE_DIR)/ppp_lane_slow.lib \
+	$(LANE_DIR)/ppp_lane_fast.lib $(LANE_DIR)/ppp_lane_typ.lib
+
+.PHONY: synth-ppp_lane floorplan-ppp_lane place-ppp_lane abstract-ppp_lane
+.PHONY: synth-jinjar_ppp floorplan-jinjar_ppp place-jinjar_ppp
+.PHONY: check-floorplan clean-flow-ppp_lane clean-flow-jinjar_ppp
+
+synth-ppp_lane: $(LANE_DIR)/1_synth.v
+floorplan-ppp_lane: $(LANE_DIR)/2_floorplan.odb
+place-ppp_lane: $(LANE_DIR)/3_place.odb
+abstract-ppp_lane: $(LANE_VIEWS)
+synth-jinjar_ppp: $(TOP_DIR)/1_synth.v
+floorplan-jinjar_ppp: $(TOP_DIR)/2_floorplan.odb
+place-jinjar_ppp: $(TOP_DIR)/3_place.odb
+
+# synthesis in ORFS, with its results in the level's own folder
+orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	PROJECT_ROOT=$(CURDIR) PPP_MODE=flow NUM_CORES=$(FLOW_CORES) \
+	WORK_HOME=$(FLOW_BUILD)/$(1)/orfs RESULTS_DIR=$(FLOW_BUILD)/$(1) \
+	LOG_DIR=$(FLOW_BUILD)/$(1)/logs REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
+	OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects
+
+$(LANE_DIR)/1_synth.v: $(LANE_RTL) flow/ppp_lane/config.mk constraints/ppp_lane.sdc
+	rm -f $(LANE_DIR)/1_*
+	$(call orfs,ppp_lane) synth
+	cp $(LANE_DIR)/1_2_yosys.v $@
+
+$(TOP_DIR)/1_synth.v: $(TOP_RTL) $(LANE_VIEWS) flow/jinjar_ppp/config.mk constraints/jinjar_ppp.sdc
+	rm -f $(TOP_DIR)/1_*
+	$(call orfs,jinjar_ppp) synth
+	cp $(TOP_DIR)/1_2_yosys.v $@
+
+# own stages, one openroad session each, logged under the stage's name or
+# the name given as the fourth argument
+stage = cd $(CURDIR) && mkdir -p $(FLOW_BUILD)/$(1)/logs && \
+	PPP_LEVEL=$(1) PPP_MODE=flow PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+	/usr/bin/time -f "$(or $(4),$(2)): %e s, %M kB" -o $(FLOW_BUILD)/$(1)/logs/$(or $(4),$(2)).time \
+	openroad -exit -no_init -threads $(FLOW_CORES) -log $(FLOW_BUILD)/$(1)/logs/$(or $(4),$(2)).log \
+	flow/scripts/$(2).tcl > /dev/null && cat $(FLOW_BUILD)/$(1)/logs/$(or $(4),$(2)).time
+
+$(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/1_synth.v flow/%/settings.tcl constraints/%.sdc $(FLOW_SCRIPTS)
+	$(call stage,$*,scan_replace)
+	$(call stage,$*,floorplan)
+	$(call stage,$*,macro_place)
+	$(call stage,$*,pin_place)
+	$(call stage,$*,pdn)
+	cp $(FLOW_BUILD)/$*/2_4_floorplan_pdn.odb $@
+
+$(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/2_floorplan.odb
+	$(call stage,$*,place)
+	cp $(FLOW_BUILD)/$*/3_5_place_dp.odb $@
+	cp $(CURDIR)/constraints/$*.sdc $(FLOW_BUILD)/$*/3_place.sdc
+
+# The lane's views are written one corner per session, because a session with
+# several corners gives the fast view the slow clock-to-output.
+$(LANE_VIEWS) &: $(LANE_DIR)/3_place.odb
+	$(call stage,ppp_lane,abstract,PPP_CORNER=slow PPP_ABSTRACT=1,abstract_slow)
+	$(call stage,ppp_lane,abstract,PPP_CORNER=fast PPP_ABSTRACT=1,abstract_fast)
+	$(call stage,ppp_lane,abstract,PPP_CORNER=typ PPP_ABSTRACT=1,abstract_typ)
+
+check-floorplan: $(LANE_DIR)/3_place.odb
+	python3 scripts/check_floorplan.py ppp_lane --before-scan-stitching
+
+clean-flow-ppp_lane:
+	rm -rf $(LANE_DIR)
+
+clean-flow-jinjar_ppp:
+	rm -rf $(TOP_DIR)
