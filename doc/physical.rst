@@ -406,25 +406,25 @@ estimated from placement. Hold is not repaired before the clock tree.
      - ``jinjar_ppp``
    * - Cells (no filler or decap)
      - 31,669
-     - TOP_CELLS
+     - 31,586
    * - Cell area
      - 408,285 um\ :sup:`2`
-     - TOP_AREA
+     - 526,991 um\ :sup:`2`
    * - Scan flops (chains not stitched)
      - 2,205
-     - TOP_SCAN
+     - 4,658
    * - Utilisation, as counted above
      - 51.9%
-     - TOP_UTIL
+     - not planned (lanes count as macros)
    * - Setup WNS, TNS
      - +0.57 ns, 0 ns
-     - TOP_WNS
+     - -0.165 ns, -0.655 ns
    * - Unconstrained endpoints (open scan inputs aside)
      - 0
-     - TOP_UNCONSTRAINED
+     - 32 (``scan_out`` tied low until stitching)
    * - Placement run time (4 threads)
      - 251 s
-     - TOP_TIME
+     - 612 s
 
 Floorplan check
 ---------------

@@ -30,7 +30,7 @@ step bench_jinjar_ppp signoff run -j 8 signoff/jinjar_ppp.toml --only lock,desig
 step place_ppp_lane make place-ppp_lane
 step early_ppp_lane signoff run -j 8 signoff/ppp_lane.toml --early build/flow/ppp_lane/3_place.odb --out build/signoff/ppp_lane.early
 step early_jinjar_ppp signoff run -j 8 signoff/jinjar_ppp.toml --early build/flow/jinjar_ppp/1_synth.v --out build/signoff/jinjar_ppp.early
-step floorplan_ppp_lane python3 scripts/check_floorplan.py ppp_lane
+step floorplan_ppp_lane python3 scripts/check_floorplan.py ppp_lane --before-scan-stitching
 step floorplan_check_fails python3 tests/floorplan/test_check_floorplan.py
 
 echo "$passed passed, $failed failed"

@@ -9,6 +9,15 @@ gds = "build/flow/ppp_lane/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# lane ports: registered on both sides of the channel, 4.0 ns outside share
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ppp_lane.sdc"]
