@@ -81,3 +81,12 @@ clean-flow-ppp_lane:
 
 clean-flow-jinjar_ppp:
 	rm -rf $(TOP_DIR)
+
+# layout pictures of the placed levels, for runs/
+.PHONY: pictures
+pictures: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
+	mkdir -p runs/pictures
+	PPP_PICTURE_DB=$(LANE_DIR)/3_place.odb PPP_PICTURE=runs/pictures/ppp_lane_place.png PPP_PICTURE_RESOLUTION=2.5 \
+	  xvfb-run -a openroad -exit -no_init flow/scripts/picture.tcl
+	PPP_PICTURE_DB=$(TOP_DIR)/3_place.odb PPP_PICTURE=runs/pictures/jinjar_ppp_place.png PPP_PICTURE_RESOLUTION=6 \
+	  xvfb-run -a openroad -exit -no_init flow/scripts/picture.tcl
