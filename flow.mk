@@ -16,6 +16,21 @@ TOP_DIR := $(FLOW_BUILD)/jinjar_ppp
 LANE_VIEWS := $(LANE_DIR)/ppp_lane.lef $(LANE_DIR)/ppp_lane_slow.lib \
 	$(LANE_DIR)/ppp_lane_fast.lib $(LANE_DIR)/ppp_lane_typ.lib
 
+# content stamps
+# A stage reruns when the content of its sources changes, not their dates,
+# because a new checkout gives every file a new date.
+stamp = $(shell mkdir -p $(FLOW_BUILD)/stamps && \
+	sum=$$(cat $(sort $(2)) | sha256sum | cut -c1-64) && \
+	if [ "$$(cat $(FLOW_BUILD)/stamps/$(1) 2>/dev/null)" != "$$sum" ]; then echo $$sum > $(FLOW_BUILD)/stamps/$(1); fi && \
+	echo $(FLOW_BUILD)/stamps/$(1))
+
+SYNTH_STAMP_ppp_lane := $(call stamp,ppp_lane.synth,$(LANE_RTL) flow/ppp_lane/config.mk constraints/ppp_lane.sdc)
+SYNTH_STAMP_jinjar_ppp := $(call stamp,jinjar_ppp.synth,$(TOP_RTL) flow/jinjar_ppp/config.mk constraints/jinjar_ppp.sdc)
+FLOORPLAN_STAMP_ppp_lane := $(call stamp,ppp_lane.floorplan,flow/ppp_lane/settings.tcl constraints/ppp_lane.sdc $(FLOW_SCRIPTS))
+FLOORPLAN_STAMP_jinjar_ppp := $(call stamp,jinjar_ppp.floorplan,flow/jinjar_ppp/settings.tcl constraints/jinjar_ppp.sdc $(FLOW_SCRIPTS))
+
+.SECONDEXPANSION:
+
 .PHONY: synth-ppp_lane floorplan-ppp_lane place-ppp_lane abstract-ppp_lane
 .PHONY: synth-jinjar_ppp floorplan-jinjar_ppp place-jinjar_ppp
 .PHONY: check-floorplan clean-flow-ppp_lane clean-flow-jinjar_ppp
@@ -35,12 +50,12 @@ orfs = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	LOG_DIR=$(FLOW_BUILD)/$(1)/logs REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports \
 	OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects
 
-$(LANE_DIR)/1_synth.v: $(LANE_RTL) flow/ppp_lane/config.mk constraints/ppp_lane.sdc
+$(LANE_DIR)/1_synth.v: $(SYNTH_STAMP_ppp_lane)
 	rm -f $(LANE_DIR)/1_*
 	$(call orfs,ppp_lane) synth
 	cp $(LANE_DIR)/1_2_yosys.v $@
 
-$(TOP_DIR)/1_synth.v: $(TOP_RTL) $(LANE_VIEWS) flow/jinjar_ppp/config.mk constraints/jinjar_ppp.sdc
+$(TOP_DIR)/1_synth.v: $(SYNTH_STAMP_jinjar_ppp) $(LANE_VIEWS)
 	rm -f $(TOP_DIR)/1_*
 	$(call orfs,jinjar_ppp) synth
 	cp $(TOP_DIR)/1_2_yosys.v $@
@@ -53,7 +68,7 @@ stage = cd $(CURDIR) && mkdir -p $(FLOW_BUILD)/$(1)/logs && \
 	openroad -exit -no_init -threads $(FLOW_CORES) -log $(FLOW_BUILD)/$(1)/logs/$(or $(4),$(2)).log \
 	flow/scripts/$(2).tcl > /dev/null && cat $(FLOW_BUILD)/$(1)/logs/$(or $(4),$(2)).time
 
-$(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/1_synth.v flow/%/settings.tcl constraints/%.sdc $(FLOW_SCRIPTS)
+$(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/1_synth.v $$(FLOORPLAN_STAMP_$$*)
 	$(call stage,$*,scan_replace)
 	$(call stage,$*,floorplan)
 	$(call stage,$*,macro_place)
