@@ -41,8 +41,21 @@ completeness. Area is the standard-cell area of the level without macros.
      - 408,285
      - b9b7071
 
+   * - top-place-1
+     - jinjar_ppp
+     - global placement
+     - -0.165
+     - -0.66
+     - -0.580
+     - not run
+     - not run
+     - 526,991
+     - 43947b8
+
 Records
 -------
 
 - ``lane-timing.rst``: the lane's multiplier paths and the split into
   registered partial products (lane-place-1 to lane-place-2).
+- ``top-place.rst``: the top's first placement, whose worst paths are the FIFO
+  read data into enabled capture flops.

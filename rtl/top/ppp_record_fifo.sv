@@ -93,25 +93,23 @@ module ppp_record_fifo (
   );
 
   // capture register, placed at the macro pins
-  logic        bist_fetched;
   logic        capture_valid;
   logic        capture_ready;
   logic [63:0] capture;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_fetched <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
-      bist_fetched <= bist_read_enable;
       capture_valid <= fetched || (capture_valid && !capture_ready);
     end
   end
 
+  // Captured in every cycle, with no enable in front of the flop, because the
+  // read data leaves the macro 6.6 ns after the edge. The macro holds its
+  // output between reads, so the register still holds the last word read.
   always_ff @(posedge clk) begin
-    if (fetched || bist_fetched) begin
-      capture <= {read_hi, read_lo};
-    end
+    capture <= {read_hi, read_lo};
   end
 
   ppp_skid_buffer #(
