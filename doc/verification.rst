@@ -115,7 +115,9 @@ parity 1 by m + 1. The noise of a stream is a 32-bit xorshift (shifts 13, 17
 and 5), stepped once for every sample. Its low and high halves, read as
 signed 16-bit values and shifted right by the case's noise shift, are added to
 I and Q. The sums are clamped to 16 bits. The phasor table is stored in
-``tests/cases/phasor.hex`` so that both sides use the same integers.
+``tests/cases/phasor.hex`` so that both sides use the same integers. The
+filter taps differ from run to run and include odd values, so that every tap
+bit takes part.
 
 With a pass-through filter (taps 16384, 0, 0) and the code on, a second-trip
 target with theta = 25 and m = 2 gives a velocity of 800 (2^-12 turn) in the
@@ -189,20 +191,26 @@ are those of the Jinjar-PPP design review.
      - GATES = 64, G = 200 and 250, B = 200, N = 8, m = 2. A dwell with a
        first trip 30 dB above everything else, then two dwells with a weak
        first trip and a second-trip target at a different velocity in each
-       lane. Every record against the model.
+       lane. Lanes 1 to 3 send their samples 5, 6 and 7 cycles apart. Every
+       record against the model.
      - DR-1, DR-3
    * - ``resets``
-     - Core reset while lanes 0 and 1 are in mid-dwell and lanes 2 and 3 wait
-       for or are in their dump. The block is configured again from the first
+     - Core reset while lane 0 is in mid-dwell and lanes 1 to 3 are in or
+       waiting for their dump. The block is configured again from the first
        ``reg_clk`` cycle after the reset. Records up to the reset must be a
        prefix of the expected ones, nothing may come from the broken dwell,
        and the next two dwells are checked. Then ``reg_rst_n`` alone during a
-       read while records flow, with a read of ``ID`` in the first cycle after
-       it. Then each reset at each of the four handshake steps (idle,
-       request, acknowledge, closing) with the outcome of the reset table, a
-       10 ns ``rst_n`` pulse between two ``reg_clk`` edges during a read, and
-       a 3 ns ``reg_rst_n`` pulse between two ``clk`` edges of a write at six
-       points of the handshake.
+       read while records flow, with a read of ``ID`` in the first cycle
+       after it. A 6 ns ``rst_n`` pulse, with no ``clk`` edge inside it, cuts
+       the dump of lane 0, and the dwell after it is checked. Then each reset
+       at each of the four handshake steps (idle, request, acknowledge,
+       closing) with the outcome of the reset table, a request raised while
+       ``reg_rst_n`` is asserted (no ``rp_ack`` until the release, then the
+       write takes effect), a 10 ns ``rst_n`` pulse between two ``reg_clk``
+       edges during a read, and a 3 ns ``reg_rst_n`` pulse between two
+       ``clk`` edges of a write at six points of the handshake. Whenever the
+       host is reset it also changes ``rp_addr`` and ``rp_wdata``, and the
+       register they point at must not change.
      - DR-6, DR-7, R2-4, R2-5
    * - ``bist``
      - BIST started with ``ENABLE`` at 0 (``BUSY``, then ``DONE`` and
@@ -239,8 +247,13 @@ are those of the Jinjar-PPP design review.
        128-pulse dwell and lane 3 a 1023-pulse dwell, neither with ``sat``.
        Lane 1 has a 600-pulse dwell of one parity, whose T1 lag sum
        saturates, and its record must show ``sat``. Lane 2 sends 1024 pulses
-       without a dwell tag (S4) and then a clean dwell. The filter taps are
-       set so that ``sat16`` clips in both directions.
+       without a dwell tag (S4) and then a clean dwell. Dwells of 520 pulses of
+       one parity, with a quarter or half turn between pulses, then drive the
+       real and imaginary parts of the T1 and T2 lag sums of both trips to
+       both limits. In lane 0, pulses alternating between two phases a quarter
+       turn apart leave a lag sum of a few rounding steps, which gives a width
+       above 512. The filter taps are set so that ``sat16`` clips in both
+       directions.
      - DR-2, S4
    * - ``registers``
      - Reset values, unmapped addresses (read 0, writes ignored), values out
@@ -250,7 +263,8 @@ are those of the Jinjar-PPP design review.
        turned off and on in mid-dwell (that dwell gives no records, the next
        one is correct). Once that dwell is dumped the stimulus is held and
        every configuration register gets a new value (GATES = 12, N = 100,
-       m = 3, other PRTs, base and taps), and two more dwells are checked.
+       m = 3, other PRTs, base and taps), and two more dwells with samples 9
+       cycles apart are checked.
      - register map
    * - ``single_parity``
      - G(short) = 500, G(long) = 540, B = 500. Trip-2 bins 0 to 39 are reached
@@ -287,6 +301,15 @@ From the repository root::
 where ``$SRAM`` is ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog``. The
 clock gate cell ``sg13g2_slgcp_1`` needs a model that Verilator can read,
 because the cell file of the PDK uses primitives that Verilator rejects.
+``+errors=N`` raises the number of failures printed in full from 20 to N.
+
+The gate-level runs start from random state. The same start can be tried on
+the RTL by building with ``--x-initial unique`` and running with
+``+verilator+rand+reset+2 +verilator+seed+N``, which fills every flop, memory
+and uninitialised testbench variable with random values. Every run must pass
+for any seed, so the testbench judges no output before the first reset has
+acted, and every variable that two processes share at time 0 has a
+declaration initialiser.
 
 Readings of the specification
 -----------------------------
@@ -321,3 +344,7 @@ Not checked
 - ``CORDIC_STAGES`` other than the default, because the testbench does not
   override parameters.
 - Scan, which has its own shift simulation.
+- Memory faults. The BIST runs are checked for a pass only, so the fail paths
+  and the choice of data backgrounds are not exercised.
+- Flops without reset that the synchronised core reset reloads before the core
+  runs again. No port sequence can tell them from reset flops.

@@ -52,6 +52,17 @@ completeness. Area is the standard-cell area of the level without macros.
      - 526,991
      - 43947b8
 
+   * - top-place-2
+     - jinjar_ppp
+     - global placement
+     - +0.09
+     - 0.00
+     - -0.530
+     - not run
+     - not run
+     - 523,897
+     - 72fcc14
+
 Records
 -------
 

@@ -26,5 +26,30 @@ unchanged. The wire buffers come from the distance between the macro's pins
 and the hub; the clock tree will give the macro clock the planned lead of about
 0.4 ns, which this ideal-clock figure does not include.
 
-Hold was not judged, since no clock tree exists at this stage. The top was not
-yet placed again after the change.
+The second placement (top-place-2) met setup at the slow corner::
+
+    placed: 31455 cells, 523897 um2, 0 flops, 4657 scan flops
+    timing: "slow_max": {"wns_ns": 0.000, "tns_ns": 0.000}
+
+with a worst slack of +0.09 ns on ``clk`` and +17.57 ns on ``reg_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-place-1
+     - top-place-2
+   * - Worst setup slack, slow (ns)
+     - -0.165
+     - +0.09
+   * - Setup TNS, slow (ns)
+     - -0.655
+     - 0.000
+   * - Placed cells
+     - 31,586
+     - 31,455
+   * - Standard-cell area (um2)
+     - 526,991
+     - 523,897
+
+Hold was not judged, since no clock tree exists at this stage.

@@ -179,11 +179,14 @@ module jinjar_ppp_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   // register port host
-  logic host_write;
-  logic reg_judged;
+  logic host_write = 1'b0;
+  logic reg_judged = 1'b0;
+
+  logic host_busy = 1'b0;
 
   task automatic host_start(logic write, logic [7:0] addr, logic [31:0] data);
     @(posedge reg_clk);
+    host_busy = 1'b1;
     rp_write <= write;
     rp_addr <= addr;
     rp_wdata <= data;
@@ -212,6 +215,7 @@ module jinjar_ppp_tb;
       waited++;
     end
     if (rp_ack !== 1'b0) fail("register port: rp_ack does not fall after rp_req");
+    host_busy = 1'b0;
   endtask
 
   task automatic reg_write(logic [7:0] addr, logic [31:0] data);
@@ -254,9 +258,9 @@ module jinjar_ppp_tb;
   end
 
   // stimulus time, which stops while a dwell waits for earlier dumps
-  int stime;
-  logic running;
-  logic hold_stimulus;
+  int stime = 0;
+  logic running = 1'b0;
+  logic hold_stimulus = 1'b0;
   logic [3:0] blocked;
   int dumps_done;
   int dumps_done_cycle;
@@ -264,7 +268,7 @@ module jinjar_ppp_tb;
   always @(posedge clk) if (running && blocked == 4'd0 && !hold_stimulus) stime <= stime + 1;
 
   // beamformer streams
-  logic case_loaded;
+  logic case_loaded = 1'b0;
   int stream_pulse [4];
   int pulse_started [4];
   logic [3:0] stream_done;
@@ -295,19 +299,21 @@ module jinjar_ppp_tb;
     for (int t = 0; t < param(P_TARGETS); t++) begin
       logic [31:0] kind;
       logic [31:0] reach_span;
+      logic [31:0] motion;
       int reach;
       logic [7:0] phase;
       longint amplitude;
       kind = stim[TARGET_BASE + 4 * t];
       reach_span = stim[TARGET_BASE + 4 * t + 1];
       amplitude = longint'(stim[TARGET_BASE + 4 * t + 2]);
+      motion = stim[TARGET_BASE + 4 * t + 3];
       if (!kind[lane] || !times[16 + t]) continue;
       if (kind[4]) begin
         reach = gate + int'(codes[26:16]);
-        phase = codes[15:8] + stim[TARGET_BASE + 4 * t + 3][15:8] + stim[TARGET_BASE + 4 * t + 3][7:0] * times[15:8];
+        phase = codes[15:8] + motion[15:8] + motion[7:0] * times[15:8];
       end else begin
         reach = gate;
-        phase = codes[7:0] + stim[TARGET_BASE + 4 * t + 3][15:8] + stim[TARGET_BASE + 4 * t + 3][7:0] * times[7:0];
+        phase = codes[7:0] + motion[15:8] + motion[7:0] * times[7:0];
       end
       if (reach < int'(reach_span[15:0]) || reach > int'(reach_span[31:16])) continue;
       total_i += (amplitude * longint'($signed(phasor_table[phase][31:16]))) >>> 15;
@@ -365,9 +371,6 @@ module jinjar_ppp_tb;
       first_gate = 1'b0;
       parity = 1'b0;
       dwell_tag = 1'b0;
-      wait (case_loaded);
-      noise_state = stim[P_SEED + lane];
-      done = param(P_PULSES + lane) == 0;
     end
 
     always_comb begin
@@ -393,6 +396,10 @@ module jinjar_ppp_tb;
         sample_i <= junk[31:16];
         sample_q <= junk[23:8];
       end
+      if (!running) begin
+        noise_state <= stim[P_SEED + lane];
+        done <= param(P_PULSES + lane) == 0;
+      end
       if (running && !done) begin
         if (next_cycle < stime) fail($sformatf("stream %0d fell behind its stimulus", lane));
         if (next_cycle == stime && !waiting) begin
@@ -401,7 +408,6 @@ module jinjar_ppp_tb;
           noise = xorshift(noise_state);
           noise_state <= noise;
           value = make_sample(lane, base, gate, noise);
-          if (lane == 0 && pulse < 3 && gate < 2) $display("DBG lane0 pulse %0d gate %0d value %h noise %h", pulse, gate, value, noise);
           valid <= 1'b1;
           sample_i <= value[31:16];
           sample_q <= value[15:0];
@@ -440,8 +446,8 @@ module jinjar_ppp_tb;
   end
 
   // record checker
-  logic records_judged;
-  logic flush_request;
+  logic records_judged = 1'b0;
+  logic flush_request = 1'b0;
   int segment;
   int dump_index;
   int dump_position;
@@ -449,6 +455,7 @@ module jinjar_ppp_tb;
   int records_checked;
   int figure_done_cycle;
   int low_bins_checked;
+  int sat_records;
   logic valid_before;
   logic ready_before;
   logic [63:0] data_before;
@@ -469,11 +476,7 @@ module jinjar_ppp_tb;
       if (!r[50] || !r[49] || r[9:0] == 0)
         fail($sformatf("trip-2 bin reached by one parity lacks velocity_invalid, width_invalid or count: %s", decode(r)));
     end
-    if (test_name == "saturation" && r[61:53] == 0) begin
-      checks++;
-      if (r[52] !== (r[63:62] == 2'd1))
-        fail($sformatf("sat flag wrong for lane %0d: %s", r[63:62], decode(r)));
-    end
+    if (r[52]) sat_records++;
   endtask
 
   task automatic take_record(logic [63:0] r);
@@ -540,10 +543,24 @@ module jinjar_ppp_tb;
 
   // watchdog
   initial begin
-    wait (stim[0] == MAGIC);
+    wait (case_loaded);
     repeat (param(P_WATCHDOG)) @(posedge clk);
     fail($sformatf("watchdog: run not finished after %0d cycles (%0d of %0d dumps, stime %0d)",
                    param(P_WATCHDOG), dumps_done, param(P_DUMPS), stime));
+
+    // state at the time-out, when the register port is free
+    repeat (200) if (host_busy) @(posedge reg_clk);
+    if (!host_busy) begin
+      logic [31:0] value;
+      reg_read(A_STATUS, value);
+      $display("  STATUS 0x%08h", value);
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [31:0] counts [4];
+        for (int k = 0; k < 4; k++) reg_read(A_LANE + 8'(4 * lane + k), counts[k]);
+        $display("  lane %0d: samples dropped %0d, tag errors %0d, dwells dropped %0d, range dropped %0d",
+                 lane, counts[0], counts[1], counts[2], counts[3]);
+      end
+    end
     finish_run();
   end
 
@@ -638,6 +655,12 @@ module jinjar_ppp_tb;
     reg_expect(A_STATUS, {15'd0, 10'd512, 1'b0, 4'b1110, 2'b00}, "STATUS with the FIFO full", 32'h0001_FFBC);
     wait_finished();
     check_counters();
+  endtask
+
+  task automatic test_saturation();
+    run_traffic();
+    checks++;
+    if (sat_records != param(P_TEST)) fail($sformatf("%0d records with sat, expected %0d", sat_records, param(P_TEST)));
   endtask
 
   task automatic test_single_parity();
@@ -972,12 +995,45 @@ module jinjar_ppp_tb;
     reg_expect(A_ID, ID_VALUE, "ID read in the first cycle after reg_rst_n");
     reg_expect(A_GATES, stim[P_CONFIG], "GATES after reg_rst_n");
     reg_expect(A_CTRL, 32'd1, "CTRL after reg_rst_n");
+
+    // core reset shorter than a clk period while a dump is under way
+    while (stime < param(P_TEST + 2)) @(posedge clk);
+    hold_stimulus = 1'b1;
+    checks++;
+    if (dumps_done != param(P_TEST + 3))
+      fail($sformatf("%0d dumps out when the short reset comes, expected %0d", dumps_done, param(P_TEST + 3)));
+    #2.1;
+    rst_n = 1'b0;
+    flush_request = 1'b1;
+    #6.0;
+    rst_n = 1'b1;
+    configure(0);
+    reg_write(A_CTRL, 32'd1);
+    hold_stimulus = 1'b0;
     wait_finished();
     check_counters();
 
     // reg_rst_n at each step of the handshake
     reg_write(A_CTRL, 32'd0);
     for (int step = 0; step < 4; step++) reg_reset_step(step, A_PRT_SHORT, 32'h100 + step);
+
+    // a request raised while reg_rst_n is asserted waits for its release
+    #3.3;
+    reg_rst_n = 1'b0;
+    host_reset_port();
+    repeat (2) @(posedge reg_clk);
+    host_start(1'b1, A_PRT_SHORT, 32'h1AB);
+    repeat (6) begin
+      @(posedge reg_clk);
+      checks++;
+      if (rp_ack !== 1'b0) fail("rp_ack high for a request raised while reg_rst_n is asserted");
+    end
+    #5.9;
+    reg_rst_n = 1'b1;
+    @(posedge reg_clk);
+    host_wait_ack(value, 64);
+    host_close();
+    reg_expect(A_PRT_SHORT, 32'h1AB, "PRT_SHORT written by a request raised in reg_rst_n");
     reg_expect(A_GATES, stim[P_CONFIG], "GATES after reg_rst_n in transfers to PRT_SHORT");
 
     // rst_n at each step of the handshake
@@ -1047,6 +1103,7 @@ module jinjar_ppp_tb;
     records_checked = 0;
     figure_done_cycle = 0;
     low_bins_checked = 0;
+    sat_records = 0;
     valid_before = 1'b0;
     ready_before = 1'b0;
     data_before = 64'd0;
@@ -1080,7 +1137,7 @@ module jinjar_ppp_tb;
       "throttle": test_throttle();
       "tag_errors": run_traffic();
       "short_pulses": run_traffic();
-      "saturation": run_traffic();
+      "saturation": test_saturation();
       "registers": test_registers();
       "single_parity": test_single_parity();
       default: fail($sformatf("unknown test %s", test_name));

@@ -125,8 +125,8 @@ class Stream:
             self.dwell_starts.append(len(self.pulses) - 1)
         return len(self.pulses) - 1
 
-    def sync(self, gap=80, start=None):
-        return self.pulse(gap=gap, first=True, tag=True, start=start)
+    def sync(self, gap=80, start=None, **options):
+        return self.pulse(gap=gap, first=True, tag=True, start=start, **options)
 
     def dwell(self, pulses, gap=80, first_gap=None, after_dumps=None, faults=None, **options):
         """faults maps a pulse number of the dwell to pulse() options that break it."""
@@ -255,7 +255,7 @@ class Case:
                     sums = model.Lane(cfg).accumulate(dwell)
                     if last:
                         totals["range_dropped"] += sums.range_dropped
-                    finished.append((end, lane, epoch, model.dump_records(cfg, lane, sums)))
+                    finished.append((end, lane, epoch, model.dump_records(cfg, lane, sums), sums))
             for key, value in totals.items():
                 self.counters.setdefault((lane, key), value)
         finished.sort(key=lambda item: (item[0], item[1]))
@@ -327,6 +327,14 @@ class Case:
                         target.amplitude,
                         target.theta | target.phase << 8]
 
+        # a barrier stops the stimulus, so the dumps that it waits for must come from dwells that end before it
+        ends = sorted(dump[0] for dump in dumps)
+        for stream in self.streams:
+            for entry in stream.pulses:
+                if entry["wait"]:
+                    ready = sum(1 for end in ends if end < entry["start"])
+                    assert ready >= entry["after_dumps"], f"{self.name}: barrier at {entry['start']} cannot be met"
+
         pulses = []
         address = PULSE_BASE
         for lane, stream in enumerate(self.streams):
@@ -353,7 +361,7 @@ class Case:
 
         with open(CASES / f"{self.name}.rec", "w") as handle:
             handle.write(BANNER + "\n")
-            for _, lane, _, records in dumps:
+            for records in (dump[3] for dump in dumps):
                 handle.write("".join(f"{r:016x}\n" for r in records))
         self.dumps = dumps
         return dumps
@@ -400,18 +408,22 @@ def staggered():
     for lane, theta in enumerate((25, -40, 60, 100)):
         case.target(1 << lane, 2, 250, 300, 2000, theta)
     others = 0xFF & ~(1 << strong)
+    # lanes 1 to 3 send their samples 5, 6 and 7 cycles apart
     for stream in case.streams:
         stream.sync(start=100 + stream.lane)
-        stream.dwell(12, targets=1 << strong)
-        stream.dwell(16, first_gap=300, after_dumps=4, targets=others)
-        stream.dwell(16, first_gap=300, after_dumps=8)
+        stream.dwell(12, targets=1 << strong, spacing=4 + stream.lane)
+    for dwells, targets in ((4, others), (8, 0xFF)):
+        start = max(s.last_cycle for s in case.streams) + 300
+        for stream in case.streams:
+            stream.dwell(16, first_gap=start + stream.lane - stream.last_cycle, after_dumps=dwells,
+                         targets=targets, spacing=4 + stream.lane)
     case.records_expected = "all"
     return case
 
 
 def resets():
     case = Case("resets", watchdog=150_000, gates=32, prt_short=210, prt_long=230, trip2_base=200,
-                code=5, filt0=(8000, -12000, 4000), filt1=(5000, -9000, 4500))
+                code=5, filt0=(8001, -12003, 4005), filt1=(5007, -9011, 4513))
     case.target(0b1111, 1, 4, 28, 12000, 9)
     case.target(0b1111, 2, 215, 250, 5000, -30)
     for stream in case.streams:
@@ -424,15 +436,22 @@ def resets():
         case.cuts[stream.lane] = [(broken[-1], 0)]
         stream.dwell(8)
         stream.dwell(8, first_gap=300, after_dumps=8)
+        fifth = stream.dwell(8, first_gap=300, after_dumps=12)
+        index = stream.sync(gap=300, after_dumps=16)
+        case.cuts[stream.lane].append((index, 0))
+        stream.dwell(8)
     # the core reset is asserted when lane 1 starts pulse 4 of the broken dwell
     case.test[0] = case.streams[1].dwell_starts[2] + 4
     # the block must be enabled again before the last pulse of the broken dwell
     case.test[1] = min(s.pulses[case.cuts[s.lane][0][0]]["start"] for s in case.streams)
-    case.segments = [4]
+    # a short core reset cuts the dumps of the fifth dwell while lane 0 is being dumped
+    case.test[2] = max(s.pulses[s.dwell_starts[5] + 7]["start"] for s in case.streams) + 150
+    case.test[3] = 12
+    case.segments = [4, 16]
     for lane in range(4):
         case.counters[(lane, "samples_dropped")] = SKIP
     case.strict = False
-    case.records_expected = 8 * RECORDS_PER_DUMP
+    case.records_expected = 4 * RECORDS_PER_DUMP
     return case
 
 
@@ -453,7 +472,8 @@ def bist():
 
 def throttle():
     case = Case("throttle", watchdog=250_000, gates=16, prt_short=150, prt_long=170,
-                trip2_base=140, code=21, stagger=3)
+                trip2_base=140, code=21, stagger=3, filt0=(4097, -8191, 4095),
+                filt1=(2049, -4097, 2047))
     case.target(0b1111, 1, 2, 14, 9000, -13)
     case.target(0b1111, 2, 152, 185, 4000, 33)
     for stream in case.streams:
@@ -484,7 +504,8 @@ def throttle():
 
 def tag_errors():
     case = Case("tag_errors", watchdog=200_000, gates=16, prt_short=150, prt_long=170,
-                trip2_base=140, code=3, stagger=4)
+                trip2_base=140, code=3, stagger=4, filt0=(16383, -16385, 1),
+                filt1=(-1, 3, -16383))
     case.target(0b1111, 1, 0, 15, 11000, 19)
     case.target(0b1111, 2, 150, 180, 6000, -44)
     faults = {
@@ -543,18 +564,35 @@ def short_pulses():
 
 def saturation():
     case = Case("saturation", watchdog=250_000, gates=1, prt_short=20, prt_long=20,
-                trip2_base=10, code=0, filt0=(32767, 32767, 32767), filt1=(-32768, 16384, -32768))
-    case.target(0b1111, 1, 0, 0, 65535, 0, 160)
+                trip2_base=10, code=0, filt0=(32767, 32767, 32767), filt1=(32767, -32768, -32768))
+    steady = case.target(0b1111, 1, 0, 0, 65535, 0, 160)
+    # a quarter turn (or a half turn) between pulses of one parity drives the imaginary (or
+    # the real) part of the lag sums to its limit, and parity 1 advances the time by m + 1
+    quarter = case.target(0b0010, 1, 0, 0, 65535, 192, 160)
+    half = case.target(0b0001, 1, 0, 0, 65535, 64, 160)
+    backward = case.target(0b1100, 1, 0, 0, 65535, 64, 32)
+    # pulses alternating between two phases a quarter turn apart cancel the lag sum to a small
+    # rounding residue, which gives a width above 512
+    even = case.target(0b0001, 1, 0, 0, 30000, 0, 11)
+    odd = case.target(0b0001, 1, 0, 0, 30000, 0, 75)
     case.noise = [16] * 4
     for stream in case.streams:
-        stream.sync(start=100 + stream.lane)
-    case.streams[0].dwell(128, gap=64)
+        stream.sync(start=100 + stream.lane, targets=1 << steady)
+    case.streams[0].dwell(128, gap=64, targets=1 << steady)
+    case.streams[0].dwell(520, gap=64, first_gap=1000, after_dumps=1, parity=0, targets=1 << half)
+    case.streams[0].dwell(521, gap=64, first_gap=1000, after_dumps=3, parity=0, targets=1 << even,
+                          faults={n: dict(targets=1 << odd) for n in range(1, 521, 2)})
     # one parity throughout, so that every lag term goes to the T1 sum
-    case.streams[1].dwell(600, gap=64, parity=0)
+    case.streams[1].dwell(600, gap=64, parity=0, targets=1 << steady)
+    case.streams[1].dwell(520, gap=64, first_gap=1000, after_dumps=2, parity=1, targets=1 << quarter)
     # 1024 pulses without a dwell tag, then a clean dwell
-    case.streams[2].dwell(1025, gap=64)
-    case.streams[2].dwell(16, gap=64, first_gap=1000)
-    case.streams[3].dwell(1023, gap=64)
+    case.streams[2].dwell(1025, gap=64, targets=1 << steady)
+    case.streams[2].dwell(16, gap=64, first_gap=1000, targets=1 << steady)
+    case.streams[2].dwell(520, gap=64, first_gap=1000, after_dumps=5, parity=1, targets=1 << backward)
+    case.streams[3].dwell(1023, gap=64, targets=1 << steady)
+    case.streams[3].dwell(520, gap=64, first_gap=1000, after_dumps=4, parity=1, targets=1 << backward)
+    # records with sat: bin 0 of trip 1 and bin 10 of trip 2 of the five saturating dwells
+    case.test[0] = 10
     case.strict = False
     case.records_expected = "all"
     return case
@@ -584,7 +622,7 @@ def registers():
     pause = max(s.last_cycle for s in case.streams) + 300
     case.test[4] = pause
     number = case.reconfigure(gates=12, prt_short=300, prt_long=330, trip2_base=290, code=100,
-                              stagger=3, filt0=(6000, -10000, 4000), filt1=(-3000, 9000, -5000))
+                              stagger=3, filt0=(6001, -9999, 4003), filt1=(-2999, 9001, -5003))
     cfg = case.cfg
     for offset, value in enumerate([cfg.gates, cfg.prt_short, cfg.prt_long, cfg.trip2_base, cfg.code,
                                     cfg.stagger, *cfg.filt0, *cfg.filt1]):
@@ -593,8 +631,8 @@ def registers():
     for stream in case.streams:
         index = stream.sync(start=pause + 200 + stream.lane)
         case.cuts[stream.lane].append((index, number))
-        stream.dwell(5, after_dumps=case.test[17])
-        stream.dwell(5, first_gap=300, after_dumps=16)
+        stream.dwell(5, after_dumps=case.test[17], spacing=9)
+        stream.dwell(5, first_gap=300, after_dumps=16, spacing=9)
 
     for lane in range(4):
         case.counters[(lane, "samples_dropped")] = SKIP
@@ -624,10 +662,30 @@ def check(case):
     """Confirms that each case exercises what it is for."""
     records = [r for dump in case.dumps for r in dump[3]]
     if case.name == "saturation":
-        by_lane = {dump[1]: dump[3] for dump in case.dumps}
-        assert not any(model.decode_record(r)["sat"] for lane in (0, 2, 3) for r in by_lane[lane])
-        assert model.decode_record(by_lane[1][0])["sat"] == 1
+        low, high = model.S32_MIN, model.S32_MAX
+        flags = {}
+        limits = {}
+        for dump in case.dumps:
+            number = sum(1 for lane, _ in flags if lane == dump[1])
+            flags[(dump[1], number)] = model.decode_record(dump[3][0])["sat"]
+            words = dump[4].words(0, 1)[1:] + dump[4].words(10, 2)[1:]
+            limits[(dump[1], number)] = [model._split_lag(word) for word in words]
+        assert flags == {(0, 0): 0, (0, 1): 1, (0, 2): 0, (1, 0): 1, (1, 1): 1, (2, 0): 0, (2, 1): 1,
+                         (3, 0): 0, (3, 1): 1}, flags
+        wide = [dump for dump in case.dumps if dump[1] == 0][2]
+        assert model.decode_record(wide[3][0])["width"] >= 512
+        # trip 1 T1, trip 1 T2, trip 2 T1, trip 2 T2 as (real, imaginary)
+        assert limits[(1, 0)][0][0] == high and limits[(1, 0)][2][0] == high
+        assert limits[(0, 1)][0][0] == low and limits[(0, 1)][2][0] == low
+        assert limits[(1, 1)][1][1] == high and limits[(1, 1)][3][1] == high
+        assert limits[(3, 1)][1][1] == low and limits[(3, 1)][3][1] == low
+        assert limits[(2, 1)][1][1] == low and limits[(2, 1)][3][1] == low
+        trip2_bin = 2 * (case.cfg.prt_short - case.cfg.trip2_base) + 1
+        for dump in case.dumps:
+            rows = [model.decode_record(r)["sat"] for r in dump[3]]
+            assert not any(rows[2:trip2_bin] + rows[trip2_bin + 1:])
         assert case.counters[(2, "tag_errors")] == 1
+        assert sum(model.decode_record(r)["sat"] for r in records) == case.test[0]
     if case.name == "single_parity":
         low = [r for r in decoded(records, trip=1) if r["lane"] < 2]
         assert all(r["velocity_invalid"] and r["count"] for r in low if r["bin"] < case.test[0])

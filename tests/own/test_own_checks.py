@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+import subprocess
+import sys
+import tempfile
+import unittest
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+SCRIPTS = ROOT / "scripts" / "own"
+CASES = ROOT / "tests" / "cases" / "own"
+
+
+def run_check(script, *arguments):
+    result = subprocess.run([sys.executable, str(SCRIPTS / script), *map(str, arguments)],
+                            capture_output=True, text=True, timeout=900)
+    return result.returncode, result.stdout + result.stderr
+
+
+class FlatTimingTest(unittest.TestCase):
+    def test_tight_clock_fails(self):
+        case = CASES / "flat"
+        with tempfile.TemporaryDirectory() as folder:
+            code, output = run_check(
+                "flat_timing.py", "all", "--modes", "func", "--sdc", case / "tight.sdc",
+                "--lane-netlist", case / "ppp_lane.v", "--top-netlist", case / "jinjar_ppp.v",
+                "--lane-spef", f"slow={case / 'ppp_lane.spef'}", "--lane-spef", f"fast={case / 'ppp_lane.spef'}",
+                "--top-spef", f"slow={case / 'jinjar_ppp.spef'}", "--top-spef", f"fast={case / 'jinjar_ppp.spef'}",
+                "--out", folder)
+        self.assertEqual(code, 1, output)
+        self.assertIn("FAIL setup/func/slow", output)
+        self.assertIn("FAIL insertion/clk/slow", output)
+        self.assertIn("PASS parasitics/func/slow: 0 unannotated and 0 partially annotated", output)
+
+    def test_missing_netlist_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, output = run_check("flat_timing.py", "timing", "--lane-netlist", CASES / "no_such.v",
+                                     "--out", folder)
+        self.assertEqual(code, 1, output)
+        self.assertIn("could not run", output)
+
+
+class ChecklistTest(unittest.TestCase):
+    def test_bad_figures_fail(self):
+        case = CASES / "checklist"
+        code, output = run_check("check_checklist.py", "--figures", case / "ppp_lane.json",
+                                 "--figures", case / "jinjar_ppp.json",
+                                 "--lane-chains", case / "scan_chains_long.json",
+                                 "--top-chains", case / "scan_chains_long.json")
+        self.assertEqual(code, 1, output)
+        for name in ("decap/ppp_lane", "spare_inputs/ppp_lane", "spare_reach/ppp_lane", "routing_layers/ppp_lane",
+                     "routing_layers/jinjar_ppp", "channels/jinjar_ppp", "taps/VSS/north", "scan_chains/ppp_lane"):
+            self.assertIn(f"FAIL {name}:", output)
+        self.assertIn("PASS taps/VDD/north", output)
+
+
+class IrTest(unittest.TestCase):
+    def test_combined_drop_fails(self):
+        case = CASES / "ir"
+        code, output = run_check("check_ir.py", "--ppp-lane", case / "ppp_lane_report.json",
+                                 "--jinjar-ppp", case / "jinjar_ppp_report.json")
+        self.assertEqual(code, 1, output)
+        self.assertIn("FAIL drop/VDD: 2.062%", output)
+        self.assertIn("PASS drop/VSS: 1.625%", output)
+
+    def test_missing_rail_fails(self):
+        case = CASES / "ir"
+        code, output = run_check("check_ir.py", "--ppp-lane", case / "ppp_lane_report.json",
+                                 "--jinjar-ppp", case / "jinjar_ppp_no_vss.json")
+        self.assertEqual(code, 1, output)
+        self.assertIn("has no drop for VSS", output)
+
+
+class ScanShiftTest(unittest.TestCase):
+    def test_short_chain_fails(self):
+        case = CASES / "scan"
+        with tempfile.TemporaryDirectory() as folder:
+            code, output = run_check("scan_shift.py", "--netlist", case / "scan_case.v", "--top", "scan_case",
+                                     "--chains", case / "scan_chains.json", "--out", folder)
+        self.assertEqual(code, 1, output)
+        self.assertIn("PASS chain/scan_out[0]", output)
+        self.assertIn("FAIL chain/scan_out[1]", output)
+
+
+class XpropTest(unittest.TestCase):
+    def test_unreset_valid_fails(self):
+        case = CASES / "xprop"
+        with tempfile.TemporaryDirectory() as folder:
+            code, output = run_check("xprop.py", "--skip-rtl", "--netlist", case / "ppp_lane.sv",
+                                     "--netlist", case / "jinjar_ppp.sv", "--out", folder)
+        self.assertEqual(code, 1, output)
+        self.assertIn("FAIL netlist/rec_valid", output)
+        self.assertIn("PASS netlist/rp_ack", output)
+
+
+if __name__ == "__main__":
+    unittest.main()
