@@ -193,6 +193,9 @@ def check_common(level, data, settings, report, before_stitching):
                      if supply["open_pins"] or not supply["grid_connected"]]
     report.item("supplies", not open_supplies, ", ".join(open_supplies) or "VDD and VSS connected")
 
+    report.item("unconstrained endpoints", data["unconstrained_endpoints"] == 0,
+                f"{data['unconstrained_endpoints']}, besides {data['open_scan_inputs']} open scan inputs")
+
     plan = PLAN[level]
     max_signal = settings["max_signal_layer"]
     high_pins = [pin["name"] for pin in data["pins"]
@@ -225,6 +228,18 @@ def check_common(level, data, settings, report, before_stitching):
                     f"{counted} of {data['cells']['scan_flops']} scan flops; over {MAX_CHAIN}: {long_chains}")
 
 
+def check_logs(folder, report):
+    logs = sorted(folder.glob("*.log"))
+    unmatched = [f"{log.name}: {line.strip()}" for log in logs
+                 for line in log.read_text(errors="replace").splitlines()
+                 if re.search(r"\[WARNING STA-\d+\].*not found", line)]
+    if not logs:
+        report.item("constraints match", False, f"no stage logs in {folder}")
+    else:
+        report.item("constraints match", not unmatched,
+                    "; ".join(unmatched[:3]) or f"no unmatched name in {len(logs)} stage logs")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(PLAN))
@@ -247,6 +262,7 @@ def main():
         else:
             check_top(data, settings, report)
         check_common(args.level, data, settings, report, args.before_scan_stitching)
+        check_logs(json_path.parent / "logs", report)
     except (OSError, ValueError, KeyError, IndexError, TypeError, json.JSONDecodeError) as error:
         print(f"FAIL check_floorplan could not run: {error!r}")
         return 1
