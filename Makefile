@@ -34,12 +34,19 @@ bench:
 include flow.mk
 
 # constraints and taps before routing
-signoff-early: place-ppp_lane synth-jinjar_ppp
-	signoff run -j $(JOBS) signoff/ppp_lane.toml --early build/flow/ppp_lane/3_place.odb
-	signoff run -j $(JOBS) signoff/jinjar_ppp.toml --early build/flow/jinjar_ppp/1_synth.v
+.PHONY: early-ppp_lane early-jinjar_ppp
+signoff-early: early-ppp_lane early-jinjar_ppp
+
+early-ppp_lane: place-ppp_lane
+	signoff run -j $(JOBS) signoff/ppp_lane.toml --early build/flow/ppp_lane/3_place.odb --out build/signoff/ppp_lane.early
+
+# The top is judged on its synthesised netlist, since CI does not place it.
+early-jinjar_ppp: synth-jinjar_ppp
+	signoff run -j $(JOBS) signoff/jinjar_ppp.toml --early build/flow/jinjar_ppp/1_synth.v --out build/signoff/jinjar_ppp.early
 
 ci:
 	bash scripts/ci.sh
 
 clean:
 	rm -rf build/*
+include checks.mk
