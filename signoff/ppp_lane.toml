@@ -9,6 +9,10 @@ gds = "build/flow/ppp_lane/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the lane is tested inside the top's bench, whose FIFO holds this macro
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # lane ports: registered on both sides of the channel, 4.0 ns outside share
 [[timing.port]]
 name = "*"
