@@ -21,6 +21,30 @@ gds = "build/flow/ppp_lane/6_final.gds"
 lib = { slow = "build/flow/ppp_lane/ppp_lane_slow.lib", typical = "build/flow/ppp_lane/ppp_lane_typ.lib", fast = "build/flow/ppp_lane/ppp_lane_fast.lib" }
 report = "build/signoff/ppp_lane"
 
+# scan ports in every mode, against the clock of their chain
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# in shift both clocks run at 40 ns, and the functional ports keep their budgets
+[[timing.port]]
+name = "bf*"
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "rp_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jinjar_ppp.sdc"]
