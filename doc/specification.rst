@@ -475,3 +475,76 @@ Sizes
 
 ``CORDIC_STAGES`` is set after the first synthesis to bring the placed total of
 four lanes and the top nearest 77,000 cells.
+
+Floorplan
+---------
+
+The die is a rectangle 1.3 times as wide as it is tall. The four lanes stand
+two by two about a north to south spine: ``u_lane0`` (NW) is R0, ``u_lane2``
+(NE) is mirrored about the spine (MY), and the south pair are the north pair
+mirrored about the centre line (``u_lane1`` MX, ``u_lane3`` R180). Every lane
+has its ports on its spine edge near the centre line, so the four port regions
+meet at the centre of the die beside the hub. The channels between the north
+and south lanes are at most 40 um wide. The beamformer inputs are on the west
+edge, the record port on the east edge, clocks, resets and the register port
+on the north edge at the spine, and the test ports on the south edge.
+
+A lane's utilisation is 52%, counted as standard cells (decap and spares
+included, filler excluded) plus the four macros, over the lane's core. Inside a
+lane the macros form a column on the outer edge in two facing pairs, with the
+read capture flops and accumulate slices in the channel between each pair. The
+two FIFO macros are turned by 90 degrees and stand north and south of the hub,
+with their pins facing west into the open spine.
+
+The lane's core follows from its measured cell area, and the die from the lane.
+The derivation, with the figures of the current netlist, is in Jinjar-PPP
+physical design, section Floorplan. The outline that results from the netlist
+at the end of placement is 3626.88 x 2789.64 um.
+
+Clocks
+------
+
+``clk`` enters at the north edge of the spine, and a trunk runs down the spine
+to the centre, where one balanced branch drives the four lane clock pins. The
+insertion delay to every flop and macro clock pin, through the hierarchy, is at
+most 5.1 ns, and the skew between them within 0.7 ns, so that the block matches
+the beamformer and the aggregator on the shared tree. The plan is about 1.5 ns
+from the clock port to a lane's clock pin and at most 2.5 ns inside a lane.
+Macro clock pins lead the registers by about 0.4 ns, which gives the read data
+more time and covers the macros' input hold of 0.85 to 1.05 ns at the slow
+corner. ``reg_clk`` has its own small tree in the register block. A path
+between ``clk`` and ``reg_clk`` is bounded by a maximum delay of one ``clk``
+period and is safe through the handshake, which holds the data stable while
+the qualifying level crosses.
+
+Power
+-----
+
+Both rails enter at five TopMetal2 taps each on the north and on the south
+edge. The top grid therefore runs north to south: TopMetal2 straps from the
+north to the south margin over the lanes' TopMetal1 straps, and TopMetal1
+collector bars in the north and south margins that join each tap to every
+strap of its rail. A lane's grid is Metal1 rails, Metal5 straps across the
+macros' Metal4 supply pins, and TopMetal1 straps, which are the lane's supply
+pins. The static IR-drop limit of 2% at 1.25 times the peak-workload power is
+1.6% at the workload power, which is shared as 0.6% in a lane and 1.0% at the
+top, since the drops of the two levels add.
+
+Decap is at least 3% of the standard-cell area in each lane and at the top,
+placed before detailed routing. Spare-cell groups make up 2% of the cell area,
+with their inputs tied, and every flop lies within 150 um of one.
+
+Test
+----
+
+Every flop is on a scan chain of at most 400 flops. A chain stays in one clock
+domain and one level, and the lanes' chains go straight to top-level scan
+ports: chains 8L to 8L+7 are lane L's, 32 to 38 the top's ``clk`` domain and
+39 the ``reg_clk`` domain. ``test_mode`` bypasses the reset synchronisers, so
+that scan controls every reset from the pins, and enables the clock gate.
+
+Memory BIST runs a March C- test with both solid backgrounds over all 18
+macros at 120 MHz through their BIST ports: every lane's four macros in
+parallel, and both FIFO macros. It is started from the register port while
+``CTRL.ENABLE`` is 0 and no dump is pending, and its pass and fail bits are
+read back there. The lanes run their clear sweep after BIST.
