@@ -70,3 +70,5 @@ Records
   registered partial products (lane-place-1 to lane-place-2).
 - ``top-place.rst``: the top's first placement, whose worst paths are the FIFO
   read data into enabled capture flops.
+- ``cordic-stages.rst``: the cell count at the first synthesis and the choice
+  of ``CORDIC_STAGES``.
