@@ -32,6 +32,7 @@ bench:
 	done
 
 include flow.mk
+include flow_top.mk
 
 # constraints and taps before routing
 .PHONY: early-ppp_lane early-jinjar_ppp
@@ -50,3 +51,26 @@ ci:
 clean:
 	rm -rf build/*
 include checks.mk
+
+# hand-off views of both levels
+VIEWS := build/views
+.PHONY: views
+views: final-ppp_lane views-ppp_lane final-jinjar_ppp
+	mkdir -p $(VIEWS)
+	cp build/flow/ppp_lane/6_final.gds $(VIEWS)/ppp_lane.gds
+	cp build/flow/ppp_lane/views/ppp_lane.lef build/flow/ppp_lane/views/ppp_lane_*.lib $(VIEWS)/
+	cp build/flow/jinjar_ppp/6_final.gds $(VIEWS)/jinjar_ppp.gds
+	for level in ppp_lane jinjar_ppp; do \
+	  cp constraints/$$level.sdc $(VIEWS)/$$level.sdc; \
+	  cp build/signoff/$$level/layout/final.v $(VIEWS)/$$level.v 2>/dev/null || echo "no final netlist of $$level yet: run make signoff"; \
+	  cp build/signoff/$$level/parasitics/*.spef $(VIEWS)/ 2>/dev/null || echo "no SPEF of $$level yet: run make signoff"; \
+	done
+
+# every level from a clean checkout to GDS, then sign-off and the project checks
+.PHONY: signoff
+signoff: final-ppp_lane views-ppp_lane
+	signoff run -j $(JOBS) signoff/ppp_lane.toml
+	$(MAKE) final-jinjar_ppp
+	signoff run -j $(JOBS) signoff/jinjar_ppp.toml
+	$(MAKE) own-checks
+	$(MAKE) views

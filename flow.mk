@@ -10,7 +10,10 @@ TOP_RTL ?= $(addprefix $(CURDIR)/rtl/common/,ppp_sram_2p.sv ppp_clock_gate.sv pp
 	$(wildcard $(CURDIR)/rtl/top/*.sv)
 export LANE_RTL TOP_RTL
 
-FLOW_SCRIPTS := $(wildcard $(CURDIR)/flow/scripts/*.tcl)
+# Only the scripts up to placement count for the floorplan stamp, so that a
+# change in a later stage does not rerun the floorplan.
+FLOW_SCRIPTS := $(addprefix $(CURDIR)/flow/scripts/,load.tcl scan_replace.tcl floorplan.tcl \
+	macro_place.tcl pin_place.tcl pdn.tcl pdn_top.tcl place.tcl report_place.tcl)
 LANE_DIR := $(FLOW_BUILD)/ppp_lane
 TOP_DIR := $(FLOW_BUILD)/jinjar_ppp
 LANE_VIEWS := $(LANE_DIR)/ppp_lane.lef $(LANE_DIR)/ppp_lane_slow.lib \
@@ -88,8 +91,55 @@ $(LANE_VIEWS) &: $(LANE_DIR)/3_place.odb
 	$(call stage,ppp_lane,abstract,PPP_CORNER=fast PPP_ABSTRACT=1,abstract_fast)
 	$(call stage,ppp_lane,abstract,PPP_CORNER=typ PPP_ABSTRACT=1,abstract_typ)
 
-check-floorplan: $(LANE_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py ppp_lane --before-scan-stitching
+check-floorplan: $(LANE_DIR)/4_0_scan.odb
+	python3 scripts/check_floorplan.py ppp_lane
+
+# lane from placement to hand-off views
+.PHONY: scan-ppp_lane cts-ppp_lane route-ppp_lane final-ppp_lane views-ppp_lane
+LANE_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_SRAM_NAME := RM_IHPSG13_1P_512x64_c2_bm_bist
+# bit-cell kit cells that the SRAM layout leaves empty, as the platform allows
+LANE_SRAM_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+LANE_FINAL_VIEWS := $(addprefix $(LANE_DIR)/views/,ppp_lane.lef ppp_lane_slow.lib ppp_lane_fast.lib ppp_lane_typ.lib)
+
+scan-ppp_lane: $(LANE_DIR)/4_0_scan.odb
+cts-ppp_lane: $(LANE_DIR)/4_cts.odb
+route-ppp_lane: $(LANE_DIR)/5_route.odb
+final-ppp_lane: $(LANE_DIR)/6_final.gds
+views-ppp_lane: $(LANE_FINAL_VIEWS)
+
+$(LANE_DIR)/4_0_scan.odb: $(LANE_DIR)/3_place.odb $(CURDIR)/flow/scripts/scan_stitch.tcl
+	$(call stage,ppp_lane,scan_stitch)
+
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/4_0_scan.odb $(CURDIR)/flow/scripts/cts.tcl
+	$(call stage,ppp_lane,cts)
+
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/4_cts.odb $(addprefix $(CURDIR)/flow/scripts/,decap_spares.tcl global_route.tcl detail_route.tcl)
+	$(call stage,ppp_lane,decap_spares)
+	$(call stage,ppp_lane,global_route)
+	$(call stage,ppp_lane,detail_route)
+	cp $(LANE_DIR)/5_2_route.odb $@
+
+$(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_route.odb $(CURDIR)/flow/scripts/final.tcl
+	$(call stage,ppp_lane,final)
+
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(LANE_DIR)/klayout.lyt --reference-dir $(LANE_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE_SRAM)/lef/$(LANE_SRAM_NAME).lef
+	cd $(LANE_DIR) && GDS_ALLOW_EMPTY='$(LANE_SRAM_EMPTY)' /usr/bin/time -f "gds: %e s, %M kB" -o logs/gds.time \
+	  klayout -zz -rd design_name=ppp_lane -rd in_def=6_final.def -rd out_file=6_final.gds \
+	  -rd tech_file=klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd seal_file="" \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(LANE_SRAM)/gds/$(LANE_SRAM_NAME).gds" \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 && cat logs/gds.time
+
+# Hand-off views of the routed lane, one corner per session, because a session
+# with several corners gives the fast view the slow clock-to-output.
+$(LANE_FINAL_VIEWS) &: $(LANE_DIR)/6_final.odb
+	mkdir -p $(LANE_DIR)/views
+	$(call stage,ppp_lane,abstract,PPP_CORNER=slow PPP_ABSTRACT=1 PPP_VIEW_SOURCE=6_final.odb,views_slow)
+	$(call stage,ppp_lane,abstract,PPP_CORNER=fast PPP_ABSTRACT=1 PPP_VIEW_SOURCE=6_final.odb,views_fast)
+	$(call stage,ppp_lane,abstract,PPP_CORNER=typ PPP_ABSTRACT=1 PPP_VIEW_SOURCE=6_final.odb,views_typ)
 
 clean-flow-ppp_lane:
 	rm -rf $(LANE_DIR)

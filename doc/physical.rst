@@ -88,19 +88,24 @@ other across a shared channel:
      - flush with the north core edge, pins south
    * - ``u_acc_a``
      - MX
-     - 60 um channel below ``u_hist``, pins north
+     - 120 um channel below ``u_hist``, pins north
    * - ``u_acc_b``
      - R0
      - 10 um below ``u_acc_a``, back to back, pins south
    * - ``u_acc_c``
      - MX
-     - 60 um channel below ``u_acc_b``, pins north
+     - 120 um channel below ``u_acc_b``, pins north
 
 A channel holds the read capture flops of its two macros (128 scan flops) and
 their accumulate slices and access logic, about 27,000 um\ :sup:`2` after
 synthesis and up to 33,000 um\ :sup:`2` with placement growth. At 70% local
-density over the 784 um length of the macros this needs 60 um, so the channels are
-60 um wide, rounded up to whole rows (61.92 um). The capture flops then sit
+density over the 784 um length of the macros this needs 60 um. The column
+stands on the west core edge and the macros block Metal1 to Metal4, so the
+east mouth of a channel is its only way out, on Metal3 and Metal5. At 60 um
+the mouths had about 290 tracks for 304 (north) and 401 (south) nets that
+leave the channel, and global routing overflowed. The channels are therefore
+120 um wide, rounded up to whole rows (122.40 um), which still fits the
+column into the core. The capture flops then sit
 next to the read data pins, which have only about 1.0 ns left after the 6.48
 ns clock-to-output at the slow corner. Each macro has a 4 um halo on every
 side, where rows are cut. The sample pipeline, the multipliers and the control
@@ -443,7 +448,7 @@ every item holds:
      - lane within 50% to 54%, as counted above
    * - channel widths
      - top channels between north and south lanes at most 40 um; lane
-       channels between facing macros at their planned 60 um, within one row
+       channels between facing macros at their planned 120 um, within one row
    * - keep-outs
      - every macro has a halo on all four sides
    * - pin sides
@@ -461,4 +466,501 @@ every item holds:
      - at most 400 flops a chain, every scan flop on a chain
 
 Before the chains are stitched the scan item fails, unless the caller passes
-``--before-scan-stitching``, which reports it as skipped.
+``--before-scan-stitching``, which reports it as skipped. The scan stage
+writes ``floorplan.json`` again after stitching, so ``make check-floorplan``
+and CI run the check on the stitched lane without the option.
+
+Lane back end
+-------------
+
+The lane is taken from the placed database through scan stitching, the clock
+tree, decap and spare cells, routing and fill to a GDS that holds the SRAM
+layouts. Each stage is one script in ``flow/scripts`` and one OpenROAD
+session with 4 threads, and saves a database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Stage
+     - Database
+     - Work
+   * - ``scan_stitch``
+     - ``4_0_scan.odb``
+     - chains stitched by location, port buffers, ``scan_chains.json`` and a
+       new ``floorplan.json``
+   * - ``cts``
+     - ``4_1_cts_tree.odb``, ``4_cts.odb``
+     - register tree, macro clock buffers, SDC read again with the tree,
+       setup and hold repair at both corners
+   * - ``decap_spares``
+     - ``5_0_decap_spares.odb``
+     - spare groups, decap
+   * - ``global_route``
+     - ``5_1_grt.odb``
+     - global routing, repair at both corners, antenna repair
+   * - ``detail_route``
+     - ``5_2_route.odb``, ``5_route.odb``
+     - detailed routing, antenna repair rounds
+   * - ``final``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.v``
+     - filler, reports with extracted parasitics
+   * - GDS
+     - ``6_final.gds``
+     - KLayout merge of the DEF with the cell and SRAM layouts
+   * - ``abstract``
+     - ``views/ppp_lane.lef``, ``views/ppp_lane_{slow,fast,typ}.lib``
+     - hand-off views of the routed lane, one corner per session
+
+The make targets are ``scan-ppp_lane``, ``cts-ppp_lane``,
+``route-ppp_lane``, ``final-ppp_lane`` and ``views-ppp_lane``. The early
+views of ``abstract-ppp_lane`` are still written from the placed lane, so
+that the top can start before the lane is routed.
+
+Scan chains
+~~~~~~~~~~~
+
+The RTL declares ``scan_in[7:0]`` and ``scan_out[7:0]``, with the outputs
+tied low, and the flow stitches one chain between each pair. Every scan flop
+is clocked by the rising edge of ``clk``, so a chain needs no lockup latch.
+The flops are ordered along a serpentine through bands of 30.24 um (eight
+rows), starting at the south edge where the scan ports are, and the path is
+cut into eight equal parts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Scan flops
+     - 2,205
+   * - Chains
+     - 8, of 276 flops (the last of 273)
+   * - Longest allowed
+     - 400 flops
+   * - Added cells
+     - one ``sg13g2_buf_4`` on every scan input and output, the 8 ties of
+       ``scan_out`` removed
+
+A chain must never end on the first stage of a synchroniser, because the
+path from its last flop to ``scan_out`` is not cut by case analysis and the
+crossing check would then see a stage with two loads. Flops whose names
+match ``*meta*`` or ``*sync*`` are kept off the ends of the chains. The lane
+has no synchroniser at present. The chain lists are written to
+``build/flow/ppp_lane/scan_chains.json``, and ``floorplan.json`` is written
+again after stitching, so that ``scripts/check_floorplan.py`` follows each
+chain from its ``scan_in`` port. The flow SDC leaves ``scan_en`` free, so the
+shift paths get hold repair.
+
+Clock tree
+~~~~~~~~~~
+
+The register tree is built by the OpenROAD tree builder from ``clk`` with
+``sg13g2_buf_8`` and ``sg13g2_buf_16``, sink clusters of at most 8 (the
+Liberty fanout limit binds the tree too) within 60 um, and a buffer at least
+every 100 um on the trunk. The macro clock pins (``A_CLK`` and
+``A_BIST_CLK``) are taken off the net before the tree is built, because the
+builder would balance them with the registers. After the tree, each macro
+gets its own ``sg13g2_buf_8`` beside its clock pins, driven from the tree net
+within 600 um whose arrival brings the pin closest to 0.4 ns ahead of the
+mean register arrival. The arrival is measured and the tap corrected up to
+four times. The SDC is then read again with ``::clock_tree_built`` set to 1,
+and the design is repaired for setup and hold with both corners loaded.
+
+The figures below are from ``4_cts.odb`` with estimated wires, after repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Mean arrival at the registers
+     - 2.117 ns
+     - 1.136 ns
+   * - Earliest, latest register
+     - 1.907, 2.362 ns
+     - 1.017, 1.349 ns
+   * - Macro clock pins ahead of the mean (before repair)
+     - 0.29 to 0.45 ns
+     -
+   * - Tree buffers, dummy loads
+     - 482, 191
+     -
+   * - Buffers on a path
+     - 11 to 12
+     -
+   * - Hold buffers inserted
+     - 137
+     -
+
+The insertion is under 2.5 ns and the registers' arrivals spread over
+0.455 ns at the slow corner, inside the 0.7 ns of the clock plan.
+``report_clock_skew`` reads more (0.91 ns), because it counts the macro pins
+as sinks. ``u_hist`` leads by only 0.29 ns, because no tree net within 600 um
+of its clock pins gives an earlier arrival.
+
+Decap and spare cells
+~~~~~~~~~~~~~~~~~~~~~
+
+Decap and spare cells are placed before global routing, so that detailed
+routing is clean around them. Filler at the end is plain
+``sg13g2_fill_*`` without decap, because decap added after routing can
+break M1.b.
+
+Spare cells come in units of one ``sg13g2_tielo`` and gates with eight
+inputs at most, so that the tie cell keeps the fanout limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Cells
+   * - A
+     - ``sg13g2_tielo``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+       ``sg13g2_a21oi_2``, ``sg13g2_inv_4``
+   * - B
+     - ``sg13g2_tielo``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1``,
+       ``sg13g2_and2_2``, ``sg13g2_buf_4``
+
+Group sites are chosen by walking the flops and opening a group wherever no
+group lies within 140 um, so every flop is within 150 um of a group after
+legalisation. Each group holds enough units for the spares to reach 2% of
+the cell area. Every input of a spare is tied low, and the cells and their
+tie nets are ``dont_touch``. The spares hold no flop, because a spare flop
+would be an unclocked register in every mode.
+
+Decap is inserted by ``insert_decap`` at the places of highest static drop
+from ``analyze_power_grid``. The command fills to a total capacitance, so each
+decap cell is given its area in place of its capacitance, and the target then
+reads as 3% of the cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Cell area after the tree (no decap, spares or filler)
+     - 436,256 um\ :sup:`2`
+   * - Decap
+     - 1,145 cells, 13,084 um\ :sup:`2` (3.0%)
+   * - Spare groups
+     - 37, of two units each
+   * - Spare cells
+     - 740 (ties included), 8,996 um\ :sup:`2` (2.1%)
+   * - Farthest flop from the centre of a group
+     - 138.1 um
+
+Routing
+~~~~~~~
+
+Signals are routed on Metal2 to Metal5. The tracks are at 0.48 um (x) and
+0.42 um (y) on Metal1 to Metal5, on the cells' grid. Global routing reduces
+the capacity of each layer as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Layer
+     - Adjustment
+   * - Metal2
+     - 0.3
+   * - Metal3
+     - 0.15
+   * - Metal4, Metal5
+     - 0.1
+
+Metal3 and Metal5 are kept almost whole, because the channel mouths carry
+all nets between a channel and the rest of the lane on these two layers. The
+non-default rules of the clock nets are taken off before global routing,
+because with them the router loops on congestion and drops the rule from one
+clock net at a time. Antennas are repaired after global routing (5
+iterations, 10% ratio margin) and after detailed routing (2 rounds at most).
+
+The figures below are from the slow corner with 5% OCV and 0.25 ns setup
+uncertainty, with propagated clocks and parasitics estimated from the global
+routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - After global routing and repair
+   * - Overflow (edges)
+     - 506, of which 477 on Metal4
+   * - Setup WNS, TNS
+     - +0.010 ns, 0 ns
+   * - Hold WNS (fast corner)
+     - +0.060 ns
+   * - Wire length
+     - 1,938,232 um
+   * - Nets over the antenna ratio
+     - 128
+   * - Cells, area (no decap or filler)
+     - 33,452, 448,795 um\ :sup:`2`
+
+The overflow left after global routing comes from nine nets between the north
+channel and cells that placement put into the south channel, which the router
+takes through ``u_acc_a`` and ``u_acc_b``.
+
+Detailed routing ran four iterations (``droute_iterations`` of 3 counts from
+0) and left 1,300 markers (843 Metal4 shorts, 157 Metal4 spacing, 80 and 49
+on Metal2, 45 Via4 cut spacing), with 127 nets over the antenna ratio and no
+antenna round. The wire length is 1,474,750 um with 206,725 vias. The lane
+is not yet clean: the record ``runs/lane-route.rst`` gives the causes and the
+settings for the next run, and sign-off lists the misses.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views-ppp_lane`` writes the lane's abstract and timing views from
+``6_final.odb`` into ``build/flow/ppp_lane/views``. Each Liberty view is
+written in its own session with only its corner loaded, because with several
+corners loaded the fast view gets the slow corner's clock to output. The
+session reads the SDC with ``PPP_ABSTRACT`` set to 1, which leaves the clock
+port's driving cell out of the arcs, and with ``::clock_tree_built`` set to
+1, so that the arcs include the lane's own tree. Parasitics are extracted
+with the platform's rules. The LEF is written at the slow corner's session,
+with the occupied layers bloated into whole obstructions.
+
+Top level
+---------
+
+The top is taken from ``3_place.odb`` through scan stitching, the clock tree,
+decap and spares, and routing by its own stage scripts
+(``flow/scripts/top_*.tcl``). They read the same settings file as the
+placement, ``flow/jinjar_ppp/settings.tcl``, and every stage saves a database
+in ``build/flow/jinjar_ppp``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Stage
+     - Database
+     - Work
+   * - ``top_scan``
+     - ``4_0_scan.odb``, ``scan_chains.json``
+     - lane chains checked against their ports, top chains stitched
+   * - ``top_cts``
+     - ``4_1_cts_tree.odb``, ``4_cts.odb``
+     - tree, balance to the lanes, FIFO clock lead, setup and hold repair
+   * - ``top_decap_spares``
+     - ``5_0_decap_spares.odb``
+     - lane boundary diodes, spares, decap
+   * - ``top_global_route``
+     - ``5_1_grt.odb``
+     - global route, repair, antennas
+   * - ``top_detail_route``
+     - ``5_2_route.odb``, ``5_route.odb``
+     - detailed route and antenna repair
+   * - ``top_final``
+     - ``6_final.odb``, ``6_final.gds``
+     - fill, netlists, extraction, GDS with the lane and SRAM GDS merged
+
+The make targets are ``scan-jinjar_ppp``, ``cts-jinjar_ppp``,
+``route-jinjar_ppp`` and ``final-jinjar_ppp`` in ``flow_top.mk``.
+
+Lane views
+~~~~~~~~~~
+
+The top is timed with the lane's Liberty views. The views written from the
+placed lane have ideal clocks, so their clock tree path is zero and a tree
+balanced to them would clock the lanes' registers about 2.1 ns after the top's.
+Until the routed lane's views exist (``build/flow/ppp_lane/views``), the top
+therefore reads views that ``top_lane_view.tcl`` writes from the lane's clock
+tree database (``4_cts.odb``), with wires estimated from placement. These give
+a clock tree path on ``clk`` of 2.11 ns at the slow corner and 1.26 ns at the
+fast corner. The layout view stays the placed lane's LEF, since the pins do not
+move after placement.
+
+Scan
+~~~~
+
+The 32 lane chains are joined to the top ports by the RTL. The scan stage
+follows each lane pin through the port buffers and stops unless lane L's
+``scan_in[k]`` and ``scan_out[k]`` reach ports ``8L+k``. The top's own flops
+are stitched in the order of a serpentine through bands of 30.24 um, region by
+region (spine, west margin, east margin), so a chain crosses a lane channel
+only where it changes region. A synchroniser's first stage (``*/meta$_*``)
+never ends a chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - Chains
+     - Clock
+     - Flops a chain
+     - Limit
+   * - 0 to 31
+     - ``clk``
+     - lane's own
+     - 400
+   * - 32 to 38
+     - ``clk``
+     - 655
+     - 400, missed
+   * - 39
+     - ``reg_clk``
+     - 71
+     - 400
+
+The top has 4,585 ``clk`` flops, and the interface gives that domain seven
+chains, so at most 2,800 flops fit within the limit of 400. The stage stitches
+the seven chains regardless and prints a warning for each. Meeting the limit
+needs twelve ``clk`` chains, which is five scan ports more than the interface
+has. The chain report ``scan_chains.json`` lists each chain's flops with the
+names of the netlist (no escapes), and the lane chains with their ports.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder takes the lanes' clock pins as macro sinks with the
+insertion of their view, and the top's registers as the register tree. The
+FIFO macro clock pins are taken off the tree first and hung afterwards on a
+buffer of their own for each port, tapped from the tree net that gives them
+the 0.4 ns lead on the registers' mean arrival. The tree builder balances the
+gated branch of the moment engine coarsely, and leaves it about 0.5 ns early.
+The stage therefore puts a chain of ``sg13g2_buf_16`` behind the clock gate,
+one for each 0.13 ns that the gated flops lie below the lanes' mean flat
+arrival. A leaf buffer whose flops are more than 0.2 ns late takes its input
+from an earlier buffer of its own branch within 500 um, and buffers left
+without load are removed.
+
+After the tree the SDC is read again with ``::clock_tree_built`` set to 1, so
+that the port delays follow the registers' mean arrival, and setup and hold
+are repaired at both corners.
+
+The tree on the current floorplan clocks the lane pins at 1.49 to 1.77 ns and
+the top's registers at a mean of 3.78 ns, all at the slow corner. With the
+view's insertion the lanes' registers lie at 3.60 to 3.88 ns, and the FIFO
+macro clock pins lead the registers by 0.40 to 0.43 ns. The latest top
+register is clocked at 4.78 ns, inside the insertion limit of 5.1 ns. The
+top's registers spread from 3.30 to 4.78 ns, which is over the skew limit of
+0.7 ns. The late end (597 flops after 4.0 ns) is the input stage in the west
+margin and parts of the distributor and the engine, whose branches cross the
+west channel or reach the spine's corners on long wires.
+
+The tree builder's own wire repair leaves clock wires of about 1 mm. The
+global router detoured one of them around the congested mouth of the west
+channel, which loaded one buffer with 0.85 pF and delayed the input stage's
+clock by 3.5 ns. ``repair_clock_nets -max_wire_length 300`` after the tree
+splits such wires (115 buffers on 49 nets).
+
+FIFO placement
+~~~~~~~~~~~~~~
+
+The FIFO macros stand 450 um north and south of the die centre
+(``hub_half_height``), not 120 um as first placed. An east lane's ports lie on
+its spine edge up to 390 um from the die centre, and at 120 um the FIFO
+macros' backs stood 8 um from 270 um of that span. Global routing then forced
+3,318 overflows through the lanes next to the ports. At 450 um the port spans
+are clear, with 60 um left for the pins to escape.
+
+Decap and spares
+~~~~~~~~~~~~~~~~
+
+Before global routing the stage places the lane boundary diodes, the spares
+and the decap, as the lane does:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Current database
+   * - Lane boundary diodes (``sg13g2_antennanp``)
+     - 1,464, one beside each lane input pin and each gate that a lane drives
+   * - Spare groups
+     - 59 groups within 140 um of every flop, 1,180 cells, 14,345 um\ :sup:`2`
+       (2.4% of the cell area)
+   * - Decap
+     - 18,683 um\ :sup:`2` (3.03% of the cell area before decap)
+
+The lane abstract has no antenna values, so the router's own antenna check
+cannot see a long top net that ends on a lane pin. The diodes are there for
+that case, and the stricter antenna deck is the only check that sees them in
+the merged GDS.
+
+Routing
+~~~~~~~
+
+Signals and clocks route on Metal2 to TopMetal1, and TopMetal2 carries supply
+only. The global route adjustments are 0.3 on Metal2, 0.15 on Metal3 and 0.1
+above. The global route stage reads the database of the decap and spares stage
+afresh, because in the session that had made them by odb, ``repair_design``
+stopped with EST-0104 (inconsistent parasitics state). It then repairs design
+rules, setup and hold on the routed parasitics, with incremental routing after
+each repair, and inserts antenna diodes. Repair buffers can land over a lane,
+so legalisation after repair may move a cell up to 1,000 um.
+
+Results
+~~~~~~~
+
+The figures are at the slow corner for setup and at both corners for hold,
+with the lane views from the lane's clock tree database (estimates). The
+``func`` mode has ``test_mode`` and ``scan_en`` at 0, and the ``flow`` mode
+leaves them free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - placed (top-place-3)
+     - clock tree (top-cts-4)
+     - global route (top-grt-6)
+   * - Setup WNS, ``func``
+     - +0.24 ns (ideal clocks)
+     - +0.24 ns
+     - not run
+   * - Hold WNS, ``func``
+     - not judged
+     - +0.04 ns
+     - not run
+   * - Setup WNS, ``flow``
+     - 0 ns
+     - -0.89 ns
+     - -0.64 ns after repair
+   * - Hold WNS, ``flow``
+     - not judged
+     - +0.06 ns
+     - -4.32 ns before repair
+   * - Overflow
+     - not run
+     - not run
+     - 0
+   * - Run time (4 threads)
+     - 464 s
+     - 204 s
+     - stopped in hold repair after 26 min
+
+The ``flow`` mode misses at the clock tree are paths from ``test_mode`` into
+the ``reg_clk`` registers. Their input delay counts from the ``clk``
+registers' mean arrival (3.78 ns) while the ``clk`` to ``reg_clk`` bound of
+8.333 ns ignores the clock latency at the end, which leaves a static test
+input about 2.5 ns to cross the die. Sign-off holds ``test_mode`` by case
+analysis and does not see them, but repair spends buffers on them.
+
+Open items
+~~~~~~~~~~
+
+- The top's ``clk`` chains hold 655 flops, over the limit of 400, until the
+  interface has twelve top ``clk`` chains.
+- The top's registers spread over 1.5 ns, so the flat skew limit of 0.7 ns is
+  missed. The lane alone spreads its registers and macros over 0.8 ns.
+- Before repair, global routing leaves data nets through the west channel
+  with slews up to 11.8 ns, and hold repair on the routed parasitics did not
+  finish. Detailed routing, fill and the GDS are not run, and
+  ``top_detail_route.tcl`` and ``top_final.tcl`` have not been run yet.
+- The layout view of the lane is the placed lane's LEF, and its timing views
+  come from its clock tree database. Both are replaced by the routed lane's
+  views once they exist, after which the clock tree and the route must run
+  again.

@@ -62,6 +62,87 @@ completeness. Area is the standard-cell area of the level without macros.
      - not run
      - 523,897
      - 72fcc14
+   * - lane-route-1
+     - ppp_lane
+     - global route, 60 um channels
+     - -4.69
+     - not read
+     - 0.01
+     - 5,963
+     - not run
+     - 436,256
+     - uncommitted
+   * - lane-route-2
+     - ppp_lane
+     - global route, 120 um channels, after repair
+     - 0.010
+     - 0.00
+     - 0.060
+     - 506
+     - not run
+     - 448,795
+     - uncommitted
+   * - lane-route-4
+     - ppp_lane
+     - detailed route, 4 iterations
+     - not read
+     - not read
+     - not read
+     - 506
+     - 1,300 router markers
+     - 448,795
+     - uncommitted
+   * - lane-signoff-1
+     - ppp_lane
+     - sign-off, extracted
+     - -1.040
+     - -1.47
+     - -0.046
+     - 506
+     - 217
+     - 448,795
+     - uncommitted
+
+   * - top-place-3
+     - jinjar_ppp
+     - global placement, FIFO macros 450 um from the centre
+     - 0.000
+     - 0.00
+     - -0.356
+     - not run
+     - not run
+     - 523,870
+     - COMMIT
+   * - top-cts-4
+     - jinjar_ppp
+     - clock tree
+     - +0.24 (func), -0.89 (flow)
+     - 0.00 (func), -70.2 (flow)
+     - +0.04
+     - not run
+     - not run
+     - 595,582
+     - COMMIT
+   * - top-grt-1
+     - jinjar_ppp
+     - global route probe, FIFO macros 120 um from the centre
+     - not run
+     - not run
+     - not run
+     - 4,558
+     - not run
+     - 591,547
+     - COMMIT
+   * - top-grt-6
+     - jinjar_ppp
+     - global route, stopped in hold repair
+     - -0.64 (flow)
+     - -31.4 (flow)
+     - -4.32 before repair
+     - 0
+     - not run
+     - 595,582
+     - COMMIT
 
 Records
 -------
@@ -72,3 +153,10 @@ Records
   read data into enabled capture flops.
 - ``cordic-stages.rst``: the cell count at the first synthesis and the choice
   of ``CORDIC_STAGES``.
+- ``lane-channels.rst``: global routing of the lane, and the macro channels
+  widened from 60 um to 120 um (lane-route-1 to lane-route-2).
+- ``lane-route.rst``: the lane's detailed routing and the Metal2 adjustment
+  for the next run (lane-route-3 to lane-route-4).
+- ``lane-signoff-1.rst``: the lane's first whole sign-off run and its misses.
+- ``top-scan.rst``, ``top-cts.rst``, ``top-route.rst``: the top's scan
+  stitching, clock tree and global routing, with the FIFO macros moved.

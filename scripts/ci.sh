@@ -22,7 +22,7 @@ step() {
 }
 
 # the lane's flow through global placement runs beside the function checks
-make place-ppp_lane FLOW_CORES=6 >build/ci/place_ppp_lane.log 2>&1 &
+make scan-ppp_lane FLOW_CORES=6 >build/ci/place_ppp_lane.log 2>&1 &
 flow=$!
 
 step model make model
@@ -41,7 +41,7 @@ fi
 
 step early_ppp_lane make early-ppp_lane
 step early_jinjar_ppp make early-jinjar_ppp FLOW_CORES=8
-step floorplan_ppp_lane python3 scripts/check_floorplan.py ppp_lane --before-scan-stitching
+step floorplan_ppp_lane python3 scripts/check_floorplan.py ppp_lane
 step floorplan_check_fails python3 tests/floorplan/test_check_floorplan.py
 
 echo "$passed passed, $failed failed"

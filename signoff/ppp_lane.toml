@@ -1,9 +1,12 @@
 include = "signoff/ppp_lane.limits.toml"
 design = "designs/ppp_lane.json"
 
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/ppp_lane/1_synth.v"
-odb = "build/flow/ppp_lane/6_final.odb"
+odb = "build/flow/ppp_lane/$stage.odb"
 gds = "build/flow/ppp_lane/6_final.gds"
 
 [[macro]]
@@ -36,6 +39,12 @@ vars = { PPP_MODE = "shift" }
 name = "bist"
 sdc = ["constraints/ppp_lane.sdc"]
 vars = { PPP_MODE = "bist" }
+
+# the lane receives its reset already synchronised, so only the top reads test_mode
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no reset synchroniser of its own, and test_mode is declared so that the lane ports match the top's test ports"
 
 # scan is stitched by the flow into the ports that the RTL declares
 [[inserted]]

@@ -17,7 +17,10 @@ set fifo_north u_fifo/u_fifo_lo
 set fifo_south u_fifo/u_fifo_hi
 set fifo_orientation R270
 set fifo_gap 8
-set hub_half_height 120
+# The east lanes' ports lie up to 390 um from the die centre on their spine
+# edge. The FIFO macros stand clear of them, with 60 um for the pins to
+# escape, because a macro back 8 um from a port region walls the pins in.
+set hub_half_height 450
 set macro_halo 4
 
 # pins
@@ -44,6 +47,43 @@ set fifo_strap_pitch 20.0
 set place_density 0.55
 set setup_margin 0.1
 
+# scan
+# Chains 32 to 38 take the clk flops and chain 39 the reg_clk flops.
+set scan_clk_chains {32 33 34 35 36 37 38}
+set scan_reg_chain 39
+set scan_band 30.24
+set scan_max_chain 400
+set scan_no_chain_end {*/meta$_*}
+
+# clock tree
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set macro_clock_lead 0.4
+set macro_clock_buffer sg13g2_buf_8
+set macro_buffer_delay 0.25
+set macro_tap_reach 600
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set clock_delay_buffer sg13g2_buf_16
+set clock_delay_step 0.13
+set clock_late_limit 0.2
+set clock_retap_reach 500
+set clock_max_wire 300
+set cts_setup_margin 0.1
+set hold_margin 0.06
+
+# decap and spares
+set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
+set spare_reach 140
+set spare_units {{sg13g2_tielo sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_inv_4} {sg13g2_tielo sg13g2_mux2_2 sg13g2_xor2_1 sg13g2_and2_2 sg13g2_buf_4}}
+set antenna_diode sg13g2_antennanp
+
 # routing
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
+set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set route_setup_margin 0.05
+set repair_displacement 1000
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -13,7 +13,7 @@ set die_channels_and_margins_y 120
 
 # macro placement
 set macro_order {u_hist u_acc_a u_acc_b u_acc_c}
-set macro_channel 60
+set macro_channel 120
 set macro_back_gap 10
 set macro_halo 4
 set macro_orientations {R0 MX R0 MX}
@@ -37,6 +37,35 @@ set macro_strap_pitch 20.0
 set place_density 0.62
 set setup_margin 0.1
 
+
+# scan
+set scan_band 30.24
+set scan_max_chain 400
+set scan_no_chain_end {*meta* *sync*}
+
+# clock tree
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set macro_clock_lead 0.4
+set macro_clock_buffer sg13g2_buf_8
+set macro_buffer_delay 0.25
+set macro_tap_reach 600
+set cts_setup_margin 0.2
+set hold_margin 0.06
+
+# decap and spares
+set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
+set spare_reach 140
+set spare_units {{sg13g2_tielo sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_inv_4} {sg13g2_tielo sg13g2_mux2_2 sg13g2_xor2_1 sg13g2_and2_2 sg13g2_buf_4}}
+
 # routing
 set min_signal_layer Metal2
 set max_signal_layer Metal5
+set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+set route_setup_margin 0.05
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set droute_iterations 3
+set antenna_rounds 0

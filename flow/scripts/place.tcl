@@ -24,7 +24,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 # then fail on it. The chains are removed and repair runs again without
 # buffering. An empty list would make remove_buffers strip every buffer.
 set chained {}
-foreach inst [get_cells -hierarchical *rebuffer*] {
+foreach inst [get_cells -quiet -hierarchical *rebuffer*] {
   set name [get_full_name $inst]
   foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction==output"] {
     if {[string match *rebuffer* [get_full_name $driver]]} {

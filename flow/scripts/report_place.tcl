@@ -137,9 +137,30 @@ if {$stitched} {
           set next [$load getInst]
           break
         }
-        if {[[$load getInst] getMaster] ne "NULL" && [string match sg13g2_buf* [[[$load getInst] getMaster] getName]]} {
-          set next [$load getInst]
-          break
+      }
+      # A Q net also feeds functional buffers, so a buffer is followed only
+      # where it leads on to a scan input or a scan output.
+      if {$next eq "NULL"} {
+        foreach load [$net getITerms] {
+          if {![string match sg13g2_buf* [[[$load getInst] getMaster] getName]]} continue
+          if {[[$load getMTerm] getName] ne "A"} continue
+          set buffered [[[$load getInst] findITerm X] getNet]
+          if {$buffered eq "NULL"} continue
+          set leads 0
+          foreach further [$buffered getITerms] {
+            if {[[$further getMTerm] getName] eq "SCD" || [string match sg13g2_buf* [[[$further getInst] getMaster] getName]]} {
+              set leads 1
+            }
+          }
+          foreach further [$buffered getBTerms] {
+            if {[string match scan_out* [$further getName]]} {
+              set leads 1
+            }
+          }
+          if {$leads} {
+            set next [$load getInst]
+            break
+          }
         }
       }
       if {$next eq "NULL"} break

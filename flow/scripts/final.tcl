@@ -1,0 +1,24 @@
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
+load_stage 5_route.odb
+set_propagated_clock [all_clocks]
+
+# filler
+# Decap was placed before detailed routing, so plain fill closes the rows.
+filler_placement $fill_masters
+connect_supplies
+check_placement -verbose
+
+save_stage 6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
+
+# reports
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+set reports $build/reports
+report_checks -path_delay max -scenes slow -group_path_count 5 > $reports/6_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/6_hold.txt
+report_clock_skew > $reports/6_skew.txt
+report_design_area

@@ -1,0 +1,341 @@
+source $::env(PROJECT_ROOT)/flow/scripts/top_load.tcl
+load_stage 4_0_scan.odb
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# fifo clock pins
+# The FIFO macros are taken off the tree and hung on an earlier tree net
+# afterwards, one buffer for each port (A, B), because the tree builder would
+# balance them with the registers.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} continue
+  foreach pin [$inst getITerms] {
+    set name [[$pin getMTerm] getName]
+    if {$name ni {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}} continue
+    dict lappend macro_clock_pins [list $inst [string index $name 0]] $pin
+    $pin disconnect
+  }
+}
+
+# lane insertion
+# The tree builder takes the lanes' clock pins as macro sinks with the
+# insertion of their timing view, so the lanes' registers are balanced with
+# the top's.
+foreach corner $corners {
+  puts [format "lane insertion from the view: %.3f ns at %s" [lane_insertion $corner] $corner]
+}
+
+# tree
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffers
+
+# The tree's own wire repair leaves clock wires of about 1 mm, such as the
+# branch through the west channel to the input stage. The global router
+# detours them around the channel mouth (0.85 pF on one buffer), so they are
+# split further.
+repair_clock_nets -max_wire_length $clock_max_wire
+detailed_placement
+estimate_parasitics -placement
+
+# constraints with the tree
+# Port delays follow the mean arrival at the registers, which the SDC
+# measures only once it sees a built tree.
+set ::clock_tree_built 1
+read_sdc $root/constraints/jinjar_ppp.sdc
+estimate_parasitics -placement
+set register_arrival [mean_clock_arrival clk slow]
+puts [format "registers: mean clock arrival %.3f ns at slow" $register_arrival]
+
+# The path iterator reads stale arrivals until a timing update is forced.
+proc pin_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  expr {[dict get $arrivals clk $corner] * 1e9}
+}
+
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set arrival [pin_arrival $lane/clk slow]
+  puts [format "lane clock: %s pin at %.3f ns, registers at %.3f ns with the view's insertion" \
+    $lane $arrival [expr {$arrival + [lane_insertion slow]}]]
+}
+
+# balance
+# The tree builder leaves the gated engine branch about 0.5 ns early and
+# the flops in the east margin, reached through a channel, up to 0.7 ns late.
+# Both are brought to the lanes' mean flat arrival, the gated branch by a
+# chain of buffers behind its clock gate, and a late leaf buffer by taking
+# its input from an earlier buffer on its own branch.
+proc leaf_arrivals {} {
+  sta::worst_slack_cmd max
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set net [[$inst findITerm CLK] getNet]
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
+    if {![dict exists $arrivals clk]} continue
+    dict lappend leaves $net [expr {[dict get $arrivals clk slow] * 1e9}]
+  }
+  return $leaves
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+set lane_target 0.0
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set lane_target [expr {$lane_target + ([pin_arrival $lane/clk slow] + [lane_insertion slow]) / 4.0}]
+}
+puts [format "balance: lanes' mean flat arrival %.3f ns at slow" $lane_target]
+
+# Registers below a gate are found by walking its subtree.
+proc subtree_nets {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach pin [[lindex $nets $index] getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      if {![string match clkbuf* [$inst getName]] && ![string match clock_delay* [$inst getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $nets
+}
+
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+set leaves [leaf_arrivals]
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ni $clock_gate_masters} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set arrivals {}
+  foreach net [subtree_nets $gated_net] {
+    if {[dict exists $leaves $net]} {
+      lappend arrivals {*}[dict get $leaves $net]
+    }
+  }
+  set deficit [expr {$lane_target - [mean $arrivals]}]
+  set count [expr {int(round($deficit / $clock_delay_step))}]
+  puts [format "balance: %s, %d flops at %.3f ns, %d delay buffers" [$gate getName] [llength $arrivals] [mean $arrivals] $count]
+  if {$count <= 0} continue
+  lassign [$gate getLocation] x y
+  set tail [odb::dbNet_create $block [$gate getName]_delayed_0]
+  $tail setSigType CLOCK
+  [$gate findITerm GCLK] disconnect
+  [$gate findITerm GCLK] connect $tail
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $delay_master clock_delay_[string map {/ _} [$gate getName]]_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tail
+    if {$index == $count - 1} {
+      [$buffer findITerm X] connect $gated_net
+    } else {
+      set tail [odb::dbNet_create $block [$gate getName]_delayed_[expr {$index + 1}]]
+      $tail setSigType CLOCK
+      [$buffer findITerm X] connect $tail
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# A late leaf buffer climbs its branch as far as the lateness allows, within
+# reach. Buffers left without a load on the way are removed.
+proc driver_buffer {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match clkbuf* [[$pin getInst] getName]]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+set leaves [leaf_arrivals]
+set moved 0
+dict for {net arrivals} $leaves {
+  set late [expr {[mean $arrivals] - $lane_target}]
+  if {$late < $clock_late_limit} continue
+  set leaf [driver_buffer $net]
+  if {$leaf eq ""} continue
+  lassign [$leaf getLocation] x y
+  set input [[$leaf findITerm A] getNet]
+  set start [pin_arrival [$leaf getName]/A slow]
+  set tap $input
+  set upper [driver_buffer $input]
+  while {$upper ne ""} {
+    set candidate [[$upper findITerm A] getNet]
+    lassign [$upper getLocation] upper_x upper_y
+    if {abs($upper_x - $x) + abs($upper_y - $y) > $clock_retap_reach * 1000} break
+    if {$start - [pin_arrival [$upper getName]/A slow] > $late} break
+    set tap $candidate
+    set upper [driver_buffer $candidate]
+  }
+  if {$tap eq $input} continue
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect $tap
+  incr moved
+  set unloaded [driver_buffer $input]
+  while {$unloaded ne "" && [llength [[[$unloaded findITerm X] getNet] getITerms]] == 1} {
+    set dead_net [[$unloaded findITerm X] getNet]
+    set above [[$unloaded findITerm A] getNet]
+    odb::dbInst_destroy $unloaded
+    odb::dbNet_destroy $dead_net
+    set unloaded [driver_buffer $above]
+  }
+}
+puts "balance: $moved late leaf buffers tapped earlier"
+estimate_parasitics -placement
+set register_arrival [mean_clock_arrival clk slow]
+puts [format "registers: mean clock arrival %.3f ns at slow after balancing" $register_arrival]
+
+# tree nets by arrival
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/X] vertices] 0] rise]
+  if {![dict exists $arrivals clk]} continue
+  lappend tree_nets [list [$output getNet] [expr {[dict get $arrivals clk slow] * 1e9}] $x $y]
+}
+puts "clk tree nets: [llength $tree_nets]"
+
+# fifo clock buffers
+# Each port gets its own buffer, 6 um out from its clock pins on the pin
+# edge, driven from the tree net that brings the pins closest to the planned
+# lead. The lead gives the read data time and covers the macros' input hold.
+set macro_target [expr {$register_arrival - $macro_clock_lead}]
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_buffers {}
+dict for {key pins} $macro_clock_pins {
+  lassign $key macro port
+  set box [[lindex $pins 0] getBBox]
+  set macro_box [$macro getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edges [dict create \
+    west [expr {$x - [$macro_box xMin]}] east [expr {[$macro_box xMax] - $x}] \
+    south [expr {$y - [$macro_box yMin]}] north [expr {[$macro_box yMax] - $y}]]
+  switch [lindex [lsort -integer -stride 2 -index 1 $edges] 0] {
+    west {set x [expr {[$macro_box xMin] - 6000 - [$buffer_master getWidth]}]}
+    east {set x [expr {[$macro_box xMax] + 6000}]}
+    south {set y [expr {[$macro_box yMin] - 6000 - [$buffer_master getHeight]}]}
+    north {set y [expr {[$macro_box yMax] + 6000}]}
+  }
+  set name clock_macro_buffer_[string map {/ _} [$macro getName]]_$port
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  dict set macro_buffers $key [list $buffer $x $y [lindex $pins 0]]
+}
+detailed_placement
+
+# Only tree nets near the buffer are taken, to keep its input wire short and
+# its slew low.
+proc hook_macro_buffer {buffer x y wanted} {
+  global tree_nets macro_tap_reach
+  set best ""
+  set best_arrival 0.0
+  set best_cost 1e9
+  foreach entry $tree_nets {
+    lassign $entry net arrival net_x net_y
+    if {abs($net_x - $x) + abs($net_y - $y) > $macro_tap_reach * 1000} continue
+    set cost [expr {abs($arrival - $wanted)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net within $macro_tap_reach um of [$buffer getName]"
+  }
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $best
+  return $best_arrival
+}
+
+proc macro_pin_name {pin} {
+  return [[$pin getInst] getName]/[[$pin getMTerm] getName]
+}
+
+# The buffer's own delay is first guessed, then measured and corrected.
+dict for {key entry} $macro_buffers {
+  lassign $entry buffer x y pin
+  set driver_arrival [hook_macro_buffer $buffer $x $y [expr {$macro_target - $macro_buffer_delay}]]
+  dict set macro_buffers $key [list $buffer $x $y $pin $driver_arrival]
+}
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  set worst 0.0
+  dict for {key entry} $macro_buffers {
+    lassign $entry buffer x y pin driver_arrival
+    set arrival [pin_arrival [macro_pin_name $pin] slow]
+    set error [expr {$arrival - $macro_target}]
+    set worst [expr {max($worst, abs($error))}]
+    puts [format "round %d: %s at %.3f ns, tap at %.3f ns" $round [macro_pin_name $pin] $arrival $driver_arrival]
+    if {abs($error) > 0.05} {
+      set driver_arrival [hook_macro_buffer $buffer $x $y [expr {$driver_arrival - $error}]]
+      dict set macro_buffers $key [list $buffer $x $y $pin $driver_arrival]
+    }
+  }
+  if {$worst <= 0.05} break
+  estimate_parasitics -placement
+}
+dict for {key entry} $macro_buffers {
+  set pin [lindex $entry 3]
+  set arrival [pin_arrival [macro_pin_name $pin] slow]
+  puts [format "macro clock: %s at %.3f ns, lead %.3f ns" [macro_pin_name $pin] $arrival [expr {$register_arrival - $arrival}]]
+}
+save_stage 4_1_cts_tree.odb
+
+# repair
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+connect_supplies
+estimate_parasitics -placement
+
+# reports
+set reports $build/reports
+file mkdir $reports
+report_clock_skew
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set arrival [pin_arrival $lane/clk slow]
+  puts [format "lane clock: %s pin at %.3f ns, flat insertion %.3f ns with the view's insertion" \
+    $lane $arrival [expr {$arrival + [lane_insertion slow]}]]
+}
+set latest 0.0
+foreach pin [all_registers -clock_pins] {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  foreach clock [dict keys $arrivals] {
+    set latest [expr {max($latest, [dict get $arrivals $clock slow] * 1e9)}]
+  }
+}
+puts [format "registers and macros: latest clock arrival %.3f ns at slow" $latest]
+report_checks -path_delay max -scenes slow -group_path_count 5 > $reports/4_cts_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/4_cts_hold.txt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_stage 4_cts.odb

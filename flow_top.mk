@@ -1,0 +1,51 @@
+# top from placement to GDS
+.PHONY: scan-jinjar_ppp cts-jinjar_ppp route-jinjar_ppp final-jinjar_ppp
+TOP_SRAM_NAME := RM_IHPSG13_2P_512x32_c2_bm_bist
+TOP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_LOAD := $(CURDIR)/flow/scripts/top_load.tcl
+
+scan-jinjar_ppp: $(TOP_DIR)/4_0_scan.odb
+cts-jinjar_ppp: $(TOP_DIR)/4_cts.odb
+route-jinjar_ppp: $(TOP_DIR)/5_route.odb
+final-jinjar_ppp: $(TOP_DIR)/6_final.gds
+
+$(TOP_DIR)/4_0_scan.odb: $(TOP_DIR)/3_place.odb $(TOP_LOAD) $(CURDIR)/flow/scripts/top_scan.tcl
+	$(call stage,jinjar_ppp,top_scan)
+
+# Until the routed lane's views exist, the top's tree is balanced to views
+# written from the lane's clock tree stage.
+TOP_LANE_VIEWS := $(addprefix $(TOP_DIR)/lane_views/,ppp_lane_slow.lib ppp_lane_fast.lib ppp_lane_typ.lib)
+
+$(TOP_LANE_VIEWS) &: $(LANE_DIR)/4_cts.odb $(CURDIR)/flow/scripts/top_lane_view.tcl
+	mkdir -p $(TOP_DIR)/logs
+	for corner in slow fast typ; do \
+	  PPP_LEVEL=ppp_lane PPP_MODE=flow PPP_CORNER=$$corner PPP_ABSTRACT=1 PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_init -threads 1 -log $(TOP_DIR)/logs/lane_view_$$corner.log \
+	  flow/scripts/top_lane_view.tcl > /dev/null || exit 1; \
+	done
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_0_scan.odb $(CURDIR)/flow/scripts/top_cts.tcl \
+	$(if $(wildcard $(LANE_FINAL_VIEWS)),$(LANE_FINAL_VIEWS),$(TOP_LANE_VIEWS))
+	$(call stage,jinjar_ppp,top_cts)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(CURDIR)/flow/scripts/top_decap_spares.tcl \
+	$(CURDIR)/flow/scripts/top_global_route.tcl $(CURDIR)/flow/scripts/top_detail_route.tcl
+	$(call stage,jinjar_ppp,top_decap_spares)
+	$(call stage,jinjar_ppp,top_global_route)
+	$(call stage,jinjar_ppp,top_detail_route)
+	cp $(TOP_DIR)/5_2_route.odb $@
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(CURDIR)/flow/scripts/top_final.tcl
+	$(call stage,jinjar_ppp,top_final)
+
+# The lane GDS and the FIFO SRAM's GDS are merged into the top's stream.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(TOP_DIR)/klayout.lyt --reference-dir $(TOP_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(TOP_SRAM)/lef/$(TOP_SRAM_NAME).lef $(LANE_DIR)/ppp_lane.lef
+	cd $(TOP_DIR) && /usr/bin/time -f "gds: %e s, %M kB" -o logs/gds.time \
+	  klayout -zz -rd design_name=jinjar_ppp -rd in_def=6_final.def -rd out_file=6_final.gds \
+	  -rd tech_file=klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd seal_file="" \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_SRAM)/gds/$(TOP_SRAM_NAME).gds $(LANE_DIR)/6_final.gds" \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 && cat logs/gds.time
