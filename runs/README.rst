@@ -71,7 +71,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - 5,963
      - not run
      - 436,256
-     - uncommitted
+     - 58f2022
    * - lane-route-2
      - ppp_lane
      - global route, 120 um channels, after repair
@@ -81,7 +81,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - 506
      - not run
      - 448,795
-     - uncommitted
+     - 58f2022
    * - lane-route-4
      - ppp_lane
      - detailed route, 4 iterations
@@ -91,7 +91,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - 506
      - 1,300 router markers
      - 448,795
-     - uncommitted
+     - 58f2022
    * - lane-signoff-1
      - ppp_lane
      - sign-off, extracted
@@ -101,7 +101,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - 506
      - 217
      - 448,795
-     - uncommitted
+     - 58f2022
 
    * - top-place-3
      - jinjar_ppp
@@ -112,7 +112,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - not run
      - not run
      - 523,870
-     - COMMIT
+     - 58f2022
    * - top-cts-4
      - jinjar_ppp
      - clock tree
@@ -122,7 +122,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - not run
      - not run
      - 595,582
-     - COMMIT
+     - 58f2022
    * - top-grt-1
      - jinjar_ppp
      - global route probe, FIFO macros 120 um from the centre
@@ -132,7 +132,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - 4,558
      - not run
      - 591,547
-     - COMMIT
+     - 58f2022
    * - top-grt-6
      - jinjar_ppp
      - global route, stopped in hold repair
@@ -142,7 +142,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0
      - not run
      - 595,582
-     - COMMIT
+     - 58f2022
 
 Records
 -------
