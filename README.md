@@ -15,35 +15,42 @@ the top `jinjar_ppp` with the spine logic, the record FIFO and the grid.
 
 ![Top level after global placement](runs/pictures/jinjar_ppp_place.png)
 
-The design is **not signed off**. It has reached global placement at both
-levels (the trial netlist); clock trees, routing, fill, GDS and the full
-sign-off run are still open.
+The design is **not signed off**. Both levels are placed with setup met at the
+slow corner. The lane has been taken through scan, clock tree, routing, fill
+and a merged GDS, and its first whole `signoff run` fails eight checks, each
+listed with its figure in `signoff/pending`. The top has reached global
+routing with no overflow; its detailed routing, GDS and sign-off are open.
 
 ## Targets and results
 
 Figures are from the runs named in `runs/README.rst`, at the commit given.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.25 ns setup
-uncertainty, with ideal clocks before the tree.
+uncertainty. Placement figures have ideal clocks.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 8.333 ns | setup met after placement, worst slack +0.57 ns | lane-place-2, 43947b8 |
-| Core clock, top | 8.333 ns | -0.165 ns after placement (TNS -0.655 ns), against an earlier lane view | top-place-1, 43947b8 |
-| Trial timing bar | WNS no worse than -0.42 ns | lane +0.57 ns, top -0.165 ns | as above |
-| Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | signoff bench, b9b7071 |
-| Bench runs on RTL | all pass | 10 of 10 | signoff bench, b9b7071 |
-| Line and branch coverage | 90% | passes (coverage check, 3 of 3 items) | signoff coverage, bacf03f |
-| Mutants caught | 26 of 30 and 14 of 20 | 24 of 30; control bar met | signoff mutants, bacf03f |
-| Lane utilisation | 52% | 51.9% | lane-place-2 |
-| Channels between lanes | at most 40 um | 39.9 um | top-place-1 |
-| Outline | 1.3 : 1 | 3626.88 x 2789.64 um (1.300) | top-place-1 |
-| Clock insertion, skew | 5.1 ns, 0.7 ns | not built yet | |
-| Hold, fast corner | met | not judged before the tree | |
-| Static IR drop | 2% at 1.25 x peak power | not run | |
-| Decap, spares | 3%, 2% | not inserted yet | |
-| Scan chains | at most 400 flops | flops replaced, chains not stitched | |
-| Memory BIST from the register port | passes | passes on RTL (bench `test=bist`) | signoff bench |
-| DRC, LVS, antennas, fill | clean | not run | |
+| Core clock, lane, placed | 8.333 ns | setup met (worst slack +0.57 ns) | lane-place-2, 43947b8 |
+| Core clock, top, placed | 8.333 ns | setup met (worst slack +0.09 ns) | top-place-2, f640317 |
+| Trial timing bar at placement | WNS no worse than -0.42 ns | lane +0.57 ns, top +0.09 ns | as above |
+| Core clock, lane, routed and extracted | 8.333 ns, setup and hold | setup -1.040 ns (3 endpoints), hold -0.046 ns at fast (15 endpoints) | lane-signoff-1, 58f2022 |
+| Core clock, top, clock tree | 8.333 ns | func setup +0.24 ns, hold +0.04 ns | top-cts-4, 58f2022 |
+| Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | signoff bench, f640317 |
+| Bench runs on RTL | all pass | 10 of 10 | signoff bench, f640317 |
+| Line and branch coverage | 90% | lane 100% and 100%; top passes | lane-signoff-1; signoff coverage, bacf03f |
+| Mutants caught | 85% of 30, 70% of 20 | top 86.7% and 80%; lane 90% and 95% | signoff mutants, f640317; lane-signoff-1 |
+| Gate-level bench, equivalence, crossings (lane) | pass | pass | lane-signoff-1 |
+| Lane utilisation | 52% | 52.9% after routing (51.8% placed) | lane-signoff-1 |
+| Channels between lanes | at most 40 um | 39.9 um | top-place-2 |
+| Outline | 1.3 : 1 | 3626.88 x 2789.64 um (1.300) | top-place-2 |
+| Clock insertion | at most 5.1 ns | lane registers 2.07 ns inside the lane; flat 3.30 to 4.78 ns at the top's registers | lane-signoff-1, top-cts-4 |
+| Clock skew | within 0.7 ns | not met: top registers spread 1.5 ns | top-cts-4 |
+| Static IR drop | 2% at 1.25 x peak power | lane 0.09% at the workload (limit 0.6%); top not run | lane-signoff-1 |
+| Decap | at least 3% | lane 3.0%, top 3.03% | lane-signoff-1, top-grt-6 |
+| Spares | 2%, every flop within 150 um | lane 2.1%, 138 um; top 2.41% | lane-signoff-1, top-grt-6 |
+| Scan chains | at most 400 flops | lane 8 chains of at most 276; top clk chains of 655 (not met) | lane-signoff-1, top-scan |
+| Memory BIST from the register port | passes | passes on RTL and on the lane's netlists (bench `test=bist`) | lane-signoff-1 |
+| DRC, LVS, antennas | clean | lane: 217 DRC markers, 12 LVS shorts, 127 antenna nets | lane-signoff-1 |
+| Density fill | every layer | not run | |
 
 ## Using it
 
@@ -56,9 +63,11 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the reference model's self-tests, `signoff run --only lock,design,bench`
-at both levels, the lane's flow through global placement, `signoff run --early`
-at both levels, and the floorplan and scan target check. Other targets:
+It runs the reference model's self-tests, `signoff run --only
+lock,design,bench,mutants` at both levels, the lane's flow through global
+placement and scan stitching, `signoff run --early` on the placed lane and on
+the top's synthesised netlist, and the floorplan and scan target check with
+its own failing-input test. It takes about 12 minutes on 15 cores. Other targets:
 
 | Target | Result |
 |---|---|
@@ -69,6 +78,11 @@ at both levels, and the floorplan and scan target check. Other targets:
 | `make place-ppp_lane`, `make place-jinjar_ppp` | flow through global placement, under `build/flow/` |
 | `make abstract-ppp_lane` | the lane's LEF and Liberty views |
 | `make pictures` | the layout pictures in `runs/pictures/` |
+| `make final-ppp_lane`, `make views-ppp_lane` | the lane's routed GDS and its LEF and Liberty views |
+| `make route-jinjar_ppp`, `make final-jinjar_ppp` | the top through routing and to its merged GDS |
+| `make own-checks` | the project's own checks: flat timing and clocks, checklist, IR budget, scan flush, four-state run |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels, the project's checks and the hand-off views |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/views/` |
 
 A flow stage reruns when the content of its sources changes. `build/` is
 ignored by git.
@@ -83,16 +97,28 @@ ignored by git.
 | `doc/physical.rst` | floorplan, pins, grid and layers with their derivation |
 | `doc/verification.rst` | testbench runs and what each covers |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
+| `doc/checks.rst` | the project's own checks beside sign-off |
 | `model/README.rst` | the reference model |
 | `runs/README.rst` | the table of runs and their records |
 
 ## Open items
 
-- Clock trees, scan stitching, decap and spares, routing, antennas, fill, GDS
-  and the hand-off views of both levels, and a whole `signoff run`.
-- Mutants: 24 of 30 caught over all modules against 26 required.
-- The lane holds about 31,700 placed cells, twice the planned 16,000, so the
+- Lane routing is not clean: 1,297 router markers after four detailed-route
+  iterations, mostly Metal4 shorts of nets that cross `u_acc_a` and `u_acc_b`
+  over their supply pins, and the DRC, LVS, antenna, slack, electrical and
+  port-skew misses that follow from them (`signoff/pending`).
+- The top's detailed routing, fill, GDS, views and sign-off run.
+- The top's `clk` domain has 4,585 flops, but the interface gives it only chains
+  32 to 38, so its chains hold 655 flops against the limit of 400. Five more
+  scan ports are needed, which changes the port list.
+- Flat clock skew at the top is 1.5 ns against 0.7 ns. The late tail is the
+  input stage in the west margin.
+- The SDC bounds paths from `test_mode` and `scan_en` into the `reg_clk`
+  registers in the flow's own mode, which wastes repair buffers. Sign-off modes
+  hold both inputs by case analysis.
+- Density fill and the stricter antenna deck have not been run.
+- The lane holds about 33,000 placed cells, twice the planned 16,000, so the
   die is larger than the plan's estimate (3.63 x 2.79 mm against 3.39 x 2.60).
 - `CORDIC_STAGES` stays at 12: fewer stages do not reduce the engine's area
-  (10,230 cells at 6 against 10,021 at 12), and the placed total is already
-  above 77,000.
+  (`runs/cordic-stages.rst`).
+- RTL freeze has not been declared.
