@@ -713,7 +713,7 @@ Detailed routing ran four iterations (``droute_iterations`` of 3 counts from
 0) and left 1,300 markers (843 Metal4 shorts, 157 Metal4 spacing, 80 and 49
 on Metal2, 45 Via4 cut spacing), with 127 nets over the antenna ratio and no
 antenna round. The wire length is 1,474,750 um with 206,725 vias. The lane
-is not yet clean: the record ``runs/lane-route.rst`` gives the causes and the
+is not yet clean: the run record "Lane detailed routing" gives the causes and the
 settings for the next run, and sign-off lists the misses.
 
 Hand-off views

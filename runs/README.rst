@@ -147,16 +147,19 @@ completeness. Area is the standard-cell area of the level without macros.
 Records
 -------
 
-- ``lane-timing.rst``: the lane's multiplier paths and the split into
+Each record is a file of its own in this folder.
+
+- Lane multiplier timing: the lane's multiplier paths and the split into
   registered partial products (lane-place-1 to lane-place-2).
-- ``top-place.rst``: the top's first placement, whose worst paths are the FIFO
-  read data into enabled capture flops.
-- ``cordic-stages.rst``: the cell count at the first synthesis and the choice
-  of ``CORDIC_STAGES``.
-- ``lane-channels.rst``: global routing of the lane, and the macro channels
+- Top placement: the top's first placement, whose worst paths are the FIFO
+  read data into enabled capture flops (top-place-1 to top-place-2).
+- CORDIC stages and the cell count: the count at the first synthesis and the
+  choice of ``CORDIC_STAGES``.
+- Lane channel width: global routing of the lane, and the macro channels
   widened from 60 um to 120 um (lane-route-1 to lane-route-2).
-- ``lane-route.rst``: the lane's detailed routing and the Metal2 adjustment
+- Lane detailed routing: the lane's detailed routing and the Metal2 adjustment
   for the next run (lane-route-3 to lane-route-4).
-- ``lane-signoff-1.rst``: the lane's first whole sign-off run and its misses.
-- ``top-scan.rst``, ``top-cts.rst``, ``top-route.rst``: the top's scan
-  stitching, clock tree and global routing, with the FIFO macros moved.
+- Lane sign-off, first whole run: the misses of lane-signoff-1.
+- Top scan chains, Top clock tree and Top global route: the top's scan
+  stitching, clock tree and global routing, with the FIFO macros moved
+  (top-place-3 to top-grt-6).
