@@ -120,5 +120,5 @@ ignored by git.
 - The lane holds about 33,000 placed cells, twice the planned 16,000, so the
   die is larger than the plan's estimate (3.63 x 2.79 mm against 3.39 x 2.60).
 - `CORDIC_STAGES` stays at 12: fewer stages do not reduce the engine's area
-  (`runs/cordic-stages.rst`).
+  (run record "CORDIC stages and the cell count").
 - RTL freeze has not been declared.
