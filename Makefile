@@ -43,7 +43,8 @@ early-ppp_lane: place-ppp_lane
 
 # The top is judged on its synthesised netlist, since CI does not place it.
 early-jinjar_ppp: synth-jinjar_ppp
-	signoff run -j $(JOBS) signoff/jinjar_ppp.toml --early build/flow/jinjar_ppp/1_synth.v --out build/signoff/jinjar_ppp.early
+	signoff run -j $(JOBS) signoff/jinjar_ppp.toml --early build/flow/jinjar_ppp/1_synth.v \
+	  -D lane_views=build/flow/ppp_lane --out build/signoff/jinjar_ppp.early
 
 ci:
 	bash scripts/ci.sh

@@ -114,11 +114,18 @@ $(LANE_DIR)/4_0_scan.odb: $(LANE_DIR)/3_place.odb $(CURDIR)/flow/scripts/scan_st
 $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/4_0_scan.odb $(CURDIR)/flow/scripts/cts.tcl
 	$(call stage,ppp_lane,cts)
 
-$(LANE_DIR)/5_route.odb: $(LANE_DIR)/4_cts.odb $(addprefix $(CURDIR)/flow/scripts/,decap_spares.tcl global_route.tcl detail_route.tcl)
+$(LANE_DIR)/5_0_decap_spares.odb: $(LANE_DIR)/4_cts.odb $(CURDIR)/flow/scripts/decap_spares.tcl
 	$(call stage,ppp_lane,decap_spares)
+
+$(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/5_0_decap_spares.odb $(CURDIR)/flow/scripts/global_route.tcl
 	$(call stage,ppp_lane,global_route)
+
+$(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_grt.odb $(CURDIR)/flow/scripts/detail_route.tcl
 	$(call stage,ppp_lane,detail_route)
-	cp $(LANE_DIR)/5_2_route.odb $@
+
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_2_route.odb $(CURDIR)/flow/scripts/route_eco.tcl
+	$(call stage,ppp_lane,route_eco)
+	cp $(LANE_DIR)/5_3_eco.odb $@
 
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_route.odb $(CURDIR)/flow/scripts/final.tcl
 	$(call stage,ppp_lane,final)

@@ -28,12 +28,18 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_0_scan.odb $(CURDIR)/flow/scripts/top_cts.tcl
 	$(if $(wildcard $(LANE_FINAL_VIEWS)),$(LANE_FINAL_VIEWS),$(TOP_LANE_VIEWS))
 	$(call stage,jinjar_ppp,top_cts)
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(CURDIR)/flow/scripts/top_decap_spares.tcl \
-	$(CURDIR)/flow/scripts/top_global_route.tcl $(CURDIR)/flow/scripts/top_detail_route.tcl
+$(TOP_DIR)/5_0_decap_spares.odb: $(TOP_DIR)/4_cts.odb $(CURDIR)/flow/scripts/top_decap_spares.tcl
 	$(call stage,jinjar_ppp,top_decap_spares)
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_0_decap_spares.odb $(CURDIR)/flow/scripts/top_global_route.tcl
 	$(call stage,jinjar_ppp,top_global_route)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(CURDIR)/flow/scripts/top_detail_route.tcl
 	$(call stage,jinjar_ppp,top_detail_route)
-	cp $(TOP_DIR)/5_2_route.odb $@
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_2_route.odb $(CURDIR)/flow/scripts/route_eco.tcl
+	$(call stage,jinjar_ppp,route_eco)
+	cp $(TOP_DIR)/5_3_eco.odb $@
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(CURDIR)/flow/scripts/top_final.tcl
 	$(call stage,jinjar_ppp,top_final)

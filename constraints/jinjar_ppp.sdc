@@ -78,10 +78,10 @@ set_output_delay {*}$register -max 20.0 [get_ports {rp_ack rp_rdata[*]}]
 set_output_delay {*}$register -min 0.0 [get_ports {rp_ack rp_rdata[*]}]
 
 # test ports, south edge
-# Chain 39 is the reg_clk domain's, the others are clocked by clk.
+# Chain 44 is the reg_clk domain's, the others are clocked by clk.
 set clk_scan_in {}
 set clk_scan_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 44} {incr chain} {
   lappend clk_scan_in [get_ports scan_in[$chain]]
   lappend clk_scan_out [get_ports scan_out[$chain]]
 }
@@ -91,10 +91,10 @@ set_input_delay {*}$core -max 2.0 $clk_scan_in
 set_input_delay {*}$core -min 0.0 $clk_scan_in
 set_output_delay {*}$core -max 2.0 $clk_scan_out
 set_output_delay {*}$core -min 0.0 $clk_scan_out
-set_input_delay {*}$register -max 2.0 [get_ports scan_in[39]]
-set_input_delay {*}$register -min 0.0 [get_ports scan_in[39]]
-set_output_delay {*}$register -max 2.0 [get_ports scan_out[39]]
-set_output_delay {*}$register -min 0.0 [get_ports scan_out[39]]
+set_input_delay {*}$register -max 2.0 [get_ports scan_in[44]]
+set_input_delay {*}$register -min 0.0 [get_ports scan_in[44]]
+set_output_delay {*}$register -max 2.0 [get_ports scan_out[44]]
+set_output_delay {*}$register -min 0.0 [get_ports scan_out[44]]
 
 # resets
 set_input_delay {*}$core 0.0 [get_ports rst_n]
@@ -112,6 +112,15 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks reg_clk]
 # bound from reg_clk to clk, as above
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks reg_clk] -to [get_clocks clk]
+# test inputs into reg_clk
+# In the flow's own mode test_mode and scan_en are free, and their clk-based
+# input delay would put them under the one-period bound into the reg_clk
+# registers. Both are static in functional use and change only between shift
+# cycles, so they keep the shift period there. The sign-off modes hold both
+# by case analysis.
+if {$mode eq "flow"} {
+  set_max_delay -ignore_clock_latency 40.0 -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
+}
 # the synchronisers take the hold side of both directions
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # hold from reg_clk to clk, as above

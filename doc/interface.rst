@@ -127,18 +127,18 @@ Top-level ports
      - scan shift enable
    * - ``scan_in``
      - in
-     - 40
+     - 45
      -
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 40
+     - 45
      -
      - scan chain outputs
 
 The inputs ``test_mode`` and ``scan_en`` must be 0 in functional use and in
 memory BIST. Chains 0 to 31 are the lanes' (eight a lane, lane L on chains 8L to
-8L+7), chains 32 to 38 are the top's ``clk`` domain and chain 39 is the
+8L+7), chains 32 to 43 are the top's ``clk`` domain and chain 44 is the
 ``reg_clk`` domain.
 
 Beamformer streams

@@ -308,11 +308,11 @@ port's driver, because ``write_timing_model`` would count it into every arc.
      - ``reg_clk``
      - 20, 0 ns
      - 20, 0 ns
-   * - ``test_mode``, ``scan_en``, chains 0 to 38
+   * - ``test_mode``, ``scan_en``, chains 0 to 43
      - ``clk``
      - 2.0, 0 ns
      - 2.0, 0 ns
-   * - chain 39
+   * - chain 44
      - ``reg_clk``
      - 2.0, 0 ns
      - 2.0, 0 ns

@@ -539,8 +539,8 @@ Test
 
 Every flop is on a scan chain of at most 400 flops. A chain stays in one clock
 domain and one level, and the lanes' chains go straight to top-level scan
-ports: chains 8L to 8L+7 are lane L's, 32 to 38 the top's ``clk`` domain and
-39 the ``reg_clk`` domain. ``test_mode`` bypasses the reset synchronisers, so
+ports: chains 8L to 8L+7 are lane L's, 32 to 43 the top's ``clk`` domain and
+44 the ``reg_clk`` domain. ``test_mode`` bypasses the reset synchronisers, so
 that scan controls every reset from the pins, and enables the clock gate.
 
 Memory BIST runs a March C- test with both solid backgrounds over all 18

@@ -69,8 +69,8 @@ Every unit is one module in one file of ``rtl/top``. The wrappers are in
 
 All ``clk`` flops of the top are reset by the output of ``u_core_reset_sync``,
 which the lanes also receive as a timed input. Flops that only carry data have
-no reset. The top scan chains 32 to 39 are stitched by the flow, and
-``scan_out[39:32]`` is tied low in the RTL until then.
+no reset. The top scan chains 32 to 44 are stitched by the flow, and
+``scan_out[44:32]`` is tied low in the RTL until then.
 
 Stream path
 -----------

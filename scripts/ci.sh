@@ -26,8 +26,8 @@ make scan-ppp_lane FLOW_CORES=6 >build/ci/place_ppp_lane.log 2>&1 &
 flow=$!
 
 step model make model
-step function_ppp_lane signoff run -j 8 signoff/ppp_lane.toml --only lock,design,bench,mutants --out build/signoff/ppp_lane.ci
-step function_jinjar_ppp signoff run -j 8 signoff/jinjar_ppp.toml --only lock,design,bench,mutants --out build/signoff/jinjar_ppp.ci
+step function_ppp_lane signoff run -j 8 signoff/ppp_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ppp_lane.ci
+step function_jinjar_ppp signoff run -j 8 signoff/jinjar_ppp.toml --only lock,design,bench,coverage,mutants --out build/signoff/jinjar_ppp.ci
 
 start=$SECONDS
 if wait "$flow"; then

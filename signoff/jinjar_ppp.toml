@@ -2,6 +2,10 @@ include = "signoff/jinjar_ppp.limits.toml"
 design = "designs/jinjar_ppp.json"
 patience = 4
 
+# The routed lane's views; the early run in CI takes the placed lane's.
+[vars]
+lane_views = "build/flow/ppp_lane/views"
+
 [files]
 synth = "build/flow/jinjar_ppp/1_synth.v"
 odb = "build/flow/jinjar_ppp/6_final.odb"
@@ -16,9 +20,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # the hardened lane, placed four times
 [[macro]]
 name = "ppp_lane"
-lef = "build/flow/ppp_lane/ppp_lane.lef"
+lef = "$lane_views/ppp_lane.lef"
 gds = "build/flow/ppp_lane/6_final.gds"
-lib = { slow = "build/flow/ppp_lane/ppp_lane_slow.lib", typical = "build/flow/ppp_lane/ppp_lane_typ.lib", fast = "build/flow/ppp_lane/ppp_lane_fast.lib" }
+lib = { slow = "$lane_views/ppp_lane_slow.lib", typical = "$lane_views/ppp_lane_typ.lib", fast = "$lane_views/ppp_lane_fast.lib" }
 report = "build/signoff/ppp_lane"
 
 # scan ports in every mode, against the clock of their chain

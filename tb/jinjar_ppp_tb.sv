@@ -88,7 +88,7 @@ module jinjar_ppp_tb;
   logic [31:0] rp_wdata;
   logic rp_ack;
   logic [31:0] rp_rdata;
-  logic [39:0] scan_out;
+  logic [44:0] scan_out;
 
   jinjar_ppp dut (
     .clk        (clk),
@@ -130,7 +130,7 @@ module jinjar_ppp_tb;
     .rp_rdata   (rp_rdata),
     .test_mode  (1'b0),
     .scan_en    (1'b0),
-    .scan_in    (40'd0),
+    .scan_in    (45'd0),
     .scan_out   (scan_out)
   );
 

@@ -48,9 +48,11 @@ set place_density 0.55
 set setup_margin 0.1
 
 # scan
-# Chains 32 to 38 take the clk flops and chain 39 the reg_clk flops.
-set scan_clk_chains {32 33 34 35 36 37 38}
-set scan_reg_chain 39
+# Chains 32 to 43 take the clk flops and chain 44 the reg_clk flops. The
+# top's clk domain has 4,585 flops after scan replacement (top-scan), which
+# needs 12 chains of at most 400.
+set scan_clk_chains {32 33 34 35 36 37 38 39 40 41 42 43}
+set scan_reg_chain 44
 set scan_band 30.24
 set scan_max_chain 400
 set scan_no_chain_end {*/meta$_*}
@@ -87,3 +89,9 @@ set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.
 set route_setup_margin 0.05
 set repair_displacement 1000
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_rounds 3
+
+# eco after detailed routing
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
+set eco_displacement $repair_displacement

@@ -64,8 +64,21 @@ set spare_units {{sg13g2_tielo sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g
 # routing
 set min_signal_layer Metal2
 set max_signal_layer Metal5
-set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+# Metal2 at 0.6 leaves the detailed router room at the cells' pins: at 0.3
+# the router placed 3,578 Metal2 shorts in its first pass (lane-route-3), and
+# a trial global route at 0.6 overflowed on 113 edges against 506.
+set route_adjustments {Metal2 0.6 Metal3 0.15 Metal4 0.1 Metal5 0.1}
+# Metal4 is blocked over the macros, whose supply pins and obstructions leave
+# only narrow Metal4 gaps (906 Metal4 shorts over u_acc_a and u_acc_b in
+# lane-route-4).
+set macro_blocked_layers {Metal4}
 set route_setup_margin 0.05
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set droute_iterations 3
-set antenna_rounds 0
+set droute_iterations 64
+set antenna_rounds 2
+set antenna_ratio_margin 10
+
+# eco after detailed routing
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
+set eco_displacement 100

@@ -13,6 +13,20 @@ foreach net [$block getNets] {
   }
 }
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# macro blockages
+# Routing obstructions over each macro keep signal wires out of
+# the gaps between the macros' own Metal4 shapes; nets from one channel to
+# the other go round the column's east end instead.
+set tech [[ord::get_db] getTech]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach name $macro_blocked_layers {
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -32,14 +46,17 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired after detailed routing, on extracted parasitics. Here
+# repair_timing -hold ran for over 25 minutes without finishing a pass
+# (lane-route-5, top-grt-6).
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
 
 # antennas
-# Antennas are repaired after detailed routing only. Here the diodes' reroute
-# ran for over ten minutes without an end on the congested nets.
+# Diodes are put in once here, with margin, and again after detailed routing
+# for the nets that the detailed router lengthened.
+repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
 check_antennas -report_file $build/reports/grt_antennas.log
 check_placement -verbose
 connect_supplies

@@ -53,6 +53,18 @@ if {$level eq "ppp_lane"} {
   place_macro -macro_name u_lane2 -location [list $east_x $north_y] -orientation MY
   place_macro -macro_name u_lane3 -location [list $east_x $south_y] -orientation R180
 
+  # margins
+  # Soft blockages keep the placer's cells out of the west and east margins
+  # and channels, so that the input stage and the record port stand in the
+  # spine and are clocked there. Through the 40 um channels a clock branch
+  # detoured round the congested mouths (top-grt-2). Repair buffers on the
+  # long port nets may still be legalised inside the blockages.
+  set spine_west [expr {$west_x + $lane_width}]
+  foreach {x1 x2} [list 0.0 $spine_west $east_x $die_width] {
+    set blockage [odb::dbBlockage_create $block [expr {round($x1 * 1000)}] [$die yMin] [expr {round($x2 * 1000)}] [$die yMax]]
+    $blockage setSoft
+  }
+
   # fifo macros
   # Both are turned so that the pins face west into the spine, with their
   # backs to the east lanes, one north and one south of the hub.

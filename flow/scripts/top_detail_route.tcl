@@ -11,7 +11,7 @@ detailed_route -output_drc $build/reports/top_route_drc.rpt -output_maze $build/
 
 # antennas
 # Each repair round inserts diodes and reroutes their nets, so it is bounded.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $build/reports/top_route_drc.rpt -output_maze $build/top_maze.log \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \

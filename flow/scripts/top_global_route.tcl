@@ -35,7 +35,9 @@ detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $build/reports/top_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+# Hold is repaired after detailed routing, on extracted parasitics. Here
+# repair_timing -hold ran for over 25 minutes without finishing a pass
+# (lane-route-5, top-grt-6).
 global_route -start_incremental
 detailed_placement -max_displacement $repair_displacement
 global_route -end_incremental -congestion_report_file $build/reports/top_congestion_repair_timing.rpt

@@ -2,6 +2,30 @@ source $::env(PROJECT_ROOT)/flow/scripts/top_load.tcl
 load_stage 3_place.odb
 set block [ord::get_db_block]
 
+# flops out of the channels
+# The placer legalises a few input-stage and record flops into the lane
+# channels despite their soft blockages, and each would need a clock branch
+# down a 40 um channel. They are moved to the nearest spine edge, so that the
+# data wire crosses the channel instead of the clock.
+set spine_west [[[$block findInst u_lane0] getBBox] xMax]
+set spine_east [[[$block findInst u_lane2] getBBox] xMin]
+set edge_room [expr {round(10 * 1000)}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [$inst isFixed]} continue
+  lassign [$inst getLocation] x y
+  if {$x < $spine_west} {
+    $inst setLocation [expr {$spine_west + $edge_room}] $y
+  } elseif {$x + [[$inst getMaster] getWidth] > $spine_east} {
+    $inst setLocation [expr {$spine_east - $edge_room - [[$inst getMaster] getWidth]}] $y
+  } else {
+    continue
+  }
+  incr moved
+}
+puts "scan: $moved flops moved from the channels to the spine"
+detailed_placement
+
 # lane chains
 # The RTL joins lane L's scan_in and scan_out[k] to the top's ports 8L+k. The
 # joins are followed through the port buffers and must be exact.

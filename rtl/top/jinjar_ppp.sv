@@ -40,8 +40,8 @@ module jinjar_ppp #(
   output logic [31:0] rp_rdata,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [39:0] scan_in,
-  output logic [39:0] scan_out
+  input  logic [44:0] scan_in,
+  output logic [44:0] scan_out
 );
 
   // resets
@@ -719,11 +719,11 @@ module jinjar_ppp #(
   // the top chains are stitched by the flow, which also drives their
   // outputs. No register has write data above bit 15, and bit 7 of CODE
   // is only read back.
-  assign scan_out[39:32] = '0;
+  assign scan_out[44:32] = '0;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_bits;
-  assign unused_bits = ^{scan_in[39:32], rp_wdata[31:16], cfg_code[7]};
+  assign unused_bits = ^{scan_in[44:32], rp_wdata[31:16], cfg_code[7]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -15,7 +15,7 @@ module xprop_tb;
   logic [63:0] rec_data;
   logic rp_ack;
   logic [31:0] rp_rdata;
-  logic [39:0] scan_out;
+  logic [44:0] scan_out;
 
   always #4.1665 clk = ~clk;
   always #20 reg_clk = ~reg_clk;
@@ -60,7 +60,7 @@ module xprop_tb;
     .rp_rdata(rp_rdata),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(40'd0),
+    .scan_in(45'd0),
     .scan_out(scan_out)
   );
 

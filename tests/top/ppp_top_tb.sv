@@ -22,7 +22,7 @@ module ppp_top_tb;
   logic [31:0] rp_rdata;
   logic        rec_valid;
   logic [63:0] rec_data;
-  logic [39:0] scan_out;
+  logic [44:0] scan_out;
 
   jinjar_ppp dut (
     .clk(clk),
@@ -64,7 +64,7 @@ module ppp_top_tb;
     .rp_rdata(rp_rdata),
     .test_mode(1'b0),
     .scan_en(1'b0),
-    .scan_in(40'd0),
+    .scan_in(45'd0),
     .scan_out(scan_out)
   );
 

@@ -38,8 +38,8 @@ module jinjar_ppp (
   output logic [31:0] rp_rdata,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [39:0] scan_in,
-  output logic [39:0] scan_out
+  input  logic [44:0] scan_in,
+  output logic [44:0] scan_out
 );
 
   // rec_valid comes from a register that no reset reaches
@@ -53,7 +53,7 @@ module jinjar_ppp (
   assign rec_data = 64'd0;
   assign rp_ack = rp_req;
   assign rp_rdata = 32'd0;
-  assign scan_out = 40'd0;
+  assign scan_out = 45'd0;
 
   ppp_lane u_lane0 (.clk(clk), .rst_n(rst_n), .dump_req(), .dump_valid(), .bist_busy(), .bist_done());
   ppp_lane u_lane1 (.clk(clk), .rst_n(rst_n), .dump_req(), .dump_valid(), .bist_busy(), .bist_done());
