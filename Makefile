@@ -33,6 +33,7 @@ bench:
 
 include flow.mk
 include flow_top.mk
+include fill.mk
 
 # constraints and taps before routing
 .PHONY: early-ppp_lane early-jinjar_ppp

@@ -130,12 +130,12 @@ $(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_2_route.odb $(CURDIR)/flow/scripts/route_
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_route.odb $(CURDIR)/flow/scripts/final.tcl
 	$(call stage,ppp_lane,final)
 
-$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.odb
+$(LANE_DIR)/6_final_nofill.gds: $(LANE_DIR)/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(LANE_DIR)/klayout.lyt --reference-dir $(LANE_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(LANE_SRAM)/lef/$(LANE_SRAM_NAME).lef
 	cd $(LANE_DIR) && GDS_ALLOW_EMPTY='$(LANE_SRAM_EMPTY)' /usr/bin/time -f "gds: %e s, %M kB" -o logs/gds.time \
-	  klayout -zz -rd design_name=ppp_lane -rd in_def=6_final.def -rd out_file=6_final.gds \
+	  klayout -zz -rd design_name=ppp_lane -rd in_def=6_final.def -rd out_file=6_final_nofill.gds \
 	  -rd tech_file=klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd seal_file="" \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(LANE_SRAM)/gds/$(LANE_SRAM_NAME).gds" \
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 && cat logs/gds.time

@@ -3,6 +3,8 @@
 TOP_SRAM_NAME := RM_IHPSG13_2P_512x32_c2_bm_bist
 TOP_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_LOAD := $(CURDIR)/flow/scripts/top_load.tcl
+# bit-cell kit cells that both SRAM layouts leave empty, as the platform allows
+TOP_SRAM_EMPTY := RM_IHPSG13_(1P|2P)_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 scan-jinjar_ppp: $(TOP_DIR)/4_0_scan.odb
 cts-jinjar_ppp: $(TOP_DIR)/4_cts.odb
@@ -44,14 +46,14 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_2_route.odb $(CURDIR)/flow/scripts/route_ec
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(CURDIR)/flow/scripts/top_final.tcl
 	$(call stage,jinjar_ppp,top_final)
 
-# The lane GDS and the FIFO SRAM's GDS are merged into the top's stream.
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
+# The filled lane GDS and the FIFO SRAM's GDS are merged into the top's stream.
+$(TOP_DIR)/6_final_nofill.gds: $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(TOP_DIR)/klayout.lyt --reference-dir $(TOP_DIR) --map-files $(PLATFORM_DIR)/sg13g2.map \
 	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(TOP_SRAM)/lef/$(TOP_SRAM_NAME).lef $(LANE_DIR)/ppp_lane.lef
-	cd $(TOP_DIR) && /usr/bin/time -f "gds: %e s, %M kB" -o logs/gds.time \
-	  klayout -zz -rd design_name=jinjar_ppp -rd in_def=6_final.def -rd out_file=6_final.gds \
+	cd $(TOP_DIR) && GDS_ALLOW_EMPTY='$(TOP_SRAM_EMPTY)' /usr/bin/time -f "gds: %e s, %M kB" -o logs/gds.time \
+	  klayout -zz -rd design_name=jinjar_ppp -rd in_def=6_final.def -rd out_file=6_final_nofill.gds \
 	  -rd tech_file=klayout.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -rd seal_file="" \
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(TOP_SRAM)/gds/$(TOP_SRAM_NAME).gds $(LANE_DIR)/6_final.gds" \
 	  -r $(FLOW_HOME)/util/def2stream.py > logs/gds.log 2>&1 && cat logs/gds.time

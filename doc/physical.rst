@@ -28,8 +28,8 @@ north to south spine, so the die width and height follow from the lane:
    * - Height
      - south margin 40 um, lane, channel 40 um, lane, north margin 40 um
 
-The west margin holds the input stage, and the north and south margins hold
-the supply collector bars. The spine width is what remains once the die is
+The west and east margins take the port pins and the nets that cross to the
+spine, and the north and south margins hold the supply collector bars. The spine width is what remains once the die is
 1.3 times as wide as it is tall.
 
 Lane
@@ -136,10 +136,10 @@ Top
      - south-east, east margin, south of the channel
    * - ``u_fifo/u_fifo_lo/u_macro``
      - R270
-     - spine, 8 um west of the east lanes, 120 um north of the die centre
+     - spine, 8 um west of the east lanes, 450 um north of the die centre
    * - ``u_fifo/u_fifo_hi/u_macro``
      - R270
-     - spine, 8 um west of the east lanes, 120 um south of the die centre
+     - spine, 8 um west of the east lanes, 450 um south of the die centre
 
 The mirrored lanes put all four port regions at the centre of the die. The
 FIFO macros are turned so that their pins face west into the open spine and
@@ -148,6 +148,13 @@ pins. The hub of distributor, phase-code generator and moment engine lies
 between them, and the register block lies north of the north FIFO. The top's
 rows keep 37.8 um from the north and south die edges, which leaves the margins
 to the collector bars.
+
+Soft placement blockages cover everything west and east of the spine, so the
+input stage and the record port stand in the spine and are clocked there. Only
+the port nets cross the margins and the 40 um channels, on repair buffers that
+legalisation may put inside the blockages. The few flops that legalisation
+still leaves in a channel are moved to the nearest spine edge before scan
+stitching.
 
 Pin plan
 --------
@@ -223,7 +230,7 @@ Clock plan
 
 ``clk`` enters at the north edge of the spine. A trunk runs down the spine to
 the centre, where one balanced branch drives the four lane clock pins and the
-others drive the top's registers, the FIFO macros and the input stage. The
+others drive the top's registers and the FIFO macros. The
 plan is about 1.5 ns of insertion at the top to a lane pin and at most 2.5 ns
 inside a lane, under 5.1 ns to every flop and macro, with a skew within 0.7 ns
 measured flat across both levels. The macro clock pins lead their registers by
@@ -498,16 +505,24 @@ session with 4 threads, and saves a database:
      - spare groups, decap
    * - ``global_route``
      - ``5_1_grt.odb``
-     - global routing, repair at both corners, antenna repair
+     - buffers on nets across the macro pair, global routing, repair of
+       slew, capacitance and setup
    * - ``detail_route``
-     - ``5_2_route.odb``, ``5_route.odb``
+     - ``5_2_route.odb``
      - detailed routing, antenna repair rounds
+   * - ``route_eco``
+     - ``5_3_eco.odb``, ``5_route.odb``
+     - repair on extracted parasitics, hold included, and routing of the
+       changed nets
    * - ``final``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``
      - filler, reports with extracted parasitics
    * - GDS
-     - ``6_final.gds``
+     - ``6_final_nofill.gds``
      - KLayout merge of the DEF with the cell and SRAM layouts
+   * - fill
+     - ``6_final.gds``
+     - density fill in the lane's top cell
    * - ``abstract``
      - ``views/ppp_lane.lef``, ``views/ppp_lane_{slow,fast,typ}.lib``
      - hand-off views of the routed lane, one corner per session
@@ -669,52 +684,39 @@ the capacity of each layer as follows:
    * - Layer
      - Adjustment
    * - Metal2
-     - 0.3
+     - 0.6
    * - Metal3
      - 0.15
    * - Metal4, Metal5
      - 0.1
 
-Metal3 and Metal5 are kept almost whole, because the channel mouths carry
-all nets between a channel and the rest of the lane on these two layers. The
-non-default rules of the clock nets are taken off before global routing,
-because with them the router loops on congestion and drops the rule from one
-clock net at a time. Antennas are repaired after global routing (5
-iterations, 10% ratio margin) and after detailed routing (2 rounds at most).
+Metal2 is given to the detailed router's pin access, which at 0.3 left 3,578
+Metal2 shorts after the first pass. Metal3 and Metal5 are kept almost whole,
+because the channel mouths carry all nets between a channel and the rest of
+the lane on these two layers. Metal4 is blocked over the macros, whose own
+Metal4 leaves only narrow gaps between their supply pins. The non-default
+rules of the clock nets are taken off before global routing, because with
+them the router loops on congestion.
 
-The figures below are from the slow corner with 5% OCV and 0.25 ns setup
-uncertainty, with propagated clocks and parasitics estimated from the global
-routes.
+No layer can cross ``u_acc_a`` and ``u_acc_b`` from north to south, so a net
+between the two channels must go round the column's east end. Where all of a
+net's pins lie more than 400 um west of that end, the router takes the
+straight way with overflow rather than the detour. Such nets (51 in
+lane-route-6, most of them ``a_word`` and ``term_a_low`` bits) get a buffer at
+the pair's east end before global routing, which gives each half a shortest
+path round the column.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
+Global routing is followed by ``repair_design`` and setup repair, and the
+routes are then made again in full. Hold repair and antenna repair are left
+to later stages: on the congested channel mouths the router's incremental
+updates for hold buffers and diodes had not ended after 20 minutes. Antennas
+are repaired after detailed routing (2 rounds at most) and in the ECO stage.
 
-   * - Figure
-     - After global routing and repair
-   * - Overflow (edges)
-     - 506, of which 477 on Metal4
-   * - Setup WNS, TNS
-     - +0.010 ns, 0 ns
-   * - Hold WNS (fast corner)
-     - +0.060 ns
-   * - Wire length
-     - 1,938,232 um
-   * - Nets over the antenna ratio
-     - 128
-   * - Cells, area (no decap or filler)
-     - 33,452, 448,795 um\ :sup:`2`
-
-The overflow left after global routing comes from nine nets between the north
-channel and cells that placement put into the south channel, which the router
-takes through ``u_acc_a`` and ``u_acc_b``.
-
-Detailed routing ran four iterations (``droute_iterations`` of 3 counts from
-0) and left 1,300 markers (843 Metal4 shorts, 157 Metal4 spacing, 80 and 49
-on Metal2, 45 Via4 cut spacing), with 127 nets over the antenna ratio and no
-antenna round. The wire length is 1,474,750 um with 206,725 vias. The lane
-is not yet clean: the run record "Lane detailed routing" gives the causes and the
-settings for the next run, and sign-off lists the misses.
+The ECO stage (``route_eco``) reads the routed database, extracts parasitics
+with the platform's rules, and repairs slew, capacitance, fanout, setup and
+hold. Only new and resized cells are legalised, the wires of every net whose
+pins changed or moved are taken off, and the detailed router routes them
+again, with its antenna rounds.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -803,20 +805,17 @@ never ends a chain.
      - ``clk``
      - lane's own
      - 400
-   * - 32 to 38
+   * - 32 to 43
      - ``clk``
-     - 655
-     - 400, missed
-   * - 39
+     - 372 to 383
+     - 400
+   * - 44
      - ``reg_clk``
      - 71
      - 400
 
-The top has 4,585 ``clk`` flops, and the interface gives that domain seven
-chains, so at most 2,800 flops fit within the limit of 400. The stage stitches
-the seven chains regardless and prints a warning for each. Meeting the limit
-needs twelve ``clk`` chains, which is five scan ports more than the interface
-has. The chain report ``scan_chains.json`` lists each chain's flops with the
+The top has 4,585 ``clk`` flops, so its ``clk`` domain takes twelve chains.
+The chain report ``scan_chains.json`` lists each chain's flops with the
 names of the netlist (no escapes), and the lane chains with their ports.
 
 Clock tree

@@ -70,3 +70,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis into the declared scan ports"
+
+# Over 10,000 cells the kit's extra rules are left out, as at a release.
+[decks]
+extra_rules = false

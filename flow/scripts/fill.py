@@ -73,7 +73,7 @@ GATPOLY_KEEPOUTS = [
 ]
 
 # fill passes: (width, height, space), largest first
-METAL_PASSES = [(3.0, 3.0, 1.2), (1.6, 1.6, 0.6), (1.0, 1.0, 0.42)]
+METAL_PASSES = [(3.0, 3.0, 1.0), (1.6, 1.6, 0.6), (1.0, 1.0, 0.42)]
 TOPMETAL_PASSES = [(5.0, 10.0, 3.0), (5.0, 5.0, 3.0)]
 ACTIV_PASSES = [(1.6, 1.6, 0.6)]
 
@@ -100,6 +100,7 @@ METALS = {
 input_file = globals().get("input")
 output_file = globals().get("output")
 level = globals().get("level")
+threads = int(globals().get("threads", 4))
 
 if not input_file or not output_file or not level:
     fail("usage: klayout -b -r fill.py -rd input=IN.gds -rd output=OUT.gds -rd level=ppp_lane|jinjar_ppp")
@@ -123,6 +124,9 @@ def um(value):
     return int(round(value / dbu))
 
 
+GRID = um(0.005)
+
+
 def layer_indexes(number, datatype=None):
     return [index for index in layout.layer_indexes()
             if layout.get_info(index).layer == number
@@ -134,11 +138,10 @@ def occupies(cell, number):
 
 
 # die
-die = pya.Region()
+boundary = pya.Region()
 for index in layer_indexes(PRBOUNDARY):
-    die.insert(top.shapes(index))
-die_box = die.bbox() if not die.is_empty() else top.bbox()
-die = pya.Region(die_box)
+    boundary.insert(top.shapes(index))
+die_box = boundary.bbox() if not boundary.is_empty() else top.bbox()
 die_area = die_box.width() * die_box.height()
 
 # cell outlines
@@ -160,10 +163,14 @@ for cell in layout.each_cell():
         outline[cell.cell_index()] = boundary.bbox() if not boundary.is_empty() else cell.bbox()
 
 cell_outlines = pya.Region()
+cell_outlines.merged_semantics = False
+cell_instances = []
 macro_outlines = {}
+wiring_depth = 0
 for instance in top.each_inst():
     cell_index = instance.cell_index
     if cell_index not in kind:
+        wiring_depth = max(wiring_depth, layout.cell(cell_index).hierarchy_levels() + 1)
         continue
     for transformation in instance.cell_inst.each_cplx_trans():
         box = outline[cell_index].transformed(transformation)
@@ -171,104 +178,188 @@ for instance in top.each_inst():
             macro_outlines.setdefault(cell_index, pya.Region()).insert(box)
         else:
             cell_outlines.insert(box)
-cell_outlines.merge()
+            cell_instances.append((cell_index, transformation))
 
 macro_names = sorted(layout.cell(index).name for index in macro_outlines)
 print(f"fill: {level}, die {die_box.width() * dbu:.2f} x {die_box.height() * dbu:.2f} um, "
       f"{sum(region.count() for region in macro_outlines.values())} macros ({', '.join(macro_names)})")
 
 
-def allowed_region(fill_layer, keepouts, with_cell_outlines):
-    # Macros that use the fill layer are kept out whole, grown by the largest
-    # spacing, so their contents need not be read.
+def obstacles(fill_layer, keepouts, front_end):
+    # A macro that holds any keep-out shape is kept out whole, grown by the
+    # largest spacing, so its contents need not be read.
     margin = um(max(spacing for _, _, spacing in keepouts))
-    blocked = pya.Region()
-    skipped = []
+    blocked = flat()
+    skipped = [cell_index for cell_index in kind if kind[cell_index] == "cell"]
     for cell_index, region in macro_outlines.items():
-        if occupies(layout.cell(cell_index), fill_layer):
+        if any(occupies(layout.cell(cell_index), number) for number, _, _ in keepouts):
             blocked += region.sized(margin)
             skipped.append(cell_index)
-    if with_cell_outlines:
-        blocked += cell_outlines
-    free = die.sized(-margin) - blocked
 
-    # only shapes within the margin of the free area can reach it
-    near = free.sized(margin)
-    obstacles = pya.Region()
+    # standard cells: keep-outs worked out once per cell and placed with each instance
+    halos = {}
+    for cell_index in kind:
+        if kind[cell_index] != "cell":
+            continue
+        cell = layout.cell(cell_index)
+        halo = flat()
+        for number, datatype, spacing in keepouts:
+            for index in layer_indexes(number, datatype):
+                halo += flat(cell.begin_shapes_rec(index)).sized(um(spacing))
+        halo = halo.merged()
+        if front_end:
+            halo -= pya.Region(outline[cell_index])
+        if not halo.is_empty():
+            halos[cell_index] = halo
+    for cell_index, transformation in cell_instances:
+        if cell_index in halos:
+            blocked += halos[cell_index].transformed(transformation)
+    if front_end:
+        blocked += cell_outlines
+
+    # Wiring and via cells, read no deeper than they go. Without the limit the
+    # iterator walks every instance inside the macros although they are unselected.
     for number, datatype, spacing in keepouts:
         for index in layer_indexes(number, datatype):
             shapes = top.begin_shapes_rec(index)
+            shapes.max_depth = wiring_depth
             shapes.unselect_cells(skipped)
-            shapes.region = near
-            shapes.overlapping = True
-            region = pya.Region(shapes)
-            obstacles += region.sized(um(spacing)) if spacing > 0 else region
+            blocked += flat(shapes).sized(um(spacing))
     for index in layer_indexes(fill_layer, NOFILL):
-        obstacles += pya.Region(top.begin_shapes_rec(index))
-    return free - obstacles
+        blocked += flat(top.begin_shapes_rec(index))
+    return blocked, die_box.enlarged(-margin, -margin)
+
+
+# Keep-outs and fill stay unmerged. Merged keep-outs form huge polygons with
+# holes, against which selecting the fill boxes took minutes.
+def flat(shapes=None):
+    region = pya.Region()
+    if shapes is not None:
+        region.insert(shapes)
+    region.merged_semantics = False
+    return region
 
 
 # fill
 scratch = pya.Layout()
 scratch.dbu = dbu
 scratch_top = scratch.create_cell("scratch")
-origin = pya.Point(die_box.left, die_box.bottom)
-
-
-def pattern(name, shapes):
-    cell = scratch.create_cell(name)
-    for number, box in shapes:
-        cell.shapes(scratch.layer(number, FILLER)).insert(box)
-    return cell
-
-
-def place(region, cell, footprint, pitch_x, pitch_y):
-    scratch_top.fill_region(region, cell.cell_index(), footprint,
-                            pya.Vector(um(pitch_x), 0), pya.Vector(0, um(pitch_y)),
-                            origin)
-
-
-def placed(number):
-    return pya.Region(scratch_top.begin_shapes_rec(scratch.layer(number, FILLER)))
+scratch_layer = scratch.layer(1, 0)
 
 
 def box(x1, y1, x2, y2):
     return pya.Box(um(x1), um(y1), um(x2), um(y2))
 
 
-def fill_passes(number, region, passes, space):
+def select(shape, pitch_x, pitch_y, inside, blocked):
+    # Every position of the shape on a grid anchored at the die corner is a
+    # candidate. The tiles run through the gaps of the grid, so that each
+    # candidate falls into exactly one tile and the result is exact.
+    step_x = um(pitch_x)
+    step_y = um(pitch_y)
+    first_x = -((die_box.left + shape.left - inside.left) // step_x)
+    first_y = -((die_box.bottom + shape.bottom - inside.bottom) // step_y)
+    last_x = (inside.right - die_box.left - shape.right) // step_x
+    last_y = (inside.top - die_box.bottom - shape.top) // step_y
+    selected = flat()
+    if last_x < first_x or last_y < first_y:
+        return selected
+
+    pattern = scratch.create_cell("pattern")
+    pattern.shapes(scratch_layer).insert(shape)
+    corner = pya.Vector(die_box.left + first_x * step_x, die_box.bottom + first_y * step_y)
+    scratch_top.insert(pya.CellInstArray(pattern.cell_index(), pya.Trans(corner),
+                                         pya.Vector(step_x, 0), pya.Vector(0, step_y),
+                                         last_x - first_x + 1, last_y - first_y + 1))
+
+    processor = pya.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = threads
+    per_tile_x = max(1, int(100.0 / pitch_x))
+    per_tile_y = max(1, int(100.0 / pitch_y))
+    processor.tile_size(per_tile_x * pitch_x, per_tile_y * pitch_y)
+    processor.tile_origin((die_box.left + shape.right) * dbu + (step_x - shape.width()) * dbu / 2,
+                      (die_box.bottom + shape.top) * dbu + (step_y - shape.height()) * dbu / 2)
+    processor.input("candidates", scratch_top.begin_shapes_rec(scratch_layer))
+    blocked.merged_semantics = False
+    processor.input("blocked", blocked)
+    processor.output("selected", selected)
+    processor.queue("_output(selected, candidates.not_overlapping(blocked), false)")
+    processor.execute("fill")
+
+    scratch_top.clear_insts()
+    scratch.delete_cell(pattern.cell_index())
+    # tiles finish in any order, merging sorts the result
+    selected = selected.merged()
+    selected.merged_semantics = False
+    return selected
+
+
+def fill_passes(blocked, inside, passes, space):
+    placed = flat()
     for width, height, pass_space in passes:
-        before = placed(number)
-        free = region - before.sized(um(space))
-        cell = pattern(f"fill_{number}_{width}_{height}", [(number, box(0, 0, width, height))])
-        place(free, cell, box(0, 0, width, height), width + pass_space, height + pass_space)
+        boxes = select(box(0, 0, width, height), width + pass_space, height + pass_space, inside, blocked)
+        blocked = blocked + boxes.sized(um(space))
+        placed += boxes
+    return placed
 
 
-report = []
+def fill_aligned(blocked, inside, passes, space):
+    # Top metal fill is aligned to each free strip instead of the die grid,
+    # because on the grid most gaps between the power straps stay empty.
+    blocked.merged_semantics = True
+    free = pya.Region(inside) - blocked
+    placed = flat()
+    for width, height, pass_space in passes:
+        pattern = scratch.create_cell("pattern")
+        pattern.shapes(scratch_layer).insert(box(0, 0, width, height))
+        remaining = pya.Region()
+        scratch_top.fill_region(free, pattern.cell_index(), box(0, 0, width, height),
+                                pya.Vector(um(width + pass_space), 0), pya.Vector(0, um(height + pass_space)),
+                                None, remaining, pya.Vector(um(space), um(space)), None)
+        placed += flat(scratch_top.begin_shapes_rec(scratch_layer))
+        scratch_top.clear_insts()
+        scratch.delete_cell(pattern.cell_index())
+        free = remaining
+    return placed
+
+
+fill = {}
 
 # front end
-activ_free = allowed_region(ACTIV, ACTIV_KEEPOUTS, True)
-gatpoly_free = allowed_region(GATPOLY, GATPOLY_KEEPOUTS, True)
-tile = pattern("fill_tile", [(ACTIV, box(*TILE_ACTIV)), (GATPOLY, box(*TILE_GATPOLY))])
+activ_blocked, activ_inside = obstacles(ACTIV, ACTIV_KEEPOUTS, True)
+gatpoly_blocked, gatpoly_inside = obstacles(GATPOLY, GATPOLY_KEEPOUTS, True)
 tile_box = box(TILE_ACTIV[0], TILE_ACTIV[1], TILE_GATPOLY[2], TILE_GATPOLY[3])
-place(activ_free & gatpoly_free, tile, tile_box, *TILE_PITCH)
-activ_free -= placed(GATPOLY).sized(um(1.1))
-fill_passes(ACTIV, activ_free, ACTIV_PASSES, 0.42)
-report += [("Activ", ACTIV), ("GatPoly", GATPOLY)]
+tiles = select(tile_box, *TILE_PITCH, activ_inside & gatpoly_inside, activ_blocked + gatpoly_blocked)
+fill[ACTIV] = flat()
+fill[GATPOLY] = flat()
+for tile in tiles.each():
+    corner = tile.bbox().p1 - tile_box.p1
+    fill[ACTIV].insert(box(*TILE_ACTIV).moved(corner))
+    fill[GATPOLY].insert(box(*TILE_GATPOLY).moved(corner))
+activ_blocked += fill[ACTIV].sized(um(0.42)) + fill[GATPOLY].sized(um(1.1))
+fill[ACTIV] += fill_passes(activ_blocked, activ_inside, ACTIV_PASSES, 0.42)
 print(f"fill: front end done, {time.time() - start:.0f} s")
 
 # metals
 for name in LEVEL_LAYERS[level]:
     number, keepouts, passes = METALS[name]
-    fill_passes(number, allowed_region(number, keepouts, False), passes, min(space for _, _, space in passes))
-    report.append((name, number))
+    blocked, inside = obstacles(number, keepouts, False)
+    place = fill_aligned if number in (TOPMETAL1, TOPMETAL2) else fill_passes
+    fill[number] = place(blocked, inside, passes, min(space for _, _, space in passes))
     print(f"fill: {name} done, {time.time() - start:.0f} s")
 
-# copy into the top cell
-for name, number in report:
-    shapes = placed(number)
+# copy into the top cell, on the manufacturing grid only
+for number, shapes in fill.items():
+    off_grid = [polygon for polygon in shapes.each() if any(value % GRID for value in (
+        polygon.bbox().left, polygon.bbox().bottom, polygon.bbox().right, polygon.bbox().top))]
+    if off_grid:
+        fail(f"{len(off_grid)} fill shapes on layer {number} are off the grid, first at {off_grid[0].bbox()}")
+names = {ACTIV: "Activ", GATPOLY: "GatPoly"}
+names.update({number: name for name, (number, _, _) in METALS.items()})
+for number, shapes in fill.items():
     top.shapes(layout.layer(number, FILLER)).insert(shapes)
-    print(f"fill: {name:<10} {shapes.count():>8} shapes, {shapes.area() * dbu * dbu:12.1f} um2, "
+    print(f"fill: {names[number]:<10} {shapes.count():>8} shapes, {shapes.area() * dbu * dbu:12.1f} um2, "
           f"{100.0 * shapes.area() / die_area:5.2f} % of the die")
 
 options = pya.SaveLayoutOptions()

@@ -27,6 +27,60 @@ foreach inst [$block getInsts] {
       [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
+# nets across the back-to-back pair
+# A net whose pins all lie far west of the east end of u_acc_a and u_acc_b,
+# some north and some south of them, takes the straight way over the pair,
+# where no layer is free, rather than the long detour round its east end
+# (a_word[12] and three more in lane-route-6). A buffer at the pair's east
+# end gives each half a shortest path round the column.
+set pair {}
+foreach name {u_acc_a u_acc_b} {
+  lappend pair [[$block findInst $name/u_macro] getBBox]
+}
+set pair_south [tcl::mathfunc::min {*}[lmap box $pair {$box yMin}]]
+set pair_north [tcl::mathfunc::max {*}[lmap box $pair {$box yMax}]]
+set pair_east [tcl::mathfunc::max {*}[lmap box $pair {$box xMax}]]
+set crossing_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set crossing_reach 400
+set crossings 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set north {}
+  set south {}
+  set driver ""
+  set east_most 0
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if {!$found} continue
+    set east_most [expr {max($east_most, $x)}]
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    }
+    if {$y > $pair_north && $x < $pair_east} {
+      lappend north $pin
+    } elseif {$y < $pair_south && $x < $pair_east} {
+      lappend south $pin
+    }
+  }
+  if {![llength $north] || ![llength $south] || $driver eq ""} continue
+  if {$east_most > $pair_east - round($crossing_reach * 1000)} continue
+  set far [expr {$driver in $north ? $south : $north}]
+  set buffer [odb::dbInst_create $block $crossing_buffer crossing_buffer_$crossings]
+  set far_net [odb::dbNet_create $block crossing_net_$crossings]
+  foreach pin $far {
+    $pin disconnect
+    $pin connect $far_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $far_net
+  $buffer setLocation [expr {$pair_east + round(($macro_halo + 6) * 1000)}] [expr {($pair_south + $pair_north) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "crossing: [$net getName] buffered at the pair's east end, [llength $far] pins beyond"
+  incr crossings
+}
+connect_supplies
+detailed_placement
+
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -49,14 +103,15 @@ repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 # Hold is repaired after detailed routing, on extracted parasitics. Here
 # repair_timing -hold ran for over 25 minutes without finishing a pass
 # (lane-route-5, top-grt-6).
-global_route -start_incremental
+# The routes are made again in full, because the incremental route after
+# timing repair had not ended after 20 minutes on the congested mouths.
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair_timing.rpt
+global_route -congestion_report_file $build/reports/congestion_repair_timing.rpt -allow_congestion
 
 # antennas
-# Diodes are put in once here, with margin, and again after detailed routing
-# for the nets that the detailed router lengthened.
-repair_antennas -iterations 5 -ratio_margin $antenna_ratio_margin
+# Antennas are repaired after detailed routing only. Here the diodes'
+# reroute on the congested channel mouths ran for over ten minutes without an
+# end (lane-route-6).
 check_antennas -report_file $build/reports/grt_antennas.log
 check_placement -verbose
 connect_supplies

@@ -76,6 +76,21 @@ foreach net [$block getNets] {
     dict set changed $name 1
   }
 }
+# The router joins off-grid macro pins and ports with diagonal jogs, which it
+# then refuses to read back (DRT-1010), so those nets are routed again too.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+      dict set changed [[$pin getNet] getName] 1
+    }
+  }
+}
+foreach port [$block getBTerms] {
+  if {[$port getNet] ne "NULL" && ![[$port getNet] isSpecial]} {
+    dict set changed [[$port getNet] getName] 1
+  }
+}
 set destroyed 0
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -91,12 +106,10 @@ global_route -end_incremental
 connect_supplies
 
 # route
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt \
-    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $build/reports/eco_antennas.log
 connect_supplies

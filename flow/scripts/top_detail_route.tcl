@@ -6,7 +6,6 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 read_guides $build/route.guide
 
 detailed_route -output_drc $build/reports/top_route_drc.rpt -output_maze $build/top_maze.log \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
 # antennas
@@ -14,7 +13,6 @@ detailed_route -output_drc $build/reports/top_route_drc.rpt -output_maze $build/
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route -output_drc $build/reports/top_route_drc.rpt -output_maze $build/top_maze.log \
-    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
     -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $build/reports/top_drt_antennas.log
