@@ -497,9 +497,69 @@ two FIFO macros are turned by 90 degrees and stand north and south of the hub,
 with their pins facing west into the open spine.
 
 The lane's core follows from its measured cell area, and the die from the lane.
-The derivation, with the figures of the current netlist, is in Jinjar-PPP
-physical design, section Floorplan. The outline that results from the netlist
-at the end of placement is 3626.88 x 2789.64 um.
+
+Die outline
+~~~~~~~~~~~
+
+The areas below are measured on the routed databases of the frozen RTL
+(lane-route-7 and top-drt-1), without filler cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Area (um\ :sup:`2`)
+     - ``ppp_lane``
+     - ``jinjar_ppp``, own cells
+   * - Logic and repair cells
+     - 438,989
+     - 573,993
+   * - Spare cells
+     - 8,996
+     - 15,682
+   * - Antenna diodes
+     - 1,399
+     - 9,047
+   * - Decap
+     - 13,084
+     - 18,046
+   * - Standard cells in all
+     - 462,468
+     - 616,768
+   * - Macros
+     - 600,410 (4 x 784.48 x 191.34)
+     - 2 FIFO SRAMs and 4 lanes
+
+A lane's core at 52% utilisation is therefore
+(462,468 + 600,410) / 0.52 = 2,043,994 um\ :sup:`2`. The core keeps 4.80 um
+on the east and west sides and 3.78 um on the north and south sides, so a lane
+of width w and height h has a core of (w - 9.60) x (h - 7.56). The die is made
+of a west margin of 60 um, two lanes, the spine and an east margin of 50 um
+across, and a south margin, two lanes, a 40 um channel and a north margin of
+40 um up, so with a spine of 500 um the 1.3 : 1 aspect gives
+w = 1.3 h - 227 um. Solving both for the core area and rounding the core up to
+whole sites (0.48 um) and rows (3.78 um) gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - Lane core
+     - 1521.12
+     - 1345.68
+   * - Lane
+     - 1530.72
+     - 1353.24
+   * - Die, 1.3 times as wide as tall (spine 502.98 um after rounding)
+     - 3674.42
+     - 2826.48
+
+The current die, 3626.88 x 2789.64 um, was derived from the netlist at the end
+of placement, and its lane core holds 53.6% (52.9% without decap) after
+routing.
 
 Clocks
 ------

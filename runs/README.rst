@@ -143,6 +143,76 @@ completeness. Area is the standard-cell area of the level without macros.
      - not run
      - 595,582
      - 58f2022
+   * - lane-route-5
+     - ppp_lane
+     - global route, Metal4 blocked over the macros, stopped in hold repair
+     - -0.671 before repair
+     - -14.3 before repair
+     - -0.39 before repair
+     - 297
+     - not run
+     - not read
+     - a4a21ab
+   * - lane-route-6
+     - ppp_lane
+     - global route, buffers across the macro pair, stopped in antenna repair
+     - -0.019 after repair
+     - -6.3
+     - -0.68 before repair
+     - 68
+     - not run
+     - not read
+     - a4a21ab
+   * - lane-route-7
+     - ppp_lane
+     - global and detailed route, antenna rounds
+     - -0.22 (flow)
+     - -0.89 (flow)
+     - -0.68 (flow), not repaired
+     - 68
+     - 6 router markers, 0 antenna nets
+     - not read
+     - 99ea50d
+   * - top-place-4
+     - jinjar_ppp
+     - global placement, soft blockages west and east of the spine
+     - 0.000
+     - 0.00
+     - -0.637
+     - not run
+     - not run
+     - 523,961
+     - a4a21ab
+   * - top-cts-5
+     - jinjar_ppp
+     - clock tree, 12 clk chains
+     - -0.12 (flow)
+     - -0.12 (flow)
+     - +0.06
+     - not run
+     - not run
+     - not read
+     - a4a21ab
+   * - top-grt-7
+     - jinjar_ppp
+     - global route, repair without hold
+     - +0.06 (flow)
+     - 0.00 (flow)
+     - -0.05 (flow), not repaired
+     - 0
+     - not run
+     - not read
+     - a4a21ab
+   * - top-drt-1
+     - jinjar_ppp
+     - detailed route, 3 antenna rounds
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers, 1 antenna net
+     - not read
+     - 99ea50d
 
 Records
 -------
@@ -163,3 +233,10 @@ Each record is a file of its own in this folder.
 - Top scan chains, Top clock tree and Top global route: the top's scan
   stitching, clock tree and global routing, with the FIFO macros moved
   (top-place-3 to top-grt-6).
+- Top logic in the spine: the input stage and record port kept out of the
+  margins and channels, twelve ``clk`` chains, and the top's detailed routing
+  (top-place-4 to top-drt-1).
+- Lane routing round the macro column: Metal4 over the macros, buffers on
+  nets across the pair, and the lane's clock skew on the routes
+  (lane-route-5 to lane-route-7).
+- Density fill of both levels: the fill step and the Activ density.

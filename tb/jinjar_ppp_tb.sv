@@ -184,13 +184,16 @@ module jinjar_ppp_tb;
 
   logic host_busy = 1'b0;
 
+  // The host drives the register port 1 ns after the reg_clk edge. A
+  // zero-delay netlist otherwise saw rp_req change at the same edge in some
+  // flops and not in others, and its handshake locked in ACK.
   task automatic host_start(logic write, logic [7:0] addr, logic [31:0] data);
     @(posedge reg_clk);
     host_busy = 1'b1;
-    rp_write <= write;
-    rp_addr <= addr;
-    rp_wdata <= data;
-    rp_req <= 1'b1;
+    rp_write <= #1 write;
+    rp_addr <= #1 addr;
+    rp_wdata <= #1 data;
+    rp_req <= #1 1'b1;
     host_write = write;
   endtask
 
@@ -207,7 +210,7 @@ module jinjar_ppp_tb;
 
   task automatic host_close(input int limit = 64);
     int waited;
-    rp_req <= 1'b0;
+    rp_req <= #1 1'b0;
     @(posedge reg_clk);
     waited = 0;
     while (rp_ack !== 1'b0 && waited < limit) begin
@@ -823,10 +826,10 @@ module jinjar_ppp_tb;
 
   // a host reset also changes the port, which the transfer in progress must not see
   task automatic host_reset_port();
-    rp_req <= 1'b0;
-    rp_write <= 1'b1;
-    rp_addr <= A_GATES;
-    rp_wdata <= 32'd77;
+    rp_req <= #1 1'b0;
+    rp_write <= #1 1'b1;
+    rp_addr <= #1 A_GATES;
+    rp_wdata <= #1 32'd77;
   endtask
 
   task automatic pulse_reg_reset(int cycles);
@@ -883,7 +886,7 @@ module jinjar_ppp_tb;
         host_start(1'b1, addr, data);
         @(posedge reg_clk);
         host_wait_ack(value);
-        rp_req <= 1'b0;
+        rp_req <= #1 1'b0;
         @(posedge reg_clk);
         if (rp_ack !== 1'b1) fail("no closing phase to reset in");
         pulse_reg_reset(3);
@@ -949,7 +952,7 @@ module jinjar_ppp_tb;
         host_start(1'b1, addr, data);
         @(posedge reg_clk);
         host_wait_ack(value);
-        rp_req <= 1'b0;
+        rp_req <= #1 1'b0;
         @(posedge reg_clk);
         if (rp_ack !== 1'b1) fail("no closing phase to reset in");
         fork

@@ -6,6 +6,8 @@ set_propagated_clock [all_clocks]
 # filler
 # Decap was placed before detailed routing, so plain fill closes the rows.
 filler_placement $fill_masters
+source $::env(PROJECT_ROOT)/flow/scripts/open_gaps.tcl
+open_wide_gaps 6.0
 connect_supplies
 check_placement -verbose
 

@@ -196,11 +196,21 @@ set register_arrival [mean_clock_arrival clk slow]
 puts [format "registers: mean clock arrival %.3f ns at slow after balancing" $register_arrival]
 
 # tree nets by arrival
+# Nets below a clock gate are left out, because a macro hung on one would be
+# clocked only while the gate is open (top-drt-1 put the south FIFO there).
+set gated_nets {}
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ni $clock_gate_masters} continue
+  foreach net [subtree_nets [[$gate findITerm GCLK] getNet]] {
+    dict set gated_nets [$net getName] 1
+  }
+}
 set tree_nets {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set output [$inst findITerm X]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[dict exists $gated_nets [[$output getNet] getName]]} continue
   lassign [$inst getLocation] x y
   set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/X] vertices] 0] rise]
   if {![dict exists $arrivals clk]} continue
