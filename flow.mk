@@ -123,9 +123,10 @@ $(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/5_0_decap_spares.odb $(CURDIR)/flow/scripts
 $(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_grt.odb $(CURDIR)/flow/scripts/detail_route.tcl
 	$(call stage,ppp_lane,detail_route)
 
-$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_2_route.odb $(CURDIR)/flow/scripts/route_eco.tcl
-	$(call stage,ppp_lane,route_eco)
-	cp $(LANE_DIR)/5_3_eco.odb $@
+# The routed ECO stage (route_eco.tcl) is left out of the chain: its detailed
+# route took guides for every net and did not converge.
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_2_route.odb
+	cp $(LANE_DIR)/5_2_route.odb $@
 
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_route.odb $(CURDIR)/flow/scripts/final.tcl
 	$(call stage,ppp_lane,final)

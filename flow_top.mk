@@ -39,9 +39,12 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_0_decap_spares.odb $(CURDIR)/flow/scripts/t
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(CURDIR)/flow/scripts/top_detail_route.tcl
 	$(call stage,jinjar_ppp,top_detail_route)
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_2_route.odb $(CURDIR)/flow/scripts/route_eco.tcl
-	$(call stage,jinjar_ppp,route_eco)
-	cp $(TOP_DIR)/5_3_eco.odb $@
+# The FIFO clock ECO moves FIFO clock buffers off gated tree nets and routes
+# the touched clock nets alone. The routed ECO stage (route_eco.tcl) is left
+# out of the chain, because its detailed route did not converge.
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_2_route.odb $(CURDIR)/flow/scripts/top_eco_fifo_clock.tcl
+	$(call stage,jinjar_ppp,top_eco_fifo_clock)
+	cp $(TOP_DIR)/5_4_eco_fifo_clock.odb $@
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(CURDIR)/flow/scripts/top_final.tcl
 	$(call stage,jinjar_ppp,top_final)

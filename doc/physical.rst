@@ -510,10 +510,10 @@ session with 4 threads, and saves a database:
    * - ``detail_route``
      - ``5_2_route.odb``
      - detailed routing, antenna repair rounds
-   * - ``route_eco``
-     - ``5_3_eco.odb``, ``5_route.odb``
-     - repair on extracted parasitics, hold included, and routing of the
-       changed nets
+   * - (copy)
+     - ``5_route.odb``
+     - the routed database as it is; the ECO stage ``route_eco`` is not in
+       the chain
    * - ``final``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``
      - filler, reports with extracted parasitics
@@ -712,11 +712,13 @@ to later stages: on the congested channel mouths the router's incremental
 updates for hold buffers and diodes had not ended after 20 minutes. Antennas
 are repaired after detailed routing (2 rounds at most) and in the ECO stage.
 
-The ECO stage (``route_eco``) reads the routed database, extracts parasitics
-with the platform's rules, and repairs slew, capacitance, fanout, setup and
-hold. Only new and resized cells are legalised, the wires of every net whose
-pins changed or moved are taken off, and the detailed router routes them
-again, with its antenna rounds.
+The ECO stage (``route_eco.tcl``) is written to read the routed database,
+extract parasitics with the platform's rules, and repair slew, capacitance,
+fanout, setup and hold. Only new and resized cells are legalised, the wires of
+every net whose pins changed or moved are taken off, and the detailed router
+routes them again. It is not part of the make chain yet, because its detailed
+route took guides for every net and did not converge (Top level, Open items).
+The routed database therefore goes to the final stage unrepaired.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -896,70 +898,67 @@ only. The global route adjustments are 0.3 on Metal2, 0.15 on Metal3 and 0.1
 above. The global route stage reads the database of the decap and spares stage
 afresh, because in the session that had made them by odb, ``repair_design``
 stopped with EST-0104 (inconsistent parasitics state). It then repairs design
-rules, setup and hold on the routed parasitics, with incremental routing after
-each repair, and inserts antenna diodes. Repair buffers can land over a lane,
-so legalisation after repair may move a cell up to 1,000 um.
+rules and setup on the routed parasitics, with incremental routing after each
+repair, and inserts antenna diodes. Hold is left to the routed ECO stage.
+Repair buffers can land over a lane, so legalisation after repair may move a
+cell up to 1,000 um. Detailed routing runs to its end and then up to three
+antenna rounds.
 
 Results
 ~~~~~~~
 
-The figures are at the slow corner for setup and at both corners for hold,
-with the lane views from the lane's clock tree database (estimates). The
-``func`` mode has ``test_mode`` and ``scan_en`` at 0, and the ``flow`` mode
-leaves them free.
+The figures are at the slow corner for setup and at the fast corner for hold,
+with the lane views named in each column. The ``flow`` mode leaves
+``test_mode`` and ``scan_en`` free.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Figure
-     - placed (top-place-3)
-     - clock tree (top-cts-4)
-     - global route (top-grt-6)
-   * - Setup WNS, ``func``
-     - +0.24 ns (ideal clocks)
-     - +0.24 ns
-     - not run
-   * - Hold WNS, ``func``
-     - not judged
-     - +0.04 ns
-     - not run
-   * - Setup WNS, ``flow``
-     - 0 ns
-     - -0.89 ns
-     - -0.64 ns after repair
-   * - Hold WNS, ``flow``
-     - not judged
-     - +0.06 ns
-     - -4.32 ns before repair
-   * - Overflow
-     - not run
+     - clock tree (top-cts-5)
+     - global route (top-grt-7)
+     - sign-off (top-signoff-1)
+   * - Lane views
+     - lane-route-4
+     - lane-route-4
+     - lane-route-7
+   * - Setup WNS
+     - -0.12 ns (``flow``)
+     - +0.06 ns after repair (``flow``)
+     - -0.457 ns (``func``, 4 endpoints)
+   * - Hold WNS
+     - +0.06 ns (``flow``)
+     - -0.05 ns (``flow``)
+     - +0.017 ns (``func``)
+   * - Overflow, router markers
      - not run
      - 0
-   * - Run time (4 threads)
-     - 464 s
-     - 204 s
-     - stopped in hold repair after 26 min
+     - 0 markers, 1 antenna net
+   * - Run time
+     - 147 s (4 threads)
+     - 337 s (4 threads)
+     - detailed routing 111 min (6 threads), antenna rounds included
 
-The ``flow`` mode misses at the clock tree are paths from ``test_mode`` into
-the ``reg_clk`` registers. Their input delay counts from the ``clk``
-registers' mean arrival (3.78 ns) while the ``clk`` to ``reg_clk`` bound of
-8.333 ns ignores the clock latency at the end, which leaves a static test
-input about 2.5 ns to cross the die. Sign-off holds ``test_mode`` by case
-analysis and does not see them, but repair spends buffers on them.
+The setup misses at sign-off are the ``bf3_q`` inputs into the input stage,
+whose nets cross the west channel from the pins to the spine.
 
 Open items
 ~~~~~~~~~~
 
-- The top's ``clk`` chains hold 655 flops, over the limit of 400, until the
-  interface has twelve top ``clk`` chains.
-- The top's registers spread over 1.5 ns, so the flat skew limit of 0.7 ns is
-  missed. The lane alone spreads its registers and macros over 0.8 ns.
-- Before repair, global routing leaves data nets through the west channel
-  with slews up to 11.8 ns, and hold repair on the routed parasitics did not
-  finish. Detailed routing, fill and the GDS are not run, and
-  ``top_detail_route.tcl`` and ``top_final.tcl`` have not been run yet.
-- The layout view of the lane is the placed lane's LEF, and its timing views
-  come from its clock tree database. Both are replaced by the routed lane's
-  views once they exist, after which the clock tree and the route must run
-  again.
+- The routed ECO stage did not serve. After ``global_route -start_incremental``
+  and ``-end_incremental`` on the routed database, the detailed router took
+  guides for every net and reported 88,874 markers in its first pass, so the
+  run was stopped and neither level has its post-route repair. A single net
+  whose wire was taken off routed alone in a trial without the incremental
+  global route, which points to the next version of the stage.
+- The router joins off-grid pins of the lanes, the FIFO macros and the ports
+  with diagonal jogs, which it then refuses to read back (DRT-1010). The ECO
+  stage takes those nets' wires off and routes them again. Placing the lanes on
+  the top's track grid would avoid it.
+- The clock tree stage hung the south FIFO's clock buffers on a tree net below
+  the engine's clock gate, because it chose tap nets by arrival alone. The
+  stage now leaves gated nets out, but the routed top of top-drt-1 still has
+  the fault, which ``equiv`` and ``rtl`` report.
+- The top was placed and routed with the placed lane's LEF, and is timed with
+  the routed lane's Liberty views.

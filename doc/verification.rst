@@ -39,7 +39,10 @@ Testbench
    * - Register host
      - Four-phase handshake on ``reg_clk`` with a 64-cycle limit on each
        phase. A request can be raised in the first ``reg_clk`` cycle after a
-       reset ends.
+       reset ends. The host changes ``rp_*`` 1 ns after the ``reg_clk``
+       edge, because in the zero-delay gate-level simulation of the top a
+       change at the edge itself was taken by some flops of the handshake and
+       not by others.
    * - Record checker
      - Takes a record in every ``clk`` cycle with ``rec_valid`` and
        ``rec_ready`` high and compares it with the next expected record.

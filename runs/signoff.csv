@@ -20,7 +20,7 @@ ppp_lane,excepted_endpoints,0
 ppp_lane,exceptions,4
 ppp_lane,hold_slack_ns,-0.500856
 ppp_lane,period_ns,8.333
-ppp_lane,power_mw,45.7346
+ppp_lane,power_mw,45.6798
 ppp_lane,setup_slack_ns,-0.738809
 ppp_lane,synth_cells,28094
 ppp_lane,timed_endpoints,16393
