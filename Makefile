@@ -55,6 +55,8 @@ clean:
 include checks.mk
 
 # hand-off views of both levels
+# The netlists and parasitics are those that sign-off extracted, so the views
+# need a sign-off run of each level first.
 VIEWS := build/views
 .PHONY: views
 views: final-ppp_lane views-ppp_lane final-jinjar_ppp
@@ -63,16 +65,21 @@ views: final-ppp_lane views-ppp_lane final-jinjar_ppp
 	cp build/flow/ppp_lane/views/ppp_lane.lef build/flow/ppp_lane/views/ppp_lane_*.lib $(VIEWS)/
 	cp build/flow/jinjar_ppp/6_final.gds $(VIEWS)/jinjar_ppp.gds
 	for level in ppp_lane jinjar_ppp; do \
-	  cp constraints/$$level.sdc $(VIEWS)/$$level.sdc; \
-	  cp build/signoff/$$level/layout/final.v $(VIEWS)/$$level.v 2>/dev/null || echo "no final netlist of $$level yet: run make signoff"; \
-	  cp build/signoff/$$level/parasitics/*.spef $(VIEWS)/ 2>/dev/null || echo "no SPEF of $$level yet: run make signoff"; \
+	  cp constraints/$$level.sdc $(VIEWS)/$$level.sdc || exit 1; \
+	  cp build/signoff/$$level/layout/final.v $(VIEWS)/$$level.v || exit 1; \
+	  for spef in build/signoff/$$level/parasitics/*.spef; do \
+	    cp $$spef $(VIEWS)/$${level}_$$(basename $$spef) || exit 1; \
+	  done; \
 	done
 
-# every level from a clean checkout to GDS, then sign-off and the project checks
+# every level from a clean checkout to GDS, then sign-off and the project
+# checks; every step runs, and any failure fails the target at the end
 .PHONY: signoff
 signoff: final-ppp_lane views-ppp_lane
-	signoff run -j $(JOBS) signoff/ppp_lane.toml
-	$(MAKE) final-jinjar_ppp
-	signoff run -j $(JOBS) signoff/jinjar_ppp.toml
-	$(MAKE) own-checks
-	$(MAKE) views
+	@status=0; \
+	signoff run -j $(JOBS) signoff/ppp_lane.toml || status=1; \
+	$(MAKE) final-jinjar_ppp || status=1; \
+	signoff run -j $(JOBS) signoff/jinjar_ppp.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status

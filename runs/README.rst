@@ -213,6 +213,26 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 1 antenna net
      - not read
      - 99ea50d
+   * - lane-signoff-2
+     - ppp_lane
+     - sign-off, extracted, filled GDS
+     - -0.739
+     - -2.16
+     - -0.501
+     - 68
+     - 2 router shorts, 21 DRC (NW.b)
+     - 449,383
+     - 07ab074
+   * - top-signoff-1
+     - jinjar_ppp
+     - sign-off, extracted, merged filled GDS, FIFO clock ECO
+     - -0.456
+     - -0.95
+     - -0.778 (slow), -0.336 (fast)
+     - 0
+     - 0 router markers, DRC see record
+     - 598,721
+     - f66586f
 
 Records
 -------
@@ -240,3 +260,4 @@ Each record is a file of its own in this folder.
   nets across the pair, and the lane's clock skew on the routes
   (lane-route-5 to lane-route-7).
 - Density fill of both levels: the fill step and the Activ density.
+- Sign-off of both levels, first full pass: lane-signoff-2 and top-signoff-1.

@@ -79,4 +79,72 @@ eight chains of the final netlist.
 Top
 ---
 
-TOP_RECORD
+The first top run (top-signoff-0, on ``07ab074``'s configuration) failed the
+gate-level bench on every run of the synthesised netlist::
+
+    fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR 3107000 ns cycle 373: register port: rp_ack does not fall after rp_req
+
+A trace of the handshake showed its one-hot state two-hot for one cycle when
+``rp_req`` fell: some flops took the new value at the same ``reg_clk`` edge
+and others the old one. A bounded proof of the synthesised handshake against
+its RTL (yosys ``sat -seq 12`` from reset) found no difference, so the race
+was the testbench's, which changed ``rp_req`` at the edge itself. The host now
+drives the register port 1 ns after the edge, and the synthesised netlist
+passes all ten runs.
+
+The final netlist then failed on records of the south FIFO and on the FIFO
+BIST, and ``equiv`` reported its four clock pins as different from the
+synthesised netlist. The clock tree stage had hung the south FIFO's clock
+buffers on a tree net below the engine's clock gate, because it chose tap
+nets by arrival alone. The stage now leaves gated nets out, and a scripted
+ECO (``top_eco_fifo_clock.tcl``) moved the two buffers of the routed top to
+``clknet_leaf_338_clk_regs`` and ``clknet_6_16_0_clk_regs`` and routed the
+three touched clock nets alone, with no marker left, in 9.5 minutes.
+
+The run on that database (top-signoff-1) was made with ``--record``; ``drc``,
+``lvs``, ``power``, ``ir`` and ``levels`` stopped because the lane's
+``report.json`` was missing at that moment: a sign-off process of the lane,
+left over from a stopped top run, was rewriting its folder. They were made
+again with ``--only`` into their own folder (top-signoff-1b).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-1
+   * - Gate-level bench, synthesised and final netlists
+     - 20 of 20 runs, BIST of both FIFO macros included
+   * - Setup WNS, slow
+     - -0.456 ns (4 endpoints, ``bf3_q[3]`` into the input stage)
+   * - Hold WNS
+     - -0.778 ns at slow, -0.336 ns at fast (33 endpoints into the south
+       FIFO's ``A_DIN``, whose clock the ECO moved)
+   * - Port skew, register skew at the top's registers
+     - 0.142 ns, 0.774 ns (lanes by their views)
+   * - Coverage, lines and branches
+     - 96.6%, 93.5%
+   * - Mutants
+     - 86.7% of all, 80% of control
+   * - Router markers
+     - 0
+   * - Nets over the antenna ratio
+     - 1 (213.9 against 200)
+
+TOP_DECKS
+
+Flat timing and clocks
+----------------------
+
+The project's own flat timing (both final netlists, the lane's parasitics read
+for each of the four lanes) gives setup -1.086 ns at slow in ``func`` and
+``bist``, hold -0.778 ns at slow and -0.501 ns at fast. It also fails each
+session on 4,358 drivers without parasitics, which are outputs without wire
+(spare cells, dummy clock loads, unread input bits). Flat insertion reaches
+5.512 ns at ``u_lane2/u_a_access/word[38]`` against 5.1 ns, and the flat skew
+is 2.507 ns at slow and 1.330 ns at fast, against 0.7 ns. The lane's late
+registers south of its macro column (record "Lane routing round the macro
+column") are the largest part of both. The scan shift simulation passes on
+all 45 chains of the final netlists, the four-state run finds no control
+output unknown after reset, and the checklist fails only on the lane's decap
+(2.97% of the logic cells after repair, against 3%).
+
