@@ -130,7 +130,21 @@ again with ``--only`` into their own folder (top-signoff-1b).
    * - Nets over the antenna ratio
      - 1 (213.9 against 200)
 
-TOP_DECKS
+The decks run (top-signoff-1b) gave::
+
+    PASS  power        4 of 4 items passed, 480 s
+    FAIL  ir           1 of 2 items passed, 984 s
+            fail drop/VDD: 2.2196 % (at most 1), 26.6 mV at clkbuf_6_45_0_clk_regs (1735.92, 2309.07)
+    FAIL  lvs          10 of 12 items passed, 1264 s
+            fail macro/ppp_lane: 2 faults at the macro's edge: a wire touches its inner Metal3 at (61.68, 1653.96), a wire touches its inner Metal4 at (61.44, 1122.87)
+            error inside/ppp_lane: nothing shows that this macro is clean
+
+The spine's grid has only Metal1 rails and TopMetal1 straps on the lane's
+pitch, under logic at high density, so the top's drop on VDD is 2.2% against
+its share of 1.0%. The DRC with the density deck was still running after 18
+minutes when this record was written (the density deck had reached M1Fil.k),
+so the top's DRC and density figures were not read. The project's combined IR
+check needs that run's report and was not run.
 
 Flat timing and clocks
 ----------------------

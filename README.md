@@ -19,7 +19,7 @@ The design is **not signed off**. Both levels have been taken from RTL to a
 filled GDS, the top with the four lanes merged, and `signoff run` has been made
 on both (run record "Sign-off of both levels, first full pass"). The lane's
 verdict is SIGNOFF OPEN: every miss is listed with its figure in
-`signoff/pending`. The top's verdict is SIGNOFF FAIL_TOP_VERDICT.
+`signoff/pending`. The top's verdict is SIGNOFF FAIL: its misses are listed in `signoff/pending` too, and its DRC had not finished when this state was committed.
 
 RTL freeze: the RTL is frozen at commit a4a21ab, the last change of `rtl/`.
 Since then only the testbench, the flow and the documents have changed. A later
@@ -48,14 +48,14 @@ stage is named.
 | Channels between lanes | at most 40 um | 39.9 um | top-place-4 |
 | Clock skew, lane port registers | within 0.5 ns of the mean | 0.936 ns (156 of 584 over) | lane-signoff-2 |
 | Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 5.512 ns (not met), skew 2.507 ns at slow and 1.330 ns at fast (not met) | own checks |
-| Static IR drop | 2% at 1.25 x peak power | lane 0.095% at the workload (limit 0.6%); IR_TOP | lane-signoff-2, top-signoff-1 |
+| Static IR drop | 2% at 1.25 x peak power | lane 0.095% at the workload (limit 0.6%); top 2.22% on VDD (limit 1.0%, not met); combined check not run, since the top's DRC run that writes its report had not ended | lane-signoff-2, top-signoff-1 |
 | Decap | at least 3% | lane 2.97% of logic cells (not met), top 3.10% | own checklist on lane-route-7, top-drt-1 |
 | Spares | 2%, every flop within 150 um | lane 2.0%, 137.7 um; top 2.7%, 123.9 um | own checklist on lane-route-7, top-drt-1 |
 | Scan chains | at most 400 flops, shift through every chain | lane 8 chains of at most 276; top 12 `clk` chains of at most 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks, f66586f |
 | Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks, f66586f |
 | DRC, LVS, antennas (lane) | clean | 21 NW.b markers, 1 LVS short, 2 router shorts, 0 antenna nets | lane-signoff-2 |
-| DRC, LVS, antennas (top) | clean | TOP_DRC | top-signoff-1 |
-| Density fill | every layer | filled at both levels; TOP_DENSITY | runs/fill.rst, top-signoff-1 |
+| DRC, LVS, antennas (top) | clean | 0 router markers, 1 antenna net (ratio 213.9 against 200), LVS 2 faults at the lanes' west edge; DRC not finished in this session | top-signoff-1 |
+| Density fill | every layer | filled at both levels; the top's density deck had not finished in this session | runs/fill.rst, top-signoff-1 |
 
 ## Using it
 
