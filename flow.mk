@@ -123,10 +123,29 @@ $(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/5_0_decap_spares.odb $(CURDIR)/flow/scripts
 $(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_grt.odb $(CURDIR)/flow/scripts/detail_route.tcl
 	$(call stage,ppp_lane,detail_route)
 
-# The routed ECO stage (route_eco.tcl) is left out of the chain: its detailed
-# route took guides for every net and did not converge.
-$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_2_route.odb
-	cp $(LANE_DIR)/5_2_route.odb $@
+# routed ECO
+# The routed input is extracted once, in a session that saves no database.
+# Setup, slew and capacitance are then repaired in a session with the slow
+# corner alone, hold in one with the fast corner alone, and the changed nets
+# are routed again. Each session loads one corner, as sign-off does.
+ECO_SCRIPTS := $(addprefix $(CURDIR)/flow/scripts/,eco.tcl extract.tcl)
+
+# Stage results made by pattern rules are kept, not removed as intermediate.
+.SECONDARY:
+
+# A database saved after the ECO's global route crashed the resizer in a
+# second pass (signal 11 in GlobalRouter::addDirtyNet), so there is one pass.
+$(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/$$(ECO_INPUT_$$*) $(ECO_SCRIPTS) \
+	$(addprefix $(CURDIR)/flow/scripts/,route_eco_extract.tcl route_eco_setup.tcl route_eco_hold.tcl route_eco.tcl)
+	$(call stage,$*,route_eco_extract)
+	$(call stage,$*,route_eco_setup,PPP_CORNER=slow)
+	$(call stage,$*,route_eco_hold,PPP_CORNER=fast)
+	$(call stage,$*,route_eco,PPP_CORNER=slow)
+
+ECO_INPUT_ppp_lane := 5_2_route.odb
+
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_3_eco.odb
+	cp $(LANE_DIR)/5_3_eco.odb $@
 
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_route.odb $(CURDIR)/flow/scripts/final.tcl
 	$(call stage,ppp_lane,final)

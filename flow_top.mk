@@ -40,11 +40,18 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(CURDIR)/flow/scripts/top_deta
 	$(call stage,jinjar_ppp,top_detail_route)
 
 # The FIFO clock ECO moves FIFO clock buffers off gated tree nets and routes
-# the touched clock nets alone. The routed ECO stage (route_eco.tcl) is left
-# out of the chain, because its detailed route did not converge.
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_2_route.odb $(CURDIR)/flow/scripts/top_eco_fifo_clock.tcl
+# the touched clock nets alone. The routed ECO follows it.
+$(TOP_DIR)/5_4_eco_fifo_clock.odb: $(TOP_DIR)/5_2_route.odb $(CURDIR)/flow/scripts/top_eco_fifo_clock.tcl
 	$(call stage,jinjar_ppp,top_eco_fifo_clock)
-	cp $(TOP_DIR)/5_4_eco_fifo_clock.odb $@
+
+ECO_INPUT_jinjar_ppp := 5_4_eco_fifo_clock.odb
+
+# The grid ECO widens the TopMetal2 straps and lengthens the tap pins.
+$(TOP_DIR)/5_5_grid.odb: $(TOP_DIR)/5_3_eco.odb $(CURDIR)/flow/scripts/top_grid_eco.tcl
+	$(call stage,jinjar_ppp,top_grid_eco)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_5_grid.odb
+	cp $(TOP_DIR)/5_5_grid.odb $@
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(CURDIR)/flow/scripts/top_final.tcl
 	$(call stage,jinjar_ppp,top_final)

@@ -213,10 +213,15 @@ Power grid
 
 At the top, TopMetal2 straps run north to south from the south to the north
 margin, one over every TopMetal1 strap of the lanes and of the spine, and are
-joined to them along their length. TopMetal1 collector bars, 12 um wide with
-4 um between them, run east to west in the north and south margins, VSS on the
-outside. Five TopMetal2 straps of each rail reach the north and south edges,
-and those ends are the supply pins. Both the straps and the bars run against
+joined to them along their length. TopMetal1 collector bars, 12 um wide
+with 4 um between them, run east to west in the north and south margins, VSS
+on the outside. Five TopMetal2 straps of each rail reach the north and south
+edges, and their ends are the supply pins. After routing, the grid ECO
+(``top_grid_eco.tcl``) widens every TopMetal2 strap to 6 um about its
+TopMetal1 strap, where the other rail's straps leave the wide-metal space of
+5 um (TM2.bR), and makes each supply pin 20 um long. TopMetal2 carries no
+signal, so this touches no wire. With 3 um straps and 3 um pins the drop on
+VDD was 2.22% (run record "Top grid for static IR drop"). Both the straps and the bars run against
 their layer's preferred direction, which pdngen does not draw, so the grid
 script draws them as special wires and pdngen adds the vias. The spine has
 Metal1 rails and TopMetal1 straps on the lane's pitch. The turned FIFO macros
@@ -650,8 +655,10 @@ would be an unclocked register in every mode.
 
 Decap is inserted by ``insert_decap`` at the places of highest static drop
 from ``analyze_power_grid``. The command fills to a total capacitance, so each
-decap cell is given its area in place of its capacitance, and the target then
-reads as 3% of the cell area.
+decap cell is given its area in place of its capacitance. The target is 3.4%
+of the cell area after the tree, because the repairs that follow add cells:
+at 3.0% the lane ended with 2.97% of its final cell area (lane-signoff-2).
+The table gives the figures of the first pass.
 
 .. list-table::
    :header-rows: 1
@@ -712,13 +719,46 @@ to later stages: on the congested channel mouths the router's incremental
 updates for hold buffers and diodes had not ended after 20 minutes. Antennas
 are repaired after detailed routing (2 rounds at most) and in the ECO stage.
 
-The ECO stage (``route_eco.tcl``) is written to read the routed database,
-extract parasitics with the platform's rules, and repair slew, capacitance,
-fanout, setup and hold. Only new and resized cells are legalised, the wires of
-every net whose pins changed or moved are taken off, and the detailed router
-routes them again. It is not part of the make chain yet, because its detailed
-route took guides for every net and did not converge (Top level, Open items).
-The routed database therefore goes to the final stage unrepaired.
+Routed ECO
+~~~~~~~~~~
+
+The routed ECO repairs both levels after detailed routing, in four sessions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Script
+     - Corner
+     - Work
+   * - ``route_eco_extract.tcl``
+     - slow, fast
+     - extraction of the routed database into one SPEF a corner; the
+       database is not saved
+   * - ``route_eco_setup.tcl``
+     - slow
+     - snapshot of pins, cells and guides; ``repair_design`` and setup repair
+   * - ``route_eco_hold.tcl``
+     - fast
+     - hold repair
+   * - ``route_eco.tcl``
+     - slow
+     - new global route for the changed nets, old guides for all others,
+       their wires taken off and routed again, antenna rounds
+
+Each repair session loads one corner, as sign-off does. The SPEF carries the capacitance of
+sign-off's RC corners (1.12 at slow, 0.88 at fast), the cut layers take the
+resistance of the kit's via definitions (20 ohm a cut on Via1 to Via4), and
+the SDC is read again after the SPEF, because STA times a later load wrongly
+until then. So set up, the flow's slack equalled sign-off's on the routed lane
+of lane-route-7 (setup -0.74 ns at slow, hold -0.50 ns at fast). Extraction
+rewrites every wire in its own order, which the detailed router then reads as
+diagonal jogs at off-grid pins (DRT-1010), so no session that extracts saves
+its database. New and resized cells are legalised with every other cell held
+in place. The settings name nets to route again as well (``bist_addr[2]``,
+left shorted to the Metal5 straps by the first detailed route of
+lane-route-7). The run record "Routed ECO and post-route timing" gives the
+figures.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -729,9 +769,11 @@ written in its own session with only its corner loaded, because with several
 corners loaded the fast view gets the slow corner's clock to output. The
 session reads the SDC with ``PPP_ABSTRACT`` set to 1, which leaves the clock
 port's driving cell out of the arcs, and with ``::clock_tree_built`` set to
-1, so that the arcs include the lane's own tree. Parasitics are extracted
-with the platform's rules. The LEF is written at the slow corner's session,
-with the occupied layers bloated into whole obstructions.
+1, so that the arcs include the lane's own tree. Parasitics are extracted as
+in the routed ECO, with sign-off's RC corners. The LEF is written at the slow
+corner's session, with the occupied layers bloated into whole obstructions.
+The bloated layers end at the core, so a band of 4.8 um between the core and
+the lane's outer edge stays open to the top router (Top level, Open items).
 
 Top level
 ---------
@@ -913,52 +955,63 @@ with the lane views named in each column. The ``flow`` mode leaves
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - clock tree (top-cts-5)
      - global route (top-grt-7)
      - sign-off (top-signoff-1)
+     - sign-off after the ECO (top-signoff-2)
    * - Lane views
      - lane-route-4
      - lane-route-4
      - lane-route-7
+     - lane-eco-1
    * - Setup WNS
      - -0.12 ns (``flow``)
      - +0.06 ns after repair (``flow``)
      - -0.457 ns (``func``, 4 endpoints)
+     - +0.104 ns
    * - Hold WNS
      - +0.06 ns (``flow``)
      - -0.05 ns (``flow``)
-     - +0.017 ns (``func``)
+     - -0.778 ns (slow), -0.336 ns (fast)
+     - +0.024 ns
    * - Overflow, router markers
      - not run
      - 0
      - 0 markers, 1 antenna net
+     - 0 markers, 0 antenna nets
    * - Run time
      - 147 s (4 threads)
      - 337 s (4 threads)
      - detailed routing 111 min (6 threads), antenna rounds included
+     - routed ECO about 20 min (6 and 7 threads)
 
-The setup misses at sign-off are the ``bf3_q`` inputs into the input stage,
-whose nets cross the west channel from the pins to the spine.
+The setup misses of top-signoff-1 were the ``bf3_q`` inputs into the input
+stage, whose nets cross the west channel from the pins to the spine, and its
+hold misses the south FIFO's data pins after the FIFO clock ECO. The routed
+ECO put 97 buffers on 136 nets with slew, capacitance or fanout misses,
+repaired 105 setup endpoints, inserted 110 hold buffers for 98 hold
+endpoints, and routed 457 nets again.
 
 Open items
 ~~~~~~~~~~
 
-- The routed ECO stage did not serve. After ``global_route -start_incremental``
-  and ``-end_incremental`` on the routed database, the detailed router took
-  guides for every net and reported 88,874 markers in its first pass, so the
-  run was stopped and neither level has its post-route repair. A single net
-  whose wire was taken off routed alone in a trial without the incremental
-  global route, which points to the next version of the stage.
 - The router joins off-grid pins of the lanes, the FIFO macros and the ports
-  with diagonal jogs, which it then refuses to read back (DRT-1010). The ECO
-  stage takes those nets' wires off and routes them again. Placing the lanes on
-  the top's track grid would avoid it.
+  with diagonal jogs. They route and pass, but a database whose wires were
+  rewritten by extraction cannot be routed again (routed ECO). Placing the
+  lanes on the top's track grid would avoid the jogs.
 - The clock tree stage hung the south FIFO's clock buffers on a tree net below
   the engine's clock gate, because it chose tap nets by arrival alone. The
-  stage now leaves gated nets out, but the routed top of top-drt-1 still has
-  the fault, which ``equiv`` and ``rtl`` report.
+  stage now leaves gated nets out, and the routed top of top-drt-1 was
+  repaired by the FIFO clock ECO.
+- The top in this state was placed and routed in the first pass, with the
+  placed lane's LEF whose obstructions leave a 4.8 um band open at each lane's
+  outer edge. Its routed ECO and grid ECO ran on that database. A rebuild with
+  the obstructions over the lane's full width, the reset of the CORDIC
+  ``z_out`` registers and the wider grid drawn by the floorplan stage did
+  not finish its global route in this state: the west channel came out a
+  track short in 685 gcells, and the run was stopped.
 - The top was placed and routed with the placed lane's LEF, and is timed with
   the routed lane's Liberty views.

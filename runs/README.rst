@@ -233,6 +233,46 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, DRC see record
      - 598,721
      - f66586f
+   * - lane-route-8
+     - ppp_lane
+     - decap 3.4%, global and detailed route, antenna rounds
+     - -0.01 (flow, GRT estimates)
+     - -0.01 (flow)
+     - -0.51 (flow), not repaired
+     - 68
+     - 1 router marker, 0 antenna nets
+     - not read
+     - this commit
+   * - lane-eco-1
+     - ppp_lane
+     - routed ECO: slew, capacitance, setup at slow, hold at fast, changed nets routed again
+     - -0.37 (flow, extracted)
+     - -0.87 (flow)
+     - +0.20 (slow, flow)
+     - 68
+     - 0 router markers, 0 antenna nets
+     - not read
+     - this commit
+   * - lane-signoff-3
+     - ppp_lane
+     - sign-off, extracted, filled GDS
+     - -0.298
+     - -0.51
+     - -0.078 (fast)
+     - 68
+     - 0 router markers, DRC and LVS clean
+     - 452,246
+     - this commit
+   * - top-eco-1
+     - jinjar_ppp
+     - routed ECO on top-drt-1 with the FIFO clock ECO, then the grid ECO
+     - -0.04 (flow, extracted)
+     - -0.16 (flow)
+     - +0.12 (slow, flow)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - not read
+     - this commit
 
 Records
 -------
@@ -261,3 +301,8 @@ Each record is a file of its own in this folder.
   (lane-route-5 to lane-route-7).
 - Density fill of both levels: the fill step and the Activ density.
 - Sign-off of both levels, first full pass: lane-signoff-2 and top-signoff-1.
+- Routed ECO and post-route timing: the flow's timing made equal to
+  sign-off's, and the routed ECO stage on both levels (lane-route-8,
+  lane-eco-1, top-eco-1).
+- Top grid for static IR drop: the cause of the top's drop and the grid ECO.
+- Sign-off of both levels, second pass: lane-signoff-3 and top-signoff-2.

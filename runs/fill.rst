@@ -204,3 +204,16 @@ Not checked
 
 The real top, with its signal wires, was not filled, and no DRC ran on the
 filled stand-in. LVS with fill and the sign-off run were not run.
+
+NWell notches
+-------------
+
+Filler gaps opened in two rows that share a well end at different places. In
+lane-signoff-2 that left 21 NW.b markers, each a 0.48 um space between the
+NWell of a cell in one row and that of a cell in the next row, over the
+0.78 um where the two wells overlap. The fill step now finds every NWell
+space under 0.62 um in the standard cells' wells (macros left out) and closes
+it with an NWell shape in the level's top cell, before the Activ fill keeps
+its 1 um from the wells. On the lane stream of lane-signoff-2 it closed 21
+notches, and a check of the merged wells afterwards found none. The step
+fails if any notch is left.

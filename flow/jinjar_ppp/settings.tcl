@@ -92,6 +92,18 @@ set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_rounds 3
 
 # eco after detailed routing
+set eco_input 5_4_eco_fifo_clock.odb
+set eco_reroute_nets {}
+set droute_iterations 64
+set eco_dont_use {}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 set eco_displacement $repair_displacement
+
+# grid eco
+# TopMetal2 straps are widened to 6 um where the other rail leaves 5 um of
+# space (TM2.bR), and each tap pin runs 20 um in from the edge. With 3 um
+# straps and 3 um taps the static drop on VDD was 2.22% (top-signoff-1b).
+set top_strap_width 6.0
+set top_strap_space 5.0
+set tap_length 20.0

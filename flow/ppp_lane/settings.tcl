@@ -3,7 +3,9 @@ set utilisation 0.52
 # Buffers for the fanout limit of 8 and the repairs at placement add to the
 # synthesised cell area, by 5% on the current netlist.
 set placement_growth 0.05
-set decap_share 0.03
+# Repair after decap placement adds cells, so the share is set above 3%
+# (2.97% of the final cell area in lane-signoff-2 at 0.03).
+set decap_share 0.034
 set spare_share 0.02
 set core_margin_x 4.8
 set core_margin_y 3.78
@@ -79,6 +81,11 @@ set antenna_rounds 2
 set antenna_ratio_margin 10
 
 # eco after detailed routing
+set eco_input 5_2_route.odb
+# bist_addr[2] was left shorted to the Metal5 straps over u_acc_b by the
+# detailed router (lane-route-7), so it is routed again.
+set eco_reroute_nets [list {bist_addr\[2\]}]
+set eco_dont_use {sg13g2_buf_1}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 set eco_displacement 100

@@ -7,9 +7,11 @@ if {[info exists ::env(PPP_VIEW_SOURCE)]} {
   set ::clock_tree_built 1
   load_stage $::env(PPP_VIEW_SOURCE)
   set_propagated_clock [all_clocks]
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  source $root/flow/scripts/extract.tcl
   set views $build/views
+  file mkdir $views
+  set build $views
+  extract_routed
 } else {
   load_stage 3_place.odb
   estimate_parasitics -placement

@@ -326,6 +326,38 @@ def fill_aligned(blocked, inside, passes, space):
 
 fill = {}
 
+# NWell notches
+# Opened filler gaps in two rows that share a well end at different places
+# and leave NWell notches narrower than NW.b (21 markers in lane-signoff-2).
+# They are closed on the NWell layer, before the Activ fill keeps its
+# distance from the wells.
+NWELL_SPACE = 0.62
+nwell = pya.Region()
+for index in layer_indexes(NWELL, 0):
+    shapes = top.begin_shapes_rec(index)
+    shapes.unselect_cells([cell for cell in macro_outlines])
+    nwell.insert(shapes)
+nwell.merge()
+patches = pya.Region()
+for pair in nwell.space_check(um(NWELL_SPACE)).each():
+    first, second = pair.first, pair.second
+    if first.dx() == 0 and second.dx() == 0:
+        low = max(min(first.y1, first.y2), min(second.y1, second.y2))
+        high = min(max(first.y1, first.y2), max(second.y1, second.y2))
+        patches.insert(pya.Box(min(first.x1, second.x1), low, max(first.x1, second.x1), high))
+    elif first.dy() == 0 and second.dy() == 0:
+        low = max(min(first.x1, first.x2), min(second.x1, second.x2))
+        high = min(max(first.x1, first.x2), max(second.x1, second.x2))
+        patches.insert(pya.Box(low, min(first.y1, second.y1), high, max(first.y1, second.y1)))
+    else:
+        fail(f"NWell notch with slanted edges at {pair.bbox()}")
+patches = patches.merged()
+top.shapes(layout.layer(NWELL, 0)).insert(patches)
+left = (nwell + patches).merged().space_check(um(NWELL_SPACE))
+if not left.is_empty():
+    fail(f"{left.count()} NWell notches under {NWELL_SPACE} um are left, first at {left[0].bbox()}")
+print(f"fill: {patches.count()} NWell notches closed, {time.time() - start:.0f} s")
+
 # front end
 activ_blocked, activ_inside = obstacles(ACTIV, ACTIV_KEEPOUTS, True)
 gatpoly_blocked, gatpoly_inside = obstacles(GATPOLY, GATPOLY_KEEPOUTS, True)

@@ -17,10 +17,12 @@ write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 
 # reports
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+# Sign-off times one corner a session, so only the slow corner is reported
+# here.
+source $root/flow/scripts/extract.tcl
+extract_routed
 set reports $build/reports
 report_checks -path_delay max -scenes slow -group_path_count 5 > $reports/6_setup.txt
-report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/6_hold.txt
+report_checks -path_delay min -scenes slow -group_path_count 5 > $reports/6_hold.txt
 report_clock_skew > $reports/6_skew.txt
 report_design_area

@@ -1,123 +1,82 @@
-set ::clock_tree_built 1
-if {$::env(PPP_LEVEL) eq "jinjar_ppp"} {
-  source $::env(PROJECT_ROOT)/flow/scripts/top_load.tcl
-} else {
-  source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
-}
-load_stage 5_2_route.odb
-set_dont_use $dont_use_cells
-set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_signal_layer-$max_signal_layer
+source $::env(PROJECT_ROOT)/flow/scripts/eco.tcl
+eco_load 5_3_eco_hold.odb
+read_snapshot $build/eco_snapshot.tcl
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
-# extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# state before repair
-proc net_pins {net} {
-  set pins {}
-  foreach pin [$net getITerms] {
-    lappend pins [[$pin getInst] getName]/[[$pin getMTerm] getName]
+# guides
+# A new global route gives guides to the changed nets. Every other net gets
+# its old guides back, so that the detailed router finds its wires inside
+# them and leaves them alone.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+set changed [changed_nets]
+foreach name $eco_reroute_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
   }
-  return [lsort $pins]
+  dict set changed $name $net
 }
-set pins_before {}
+set restored 0
 foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
-}
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-
-# repair
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin
-
-# legalise new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 2] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement -max_displacement $eco_displacement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# nets to reroute
-# The detailed router keeps every existing wire, so the wires of nets whose
-# pins changed or moved are taken off first.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} continue
-  foreach pin [$inst getITerms] {
-    if {[$pin getNet] ne "NULL"} {
-      dict set changed [[$pin getNet] getName] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
   set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set changed $name 1
+  if {[$net isSpecial] || [dict exists $changed $name] || ![dict exists $guides_before $name]} continue
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
   }
-}
-# The router joins off-grid macro pins and ports with diagonal jogs, which it
-# then refuses to read back (DRT-1010), so those nets are routed again too.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach pin [$inst getITerms] {
-    if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
-      dict set changed [[$pin getNet] getName] 1
-    }
+  foreach entry [dict get $guides_before $name] {
+    lassign $entry layer via x1 y1 x2 y2 congested term
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $guide setIsConnectedToTerm $term
   }
-}
-foreach port [$block getBTerms] {
-  if {[$port getNet] ne "NULL" && ![[$port getNet] isSpecial]} {
-    dict set changed [[$port getNet] getName] 1
-  }
+  incr restored
 }
 set destroyed 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-puts "eco: [dict size $changed] nets changed, $destroyed wires taken off"
-global_route -end_incremental
-connect_supplies
+puts "eco: [dict size $changed] nets changed, $destroyed wires taken off, $restored nets keep their guides"
 
 # route
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+connect_supplies
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $droute_iterations
+# The diodes' incremental global route marks guides as congested where the
+# lane's global route overflows, and the detailed router then refuses them
+# (DRT-0352), so the marks are taken off first.
+proc clear_congestion_marks {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set guides [$net getGuides]
+    if {![llength [lsearch -all -inline [lmap guide $guides {$guide isCongested}] 1]]} continue
+    set entries [lmap guide $guides {
+      list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isConnectedToTerm]
+    }]
+    foreach guide $guides {
+      odb::dbGuide_destroy $guide
+    }
+    foreach entry $entries {
+      lassign $entry layer via box term
+      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0]
+      $guide setIsConnectedToTerm $term
+    }
+    incr cleared
+  }
+  puts "eco: congestion marks taken off the guides of $cleared nets"
+}
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+  clear_congestion_marks
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter $droute_iterations
 }
 check_antennas -report_file $build/reports/eco_antennas.log
 connect_supplies
 save_stage 5_3_eco.odb
 
-# reports
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+extract_routed
+eco_report "after routing at $corners"

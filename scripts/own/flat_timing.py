@@ -84,7 +84,11 @@ def session(arguments, mode, corner, spef, folder):
     partial = re.search(r"Found (\d+) partially unannotated drivers", text)
     if not unannotated or not partial:
         raise CannotRun(f"no annotation report in {log}")
-    figures["unannotated"] = int(unannotated.group(1))
+    loaded = re.search(r"^flat: unannotated (\d+) loaded (\d+)$", text, re.M)
+    if not loaded or int(loaded.group(1)) != int(unannotated.group(1)):
+        raise CannotRun(f"the unannotated drivers in {log} were not all read")
+    figures["unannotated"] = int(loaded.group(2))
+    figures["unloaded"] = int(loaded.group(1)) - int(loaded.group(2))
     figures["partial"] = int(partial.group(1))
     figures["boundary"], figures["inner"] = split_partial(text[partial.end():].split("\n", 1)[-1], figures["partial"], log)
     figures["spef_warnings"] = len(re.findall(r"^Warning: .*\.spef.*$", text, re.M))
@@ -145,7 +149,8 @@ def judge_timing(figures, verdict):
         partial = session["inner"] + session["boundary"]
         verdict.item(f"parasitics/{name}",
                      session["unannotated"] == 0 and not partial and session["spef_warnings"] == 0,
-                     f"{session['unannotated']} unannotated and {len(partial)} partially annotated drivers "
+                     f"{session['unannotated']} unannotated loaded drivers ({session.get('unloaded', 0)} unloaded ones left out) and "
+                     f"{len(partial)} partially annotated drivers "
                      f"({len(session['boundary'])} across a lane boundary) {partial[:3]}, "
                      f"{session['spef_warnings']} SPEF warnings (see {session['log']})")
         if session["errors"]:

@@ -33,7 +33,39 @@ report_checks -path_delay max -digits 3
 report_checks -path_delay min -digits 3
 
 # annotation
-report_parasitic_annotation -report_unannotated
+# A driver whose net has no load carries no parasitics in the SPEF (unused
+# outputs such as Q_N), so only loaded ones count as unannotated.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+puts $annotation
+set loaded 0
+set listed 0
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section unannotated
+    continue
+  }
+  if {[regexp {^Found \d+ partially} $line]} {
+    set section ""
+    continue
+  }
+  if {$section ne "unannotated" || [string trim $line] eq ""} continue
+  set name [string trim $line]
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects $pin]
+  }
+  if {$net eq ""} continue
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {$loads > 0} {
+    incr loaded
+  }
+}
+puts "flat: unannotated $listed loaded $loaded"
 
 # clock sinks
 # Every register clock pin is listed, and any other clock pin of a macro,

@@ -29,7 +29,24 @@ class FlatTimingTest(unittest.TestCase):
         self.assertEqual(code, 1, output)
         self.assertIn("FAIL setup/func/slow", output)
         self.assertIn("FAIL insertion/clk/slow", output)
-        self.assertIn("PASS parasitics/func/slow: 0 unannotated and 0 partially annotated", output)
+        self.assertIn("PASS parasitics/func/slow: 0 unannotated loaded drivers", output)
+
+    def test_unannotated_loaded_driver_fails(self):
+        case = CASES / "flat"
+        with tempfile.TemporaryDirectory() as folder:
+            text = (case / "ppp_lane.spef").read_text()
+            start = text.index("*D_NET middle ")
+            end = text.index("*END", start) + len("*END")
+            spef = Path(folder) / "ppp_lane.spef"
+            spef.write_text(text[:start] + text[end:])
+            code, output = run_check(
+                "flat_timing.py", "timing", "--modes", "func", "--sdc", case / "tight.sdc",
+                "--lane-netlist", case / "ppp_lane.v", "--top-netlist", case / "jinjar_ppp.v",
+                "--lane-spef", f"slow={spef}", "--lane-spef", f"fast={spef}",
+                "--top-spef", f"slow={case / 'jinjar_ppp.spef'}", "--top-spef", f"fast={case / 'jinjar_ppp.spef'}",
+                "--out", Path(folder) / "out")
+        self.assertEqual(code, 1, output)
+        self.assertIn("FAIL parasitics/func/slow: 4 unannotated loaded drivers", output)
 
     def test_missing_netlist_fails(self):
         with tempfile.TemporaryDirectory() as folder:

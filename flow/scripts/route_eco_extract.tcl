@@ -1,0 +1,3 @@
+source $::env(PROJECT_ROOT)/flow/scripts/eco.tcl
+eco_load $eco_input
+extract_routed eco
