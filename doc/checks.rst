@@ -24,7 +24,7 @@ silently.
    * - ``check-flat-timing``
      - ``flat_timing.py timing``
      - No negative setup or hold slack in any mode at the slow and fast
-       corners, and every driver annotated
+       corners, and every loaded driver annotated
    * - ``check-clocks``
      - ``flat_timing.py clocks``
      - Insertion at most 5.1 ns and skew within 0.7 ns at every flop and
@@ -69,8 +69,10 @@ the slow corner and minimum RC for the fast corner.
 
 The worst slack and the total negative slack are reported for setup and hold
 in each mode and corner, recovery and removal included. An item fails on any
-negative slack. It also fails when a driver is unannotated or only partly
-annotated, or when the SPEF reader warns. A net that crosses a lane boundary
+negative slack. It also fails when a driver with a load is unannotated or
+only partly annotated, or when the SPEF reader warns. Drivers without a load
+(unused outputs, spare cells) carry no network in the SPEF and are counted
+apart. A net that crosses a lane boundary
 is annotated across it only when both SPEF files give complete networks. A
 gap in either one shows as a partly annotated driver.
 
