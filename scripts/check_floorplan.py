@@ -35,7 +35,8 @@ def parse_tcl_value(text):
             done = stack.pop()
             stack[-1].append(done)
         else:
-            if "$" in token or "[" in token:
+            # Tcl substitutes nothing inside braces
+            if len(stack) == 1 and ("$" in token or "[" in token):
                 raise ValueError(f"substitution in {text!r}")
             try:
                 stack[-1].append(float(token))

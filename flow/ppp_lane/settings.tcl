@@ -84,7 +84,7 @@ set antenna_ratio_margin 10
 set eco_input 5_2_route.odb
 # bist_addr[2] was left shorted to the Metal5 straps over u_acc_b by the
 # detailed router (lane-route-7), so it is routed again.
-set eco_reroute_nets [list {bist_addr\[2\]}]
+set eco_reroute_nets {{bist_addr\[2\]}}
 set eco_dont_use {sg13g2_buf_1}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03

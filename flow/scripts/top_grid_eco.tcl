@@ -34,6 +34,16 @@ foreach net_name {VDD VSS} {
     }
   }
 }
+# Special wires left empty are removed, because the DEF writer gives each an
+# empty ROUTED statement, after which the stream reader dropped the collector
+# bars (LVS opens on VDD and VSS in top-signoff-2).
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    if {[llength [$wire getWires]] == 0} {
+      odb::dbSWire_destroy $wire
+    }
+  }
+}
 puts "grid eco: [dict size $columns] straps, [dict size $taps] taps"
 
 # strap width
