@@ -242,7 +242,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - 68
      - 1 router marker, 0 antenna nets
      - not read
-     - this commit
+     - e0d5d17
    * - lane-eco-1
      - ppp_lane
      - routed ECO: slew, capacitance, setup at slow, hold at fast, changed nets routed again
@@ -252,7 +252,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - 68
      - 0 router markers, 0 antenna nets
      - not read
-     - this commit
+     - e0d5d17
    * - lane-signoff-3
      - ppp_lane
      - sign-off, extracted, filled GDS
@@ -262,7 +262,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - 68
      - 0 router markers, DRC and LVS clean
      - 452,246
-     - this commit
+     - e0d5d17
    * - top-eco-1
      - jinjar_ppp
      - routed ECO on top-drt-1 with the FIFO clock ECO, then the grid ECO
@@ -272,7 +272,17 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0
      - 0 router markers, 0 antenna nets
      - not read
-     - this commit
+     - 7b58589
+   * - top-signoff-2
+     - jinjar_ppp
+     - sign-off after the routed and grid ECOs, density deck not finished
+     - +0.104
+     - 0.00
+     - +0.024
+     - 0
+     - 0 router markers, main DRC decks clean, LVS 4 edge faults
+     - not read
+     - 7b58589
 
 Records
 -------

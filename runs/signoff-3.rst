@@ -74,3 +74,83 @@ timing"). The slew misses at slow are a long net in ``u_dump`` and the data
 and address pins of ``u_acc_c``, whose limit is 0.6 ns. Gate-level simulation
 (20 runs, BIST among them), equivalence, the RTL comparison, crossings,
 coverage, mutants, DRC, LVS, antennas and IR drop passed.
+
+Top
+---
+
+The first run of top-signoff-2 found the ECO stages' own faults: the placed
+lane's LEF on disk had been rewritten with wider obstructions by an abandoned
+rebuild (``macros``: 6 differences from the LEF the layout was made with),
+and the grid ECO's empty special wires had cost the GDS its collector bars
+(``lvs``: 528 shapes missing, VDD and VSS in three pieces each). Both were
+fixed and the run was made again. That run had finished every check but the
+density deck of its DRC when this state was committed, so it has no verdict,
+and the top's rows in ``runs/signoff.csv`` are still those of
+top-signoff-1::
+
+    PASS  slack        60 of 60 items passed
+    PASS  clocks       24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  electrical   13 of 28 items passed
+    OPEN  rtl          6 of 7 items passed
+    OPEN  lvs          10 of 11 items passed
+            fail macro/ppp_lane: 4 faults at the macro's edge: a wire touches its inner Metal2 at (61.92, 2132.13), a wire touches its inner Metal4 at (60.96, 1785.42), ...
+
+The main decks (front end, back end, wells) ended with no marker; the density
+deck was still in its local window rules (``M1Fil.k``) after 17 minutes, and
+``levels`` had not been judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-1
+     - top-signoff-2
+   * - Setup WNS, slow
+     - -0.456 ns (4 endpoints)
+     - +0.104 ns
+   * - Hold WNS
+     - -0.778 ns (slow), -0.336 ns (fast)
+     - +0.024 ns
+   * - Port skew
+     - not read
+     - 0.133 ns
+   * - Nets over the antenna ratio
+     - 1
+     - 0
+   * - Static IR drop, VDD and VSS
+     - 2.22%, not read
+     - 0.529%, 0.469% (limit 1.0%)
+   * - Power at the workload, typical
+     - not read
+     - 217.8 mW
+   * - Slew and capacitance misses at slow
+     - 35 and 66
+     - 7 and 29
+   * - LVS
+     - 2 faults at the lanes' edge
+     - 4 faults at the lanes' edge
+   * - DRC
+     - not finished
+     - main decks clean, density not finished
+
+The electrical misses are the FIFO macros' pins (slew limit 0.595 ns at slow
+on ``A_ADDR`` and ``A_DIN``, capacitance limit 64 fF on ``B_DOUT``) and the
+capture flops beside them. The LVS faults are top wires in the 4.8 um band
+between a lane's core and its outer edge, which the placed lane's LEF leaves
+open. The combined IR check of the project (lane and top at 1.25 times the
+workload power) reads 0.749% on VDD and 0.700% on VSS against 2%, from the
+top's IR figures of the same layout in a separate ``--only ir,power`` run.
+
+Own checks
+----------
+
+On the final netlists and sign-off's parasitics of both levels: checklist
+PASS (20 of 20, lane decap 3.34%, lane utilisation 53.8%), scan shift PASS
+(45 chains), four-state PASS (36 outputs), flat timing FAIL (setup -0.393 ns
+in ``func``, -0.906 ns in ``shift`` on the recovery of lane registers fed by
+the top's reset synchroniser, hold -0.079 ns at fast), flat clocks FAIL
+(insertion up to 5.264 ns, skew 2.256 ns at slow). The flat-timing check left
+4,358 unloaded drivers out, and found no loaded driver unannotated.

@@ -13,15 +13,15 @@ jinjar_ppp,synth_cells,24895
 jinjar_ppp,timed_endpoints,34155
 jinjar_ppp,wire_length_um,2.97446e+06
 ppp_lane,bench_dump_cycles,6255
-ppp_lane,cell_area_um2,449383
+ppp_lane,cell_area_um2,452246
 ppp_lane,core_area_um2,1.98444e+06
 ppp_lane,die_area_um2,2.00856e+06
 ppp_lane,excepted_endpoints,0
 ppp_lane,exceptions,4
-ppp_lane,hold_slack_ns,-0.500856
+ppp_lane,hold_slack_ns,-0.078488
 ppp_lane,period_ns,8.333
-ppp_lane,power_mw,45.6798
-ppp_lane,setup_slack_ns,-0.738809
+ppp_lane,power_mw,45.7306
+ppp_lane,setup_slack_ns,-0.298491
 ppp_lane,synth_cells,28094
 ppp_lane,timed_endpoints,16393
-ppp_lane,wire_length_um,1.51343e+06
+ppp_lane,wire_length_um,1.52773e+06

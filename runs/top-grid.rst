@@ -41,5 +41,10 @@ signal wires, so they wait for the next floorplan of the top.
    * - 6 um straps, 16 um bars, 20 um tap pins
      - 5.8
 
-The sign-off figure of the rebuilt top is in the record "Sign-off of both
+The first stream of the top after the grid ECO lost its collector bars: the
+stage had left special wires without shapes, the DEF writer gave each an
+empty ``ROUTED`` statement, and the stream reader took the next statement,
+the bars, as via names (``Invalid via name: TopMetal1`` in the stream log).
+LVS found VDD and VSS in three pieces each. The stage now removes the special
+wires it empties. The sign-off figures are in the record "Sign-off of both
 levels, second pass".

@@ -16,14 +16,22 @@ the top `jinjar_ppp` with the spine logic, the record FIFO and the grid.
 ![Top level after routing, with the four lanes](runs/pictures/jinjar_ppp_route.png)
 
 The design is **not signed off**. Both levels have been taken from RTL to a
-filled GDS, the top with the four lanes merged, and `signoff run` has been made
-on both (run record "Sign-off of both levels, first full pass"). The lane's
-verdict is SIGNOFF OPEN: every miss is listed with its figure in
-`signoff/pending`. The top's verdict is SIGNOFF FAIL: its misses are listed in `signoff/pending` too, and its DRC had not finished when this state was committed.
+filled GDS, the top with the four lanes merged, and repaired after routing by
+the routed ECO stage. In the second sign-off pass (run record "Sign-off of
+both levels, second pass") the lane's verdict is SIGNOFF OPEN, with setup,
+hold, port skew and slew misses listed in `signoff/pending`. The top's run
+(top-signoff-2) had every check finished but the density deck of its DRC when
+this state was committed, so it has no verdict yet: timing, clocks, IR drop,
+antennas, routing, equivalence, gate-level simulation, coverage and mutants
+pass, the main DRC decks found no marker, and electrical, `rtl` (random
+differences) and LVS (four faults at the lanes' outer edge) are open with
+their rows in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit a4a21ab, the last change of `rtl/`.
 Since then only the testbench, the flow and the documents have changed. A later
-RTL change needs a reason from a report, a review or a failing test.
+RTL change needs a reason from a report, a review or a failing test. The `rtl`
+check's random differences at the top call for one, the reset of the CORDIC
+`z_out` registers; it waits for the top's next rebuild (Open items).
 
 ## Targets and results
 
@@ -34,28 +42,29 @@ stage is named.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 8.333 ns, setup and hold | setup -0.739 ns (8 endpoints), hold -0.501 ns (190 endpoints) | lane-signoff-2, 07ab074 |
-| Flat timing, both levels (own check) | no negative slack | setup -1.086 ns at slow, hold -0.778 ns at slow and -0.501 ns at fast | own checks, f66586f |
-| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup -0.456 ns (4 endpoints); hold -0.778 ns at slow and -0.336 ns at fast (33 endpoints) | top-signoff-1, f66586f |
-| Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | lane-signoff-2, 07ab074 |
-| Bench runs on RTL | all pass | 10 of 10 | lane-signoff-2, 07ab074 |
-| Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | lane-signoff-2, top-signoff-1 |
-| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | lane-signoff-2, top-signoff-1 |
-| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | lane-signoff-2, top-signoff-1 |
-| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | lane-signoff-2, top-signoff-1 |
-| Lane utilisation | 52% | 53.6% with decap (52.9% without) after routing | lane-signoff-2 |
+| Core clock, lane | 8.333 ns, setup and hold | setup -0.298 ns (2 endpoints), hold -0.078 ns at fast (4 endpoints), both into `u_acc_a`'s data pins | lane-signoff-3, e0d5d17 |
+| Flat timing, both levels (own check) | no negative slack | setup -0.393 ns at slow (`func`, lane paths into `u_acc_a`), -0.906 ns at slow in `shift` (recovery of lane registers from the top's reset synchroniser under the shift-mode bound); hold -0.079 ns at fast (not met) | own checks, 7b58589 |
+| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.104 ns, hold +0.024 ns, every mode and corner met | top-signoff-2, 7b58589 |
+| Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | lane-signoff-3, e0d5d17 |
+| Bench runs on RTL | all pass | 10 of 10 | lane-signoff-3, e0d5d17 |
+| Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | lane-signoff-3; top from the CI function run at 7b58589 (passed in top-signoff-2) |
+| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | lane-signoff-3; top from the CI function run at 7b58589 (passed in top-signoff-2) |
+| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | lane-signoff-3, top-signoff-2 |
+| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | lane-signoff-3, top-signoff-2 |
+| Lane utilisation | 52% | 53.8% with decap and spares (own checklist, band 50 to 54%), 53.0% by sign-off | lane-signoff-3, e0d5d17 |
 | Outline at 52% and 1.3 : 1 | derived | 3674.42 x 2826.48 um from the measured areas; current die 3626.88 x 2789.64 um | specification, Die outline |
 | Channels between lanes | at most 40 um | 39.9 um | top-place-4 |
-| Clock skew, lane port registers | within 0.5 ns of the mean | 0.936 ns (156 of 584 over) | lane-signoff-2 |
-| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 5.512 ns (not met), skew 2.507 ns at slow and 1.330 ns at fast (not met) | own checks |
-| Static IR drop | 2% at 1.25 x peak power | lane 0.095% at the workload (limit 0.6%); top 2.22% on VDD (limit 1.0%, not met); combined check not run, since the top's DRC run that writes its report had not ended | lane-signoff-2, top-signoff-1 |
-| Decap | at least 3% | lane 2.97% of logic cells (not met), top 3.10% | own checklist on lane-route-7, top-drt-1 |
-| Spares | 2%, every flop within 150 um | lane 2.0%, 137.7 um; top 2.7%, 123.9 um | own checklist on lane-route-7, top-drt-1 |
-| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of at most 276; top 12 `clk` chains of at most 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks, f66586f |
-| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks, f66586f |
-| DRC, LVS, antennas (lane) | clean | 21 NW.b markers, 1 LVS short, 2 router shorts, 0 antenna nets | lane-signoff-2 |
-| DRC, LVS, antennas (top) | clean | 0 router markers, 1 antenna net (ratio 213.9 against 200), LVS 2 faults at the lanes' west edge; DRC not finished in this session | top-signoff-1 |
-| Density fill | every layer | filled at both levels; the top's density deck had not finished in this session | runs/fill.rst, top-signoff-1 |
+| Clock skew, lane port registers | within 0.5 ns of the mean | 0.777 ns at slow (97 of 584 over), 0.611 ns at typical | lane-signoff-3, e0d5d17 |
+| Clock skew, top port registers | within 0.5 ns of the mean | 0.133 ns | top-signoff-2, 7b58589 |
+| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 5.264 ns at slow (not met) and 2.452 ns at fast; skew 2.256 ns at slow and 1.170 ns at fast, FIFO BIST clock pins to late lane registers (not met); `reg_clk` met | own checks, 7b58589 |
+| Static IR drop | 2% at 1.25 x peak power | lane 0.071% (VDD) and 0.092% (VSS) at the workload (limit 0.6%); top 0.529% (VDD) and 0.469% (VSS) (limit 1.0%); combined 0.749% (VDD) and 0.700% (VSS) at 1.25 times the workload (limit 2%, own check) | lane-signoff-3, top-signoff-2, own checks |
+| Decap | at least 3% | lane 3.34% of logic cells, top 3.07% | own checklist, e0d5d17 |
+| Spares | 2%, every flop within 150 um | lane 2.03%, 137.7 um; top 2.67%, 123.9 um | own checklist, e0d5d17 |
+| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of at most 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks, 7b58589 |
+| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks, 7b58589 |
+| DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | lane-signoff-3, e0d5d17 |
+| DRC, LVS, antennas (top) | clean | main DRC decks (front end, back end, wells) no marker, density deck not finished; LVS 4 faults at the lanes' outer edge, otherwise clean; 0 router markers, 0 antenna nets | top-signoff-2, 7b58589 |
+| Density fill | every layer | filled at both levels; lane density passes; the top's density deck had not finished | lane-signoff-3, top-signoff-2 |
 
 ## Using it
 
@@ -111,28 +120,36 @@ extra_rules = false`), to keep a run within about 20 minutes.
 
 ## Open items
 
-- Post-route repair does not run. The routed ECO stage's detailed route took
-  guides for every net and did not converge, so hold (lane -0.501 ns, top
-  -0.778 ns), the remaining setup misses and the slew and capacitance misses
-  stay open on both levels (`signoff/pending`).
+- Lane timing after the routed ECO: setup -0.298 ns at slow and hold
+  -0.078 ns at fast, on paths into `u_acc_a`'s data pins. The ECO repairs hold
+  at the fast corner alone, and its delay cells land on paths that are
+  critical at the slow corner; a second ECO pass crashed the resizer (run
+  record "Routed ECO and post-route timing").
 - The lane's clock tree is built on placement estimates, and its routes go
-  round the macro column, so the registers south of the column arrive late:
-  port skew 0.936 ns against 0.5 ns, register skew 1.45 ns, and flat insertion
-  up to 5.51 ns against 5.1 ns. A retap of late leaf buffers after global
-  routing did not help (run record "Lane routing round the macro column").
-- Flat skew across both levels is 2.5 ns at slow against 0.7 ns.
-- Lane decap is 2.97% of the logic cells after repair, under 3%.
-- The filler gaps opened for the Activ fill leave 21 NW.b notches in the lane.
-- Two Metal5 router shorts of `bist_addr[2]` in the lane, and the LVS short
-  that follows from them.
-- The top's `rtl` check finds 24 differences from the RTL in its random runs
-  (CORDIC stage 1 `z_out`), not yet traced; every bench run passes on the
-  final netlist.
-- The top was routed with the placed lane's LEF, and the lanes are not placed
-  on the top's track grid, so the router left diagonal jogs at off-grid pins.
-- The project's flat-timing check counts 4,358 unannotated drivers as a
-  failure. They are outputs without wire (spare cells, dummy clock loads,
-  unread input bits), which the check does not yet tell apart.
+  round the macro column, so the registers west and south of the column
+  arrive late: port skew 0.777 ns against 0.5 ns, register skew 1.20 ns, and
+  flat insertion up to 5.26 ns against 5.1 ns. Flat skew across both levels
+  is 2.26 ns at slow against 0.7 ns.
+- Flat timing in `shift` mode misses recovery by 0.906 ns on lane registers
+  fed by the top's reset synchroniser, although each level meets its own
+  constraints.
+- Slew and capacitance misses remain on both levels (`signoff/pending`): a long
+  net in the lane's dump unit, the lane macros' data and address pins (0.6 ns
+  limit), and the top FIFO macros' pins and capture flops.
+- The top's `rtl` check finds 24 differences in its random runs. They come
+  from 15 `z_out` bits of the first CORDIC stages that have no reset and only
+  ever load 0: the check's flattened read folds them, while the kept stage
+  hierarchy leaves flops that start at their power-up value. A reset of
+  `z_out` gave 0 differences in a trial on a netlist synthesised from it, and
+  is the RTL change for the top's next rebuild.
+- The top in this state was routed in the first pass with the placed lane's
+  LEF, whose obstructions leave a 4.8 um band open between each lane's core
+  and its outer edge; top wires there touched lane wires (LVS). A rebuild
+  with obstructions over the lane's full width, the `z_out` reset and the
+  grid drawn wide at the floorplan was started and stopped at global routing,
+  where the west channel came out a track short in 685 gcells.
+- The router joins off-grid pins of the lanes, the FIFO macros and the ports
+  with diagonal jogs; the lanes are not placed on the top's track grid.
 - The die outline that the 52% lane utilisation gives from the measured areas
   is 3674.42 x 2826.48 um (specification, section Die outline); the limits
   do not yet hold an outline.
