@@ -275,12 +275,12 @@ completeness. Area is the standard-cell area of the level without macros.
      - 7b58589
    * - top-signoff-2
      - jinjar_ppp
-     - sign-off after the routed and grid ECOs, density deck not finished
+     - sign-off after the routed and grid ECOs
      - +0.104
      - 0.00
      - +0.024
      - 0
-     - 0 router markers, main DRC decks clean, LVS 4 edge faults
+     - 0 router markers, DRC GFil.g and 1 M2Fil.h, LVS 4 edge faults
      - not read
      - 7b58589
 

@@ -83,24 +83,28 @@ lane's LEF on disk had been rewritten with wider obstructions by an abandoned
 rebuild (``macros``: 6 differences from the LEF the layout was made with),
 and the grid ECO's empty special wires had cost the GDS its collector bars
 (``lvs``: 528 shapes missing, VDD and VSS in three pieces each). Both were
-fixed and the run was made again. That run had finished every check but the
-density deck of its DRC when this state was committed, so it has no verdict,
-and the top's rows in ``runs/signoff.csv`` are still those of
-top-signoff-1::
+fixed and the run was made again. Its verdict is SIGNOFF FAIL, with 25
+checks passed::
 
     PASS  slack        60 of 60 items passed
     PASS  clocks       24 of 24 items passed
     PASS  ir           2 of 2 items passed
-    PASS  antenna      1 of 1 items passed
-    PASS  routing      6 of 6 items passed
     OPEN  electrical   13 of 28 items passed
     OPEN  rtl          6 of 7 items passed
     OPEN  lvs          10 of 11 items passed
             fail macro/ppp_lane: 4 faults at the macro's edge: a wire touches its inner Metal2 at (61.92, 2132.13), a wire touches its inner Metal4 at (60.96, 1785.42), ...
+    FAIL  drc          3 of 5 items passed, 3178 s
+            fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.' at (1813.44, 1394.82) in jinjar_ppp
+            fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 2000.00) in jinjar_ppp
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF FAIL jinjar_ppp (not signed off): 25 passed; failed: drc; open: rtl, lvs, electrical, levels
 
-The main decks (front end, back end, wells) ended with no marker; the density
-deck was still in its local window rules (``M1Fil.k``) after 17 minutes, and
-``levels`` had not been judged.
+The main decks (front end, back end, wells) found no marker. The density
+deck took 34 minutes; its two misses were not on the pending list, so the
+run fails, and they have a pending row now. Their cause was not traced. The
+fill step gives GatPoly only as the bar beside each Activ square (8.6% of a
+tile, record "Density fill of both levels"), and the Metal2 window lies over
+``u_lane0``.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +138,7 @@ deck was still in its local window rules (``M1Fil.k``) after 17 minutes, and
      - 4 faults at the lanes' edge
    * - DRC
      - not finished
-     - main decks clean, density not finished
+     - main decks clean; GFil.g and one M2Fil.h window
 
 The electrical misses are the FIFO macros' pins (slew limit 0.595 ns at slow
 on ``A_ADDR`` and ``A_DIN``, capacitance limit 64 fF on ``B_DOUT``) and the

@@ -19,13 +19,12 @@ The design is **not signed off**. Both levels have been taken from RTL to a
 filled GDS, the top with the four lanes merged, and repaired after routing by
 the routed ECO stage. In the second sign-off pass (run record "Sign-off of
 both levels, second pass") the lane's verdict is SIGNOFF OPEN, with setup,
-hold, port skew and slew misses listed in `signoff/pending`. The top's run
-(top-signoff-2) had every check finished but the density deck of its DRC when
-this state was committed, so it has no verdict yet: timing, clocks, IR drop,
-antennas, routing, equivalence, gate-level simulation, coverage and mutants
-pass, the main DRC decks found no marker, and electrical, `rtl` (random
-differences) and LVS (four faults at the lanes' outer edge) are open with
-their rows in `signoff/pending`.
+hold, port skew and slew misses listed in `signoff/pending`. The top's
+verdict (top-signoff-2) is SIGNOFF FAIL: 25 checks pass, timing, clocks, IR
+drop and antennas among them; electrical, `rtl` (random differences), LVS
+(four faults at the lanes' outer edge) and levels are open, and DRC fails on
+the density deck (global GatPoly under 15% and one Metal2 window under 25%),
+which now has its row in `signoff/pending` too.
 
 RTL freeze: the RTL is frozen at commit a4a21ab, the last change of `rtl/`.
 Since then only the testbench, the flow and the documents have changed. A later
@@ -63,8 +62,8 @@ stage is named.
 | Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of at most 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks, 7b58589 |
 | Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks, 7b58589 |
 | DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | lane-signoff-3, e0d5d17 |
-| DRC, LVS, antennas (top) | clean | main DRC decks (front end, back end, wells) no marker, density deck not finished; LVS 4 faults at the lanes' outer edge, otherwise clean; 0 router markers, 0 antenna nets | top-signoff-2, 7b58589 |
-| Density fill | every layer | filled at both levels; lane density passes; the top's density deck had not finished | lane-signoff-3, top-signoff-2 |
+| DRC, LVS, antennas (top) | clean | main DRC decks (front end, back end, wells) no marker; density: global GatPoly under 15% (GFil.g) and one Metal2 window under 25% (M2Fil.h), not met; LVS 4 faults at the lanes' outer edge, otherwise clean; 0 router markers, 0 antenna nets | top-signoff-2, 7b58589 |
+| Density fill | every layer | filled at both levels; lane density passes; top GatPoly global and one Metal2 window short (not met) | lane-signoff-3, top-signoff-2 |
 
 ## Using it
 
