@@ -11,9 +11,10 @@ TOP_RTL ?= $(addprefix $(CURDIR)/rtl/common/,ppp_sram_2p.sv ppp_clock_gate.sv pp
 export LANE_RTL TOP_RTL
 
 # Only the scripts up to placement count for the floorplan stamp, so that a
-# change in a later stage does not rerun the floorplan.
+# change in a later stage does not rerun the floorplan. The top's grid script
+# counts for the top alone.
 FLOW_SCRIPTS := $(addprefix $(CURDIR)/flow/scripts/,load.tcl scan_replace.tcl floorplan.tcl \
-	macro_place.tcl pin_place.tcl pdn.tcl pdn_top.tcl place.tcl report_place.tcl)
+	macro_place.tcl pin_place.tcl pdn.tcl place.tcl report_place.tcl)
 LANE_DIR := $(FLOW_BUILD)/ppp_lane
 TOP_DIR := $(FLOW_BUILD)/jinjar_ppp
 LANE_VIEWS := $(LANE_DIR)/ppp_lane.lef $(LANE_DIR)/ppp_lane_slow.lib \
@@ -30,7 +31,7 @@ stamp = $(shell mkdir -p $(FLOW_BUILD)/stamps && \
 SYNTH_STAMP_ppp_lane := $(call stamp,ppp_lane.synth,$(LANE_RTL) flow/ppp_lane/config.mk constraints/ppp_lane.sdc)
 SYNTH_STAMP_jinjar_ppp := $(call stamp,jinjar_ppp.synth,$(TOP_RTL) flow/jinjar_ppp/config.mk constraints/jinjar_ppp.sdc)
 FLOORPLAN_STAMP_ppp_lane := $(call stamp,ppp_lane.floorplan,flow/ppp_lane/settings.tcl constraints/ppp_lane.sdc $(FLOW_SCRIPTS))
-FLOORPLAN_STAMP_jinjar_ppp := $(call stamp,jinjar_ppp.floorplan,flow/jinjar_ppp/settings.tcl constraints/jinjar_ppp.sdc $(FLOW_SCRIPTS))
+FLOORPLAN_STAMP_jinjar_ppp := $(call stamp,jinjar_ppp.floorplan,flow/jinjar_ppp/settings.tcl constraints/jinjar_ppp.sdc $(FLOW_SCRIPTS) $(CURDIR)/flow/scripts/pdn_top.tcl)
 
 .SECONDEXPANSION:
 
@@ -86,7 +87,7 @@ $(FLOW_BUILD)/%/3_place.odb: $(FLOW_BUILD)/%/2_floorplan.odb
 
 # The lane's views are written one corner per session, because a session with
 # several corners gives the fast view the slow clock-to-output.
-$(LANE_VIEWS) &: $(LANE_DIR)/3_place.odb
+$(LANE_VIEWS) &: $(LANE_DIR)/3_place.odb $(CURDIR)/flow/scripts/abstract.tcl
 	$(call stage,ppp_lane,abstract,PPP_CORNER=slow PPP_ABSTRACT=1,abstract_slow)
 	$(call stage,ppp_lane,abstract,PPP_CORNER=fast PPP_ABSTRACT=1,abstract_fast)
 	$(call stage,ppp_lane,abstract,PPP_CORNER=typ PPP_ABSTRACT=1,abstract_typ)
@@ -162,7 +163,7 @@ $(LANE_DIR)/6_final_nofill.gds: $(LANE_DIR)/6_final.odb
 
 # Hand-off views of the routed lane, one corner per session, because a session
 # with several corners gives the fast view the slow clock-to-output.
-$(LANE_FINAL_VIEWS) &: $(LANE_DIR)/6_final.odb
+$(LANE_FINAL_VIEWS) &: $(LANE_DIR)/6_final.odb $(CURDIR)/flow/scripts/abstract.tcl
 	mkdir -p $(LANE_DIR)/views
 	$(call stage,ppp_lane,abstract,PPP_CORNER=slow PPP_ABSTRACT=1 PPP_VIEW_SOURCE=6_final.odb,views_slow)
 	$(call stage,ppp_lane,abstract,PPP_CORNER=fast PPP_ABSTRACT=1 PPP_VIEW_SOURCE=6_final.odb,views_fast)

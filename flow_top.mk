@@ -46,12 +46,8 @@ $(TOP_DIR)/5_4_eco_fifo_clock.odb: $(TOP_DIR)/5_2_route.odb $(CURDIR)/flow/scrip
 
 ECO_INPUT_jinjar_ppp := 5_4_eco_fifo_clock.odb
 
-# The grid ECO widens the TopMetal2 straps and lengthens the tap pins.
-$(TOP_DIR)/5_5_grid.odb: $(TOP_DIR)/5_3_eco.odb $(CURDIR)/flow/scripts/top_grid_eco.tcl
-	$(call stage,jinjar_ppp,top_grid_eco)
-
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_5_grid.odb
-	cp $(TOP_DIR)/5_5_grid.odb $@
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_3_eco.odb
+	cp $(TOP_DIR)/5_3_eco.odb $@
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(CURDIR)/flow/scripts/top_final.tcl
 	$(call stage,jinjar_ppp,top_final)

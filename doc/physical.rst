@@ -213,15 +213,16 @@ Power grid
 
 At the top, TopMetal2 straps run north to south from the south to the north
 margin, one over every TopMetal1 strap of the lanes and of the spine, and are
-joined to them along their length. TopMetal1 collector bars, 12 um wide
-with 4 um between them, run east to west in the north and south margins, VSS
-on the outside. Five TopMetal2 straps of each rail reach the north and south
-edges, and their ends are the supply pins. After routing, the grid ECO
-(``top_grid_eco.tcl``) widens every TopMetal2 strap to 6 um about its
+joined to them along their length. Each is drawn 6 um wide about its
 TopMetal1 strap, where the other rail's straps leave the wide-metal space of
-5 um (TM2.bR), and makes each supply pin 20 um long. TopMetal2 carries no
-signal, so this touches no wire. With 3 um straps and 3 um pins the drop on
-VDD was 2.22% (run record "Top grid for static IR drop"). Both the straps and the bars run against
+5 um (TM2.bR); straps of one rail that then overlap are merged. TopMetal1
+collector bars, 16 um wide with 3 um between them, run east to west in the
+north and south margins, VSS on the outside. Five TopMetal2 straps of each
+rail reach the north and south edges, and their last 20 um there are the
+supply pins. With 3 um straps, 12 um bars and 3 um pins the drop on VDD was
+2.22% (run record "Top grid for static IR drop"); the first routed top was
+widened by a grid ECO after routing (0.53%, top-signoff-2), and the floorplan
+stage now draws the wide grid from the start. Both the straps and the bars run against
 their layer's preferred direction, which pdngen does not draw, so the grid
 script draws them as special wires and pdngen adds the vias. The spine has
 Metal1 rails and TopMetal1 straps on the lane's pitch. The turned FIFO macros
@@ -737,7 +738,9 @@ The routed ECO repairs both levels after detailed routing, in four sessions:
        database is not saved
    * - ``route_eco_setup.tcl``
      - slow
-     - snapshot of pins, cells and guides; ``repair_design`` and setup repair
+     - snapshot of pins, cells and guides; ``repair_design``, a buffer next
+       to the driver of each net still over a limit (top only), and setup
+       repair
    * - ``route_eco_hold.tcl``
      - fast
      - hold repair
@@ -755,7 +758,12 @@ of lane-route-7 (setup -0.74 ns at slow, hold -0.50 ns at fast). Extraction
 rewrites every wire in its own order, which the detailed router then reads as
 diagonal jogs at off-grid pins (DRT-1010), so no session that extracts saves
 its database. New and resized cells are legalised with every other cell held
-in place. The settings name nets to route again as well (``bist_addr[2]``,
+in place. ``repair_design`` estimates each net from its Steiner tree, so it
+passes nets whose routed parasitics break a slew or capacitance limit: the top
+(setting ``eco_limit_buffer``) then puts a ``sg13g2_buf_8`` next to the driver
+of every net that ``report_check_types`` still lists, clock nets and nets
+driven by a port excepted, and keeps setup repair off these buffers. The
+settings name nets to route again as well (``bist_addr[2]``,
 left shorted to the Metal5 straps by the first detailed route of
 lane-route-7). The run record "Routed ECO and post-route timing" gives the
 figures.
@@ -771,9 +779,8 @@ session reads the SDC with ``PPP_ABSTRACT`` set to 1, which leaves the clock
 port's driving cell out of the arcs, and with ``::clock_tree_built`` set to
 1, so that the arcs include the lane's own tree. Parasitics are extracted as
 in the routed ECO, with sign-off's RC corners. The LEF is written at the slow
-corner's session, with the occupied layers bloated into whole obstructions.
-The bloated layers end at the core, so a band of 4.8 um between the core and
-the lane's outer edge stays open to the top router (Top level, Open items).
+corner's session, with the occupied layers bloated into whole obstructions,
+each taken west to the lane's edge (Lane views).
 
 Top level
 ---------
@@ -824,7 +831,13 @@ therefore reads views that ``top_lane_view.tcl`` writes from the lane's clock
 tree database (``4_cts.odb``), with wires estimated from placement. These give
 a clock tree path on ``clk`` of 2.11 ns at the slow corner and 1.26 ns at the
 fast corner. The layout view stays the placed lane's LEF, since the pins do not
-move after placement.
+move after placement. Its obstructions, the lane's occupied layers bloated
+into whole rectangles, are taken west to the lane's edge: written from the
+placed lane they begin at its core, 4.8 um in, and the first routed top ran
+wires in that band where the routed lane has its own (four LVS faults in
+top-signoff-2). The lane's pins lie on its east edge, which the obstructions
+reach already, and the 3.15 um bands north and south of the core stay open
+for the channels.
 
 Scan
 ~~~~
@@ -936,15 +949,26 @@ Routing
 ~~~~~~~
 
 Signals and clocks route on Metal2 to TopMetal1, and TopMetal2 carries supply
-only. The global route adjustments are 0.3 on Metal2, 0.15 on Metal3 and 0.1
-above. The global route stage reads the database of the decap and spares stage
-afresh, because in the session that had made them by odb, ``repair_design``
-stopped with EST-0104 (inconsistent parasitics state). It then repairs design
-rules and setup on the routed parasitics, with incremental routing after each
-repair, and inserts antenna diodes. Hold is left to the routed ECO stage.
-Repair buffers can land over a lane, so legalisation after repair may move a
-cell up to 1,000 um. Detailed routing runs to its end and then up to three
-antenna rounds.
+only. The global route adjustments are 0.3 on Metal2, 0.15 on Metal3, 0.1 on
+Metal4 and TopMetal1, and none on Metal5: the west channel carries about 171
+nets on Metal3 and Metal5 over its 40 um, and with 10% of Metal5 held back
+it came out a few tracks short in a rebuild, while Metal5 was 8.6% used over
+the whole die. The global route stage reads the database of the decap and
+spares stage afresh, because in the session that had made them by odb,
+``repair_design`` stopped with EST-0104 (inconsistent parasitics state).
+It first moves every tie cell with one load farther than 50 um onto that
+load and legalises: the floorplan stage gives each tie pin a cell of its own,
+and global placement left some of them up to 1,000 um from the flop whose
+reset pin they hold, with their nets along the west channel. After global
+routing it repairs design rules and setup on placement estimates, with
+incremental routing after each repair, and inserts antenna diodes. On
+global-route parasitics the resizer legalises each of its changes itself
+within 500 sites and 100 rows, and it stopped there on input-stage wire
+buffers over a lane (DPL-0036). Repair buffers that land over a lane or a
+FIFO macro are moved to the nearest row before legalisation, which may then
+move a cell up to 1,000 um. Hold and the nets that detour round the lanes
+are left to the routed ECO stage, on extracted parasitics. Detailed routing
+runs to its end and then up to three antenna rounds.
 
 Results
 ~~~~~~~

@@ -283,6 +283,16 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, DRC GFil.g and 1 M2Fil.h, LVS 4 edge faults
      - not read
      - 7b58589
+   * - lane-signoff-4
+     - ppp_lane
+     - sign-off of the lane of lane-eco-1 with the second fill pattern
+     - -0.298
+     - not read
+     - -0.078 (fast)
+     - 68
+     - 0 router markers, DRC and LVS clean
+     - 452,246
+     - this commit
 
 Records
 -------

@@ -217,3 +217,43 @@ it with an NWell shape in the level's top cell, before the Activ fill keeps
 its 1 um from the wells. On the lane stream of lane-signoff-2 it closed 21
 notches, and a check of the merged wells afterwards found none. The step
 fails if any notch is left.
+
+Second fill pattern
+-------------------
+
+The top's density deck in top-signoff-2 found global GatPoly at 13.65%
+(GFil.g, at least 15%) and one 800 um window, (800, 1600) to (1600, 2400)
+over ``u_lane0``, at 24.92% Metal2 (M2Fil.h, at least 25%). Measured on the
+lane's filled stream of that state with KLayout (merged shapes over the
+lane's outline, not the kit's deck), the lane held 14.18% GatPoly (11.69%
+drawn, 2.49% fill) and 35.59% Metal2 (15.57% drawn, 20.02% fill).
+
+The fill step now uses a 2.0 um GatPoly bar in the Activ tile (pitch 9.2 x
+5.8 um, 46.9% Activ, 18.7% GatPoly) and, on Metal1 to Metal3, a first pass of
+3 um squares 0.6 um apart (69%) instead of 1.0 um. Metal4 and Metal5 keep the
+sparser pass, since the top's Metal5 stood at 48.5% against the maximum of
+60%. On the same routed lane (the stream of e0d5d17) the new fill gave, by
+the same measure:
+
+.. list-table:: Lane, new fill pattern (%)
+   :header-rows: 1
+
+   * - Layer
+     - Drawn
+     - Fill
+     - Total
+   * - Activ
+     - 22.66
+     - 14.85
+     - 37.51
+   * - GatPoly
+     - 11.69
+     - 5.37
+     - 17.06
+   * - Metal2
+     - 15.57
+     - 22.94
+     - 38.51
+
+The fill run took 140 s with 3 threads. Sign-off's DRC on the lane passed
+with it (lane-signoff-4). The top's figures come from its next sign-off run.

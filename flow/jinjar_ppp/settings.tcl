@@ -36,10 +36,18 @@ set strap_layer TopMetal1
 set strap_width 3.0
 set strap_pitch 50.4
 set top_strap_layer TopMetal2
-set bar_width 12.0
-set bar_spacing 4.0
-set bar_offset 3.0
+# TopMetal2 straps are 6 um wide where the other rail leaves 5 um of space
+# (TM2.bR), the bars 16 um, and each tap pin runs 20 um in from the edge.
+# With 3 um straps, 12 um bars and 3 um taps the static drop on VDD was
+# 2.22% (top-signoff-1b); widening the straps and taps alone on the routed
+# layout gave 0.53% (top-signoff-2).
+set top_strap_width 6.0
+set top_strap_space 5.0
+set bar_width 16.0
+set bar_spacing 3.0
+set bar_offset 2.0
 set taps_per_rail 5
+set tap_length 20.0
 set fifo_strap_width 2.0
 set fifo_strap_pitch 20.0
 
@@ -85,7 +93,11 @@ set antenna_diode sg13g2_antennanp
 # routing
 set min_signal_layer Metal2
 set max_signal_layer TopMetal1
-set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+# Metal5 keeps all its tracks: the west channel carries 171 nets on Metal3
+# and Metal5 over its 40 um, and with 10% of Metal5 held back it came out a
+# few tracks short, while Metal5 was 8.6% used over the whole die.
+set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.0 TopMetal1 0.1}
+set tie_reach 50
 set route_setup_margin 0.05
 set repair_displacement 1000
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -96,14 +108,9 @@ set eco_input 5_4_eco_fifo_clock.odb
 set eco_reroute_nets {}
 set droute_iterations 64
 set eco_dont_use {}
+# Nets still over a slew or capacitance limit on routed parasitics after
+# repair_design get a buffer of this cell next to their driver.
+set eco_limit_buffer sg13g2_buf_8
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 set eco_displacement $repair_displacement
-
-# grid eco
-# TopMetal2 straps are widened to 6 um where the other rail leaves 5 um of
-# space (TM2.bR), and each tap pin runs 20 um in from the edge. With 3 um
-# straps and 3 um taps the static drop on VDD was 2.22% (top-signoff-1b).
-set top_strap_width 6.0
-set top_strap_space 5.0
-set tap_length 20.0

@@ -105,3 +105,61 @@ proc changed_nets {} {
   }
   return $changed
 }
+
+# nets over a routed limit
+# repair_design estimates each net from its Steiner tree, so it passes nets
+# whose routed parasitics break a slew or capacitance limit (the FIFO macros'
+# read data pins at up to 108.7 fF against 64 fF, and 7 macro input pins over
+# their slew limit, in top-signoff-2). Each such net gets a buffer of
+# buffer_cell next to its driver, which then drives only the buffer. Clock
+# nets and nets driven by a port are left alone. The new buffers are
+# returned; insert_buffer names them inside the net's module, with a number
+# appended.
+proc buffer_violators {buffer_cell report} {
+  set block [ord::get_db_block]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set stream [open $report]
+  set section ""
+  set nets {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    if {[string first / $name] < 0} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "buffer_violators: no pin $name (from $report)"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "buffer_violators: no net on $name (from $report)"
+    }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  close $stream
+  set count 0
+  set buffers {}
+  dict for {name net} $nets {
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$clock || $driver eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    if {!$found} {
+      lassign [[$driver getInst] getLocation] x y
+    }
+    lappend buffers [insert_buffer -buffer_cell $buffer_cell -net $name \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_limit_$count -net_name eco_limit_net_$count]
+    incr count
+  }
+  puts "buffer_violators: [dict size $nets] nets over a limit, $count buffered"
+  return $buffers
+}

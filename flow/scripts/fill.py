@@ -73,22 +73,30 @@ GATPOLY_KEEPOUTS = [
 ]
 
 # fill passes: (width, height, space), largest first
+# Metal1 to Metal3 take a denser first pass (69 % against 56 %): with the
+# sparser one the top read 37.0, 35.1 and 37.0 % on them against the global
+# minimum of 35 %, and one 800 um window 24.9 % Metal2 against 25 %
+# (top-signoff-2). Metal4 and Metal5 keep it, since Metal5 stood at 48.5 %
+# and the global maximum is 60 %.
 METAL_PASSES = [(3.0, 3.0, 1.0), (1.6, 1.6, 0.6), (1.0, 1.0, 0.42)]
+DENSE_METAL_PASSES = [(3.0, 3.0, 0.6), (1.6, 1.6, 0.6), (1.0, 1.0, 0.42)]
 TOPMETAL_PASSES = [(5.0, 10.0, 3.0), (5.0, 5.0, 3.0)]
 ACTIV_PASSES = [(1.6, 1.6, 0.6)]
 
 # Activ and GatPoly fill are placed as one tile, a 5.0 um Activ square with a
-# 0.8 um GatPoly bar beside it. The bar keeps 1.1 um (GFil.d) from the square,
+# 2.0 um GatPoly bar beside it. The bar keeps 1.1 um (GFil.d) from the square,
 # although the decks only check that distance to drawn Activ, to avoid dummy
-# gates.
+# gates. With a 0.8 um bar the top's global GatPoly density was 13.65 %
+# against the minimum of 15 % (GFil.g, top-signoff-2), while Activ stood at
+# 39.2 % against 35 %.
 TILE_ACTIV = (0.0, 0.0, 5.0, 5.0)
-TILE_GATPOLY = (6.1, 0.0, 6.9, 5.0)
-TILE_PITCH = (8.0, 5.8)
+TILE_GATPOLY = (6.1, 0.0, 8.1, 5.0)
+TILE_PITCH = (9.2, 5.8)
 
 METALS = {
-    "Metal1": (METAL1, metal_keepouts(METAL1), METAL_PASSES),
-    "Metal2": (METAL2, metal_keepouts(METAL2), METAL_PASSES),
-    "Metal3": (METAL3, metal_keepouts(METAL3), METAL_PASSES),
+    "Metal1": (METAL1, metal_keepouts(METAL1), DENSE_METAL_PASSES),
+    "Metal2": (METAL2, metal_keepouts(METAL2), DENSE_METAL_PASSES),
+    "Metal3": (METAL3, metal_keepouts(METAL3), DENSE_METAL_PASSES),
     "Metal4": (METAL4, metal_keepouts(METAL4), METAL_PASSES),
     "Metal5": (METAL5, metal_keepouts(METAL5), METAL_PASSES),
     "TopMetal1": (TOPMETAL1, topmetal_keepouts(TOPMETAL1), TOPMETAL_PASSES),

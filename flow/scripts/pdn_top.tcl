@@ -71,6 +71,52 @@ foreach net_name {VDD VSS} {
 }
 puts "TopMetal2 straps: [dict size $columns]"
 
+# strap width
+# Each TopMetal2 strap is widened about its column up to top_strap_width,
+# keeping the wide-metal space to the straps of the other rail. Straps of
+# one rail that then overlap are merged. The supply enters only at the taps,
+# so the straps carry the whole block's current from the edges.
+set keys [lsort -integer -index 0 [dict keys $columns]]
+set count [llength $keys]
+set space [expr {round($top_strap_space * 1000)}]
+set grown {}
+for {set index 0} {$index < $count} {incr index} {
+  lassign [lindex $keys $index] west east
+  set net_name [dict get $columns [lindex $keys $index]]
+  set room_west 1e12
+  set room_east 1e12
+  for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+    if {[dict get $columns [lindex $keys $other]] ne $net_name} {
+      set room_west [expr {$west - [lindex $keys $other 1] - $space}]
+      break
+    }
+  }
+  for {set other [expr {$index + 1}]} {$other < $count} {incr other} {
+    if {[dict get $columns [lindex $keys $other]] ne $net_name} {
+      set room_east [expr {[lindex $keys $other 0] - $east - $space}]
+      break
+    }
+  }
+  set extra [expr {max(0, round($top_strap_width * 1000) - ($east - $west)) / 2}]
+  set add_west [expr {max(0, min($extra, int($room_west / 2)) / 10 * 10)}]
+  set add_east [expr {max(0, min($extra, int($room_east / 2)) / 10 * 10)}]
+  dict lappend grown $net_name [list [expr {$west - $add_west}] [expr {$east + $add_east}]]
+}
+set straps {}
+dict for {net_name spans} $grown {
+  set spans [lsort -integer -index 0 $spans]
+  set current [lindex $spans 0]
+  foreach span [concat [lrange $spans 1 end] [list {1e15 1e15}]] {
+    if {[lindex $span 0] <= [lindex $current 1]} {
+      lset current 1 [expr {max([lindex $current 1], [lindex $span 1])}]
+      continue
+    }
+    dict set straps $current $net_name
+    set current $span
+  }
+}
+puts "TopMetal2 straps after merging: [dict size $straps]"
+
 # collector bars and straps
 # TopMetal1 bars run east to west in the north and south margins, VSS on the
 # outside and VDD inside. pdngen draws no shape against a layer's preferred
@@ -92,7 +138,7 @@ foreach net_name {VDD VSS} {
   foreach low [dict get $bars $net_name] {
     odb::dbSBox_create $wire $bar_layer 0 $low $die_width [expr {$low + $bar_size}] STRIPE
   }
-  dict for {column column_net} $columns {
+  dict for {column column_net} $straps {
     if {$column_net ne $net_name} continue
     lassign $column west east
     odb::dbSBox_create $wire $top_layer $west $bar_low $east [expr {$die_height - $bar_low}] STRIPE
@@ -104,7 +150,7 @@ foreach net_name {VDD VSS} {
 # are the block's supply pins.
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set own [lsort -integer -index 0 [lmap {column column_net} $columns {
+  set own [lsort -integer -index 0 [lmap {column column_net} $straps {
     if {$column_net ne $net_name} continue
     set column
   }]]
@@ -119,7 +165,8 @@ foreach net_name {VDD VSS} {
   for {set tap 0} {$tap < $taps_per_rail} {incr tap} {
     set index [expr {int(($tap + 0.5) * $count / $taps_per_rail)}]
     lassign [lindex $own $index] west east
-    foreach {low high} [list 0 $bar_low [expr {$die_height - $bar_low}] $die_height] {
+    set pin_length [expr {max($bar_low, round($tap_length * $dbu))}]
+    foreach {low high} [list 0 $pin_length [expr {$die_height - $pin_length}] $die_height] {
       odb::dbSBox_create $wire $top_layer $west $low $east $high STRIPE
       set pin [odb::dbBPin_create $port]
       odb::dbBox_create $pin $top_layer $west $low $east $high

@@ -11,8 +11,20 @@ set_dont_use [concat $dont_use_cells $eco_dont_use]
 read_routed eco
 eco_report "before repair at $corners"
 repair_design
+# Setup repair is kept off these buffers: without that it took 17 of 27 out
+# again in a trial on the first routed top.
+if {[info exists eco_limit_buffer]} {
+  set limit_cells [buffer_violators $eco_limit_buffer $build/reports/eco_limit_violators.rpt]
+  if {[llength $limit_cells] > 0} {
+    set_dont_touch $limit_cells
+  }
+}
 # Buffer removal is skipped: on a routed database it crashed in the global
 # router's pin lookup (signal 11 in makeBufferedNetGroute).
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_buffer_removal
+if {[info exists limit_cells] && [llength $limit_cells] > 0} {
+  unset_dont_touch $limit_cells
+}
+eco_report "after repair at $corners, on estimates for the changed nets"
 legalise
 save_stage 5_3_eco_setup.odb

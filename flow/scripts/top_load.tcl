@@ -64,6 +64,57 @@ proc load_stage {database} {
   read_db $build/$database
   read_sdc $root/constraints/jinjar_ppp.sdc
   source $platform/setRC.tcl
+  # The platform's via values are a tenth of the kit's via definitions, which
+  # extraction and sign-off use.
+  foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+  }
+}
+
+# Repair buffers can land over a lane or a FIFO macro, where no row is, up to
+# 750 um from the nearest row. Each such cell is moved to the nearest row
+# first, so that legalisation needs no long search. Detailed placement found
+# no place within its own reach for 15 input-stage wire buffers otherwise
+# (DPL-0036 in a rebuild).
+proc snap_to_rows {} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set rows [lmap row [$block getRows] {$row getBBox}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} continue
+    lassign [$inst getLocation] x y
+    set inside 0
+    foreach box $macros {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} continue
+    set best {}
+    set best_distance 1e18
+    foreach box $rows {
+      set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+      set row_y [$box yMin]
+      set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $row_x $row_y]
+      }
+    }
+    puts [format "snap_to_rows: %s from (%.1f, %.1f) by %.1f um" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$best_distance / 1000.0}]]
+    $inst setLocation {*}$best
+    incr moved
+  }
+  puts "snap_to_rows: $moved cells moved off the macros"
+  return $moved
 }
 
 proc save_stage {database} {

@@ -192,11 +192,16 @@ module ppp_cordic #(
       .z_out(z_next)
     );
 
+    // In the first stages the low bits of z_out only ever take a constant.
+    // They are reset, because the kept stage hierarchy leaves them as flops
+    // that would otherwise start at their power-up value.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_out <= 1'b0;
+        z_out <= '0;
       end else begin
         valid_out <= valid_in;
+        z_out <= z_next;
       end
     end
 
@@ -205,7 +210,6 @@ module ppp_cordic #(
       pass_out <= pass_in;
       x_out <= x_next;
       y_out <= y_next;
-      z_out <= z_next;
     end
   end
 

@@ -1,0 +1,56 @@
+Top rebuild with the CORDIC reset, the wide grid and the lane's outer band
+=========================================================================
+
+The top was built again from synthesis, with three changes that the second
+sign-off pass asked for (run record "Sign-off of both levels, second pass"):
+
+- the reset of the CORDIC ``z_out`` registers, against the ``rtl`` check's
+  random differences (top-signoff-1 and top-signoff-2);
+- the lane abstract's obstructions taken west to the lane's edge, against the
+  four LVS faults where top wires ran in the 4.8 um band between a lane's core
+  and its outline (top-signoff-2);
+- the wide TopMetal2 grid (6 um straps, 16 um collector bars, 20 um tap pins)
+  drawn by the floorplan stage instead of a grid ECO after routing.
+
+The lane's layout was not changed. Its views were written again from the
+same routed lane (the layout view with the new obstructions).
+
+West channel
+------------
+
+A first global route of this rebuild, before the fixes below, did not
+converge in 50 extra iterations (17.5 minutes, 6 threads): 1,503 overflow,
+1,199 of it on Metal3 and 233 on Metal2, at the west channel between
+``u_lane0`` and ``u_lane1`` and at its east mouth. 1,191 of the 1,490
+reported gcells had a capacity of 0: the router had pushed nets into the
+lanes' obstructions on either side of the 40 um channel.
+
+The router's guides show 171 nets crossing the channel at x = 300 um (108 on
+Metal3, 85 on Metal5; some use both), against about 81 Metal3 and 85 Metal5
+tracks left there by the adjustments of 0.15 and 0.1. Metal5 was 8.6% used
+over the whole die. Of the 171 nets, 20 were tie nets: the floorplan stage
+gives each tie pin a cell of its own, and global placement had left some tie
+cells up to 1,000 um from the flop whose reset pin they hold (for example the
+tie of ``u_input_stage/edge_q[35]`` at x = 533 um for a flop at x = 1,575 um).
+
+Two changes followed, both in the global route stage:
+
+- every tie cell with one load farther than 50 um is moved onto its load and
+  legalised (58 cells moved, largest legalisation move 33 um);
+- Metal5 keeps all its tracks (adjustment 0.0 instead of 0.1).
+
+The global route then finished without overflow.
+
+Repair before global routing
+----------------------------
+
+The stage used to repair design rules and setup on global-route parasitics.
+In this rebuild the resizer then legalised its own changes within its fixed
+reach of 500 sites and 100 rows, and stopped on 15 input-stage wire buffers
+over ``u_lane0`` (DPL-0036). Repair on placement estimates inside an
+incremental global route crashed the router once the stage legalised
+(signal 11 in ``GlobalRouter::addDirtyNet``). The stage now repairs on
+placement estimates, moves every cell that repair left over a lane or a FIFO
+macro to the nearest row (``snap_to_rows``), legalises, and then routes
+globally once. Nets that detour round the lanes are repaired on extracted
+parasitics by the routed ECO stage.
