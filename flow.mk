@@ -183,3 +183,12 @@ pictures: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
 	  xvfb-run -a openroad -exit -no_init flow/scripts/picture.tcl
 	PPP_PICTURE_DB=$(TOP_DIR)/3_place.odb PPP_PICTURE=runs/pictures/jinjar_ppp_place.png PPP_PICTURE_RESOLUTION=6 \
 	  xvfb-run -a openroad -exit -no_init flow/scripts/picture.tcl
+
+# layout pictures of the routed levels, for runs/
+.PHONY: pictures-route
+pictures-route: $(LANE_DIR)/6_final.odb $(TOP_DIR)/6_final.odb
+	mkdir -p runs/pictures
+	PPP_PICTURE_DB=$(LANE_DIR)/6_final.odb PPP_PICTURE=runs/pictures/ppp_lane_route.png PPP_PICTURE_RESOLUTION=2.5 \
+	  xvfb-run -a openroad -exit -no_init flow/scripts/picture.tcl
+	PPP_PICTURE_DB=$(TOP_DIR)/6_final.odb PPP_PICTURE=runs/pictures/jinjar_ppp_route.png PPP_PICTURE_RESOLUTION=6 \
+	  xvfb-run -a openroad -exit -no_init flow/scripts/picture.tcl

@@ -54,3 +54,27 @@ placement estimates, moves every cell that repair left over a lane or a FIFO
 macro to the nearest row (``snap_to_rows``), legalises, and then routes
 globally once. Nets that detour round the lanes are repaired on extracted
 parasitics by the routed ECO stage.
+
+First routing of the rebuild
+----------------------------
+
+With these changes the top was routed (top-drt-2, 12 threads): detailed
+routing converged to 0 violations in 52 minutes, antenna rounds found 113,
+15, 3 and then 0 nets. The routed ECO then read setup -5.67 ns at slow
+before repair and -4.61 ns (TNS -26.3 ns) after routing, with slews up to
+8.4 ns on input-stage nets. The router's guides after global routing showed
+why: 40 input-stage nets went round a lane, about 3 mm for 1.0 to 1.5 mm of
+pin span (for example ``u_input_stage/net11925`` from a buffer in the west
+channel at x = 716 um to a gate in the spine at (1746, 1171) um, by the west
+and south margins), because the west channel was full on Metal3 and Metal5.
+The ECO's repair buffers were timed on placement estimates, and their new
+nets went round the lanes in the ECO's global route as well.
+
+Metal1 in the channels
+----------------------
+
+The top's signals may now use Metal1 in the two channels between the lanes:
+the global route stage and the ECO's global route give Metal1 no capacity
+outside them (region adjustments of 1.0), and 20% of its tracks are held
+back inside. The channels' rows hold only about 200 cells, so Metal1 adds
+tracks to the 81 on Metal3 and 95 on Metal5.

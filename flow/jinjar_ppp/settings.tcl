@@ -91,12 +91,14 @@ set spare_units {{sg13g2_tielo sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g
 set antenna_diode sg13g2_antennanp
 
 # routing
-set min_signal_layer Metal2
+# Metal1 carries signals in the channels between the lanes only (global
+# route region adjustments, metal1_channels in top_load.tcl).
+set min_signal_layer Metal1
 set max_signal_layer TopMetal1
 # Metal5 keeps all its tracks: the west channel carries 171 nets on Metal3
 # and Metal5 over its 40 um, and with 10% of Metal5 held back it came out a
 # few tracks short, while Metal5 was 8.6% used over the whole die.
-set route_adjustments {Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.0 TopMetal1 0.1}
+set route_adjustments {Metal1 0.2 Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.0 TopMetal1 0.1}
 set tie_reach 50
 set route_setup_margin 0.05
 set repair_displacement 1000

@@ -11,6 +11,9 @@ set tech [ord::get_db_tech]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+if {[llength [info procs metal1_channels]] > 0} {
+  metal1_channels
+}
 global_route -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
 set changed [changed_nets]
 foreach name $eco_reroute_nets {

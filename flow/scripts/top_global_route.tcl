@@ -54,6 +54,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+metal1_channels
 set_propagated_clock [all_clocks]
 
 # repair

@@ -117,6 +117,35 @@ proc snap_to_rows {} {
   return $moved
 }
 
+# Metal1 in the channels
+# Metal1 carries top signals in the channels between the lanes only. The
+# west channel carries about 171 nets over its 40 um on Metal3 and Metal5,
+# which filled it: after routing, 40 input-stage nets took a way of about
+# 3 mm round a lane, and the routed ECO's new nets did the same (setup
+# -4.61 ns after the ECO in a rebuild). Elsewhere Metal1 keeps no capacity in
+# the global route, so that the spine's cells keep their pins reachable.
+proc metal1_channels {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "metal1_channels: no instance $name"
+    }
+    dict set box $name [$inst getBBox]
+  }
+  set low [expr {max([[dict get $box u_lane1] yMax], [[dict get $box u_lane3] yMax]) / 1000.0}]
+  set high [expr {min([[dict get $box u_lane0] yMin], [[dict get $box u_lane2] yMin]) / 1000.0}]
+  set west [expr {max([[dict get $box u_lane0] xMax], [[dict get $box u_lane1] xMax]) / 1000.0}]
+  set east [expr {min([[dict get $box u_lane2] xMin], [[dict get $box u_lane3] xMin]) / 1000.0}]
+  set width [expr {[$die xMax] / 1000.0}]
+  set height [expr {[$die yMax] / 1000.0}]
+  foreach region [list [list 0 0 $width $low] [list 0 $high $width $height] [list $west $low $east $high]] {
+    set_global_routing_region_adjustment $region -layer Metal1 -adjustment 1.0
+  }
+  puts "metal1_channels: Metal1 open between y = $low and $high um, outside x = $west to $east um"
+}
+
 proc save_stage {database} {
   global build
   write_db $build/$database

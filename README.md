@@ -96,7 +96,7 @@ targets:
 | `make own-checks` | the project's own checks: flat timing and clocks, checklist, IR budget, scan flush, four-state run |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the project's checks |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/views/` |
-| `make pictures` | the layout pictures in `runs/pictures/` |
+| `make pictures`, `make pictures-route` | the layout pictures of the placed and of the routed levels in `runs/pictures/` |
 
 A flow stage reruns when the content of its sources changes. `build/` is
 ignored by git. Sign-off leaves the kit's extra DRC rules out on both levels,
