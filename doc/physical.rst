@@ -216,7 +216,7 @@ margin, one over every TopMetal1 strap of the lanes and of the spine, and are
 joined to them along their length. Each is drawn 6 um wide about its
 TopMetal1 strap, where the other rail's straps leave the wide-metal space of
 5 um (TM2.bR); straps of one rail that then overlap are merged. TopMetal1
-collector bars, 16 um wide with 3 um between them, run east to west in the
+collector bars, 14.5 um wide with 3 um between them, run east to west in the
 north and south margins, VSS on the outside. Five TopMetal2 straps of each
 rail reach the north and south edges, and their last 20 um there are the
 supply pins. With 3 um straps, 12 um bars and 3 um pins the drop on VDD was
@@ -948,12 +948,16 @@ the merged GDS.
 Routing
 ~~~~~~~
 
-Signals and clocks route on Metal2 to TopMetal1, and TopMetal2 carries supply
-only. The global route adjustments are 0.3 on Metal2, 0.15 on Metal3, 0.1 on
-Metal4 and TopMetal1, and none on Metal5: the west channel carries about 171
-nets on Metal3 and Metal5 over its 40 um, and with 10% of Metal5 held back
-it came out a few tracks short in a rebuild, while Metal5 was 8.6% used over
-the whole die. The global route stage reads the database of the decap and
+Signals and clocks route on Metal2 to TopMetal1, and on Metal1 in the two
+channels between the lanes; TopMetal2 carries supply only. The global route
+adjustments are 0.3 on Metal2, 0.15 on Metal3, 0.1 on Metal4 and TopMetal1,
+none on Metal5 and 0.2 on Metal1, whose capacity outside the channels is
+taken away by region adjustments (``metal1_channels`` in ``top_load.tcl``,
+also called by the ECO's global route). The west channel carries about 171
+nets over its 40 um: with Metal3 and Metal5 alone and 10% of Metal5 held
+back it came out a few tracks short in a rebuild; with all of Metal5 it
+routed, but 40 input-stage nets went about 3 mm round a lane; with Metal1
+there 4 did. The global route stage reads the database of the decap and
 spares stage afresh, because in the session that had made them by odb,
 ``repair_design`` stopped with EST-0104 (inconsistent parasitics state).
 It first moves every tie cell with one load farther than 50 um onto that
@@ -1030,12 +1034,17 @@ Open items
   the engine's clock gate, because it chose tap nets by arrival alone. The
   stage now leaves gated nets out, and the routed top of top-drt-1 was
   repaired by the FIFO clock ECO.
-- The top in this state was placed and routed in the first pass, with the
-  placed lane's LEF whose obstructions leave a 4.8 um band open at each lane's
-  outer edge. Its routed ECO and grid ECO ran on that database. A rebuild with
-  the obstructions over the lane's full width, the reset of the CORDIC
-  ``z_out`` registers and the wider grid drawn by the floorplan stage did
-  not finish its global route in this state: the west channel came out a
-  track short in 685 gcells, and the run was stopped.
+- The input stage's edge registers are placed in the spine, not at the west
+  edge as the plan has them, because with them in the west margin their
+  clock branch ran down the west channel and was detoured (run record "Top
+  logic in the spine"). So the raw beamformer streams (144 nets), not the
+  two-beat bus, cross the west channel, which then needs Metal1 besides
+  Metal3 and Metal5, and a few input-stage nets still go round a lane after
+  global routing (run record "Top rebuild with the CORDIC reset, the wide
+  grid and the lane's outer band"). The input stage at the west edge with a
+  clock branch of its own along the west margin would relieve the channel.
+- Each antenna round of the top's detailed routing routes again with up to
+  64 iterations and no bound in time; in top-drt-3 one worker of a
+  guide-tile iteration ran for over 40 minutes.
 - The top was placed and routed with the placed lane's LEF, and is timed with
   the routed lane's Liberty views.

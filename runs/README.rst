@@ -292,7 +292,67 @@ completeness. Area is the standard-cell area of the level without macros.
      - 68
      - 0 router markers, DRC and LVS clean
      - 452,246
-     - this commit
+     - 8075ef3
+   * - top-grt-8
+     - jinjar_ppp
+     - global route of the rebuild: tie cells onto their loads, all Metal5 tracks, repair on placement estimates
+     - -4.65 (flow, global route)
+     - -87.9 (flow)
+     - -0.10 (flow)
+     - 0
+     - not run
+     - not read
+     - 8075ef3
+   * - top-drt-2
+     - jinjar_ppp
+     - detailed route of top-grt-8, 12 threads, 3 antenna rounds
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers, 0 antenna nets
+     - not read
+     - 8075ef3
+   * - top-eco-2
+     - jinjar_ppp
+     - FIFO clock ECO and routed ECO on top-drt-2
+     - -4.61 (flow, extracted)
+     - -26.3 (flow)
+     - -0.09 (fast, before hold repair)
+     - 0
+     - 0 router markers, 0 antenna nets
+     - not read
+     - 8075ef3
+   * - top-grt-9
+     - jinjar_ppp
+     - global route with Metal1 in the channels between the lanes
+     - -3.49 (flow, global route)
+     - -16.4 (flow)
+     - -0.05 (flow)
+     - 0
+     - not run
+     - not read
+     - dfa4824
+   * - top-drt-3
+     - jinjar_ppp
+     - detailed route of top-grt-9; unfinished, in the first antenna round
+     - not read
+     - not read
+     - not read
+     - 0
+     - 89 router markers at the round's third iteration
+     - not read
+     - dfa4824
+   * - top-snap-1
+     - jinjar_ppp
+     - whole ``signoff run`` on a copy of top-eco-2's netlist, database and filled stream
+     - not run
+     - not run
+     - not run
+     - not run
+     - see record
+     - not read
+     - 8075ef3
 
 Records
 -------
@@ -326,3 +386,7 @@ Each record is a file of its own in this folder.
   lane-eco-1, top-eco-1).
 - Top grid for static IR drop: the cause of the top's drop and the grid ECO.
 - Sign-off of both levels, second pass: lane-signoff-3 and top-signoff-2.
+- Top rebuild with the CORDIC reset, the wide grid and the lane's outer band:
+  the west channel's overflow, repair before global routing, Metal1 in the
+  channels, and checks on the first routed layout (top-grt-8 to top-snap-1).
+- Density fill of both levels, section Second fill pattern: lane-signoff-4.

@@ -9,7 +9,7 @@ sign-off pass asked for (run record "Sign-off of both levels, second pass"):
 - the lane abstract's obstructions taken west to the lane's edge, against the
   four LVS faults where top wires ran in the 4.8 um band between a lane's core
   and its outline (top-signoff-2);
-- the wide TopMetal2 grid (6 um straps, 16 um collector bars, 20 um tap pins)
+- the wide TopMetal2 grid (6 um straps, 16 um collector bars, now 14.5 um, 20 um tap pins)
   drawn by the floorplan stage instead of a grid ECO after routing.
 
 The lane's layout was not changed. Its views were written again from the
@@ -78,3 +78,61 @@ the global route stage and the ECO's global route give Metal1 no capacity
 outside them (region adjustments of 1.0), and 20% of its tracks are held
 back inside. The channels' rows hold only about 200 cells, so Metal1 adds
 tracks to the 81 on Metal3 and 95 on Metal5.
+
+With Metal1 in the channels the global route finished without overflow in
+4 minutes (12 threads), with setup at -3.49 ns on global-route parasitics
+(was -4.65 ns) and 4 input-stage nets round a lane (was 40). Detailed
+routing (top-drt-3) converged to 0 violations, and the first antenna round
+found 98 nets. The detailed route of that round had 89 violations after its
+third iteration and then spent more than 40 minutes in one worker of a
+guide-tile iteration (a maze search, seen in the debugger), with one thread
+busy. The session ended with that run unfinished, so this state has no
+routed top from the current flow. Each antenna round routes again with up to
+64 iterations, which no stage bounds in time.
+
+Checks on the first routed layout
+---------------------------------
+
+The layout of the first routing (top-drt-2 with the routed ECO, from the
+flow of commit 8075ef3) was streamed, filled and merged by the flow, and a
+whole ``signoff run`` ran on a copy of its synthesised netlist, database and
+stream (top-snap-1, 13 cores), to see whether the obstruction, fill and reset
+changes did what they were made for. The flow has changed since (Metal1 in
+the channels), so this is no sign-off of the current flow's top.
+
+Results of top-snap-1, as printed by the run and read from its reports
+(the run had not ended when this state was recorded, so it has no verdict):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - rtl
+     - PASS, 7 of 7 (top-signoff-2: 24 random differences in ``z_out``)
+   * - lvs
+     - PASS, 11 of 11 (top-signoff-2: 4 faults at the lanes' outer edge)
+   * - ir
+     - PASS: 0.50% on VDD (5.97 mV), 0.41% on VSS, with the grid drawn at the
+       floorplan (16 um bars)
+   * - clocks, equiv, gatesim, coverage, mutants, crossings, power, routing,
+       antenna, grid, macros, structure, sdc
+     - PASS
+   * - slack
+     - FAIL: setup -4.605 ns at slow (25 endpoints) and -0.090 ns at typical,
+       all on input-stage nets round a lane; hold met
+   * - electrical
+     - FAIL: 33 slew and 13 capacitance misses, the slew misses and 9 of the
+       capacitance misses on the same input-stage nets; the FIFO macros'
+       read data pins (up to 108.7 fF against 64 fF in top-signoff-2) met
+       their limit, with the ECO's buffers next to them
+   * - drc
+     - not ended: the front-end and well decks wrote no marker; the back-end
+       deck wrote 24 TM1.b markers, where the spine's TopMetal1 straps begin
+       0.17 um above the 16 um collector bars (y = 37.0 and 37.17 um, and
+       the same at the north edge); the density deck was still in its local
+       windows (M1Fil.k) after 25 minutes
+
+The collector bars are now 14.5 um wide, so that they end 3 um short of the
+straps. The density deck's global figures are printed only at its end, so
+the second fill pattern has no deck figure at the top yet.

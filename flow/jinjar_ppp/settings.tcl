@@ -37,13 +37,16 @@ set strap_width 3.0
 set strap_pitch 50.4
 set top_strap_layer TopMetal2
 # TopMetal2 straps are 6 um wide where the other rail leaves 5 um of space
-# (TM2.bR), the bars 16 um, and each tap pin runs 20 um in from the edge.
+# (TM2.bR), the bars 14.5 um, and each tap pin runs 20 um in from the edge.
 # With 3 um straps, 12 um bars and 3 um taps the static drop on VDD was
 # 2.22% (top-signoff-1b); widening the straps and taps alone on the routed
-# layout gave 0.53% (top-signoff-2).
+# layout gave 0.53% (top-signoff-2), and with 16 um bars as well 0.50%
+# (top-snap-1). The bars end 3 um short of the spine's TopMetal1 straps,
+# which begin at y = 37.17 um: 16 um bars ended at 37 um and broke TM1.b
+# there (24 markers in top-snap-1).
 set top_strap_width 6.0
 set top_strap_space 5.0
-set bar_width 16.0
+set bar_width 14.5
 set bar_spacing 3.0
 set bar_offset 2.0
 set taps_per_rail 5

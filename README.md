@@ -17,20 +17,35 @@ the top `jinjar_ppp` with the spine logic, the record FIFO and the grid.
 
 The design is **not signed off**. Both levels have been taken from RTL to a
 filled GDS, the top with the four lanes merged, and repaired after routing by
-the routed ECO stage. In the second sign-off pass (run record "Sign-off of
-both levels, second pass") the lane's verdict is SIGNOFF OPEN, with setup,
-hold, port skew and slew misses listed in `signoff/pending`. The top's
-verdict (top-signoff-2) is SIGNOFF FAIL: 25 checks pass, timing, clocks, IR
-drop and antennas among them; electrical, `rtl` (random differences), LVS
-(four faults at the lanes' outer edge) and levels are open, and DRC fails on
-the density deck (global GatPoly under 15% and one Metal2 window under 25%),
-which now has its row in `signoff/pending` too.
+the routed ECO stage. The lane's latest verdict (lane-signoff-4, with the
+second fill pattern) is SIGNOFF OPEN, with setup, hold, port skew and slew
+misses listed in `signoff/pending`. The top's latest sign-off of a routed
+top from the flow of its time (top-signoff-2, commit 7b58589) is SIGNOFF
+FAIL: timing, clocks, IR drop and antennas pass; electrical, `rtl` (random
+differences), LVS (four faults at the lanes' outer edge) and levels are
+open, and DRC fails on the density deck.
 
-RTL freeze: the RTL is frozen at commit a4a21ab, the last change of `rtl/`.
-Since then only the testbench, the flow and the documents have changed. A later
-RTL change needs a reason from a report, a review or a failing test. The `rtl`
-check's random differences at the top call for one, the reset of the CORDIC
-`z_out` registers; it waits for the top's next rebuild (Open items).
+The flow has since changed for the top (run record "Top rebuild with the
+CORDIC reset, the wide grid and the lane's outer band"): the CORDIC `z_out`
+reset, lane obstructions to the lane's west edge, the wide grid drawn at the
+floorplan, a denser fill, and Metal1 in the channels between the lanes. A
+rebuild with these changes was routed once (top-eco-2, setup -4.61 ns, with
+input-stage nets round a lane) and its second routing had not finished when
+this state was recorded, so no routed top of the current flow exists here.
+A whole sign-off run on the first routed layout (top-snap-1, not ended when
+this state was recorded) passed `rtl`, LVS, IR drop (0.50%) and clocks, and
+failed slack and electrical on the input-stage nets that go round a lane, and
+DRC on 24 TM1.b markers where the collector bars met the spine's straps (the
+bars are now narrower). The figures of the top below are from top-signoff-2
+unless a run of the rebuild is named.
+
+RTL freeze: the RTL was frozen at commit a4a21ab. One change has been made
+since, with its reason from a report: the reset of the CORDIC `z_out`
+registers (commit 8075ef3), asked for by the `rtl` check's random
+differences at the top (top-signoff-1 and top-signoff-2), where 15 bits of
+the first stages' `z_out` had no reset and the kept stage hierarchy left them
+as flops that start at their power-up value. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -43,7 +58,7 @@ stage is named.
 |---|---|---|---|
 | Core clock, lane | 8.333 ns, setup and hold | setup -0.298 ns (2 endpoints), hold -0.078 ns at fast (4 endpoints), both into `u_acc_a`'s data pins | lane-signoff-3, e0d5d17 |
 | Flat timing, both levels (own check) | no negative slack | setup -0.393 ns at slow (`func`, lane paths into `u_acc_a`), -0.906 ns at slow in `shift` (recovery of lane registers from the top's reset synchroniser under the shift-mode bound); hold -0.079 ns at fast (not met) | own checks, 7b58589 |
-| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.104 ns, hold +0.024 ns, every mode and corner met | top-signoff-2, 7b58589 |
+| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.104 ns, hold +0.024 ns, every mode and corner met (top-signoff-2); on the rebuild's first routing setup -4.605 ns at slow (25 endpoints, input-stage nets round a lane), hold met (top-snap-1) | top-signoff-2, 7b58589; top-snap-1, 8075ef3 |
 | Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | lane-signoff-3, e0d5d17 |
 | Bench runs on RTL | all pass | 10 of 10 | lane-signoff-3, e0d5d17 |
 | Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | lane-signoff-3; top from the CI function run at 7b58589 (passed in top-signoff-2) |
@@ -56,14 +71,14 @@ stage is named.
 | Clock skew, lane port registers | within 0.5 ns of the mean | 0.777 ns at slow (97 of 584 over), 0.611 ns at typical | lane-signoff-3, e0d5d17 |
 | Clock skew, top port registers | within 0.5 ns of the mean | 0.133 ns | top-signoff-2, 7b58589 |
 | Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 5.264 ns at slow (not met) and 2.452 ns at fast; skew 2.256 ns at slow and 1.170 ns at fast, FIFO BIST clock pins to late lane registers (not met); `reg_clk` met | own checks, 7b58589 |
-| Static IR drop | 2% at 1.25 x peak power | lane 0.071% (VDD) and 0.092% (VSS) at the workload (limit 0.6%); top 0.529% (VDD) and 0.469% (VSS) (limit 1.0%); combined 0.749% (VDD) and 0.700% (VSS) at 1.25 times the workload (limit 2%, own check) | lane-signoff-3, top-signoff-2, own checks |
+| Static IR drop | 2% at 1.25 x peak power | lane 0.071% (VDD) and 0.092% (VSS) at the workload (limit 0.6%); top 0.529% (VDD) and 0.469% (VSS) (limit 1.0%); combined 0.749% (VDD) and 0.700% (VSS) at 1.25 times the workload (limit 2%, own check); top with the wide grid drawn at the floorplan 0.50% (VDD) and 0.41% (VSS) (top-snap-1) | lane-signoff-3, top-signoff-2, own checks, top-snap-1 |
 | Decap | at least 3% | lane 3.34% of logic cells, top 3.07% | own checklist, e0d5d17 |
 | Spares | 2%, every flop within 150 um | lane 2.03%, 137.7 um; top 2.67%, 123.9 um | own checklist, e0d5d17 |
 | Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of at most 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks, 7b58589 |
 | Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks, 7b58589 |
-| DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | lane-signoff-3, e0d5d17 |
-| DRC, LVS, antennas (top) | clean | main DRC decks (front end, back end, wells) no marker; density: global GatPoly under 15% (GFil.g) and one Metal2 window under 25% (M2Fil.h), not met; LVS 4 faults at the lanes' outer edge, otherwise clean; 0 router markers, 0 antenna nets | top-signoff-2, 7b58589 |
-| Density fill | every layer | filled at both levels; lane density passes; top GatPoly global and one Metal2 window short (not met) | lane-signoff-3, top-signoff-2 |
+| DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | lane-signoff-4, 8075ef3 |
+| DRC, LVS, antennas (top) | clean | top-signoff-2: main DRC decks (front end, back end, wells) no marker, density deck GFil.g and one M2Fil.h window (not met), LVS 4 faults at the lanes' outer edge, 0 router markers, 0 antenna nets; top-snap-1 (lane obstructions to the lane's west edge): LVS clean, antennas and routing pass, DRC see run record | top-signoff-2, 7b58589; top-snap-1, 8075ef3 |
+| Density fill | every layer | filled at both levels; top density deck in top-signoff-2: global GatPoly 13.65% (at least 15%) and one Metal2 window 24.9% (at least 25%), not met; second fill pattern: lane GatPoly 14.2% to 17.1% and Metal2 35.6% to 38.5% (KLayout measure, not the deck) | top-signoff-2; runs/fill.rst, 8075ef3 |
 
 ## Using it
 
@@ -135,18 +150,19 @@ extra_rules = false`), to keep a run within about 20 minutes.
 - Slew and capacitance misses remain on both levels (`signoff/pending`): a long
   net in the lane's dump unit, the lane macros' data and address pins (0.6 ns
   limit), and the top FIFO macros' pins and capture flops.
-- The top's `rtl` check finds 24 differences in its random runs. They come
-  from 15 `z_out` bits of the first CORDIC stages that have no reset and only
-  ever load 0: the check's flattened read folds them, while the kept stage
-  hierarchy leaves flops that start at their power-up value. A reset of
-  `z_out` gave 0 differences in a trial on a netlist synthesised from it, and
-  is the RTL change for the top's next rebuild.
-- The top in this state was routed in the first pass with the placed lane's
-  LEF, whose obstructions leave a 4.8 um band open between each lane's core
-  and its outer edge; top wires there touched lane wires (LVS). A rebuild
-  with obstructions over the lane's full width, the `z_out` reset and the
-  grid drawn wide at the floorplan was started and stopped at global routing,
-  where the west channel came out a track short in 685 gcells.
+- The top has no routed database from the current flow. The rebuild's first
+  routing missed setup by 4.61 ns after the routed ECO, because the full west
+  channel sent input-stage nets about 3 mm round a lane; with Metal1 in the
+  channels, global routing sent 4 nets round (was 40), and the detailed
+  routing of that state was still in its first antenna round when this state
+  was recorded (run record "Top rebuild with the CORDIC reset, the wide grid
+  and the lane's outer band"). The input stage sits in the spine, so the
+  raw streams and not the two-beat bus cross the west channel.
+- The `z_out` reset and the lane obstructions to the lane's west edge were
+  checked on the first rebuild's layout only (top-snap-1: `rtl` and LVS
+  pass), not in a sign-off of the current flow's top. The second fill
+  pattern has no figure from the top's density deck yet, and the 14.5 um
+  collector bars have not been routed and checked.
 - The router joins off-grid pins of the lanes, the FIFO macros and the ports
   with diagonal jogs; the lanes are not placed on the top's track grid.
 - The die outline that the 52% lane utilisation gives from the measured areas
