@@ -13,7 +13,7 @@ port on its own 25 MHz clock configures the block and starts memory BIST.
 The block has two levels: `ppp_lane`, hardened once and placed four times, and
 the top `jinjar_ppp` with the spine logic, the record FIFO and the grid.
 
-![Top level after routing, with the four lanes](runs/pictures/jinjar_ppp_route.png)
+![Top level after routing, the layout of top-snap-1, with the four lanes](runs/pictures/jinjar_ppp_route.png)
 
 The design is **not signed off**. Both levels have been taken from RTL to a
 filled GDS, the top with the four lanes merged, and repaired after routing by
