@@ -1045,6 +1045,6 @@ Open items
   clock branch of its own along the west margin would relieve the channel.
 - Each antenna round of the top's detailed routing routes again with up to
   64 iterations and no bound in time; in top-drt-3 one worker of a
-  guide-tile iteration ran for over 40 minutes.
+  guide-tile iteration ran for about an hour.
 - The top was placed and routed with the placed lane's LEF, and is timed with
   the routed lane's Liberty views.

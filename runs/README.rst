@@ -335,12 +335,12 @@ completeness. Area is the standard-cell area of the level without macros.
      - dfa4824
    * - top-drt-3
      - jinjar_ppp
-     - detailed route of top-grt-9; unfinished, in the first antenna round
+     - detailed route of top-grt-9, 12 threads, 3 antenna rounds, 147 minutes
      - not read
      - not read
      - not read
      - 0
-     - 89 router markers at the round's third iteration
+     - 0 router markers, 0 antenna nets
      - not read
      - dfa4824
    * - top-snap-1

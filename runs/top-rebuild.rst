@@ -82,13 +82,13 @@ tracks to the 81 on Metal3 and 95 on Metal5.
 With Metal1 in the channels the global route finished without overflow in
 4 minutes (12 threads), with setup at -3.49 ns on global-route parasitics
 (was -4.65 ns) and 4 input-stage nets round a lane (was 40). Detailed
-routing (top-drt-3) converged to 0 violations, and the first antenna round
-found 98 nets. The detailed route of that round had 89 violations after its
-third iteration and then spent more than 40 minutes in one worker of a
-guide-tile iteration (a maze search, seen in the debugger), with one thread
-busy. The session ended with that run unfinished, so this state has no
-routed top from the current flow. Each antenna round routes again with up to
-64 iterations, which no stage bounds in time.
+routing (top-drt-3, 12 threads) converged to 0 violations in about 35
+minutes. Its antenna rounds found 98, 12, 6 and then 0 nets, but the first
+round's detailed route had 89 violations after its third iteration and then
+spent about an hour in one worker of a guide-tile iteration (a maze search,
+seen in the debugger) with one thread busy; the stage took 147 minutes in
+all. Each antenna round routes again with up to 64 iterations, which no
+stage bounds in time.
 
 Checks on the first routed layout
 ---------------------------------

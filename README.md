@@ -30,8 +30,9 @@ CORDIC reset, the wide grid and the lane's outer band"): the CORDIC `z_out`
 reset, lane obstructions to the lane's west edge, the wide grid drawn at the
 floorplan, a denser fill, and Metal1 in the channels between the lanes. A
 rebuild with these changes was routed once (top-eco-2, setup -4.61 ns, with
-input-stage nets round a lane) and its second routing had not finished when
-this state was recorded, so no routed top of the current flow exists here.
+input-stage nets round a lane), and routed again with Metal1 in the channels
+(top-drt-3, 0 router markers) without a sign-off run; the collector bars have
+changed since, so no routed top of the current flow exists here.
 A whole sign-off run on the first routed layout (top-snap-1, not ended when
 this state was recorded) passed `rtl`, LVS, IR drop (0.50%) and clocks, and
 failed slack and electrical on the input-stage nets that go round a lane, and
@@ -153,9 +154,9 @@ extra_rules = false`), to keep a run within about 20 minutes.
 - The top has no routed database from the current flow. The rebuild's first
   routing missed setup by 4.61 ns after the routed ECO, because the full west
   channel sent input-stage nets about 3 mm round a lane; with Metal1 in the
-  channels, global routing sent 4 nets round (was 40), and the detailed
-  routing of that state was still in its first antenna round when this state
-  was recorded (run record "Top rebuild with the CORDIC reset, the wide grid
+  channels, global routing sent 4 nets round (was 40), and detailed routing
+  converged (top-drt-3), but its first antenna round spent about an hour in
+  one worker (run record "Top rebuild with the CORDIC reset, the wide grid
   and the lane's outer band"). The input stage sits in the spine, so the
   raw streams and not the two-beat bus cross the west channel.
 - The `z_out` reset and the lane obstructions to the lane's west edge were
