@@ -346,12 +346,12 @@ completeness. Area is the standard-cell area of the level without macros.
    * - top-snap-1
      - jinjar_ppp
      - whole ``signoff run`` on a copy of top-eco-2's netlist, database and filled stream
+     - -4.605
+     - -26.32
+     - +0.037
      - not run
-     - not run
-     - not run
-     - not run
-     - see record
-     - not read
+     - 24 TM1.b, density deck passes, LVS clean
+     - 606,330
      - 8075ef3
 
 Records

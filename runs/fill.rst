@@ -256,4 +256,8 @@ the same measure:
      - 38.51
 
 The fill run took 140 s with 3 threads. Sign-off's DRC on the lane passed
-with it (lane-signoff-4). The top's figures come from its next sign-off run.
+with it (lane-signoff-4). At the top, the kit's density deck in top-snap-1
+(the rebuild's first routed layout, filled and merged with this lane) read
+global Activ 37.34%, GatPoly 16.47% and Metal1 to Metal3 37.35, 38.00 and
+39.63%, and no 800 um window under its limit (top-signoff-2: GatPoly 13.65%,
+one Metal2 window 24.92%).

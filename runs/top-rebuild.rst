@@ -100,8 +100,11 @@ stream (top-snap-1, 13 cores), to see whether the obstruction, fill and reset
 changes did what they were made for. The flow has changed since (Metal1 in
 the channels), so this is no sign-off of the current flow's top.
 
-Results of top-snap-1, as printed by the run and read from its reports
-(the run had not ended when this state was recorded, so it has no verdict):
+Results of top-snap-1, as printed by the run and read from its reports. Its
+verdict is SIGNOFF FAIL, 26 checks passed; failed: drc, slack, electrical and
+record; open: levels. The record check failed only because the copied
+configuration gave the run another name, which has no row in
+``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -127,12 +130,13 @@ Results of top-snap-1, as printed by the run and read from its reports
        read data pins (up to 108.7 fF against 64 fF in top-signoff-2) met
        their limit, with the ECO's buffers next to them
    * - drc
-     - not ended: the front-end and well decks wrote no marker; the back-end
-       deck wrote 24 TM1.b markers, where the spine's TopMetal1 straps begin
-       0.17 um above the 16 um collector bars (y = 37.0 and 37.17 um, and
-       the same at the north edge); the density deck was still in its local
-       windows (M1Fil.k) after 25 minutes
+     - FAIL, 3 of 4: the front-end and well decks wrote no marker; the
+       back-end deck wrote 24 TM1.b markers, where the spine's TopMetal1
+       straps begin 0.17 um above the 16 um collector bars (y = 37.0 and
+       37.17 um, and the same at the north edge); the density deck passed
+       (global Activ 37.34%, GatPoly 16.47%, Metal1 to Metal5 37.35, 38.00,
+       39.63, 42.67 and 48.48%, TopMetal1 41.48%, TopMetal2 48.68%, no local
+       window under its limit) in 59 minutes for the whole drc check
 
 The collector bars are now 14.5 um wide, so that they end 3 um short of the
-straps. The density deck's global figures are printed only at its end, so
-the second fill pattern has no deck figure at the top yet.
+straps.

@@ -33,11 +33,11 @@ rebuild with these changes was routed once (top-eco-2, setup -4.61 ns, with
 input-stage nets round a lane), and routed again with Metal1 in the channels
 (top-drt-3, 0 router markers) without a sign-off run; the collector bars have
 changed since, so no routed top of the current flow exists here.
-A whole sign-off run on the first routed layout (top-snap-1, not ended when
-this state was recorded) passed `rtl`, LVS, IR drop (0.50%) and clocks, and
-failed slack and electrical on the input-stage nets that go round a lane, and
-DRC on 24 TM1.b markers where the collector bars met the spine's straps (the
-bars are now narrower). The figures of the top below are from top-signoff-2
+A whole sign-off run on the first routed layout (top-snap-1) is SIGNOFF
+FAIL with 26 checks passed, `rtl`, LVS, IR drop (0.50%), clocks and the
+density deck among them; it failed slack and electrical on the input-stage
+nets that go round a lane, and DRC on 24 TM1.b markers where the collector
+bars met the spine's straps (the bars are now narrower). The figures of the top below are from top-signoff-2
 unless a run of the rebuild is named.
 
 RTL freeze: the RTL was frozen at commit a4a21ab. One change has been made
@@ -78,8 +78,8 @@ stage is named.
 | Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of at most 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks, 7b58589 |
 | Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks, 7b58589 |
 | DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | lane-signoff-4, 8075ef3 |
-| DRC, LVS, antennas (top) | clean | top-signoff-2: main DRC decks (front end, back end, wells) no marker, density deck GFil.g and one M2Fil.h window (not met), LVS 4 faults at the lanes' outer edge, 0 router markers, 0 antenna nets; top-snap-1 (lane obstructions to the lane's west edge): LVS clean, antennas and routing pass, DRC see run record | top-signoff-2, 7b58589; top-snap-1, 8075ef3 |
-| Density fill | every layer | filled at both levels; top density deck in top-signoff-2: global GatPoly 13.65% (at least 15%) and one Metal2 window 24.9% (at least 25%), not met; second fill pattern: lane GatPoly 14.2% to 17.1% and Metal2 35.6% to 38.5% (KLayout measure, not the deck) | top-signoff-2; runs/fill.rst, 8075ef3 |
+| DRC, LVS, antennas (top) | clean | top-snap-1 (lane obstructions to the lane's west edge): LVS clean, density deck passes, front-end and well decks no marker, back end 24 TM1.b markers where the 16 um collector bars meet the spine's TopMetal1 straps (bars now 14.5 um, not yet checked), 0 antenna nets; top-signoff-2: LVS 4 faults at the lanes' outer edge, density misses | top-snap-1, 8075ef3; top-signoff-2, 7b58589 |
+| Density fill | every layer | filled at both levels; top density deck passes with the second fill pattern: global Activ 37.34%, GatPoly 16.47%, Metal1 to Metal5 37.35 to 48.48%, no window under its limit (top-signoff-2: GatPoly 13.65% and one Metal2 window 24.9%, not met) | top-snap-1, 8075ef3 |
 
 ## Using it
 
@@ -161,8 +161,7 @@ extra_rules = false`), to keep a run within about 20 minutes.
   raw streams and not the two-beat bus cross the west channel.
 - The `z_out` reset and the lane obstructions to the lane's west edge were
   checked on the first rebuild's layout only (top-snap-1: `rtl` and LVS
-  pass), not in a sign-off of the current flow's top. The second fill
-  pattern has no figure from the top's density deck yet, and the 14.5 um
+  pass), not in a sign-off of the current flow's top, and the 14.5 um
   collector bars have not been routed and checked.
 - The router joins off-grid pins of the lanes, the FIFO macros and the ports
   with diagonal jogs; the lanes are not placed on the top's track grid.
