@@ -343,6 +343,16 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets
      - not read
      - dfa4824
+   * - top-eco-3
+     - jinjar_ppp
+     - FIFO clock ECO and routed ECO on top-drt-3, by hand; unfinished in its antenna rounds
+     - -1.02 (flow, extracted, before repair)
+     - -2.74 (flow, before repair)
+     - -0.08 (fast, before hold repair)
+     - not read
+     - not read
+     - not read
+     - da565df
    * - top-snap-1
      - jinjar_ppp
      - whole ``signoff run`` on a copy of top-eco-2's netlist, database and filled stream

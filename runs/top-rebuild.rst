@@ -140,3 +140,15 @@ configuration gave the run another name, which has no row in
 
 The collector bars are now 14.5 um wide, so that they end 3 um short of the
 straps.
+
+Routed ECO on top-drt-3
+-----------------------
+
+The FIFO clock ECO and the routed ECO were started on top-drt-3 by hand with
+the stage scripts of this state (13 and 14 threads), outside make, since the
+collector bars had changed in the settings. The ECO read setup -1.02 ns at
+slow on the extracted routing before repair (top-drt-2: -5.67 ns), buffered
+37 nets still over a routed limit, and read -0.14 ns after repair on
+estimates for its changed nets; hold was -0.08 ns at fast before hold repair.
+Its detailed route was in its third antenna round (2 nets) when this state
+was recorded, so top-eco-3 has no figure after routing.
