@@ -156,8 +156,9 @@ extra_rules = false`), to keep a run within about 20 minutes.
   channel sent input-stage nets about 3 mm round a lane; with Metal1 in the
   channels, global routing sent 4 nets round (was 40), and detailed routing
   converged (top-drt-3), but its first antenna round spent about an hour in
-  one worker (run record "Top rebuild with the CORDIC reset, the wide grid
-  and the lane's outer band"). The input stage sits in the spine, so the
+  one worker; the routed ECO on it read setup -1.02 ns before repair (was
+  -5.67 ns) and had not finished (run record "Top rebuild with the CORDIC
+  reset, the wide grid and the lane's outer band"). The input stage sits in the spine, so the
   raw streams and not the two-beat bus cross the west channel.
 - The `z_out` reset and the lane obstructions to the lane's west edge were
   checked on the first rebuild's layout only (top-snap-1: `rtl` and LVS
