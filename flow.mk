@@ -127,8 +127,11 @@ $(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_grt.odb $(CURDIR)/flow/scripts/detail
 # routed ECO
 # The routed input is extracted once, in a session that saves no database.
 # Setup, slew and capacitance are then repaired in a session with the slow
-# corner alone, hold in one with the fast corner alone, and the changed nets
-# are routed again. Each session loads one corner, as sign-off does.
+# corner alone, hold in one with the slow and fast corners, and the changed
+# nets are routed again. The hold session loads the slow corner as well
+# because, with the fast corner alone, its delay cells took paths into the
+# lane's macro data pins to -0.298 ns at slow (lane-signoff-4). Neither level
+# has a generated clock, whose latency a session with two corners would mix.
 ECO_SCRIPTS := $(addprefix $(CURDIR)/flow/scripts/,eco.tcl extract.tcl)
 
 # Stage results made by pattern rules are kept, not removed as intermediate.
@@ -137,10 +140,11 @@ ECO_SCRIPTS := $(addprefix $(CURDIR)/flow/scripts/,eco.tcl extract.tcl)
 # A database saved after the ECO's global route crashed the resizer in a
 # second pass (signal 11 in GlobalRouter::addDirtyNet), so there is one pass.
 $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/$$(ECO_INPUT_$$*) $(ECO_SCRIPTS) \
+	$$(wildcard $(CURDIR)/flow/$$*/eco_settings.tcl) \
 	$(addprefix $(CURDIR)/flow/scripts/,route_eco_extract.tcl route_eco_setup.tcl route_eco_hold.tcl route_eco.tcl)
 	$(call stage,$*,route_eco_extract)
 	$(call stage,$*,route_eco_setup,PPP_CORNER=slow)
-	$(call stage,$*,route_eco_hold,PPP_CORNER=fast)
+	$(call stage,$*,route_eco_hold)
 	$(call stage,$*,route_eco,PPP_CORNER=slow)
 
 ECO_INPUT_ppp_lane := 5_2_route.odb

@@ -107,6 +107,10 @@ set route_setup_margin 0.05
 set repair_displacement 1000
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_rounds 3
+# Antenna ratio margin of the repair at global route, in percent. With 10,
+# the detailed route of top-drt-3 still left 98 antenna nets, and its three
+# repair rounds took 100 of its 147 minutes.
+set top_antenna_ratio_margin 30
 
 # eco after detailed routing
 set eco_input 5_4_eco_fifo_clock.odb

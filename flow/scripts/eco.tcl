@@ -5,6 +5,12 @@ if {$::env(PPP_LEVEL) eq "jinjar_ppp"} {
   source $::env(PROJECT_ROOT)/flow/scripts/load.tcl
 }
 source $::env(PROJECT_ROOT)/flow/scripts/extract.tcl
+# Settings of the routed ECO alone may stand in the level's eco_settings.tcl,
+# read after its settings.tcl: a change there reruns the ECO and the stages
+# after it, not the floorplan.
+if {[file exists $root/flow/$level/eco_settings.tcl]} {
+  source $root/flow/$level/eco_settings.tcl
+}
 if {[info exists ::env(PPP_ECO_INPUT)]} {
   set eco_input $::env(PPP_ECO_INPUT)
 }

@@ -87,7 +87,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # antennas
-repair_antennas -iterations 5 -ratio_margin 10
+repair_antennas -iterations 5 -ratio_margin $top_antenna_ratio_margin
 check_placement -verbose
 check_antennas -report_file $build/reports/top_grt_antennas.log
 connect_supplies
