@@ -1,0 +1,161 @@
+# clock tree balance on routed parasitics
+# The tree builder balances on placement estimates. In the lane those put
+# the registers' clock arrivals at slow between 1.91 and 2.32 ns, while the
+# routed tree gave 1.60 to 2.81 ns (lane-signoff-4): the west and south
+# channels, reached round the macro column, came out late, the east half
+# early, and 97 of 584 registers on port paths lay over 0.5 ns from their
+# mean. This step reads the routed tree's arrivals and delays each early
+# branch by a chain of buffers at its input, from the root down, so that
+# every register comes within the tolerance of the latest one, and every
+# macro clock pin within it of that less the planned lead.
+# It is called in the routed ECO's setup session, with the slow corner and
+# the extracted parasitics loaded; the chains' nets are routed by the ECO's
+# last step with the other changed nets.
+
+# Clock arrival at a pin at the loaded corner, in ns. A timing update is
+# forced, because the path iterator reads stale arrivals without one.
+proc balance_pin_arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  expr {[dict get $arrivals clk $corner] * 1e9}
+}
+
+proc balance_is_tree_cell {inst} {
+  string match {sg13g2_buf_*} [[$inst getMaster] getName]
+}
+
+proc balance_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Latest and earliest equivalent arrival below each tree cell, from the
+# arrivals of its sinks. A macro clock pin counts with the lead added.
+proc balance_subtree {net} {
+  global balance_late balance_early balance_children balance_sink_arrival
+  set late -1e9
+  set early 1e9
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    if {[balance_is_tree_cell $inst]} {
+      set output [balance_output_net $inst]
+      if {$output eq ""} continue
+      balance_subtree $output
+      if {![dict exists $balance_late $inst]} continue
+      lappend children $inst
+      set late [expr {max($late, [dict get $balance_late $inst])}]
+      set early [expr {min($early, [dict get $balance_early $inst])}]
+    } elseif {[dict exists $balance_sink_arrival $name]} {
+      set arrival [dict get $balance_sink_arrival $name]
+      set late [expr {max($late, $arrival)}]
+      set early [expr {min($early, $arrival)}]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && $late > -1e9} {
+    set inst [$driver getInst]
+    dict set balance_late $inst $late
+    dict set balance_early $inst $early
+    dict set balance_children $inst $children
+  }
+  return [list $late $early $children]
+}
+
+# sink arrivals: every register clock pin, and each macro clock pin with the
+# lead added
+proc balance_sinks {corner lead} {
+  global balance_sink_arrival
+  set balance_sink_arrival {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    dict set balance_sink_arrival [get_full_name $pin] [expr {[dict get $corners $corner] * 1e9}]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name {A_CLK A_BIST_CLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set pin [$inst getName]/$name
+      dict set balance_sink_arrival $pin [expr {[balance_pin_arrival $pin $corner] + $lead}]
+    }
+  }
+}
+
+proc balance_report {tag corner lead} {
+  global balance_sink_arrival
+  balance_sinks $corner $lead
+  set registers [lmap {name arrival} $balance_sink_arrival {
+    if {[string match */A_CLK $name] || [string match */A_BIST_CLK $name]} continue
+    set arrival
+  }]
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  puts [format "clock balance %s: %d registers at %.3f to %.3f ns, mean %.3f ns, at %s" $tag \
+    [llength $registers] [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $mean $corner]
+  foreach {name arrival} $balance_sink_arrival {
+    if {[string match */A_CLK $name]} {
+      puts [format "clock balance %s: %s at %.3f ns, lead %.3f ns" $tag $name [expr {$arrival - $lead}] [expr {$mean - $arrival + $lead}]]
+    }
+  }
+}
+
+# A chain of buffer_cell grows at the input of each tree cell whose branch
+# is early by more than the tolerance, one buffer at a time, until the
+# arrival at that input has moved by the deficit less half a buffer's delay.
+proc balance_clock_tree {clock_port buffer_cell tolerance lead corner max_chain} {
+  global balance_late balance_early balance_children balance_count
+  set block [ord::get_db_block]
+  if {![info exists balance_count]} {
+    set balance_count 0
+  }
+  set balance_late {}
+  set balance_early {}
+  set balance_children {}
+  balance_sinks $corner $lead
+  set root_net [[$block findBTerm $clock_port] getNet]
+  lassign [balance_subtree $root_net] target early roots
+  puts [format "clock balance: target %.3f ns, earliest %.3f ns" $target $early]
+  set queue [lmap inst $roots {list $inst 0.0}]
+  set chains 0
+  set added_buffers 0
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue entry]
+    lassign $entry inst shift
+    set deficit [expr {$target - [dict get $balance_late $inst] - $shift}]
+    if {$deficit > $tolerance} {
+      set input [$inst getName]/A
+      set before [balance_pin_arrival $input $corner]
+      lassign [$inst getLocation] x y
+      set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+      set added 0.0
+      set stage 0.0
+      set length 0
+      while {$length < $max_chain && $added < $deficit - $stage / 2} {
+        set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $input] \
+          -location $location -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count]]
+        [balance_output_net $buffer] setSigType CLOCK
+        incr balance_count
+        incr length
+        set now [expr {[balance_pin_arrival $input $corner] - $before}]
+        set stage [expr {$now - $added}]
+        set added $now
+      }
+      if {$length == $max_chain && $added < $deficit - $tolerance} {
+        puts [format "clock balance: chain at %s ends at %d buffers, %.3f of %.3f ns" $input $length $added $deficit]
+      }
+      incr chains
+      incr added_buffers $length
+      set shift [expr {$shift + $added}]
+    }
+    foreach child [dict get $balance_children $inst] {
+      lappend queue [list $child $shift]
+    }
+  }
+  puts "clock balance: $added_buffers buffers in $chains chains"
+  return $added_buffers
+}
