@@ -132,7 +132,7 @@ $(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_1_grt.odb $(CURDIR)/flow/scripts/detail
 # because, with the fast corner alone, its delay cells took paths into the
 # lane's macro data pins to -0.298 ns at slow (lane-signoff-4). Neither level
 # has a generated clock, whose latency a session with two corners would mix.
-ECO_SCRIPTS := $(addprefix $(CURDIR)/flow/scripts/,eco.tcl extract.tcl)
+ECO_SCRIPTS := $(addprefix $(CURDIR)/flow/scripts/,eco.tcl extract.tcl clock_balance.tcl)
 
 # Stage results made by pattern rules are kept, not removed as intermediate.
 .SECONDARY:

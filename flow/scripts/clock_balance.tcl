@@ -104,6 +104,21 @@ proc balance_report {tag corner lead} {
   }
 }
 
+# The head of a chain takes the place of the branch input on the parent
+# net. Where that net is routed, its extracted wire is kept, with the head's
+# pin named in place of the branch input's (see read_routed_except), since
+# the head stands where the branch input stood; placement estimates of such
+# a net read its wire 0.4 ns short in a trial (the lane's u_acc_a clock).
+proc balance_take_pin_place {head inst} {
+  global balance_pin_origin pins_before
+  set net [[$head findITerm A] getNet]
+  if {![dict exists $pins_before [$net getName]]} return
+  set name [$inst getName]
+  set origin [expr {[dict exists $balance_pin_origin $name] ? [dict get $balance_pin_origin $name] : $name}]
+  dict unset balance_pin_origin $name
+  dict set balance_pin_origin [$head getName] $origin
+}
+
 # A chain of buffer_cell grows at the input of each tree cell whose branch
 # is early by more than the tolerance, one buffer at a time, until the
 # arrival at that input has moved by the deficit less half a buffer's delay.
@@ -112,6 +127,9 @@ proc balance_clock_tree {clock_port buffer_cell tolerance lead corner max_chain}
   set block [ord::get_db_block]
   if {![info exists balance_count]} {
     set balance_count 0
+  }
+  if {![info exists ::balance_pin_origin]} {
+    set ::balance_pin_origin {}
   }
   set balance_late {}
   set balance_early {}
@@ -135,13 +153,21 @@ proc balance_clock_tree {clock_port buffer_cell tolerance lead corner max_chain}
       set added 0.0
       set stage 0.0
       set length 0
+      set head ""
       while {$length < $max_chain && $added < $deficit - $stage / 2} {
         set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $input] \
           -location $location -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count]]
         [balance_output_net $buffer] setSigType CLOCK
+        if {$head eq ""} {
+          set head [$buffer getName]/A
+          balance_take_pin_place $buffer $inst
+        }
         incr balance_count
         incr length
-        set now [expr {[balance_pin_arrival $input $corner] - $before}]
+        # The chain's own delay, from its head's input to the branch input:
+        # the head's pin is not in the parent net's extracted parasitics,
+        # so its arrival lacks the wire that the branch input had.
+        set now [expr {[balance_pin_arrival $input $corner] - [balance_pin_arrival $head $corner]}]
         set stage [expr {$now - $added}]
         set added $now
       }

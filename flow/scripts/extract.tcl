@@ -55,3 +55,87 @@ proc extract_routed {{stem extracted}} {
   }
   read_sdc $root/constraints/$level.sdc
 }
+
+# Routed parasitics for the nets that an ECO left as they were. A net whose
+# pins changed keeps its old wire in the extracted file, where a new pin has
+# no node and takes no wire delay (a clock branch read 0.35 ns early so,
+# in a trial of the clock balance on the lane). Such nets are left out of a
+# copy of the file and keep their placement estimates.
+proc write_spef_without {input output names {renames {}}} {
+  set stream [open $input]
+  set text [read $stream]
+  close $stream
+  set first [string first "\n*D_NET " $text]
+  if {$first < 0} {
+    error "write_spef_without: no net in $input"
+  }
+  set map_start [string first "*NAME_MAP" $text]
+  set drop {}
+  set index_of {}
+  foreach line [split [string range $text $map_start $first] \n] {
+    if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+      set name [string map {\\ {}} $name]
+      if {[dict exists $names $name]} {
+        dict set drop *$index 1
+      }
+      dict set index_of $name $index
+    }
+  }
+  # input pins A of the instances in renames' values, named by the keys
+  dict for {new old} $renames {
+    if {![dict exists $index_of $old]} {
+      error "write_spef_without: no instance $old in $input"
+    }
+    set count [regsub -all "\\*[dict get $index_of $old]:A(?=\\s)" $text "$new:A" text]
+    if {$count == 0} {
+      error "write_spef_without: no pin $old/A in $input"
+    }
+    set first [string first "\n*D_NET " $text]
+  }
+  set output_stream [open $output w]
+  puts -nonewline $output_stream [string range $text 0 $first]
+  set position [expr {$first + 1}]
+  set length [string length $text]
+  set dropped 0
+  while {$position < $length} {
+    set next [string first "\n*D_NET " $text $position]
+    set end [expr {$next < 0 ? $length : $next + 1}]
+    set space [string first " " $text [expr {$position + 7}]]
+    set index [string range $text [expr {$position + 7}] [expr {$space - 1}]]
+    if {[dict exists $drop $index]} {
+      incr dropped
+    } else {
+      puts -nonewline $output_stream [string range $text $position [expr {$end - 1}]]
+    }
+    set position $end
+  }
+  close $output_stream
+  return $dropped
+}
+
+# Nets that changed only in that a clock chain's head took a branch input's
+# place keep their extracted wire, with the pin renamed (clock_balance.tcl).
+proc read_routed_except {stem changed} {
+  global build corners root level
+  set renames [expr {[info exists ::balance_pin_origin] ? $::balance_pin_origin : {}}]
+  set block [ord::get_db_block]
+  set kept {}
+  dict for {head origin} $renames {
+    dict set kept [[[[$block findInst $head] findITerm A] getNet] getName] 1
+  }
+  set names {}
+  foreach name [dict keys $changed] {
+    if {[dict exists $kept $name]} continue
+    dict set names [string map {\\ {}} $name] 1
+  }
+  estimate_parasitics -placement
+  foreach corner $corners {
+    if {![file exists $build/${stem}_$corner.spef]} {
+      error "no extracted parasitics $build/${stem}_$corner.spef"
+    }
+    set dropped [write_spef_without $build/${stem}_$corner.spef $build/${stem}_kept_$corner.spef $names $renames]
+    puts "read_routed_except: $dropped of [dict size $names] changed nets left to estimates, [dict size $kept] kept with [dict size $renames] renamed pins at $corner"
+    read_spef -corner $corner $build/${stem}_kept_$corner.spef
+  }
+  read_sdc $root/constraints/$level.sdc
+}

@@ -19,12 +19,16 @@ if {[info exists clock_balance_buffer]} {
     set added [balance_clock_tree clk $clock_balance_buffer $clock_balance_tolerance \
       $macro_clock_lead $corner $clock_balance_max_chain]
     legalise
-    read_routed eco
+    read_routed_except eco [changed_nets]
     balance_report "after pass $pass" $corner $macro_clock_lead
     if {$added == 0} break
   }
   eco_report "after the clock balance at $corners"
 }
+# The chains' renamed pins are handed to the hold session.
+set stream [open $build/eco_clock_renames.tcl w]
+puts $stream [list set ::balance_pin_origin [expr {[info exists ::balance_pin_origin] ? $::balance_pin_origin : {}}]]
+close $stream
 repair_design
 # Setup repair is kept off these buffers: without that it took 17 of 27 out
 # again in a trial on the first routed top.
