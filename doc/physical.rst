@@ -738,18 +738,23 @@ The routed ECO repairs both levels after detailed routing, in four sessions:
        database is not saved
    * - ``route_eco_setup.tcl``
      - slow
-     - snapshot of pins, cells and guides; ``repair_design``, a buffer next
-       to the driver of each net still over a limit (top only), and setup
-       repair
+     - snapshot of pins, cells and guides; clock tree balance (lane only,
+       Clock tree balance after routing); ``repair_design``, a buffer next
+       to the driver of each net still over a limit, and setup repair
    * - ``route_eco_hold.tcl``
-     - fast
+     - slow, fast
      - hold repair
    * - ``route_eco.tcl``
      - slow
      - new global route for the changed nets, old guides for all others,
        their wires taken off and routed again, antenna rounds
 
-Each repair session loads one corner, as sign-off does. The SPEF carries the capacitance of
+The setup session loads the slow corner alone, as sign-off does. The hold
+session loads the slow corner as well as the fast one, so that hold repair
+sees the setup slack: with the fast corner alone, its delay cells took paths
+into the lane's macro data pins to -0.298 ns at slow (lane-signoff-4).
+Neither level has a generated clock, whose latency a session with two
+corners would mix. The SPEF carries the capacitance of
 sign-off's RC corners (1.12 at slow, 0.88 at fast), the cut layers take the
 resistance of the kit's via definitions (20 ohm a cut on Via1 to Via4), and
 the SDC is read again after the SPEF, because STA times a later load wrongly
@@ -758,15 +763,49 @@ of lane-route-7 (setup -0.74 ns at slow, hold -0.50 ns at fast). Extraction
 rewrites every wire in its own order, which the detailed router then reads as
 diagonal jogs at off-grid pins (DRT-1010), so no session that extracts saves
 its database. New and resized cells are legalised with every other cell held
-in place. ``repair_design`` estimates each net from its Steiner tree, so it
-passes nets whose routed parasitics break a slew or capacitance limit: the top
-(setting ``eco_limit_buffer``) then puts a ``sg13g2_buf_8`` next to the driver
+in place. Nets whose pins a session changed are read with placement
+estimates, from a copy of the SPEF without them, because in the extracted
+file a new pin has no node and takes no wire delay; the one exception is a
+net on which a clock chain's head took a branch input's place, which keeps
+its extracted wire with the pin renamed. ``repair_design`` estimates each net from its Steiner tree, so it
+passes nets whose routed parasitics break a slew or capacitance limit: each
+level (setting ``eco_limit_buffer``, the lane's in its ``eco_settings.tcl``,
+which only the ECO reads) then puts a ``sg13g2_buf_8`` next to the driver
 of every net that ``report_check_types`` still lists, clock nets and nets
 driven by a port excepted, and keeps setup repair off these buffers. The
 settings name nets to route again as well (``bist_addr[2]``,
 left shorted to the Metal5 straps by the first detailed route of
 lane-route-7). The run record "Routed ECO and post-route timing" gives the
 figures.
+
+Clock tree balance after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances the lane's tree on placement estimates, which put
+the registers' clock arrivals at slow between 1.91 and 2.32 ns. Routed, the
+same tree gave 1.60 to 2.81 ns (lane-signoff-4): the registers in the west
+and south channels, which the tree reaches round the macro column, came out
+late, and the east half early, so that 97 of the 584 registers on port paths
+lay more than 0.5 ns from their mean and the port skew check failed. The
+routed ECO therefore balances the lane's tree on extracted parasitics
+(``clock_balance.tcl``, in the setup session, before any repair):
+
+- The arrival of every register clock pin is read at slow, and each macro
+  clock pin counts with the planned 0.4 ns lead added. The latest of them is
+  the target.
+- From the root down, each tree buffer whose latest sink is early by more
+  than 0.06 ns gets a chain of ``sg13g2_buf_8`` at its input, grown one
+  buffer at a time until the chain's own delay, from its head's input to the
+  branch input, reaches the deficit less half a buffer. Branches below a
+  chain count with its delay.
+- The chains are legalised with every other cell held, the parasitics are
+  read again (the parent net keeps its extracted wire with the chain head's
+  pin in place of the branch input), and a second pass adds what is still
+  missing.
+
+The chains change only the nets at their ends, which the ECO's last step
+routes again with the other changed nets. The figures of the balance are in
+the run record "Lane clock balance".
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -11,6 +11,9 @@ source $::env(PROJECT_ROOT)/flow/scripts/extract.tcl
 if {[file exists $root/flow/$level/eco_settings.tcl]} {
   source $root/flow/$level/eco_settings.tcl
 }
+if {![info exists eco_limit_cap_scale]} {
+  set eco_limit_cap_scale 1.0
+}
 if {[info exists ::env(PPP_ECO_INPUT)]} {
   set eco_input $::env(PPP_ECO_INPUT)
 }

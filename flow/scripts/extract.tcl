@@ -61,7 +61,7 @@ proc extract_routed {{stem extracted}} {
 # no node and takes no wire delay (a clock branch read 0.35 ns early so,
 # in a trial of the clock balance on the lane). Such nets are left out of a
 # copy of the file and keep their placement estimates.
-proc write_spef_without {input output names {renames {}}} {
+proc write_spef_without {input output names {renames {}} {cap_scale 1.0}} {
   set stream [open $input]
   set text [read $stream]
   close $stream
@@ -92,8 +92,15 @@ proc write_spef_without {input output names {renames {}}} {
     }
     set first [string first "\n*D_NET " $text]
   }
+  set header [string range $text 0 $first]
+  if {$cap_scale != 1.0} {
+    if {![regexp -line {^\*C_UNIT (\S+) PF$} $header -> unit]} {
+      error "write_spef_without: no *C_UNIT in PF in $input"
+    }
+    set header [regsub -line {^\*C_UNIT .*$} $header "*C_UNIT [expr {$unit * $cap_scale}] PF"]
+  }
   set output_stream [open $output w]
-  puts -nonewline $output_stream [string range $text 0 $first]
+  puts -nonewline $output_stream $header
   set position [expr {$first + 1}]
   set length [string length $text]
   set dropped 0
@@ -115,7 +122,9 @@ proc write_spef_without {input output names {renames {}}} {
 
 # Nets that changed only in that a clock chain's head took a branch input's
 # place keep their extracted wire, with the pin renamed (clock_balance.tcl).
-proc read_routed_except {stem changed} {
+# With cap_scale, every capacitance is read that much larger, as a margin
+# for a limit check.
+proc read_routed_except {stem changed {cap_scale 1.0}} {
   global build corners root level
   set renames [expr {[info exists ::balance_pin_origin] ? $::balance_pin_origin : {}}]
   set block [ord::get_db_block]
@@ -133,8 +142,8 @@ proc read_routed_except {stem changed} {
     if {![file exists $build/${stem}_$corner.spef]} {
       error "no extracted parasitics $build/${stem}_$corner.spef"
     }
-    set dropped [write_spef_without $build/${stem}_$corner.spef $build/${stem}_kept_$corner.spef $names $renames]
-    puts "read_routed_except: $dropped of [dict size $names] changed nets left to estimates, [dict size $kept] kept with [dict size $renames] renamed pins at $corner"
+    set dropped [write_spef_without $build/${stem}_$corner.spef $build/${stem}_kept_$corner.spef $names $renames $cap_scale]
+    puts "read_routed_except: $dropped of [dict size $names] changed nets left to estimates, [dict size $kept] kept with [dict size $renames] renamed pins at $corner, capacitance times $cap_scale"
     read_spef -corner $corner $build/${stem}_kept_$corner.spef
   }
   read_sdc $root/constraints/$level.sdc

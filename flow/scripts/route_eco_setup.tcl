@@ -32,8 +32,14 @@ close $stream
 repair_design
 # Setup repair is kept off these buffers: without that it took 17 of 27 out
 # again in a trial on the first routed top.
+# The limits are checked on parasitics eco_limit_cap_scale times the
+# extracted ones, because sign-off read up to 1% more capacitance on some
+# routed nets than the flow's extraction (303.3 fF against a limit of 300 fF
+# in lane-signoff-5, where the flow read under 300 fF).
 if {[info exists eco_limit_buffer]} {
+  read_routed_except eco [changed_nets] $eco_limit_cap_scale
   set limit_cells [buffer_violators $eco_limit_buffer $build/reports/eco_limit_violators.rpt]
+  read_routed_except eco [changed_nets]
   if {[llength $limit_cells] > 0} {
     set_dont_touch $limit_cells
   }
