@@ -142,12 +142,22 @@ ECO_SCRIPTS := $(addprefix $(CURDIR)/flow/scripts/,eco.tcl extract.tcl clock_bal
 $(FLOW_BUILD)/%/5_3_eco.odb: $(FLOW_BUILD)/%/$$(ECO_INPUT_$$*) $(ECO_SCRIPTS) \
 	$$(wildcard $(CURDIR)/flow/$$*/eco_settings.tcl) \
 	$(addprefix $(CURDIR)/flow/scripts/,route_eco_extract.tcl route_eco_setup.tcl route_eco_hold.tcl route_eco.tcl)
-	$(call stage,$*,route_eco_extract)
-	$(call stage,$*,route_eco_setup,PPP_CORNER=slow)
+	$(call stage,$*,route_eco_extract,PPP_ECO_INPUT=$(ECO_INPUT_$*))
+	$(call stage,$*,route_eco_setup,PPP_CORNER=slow PPP_ECO_INPUT=$(ECO_INPUT_$*))
 	$(call stage,$*,route_eco_hold)
 	$(call stage,$*,route_eco,PPP_CORNER=slow)
 
-ECO_INPUT_ppp_lane := 5_2_route.odb
+# clock balance of the routed lane
+# The chains are routed in a run of their own before the ECO, so that the
+# ECO's repair times the routed clock (Clock tree balance after routing).
+$(LANE_DIR)/5_4_eco_clock.odb: $(LANE_DIR)/5_2_route.odb $(ECO_SCRIPTS) $(CURDIR)/flow/ppp_lane/eco_settings.tcl \
+	$(addprefix $(CURDIR)/flow/scripts/,route_eco_extract.tcl route_eco_clock.tcl route_eco.tcl)
+	$(call stage,ppp_lane,route_eco_extract,PPP_ECO_INPUT=5_2_route.odb,route_eco_clock_extract)
+	$(call stage,ppp_lane,route_eco_clock,PPP_CORNER=slow PPP_ECO_INPUT=5_2_route.odb)
+	$(call stage,ppp_lane,route_eco,PPP_CORNER=slow PPP_ECO_ROUTE_INPUT=5_3_clock.odb \
+	  PPP_ECO_SNAPSHOT=eco_clock_snapshot.tcl PPP_ECO_OUTPUT=5_4_eco_clock.odb,route_eco_clock_route)
+
+ECO_INPUT_ppp_lane := 5_4_eco_clock.odb
 
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_3_eco.odb
 	cp $(LANE_DIR)/5_3_eco.odb $@

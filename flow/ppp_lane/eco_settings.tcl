@@ -11,9 +11,10 @@
 set eco_limit_buffer sg13g2_buf_8
 set eco_limit_cap_scale 1.03
 
-# Clock tree balance on routed parasitics (clock_balance.tcl): a chain of
-# these buffers at the input of each branch that is early at slow by more
-# than the tolerance, in up to two passes. With sg13g2_buf_8, the legaliser
+# Clock tree balance on routed parasitics (clock_balance.tcl, in the stage
+# route_eco_clock.tcl before the ECO): a chain of these buffers at the input
+# of each branch that is early at slow by more than the tolerance, in up to
+# two passes. With sg13g2_buf_8, the legaliser
 # spread a chain's buffers up to 100 um apart in the dense east half, and
 # the routed chain came out 0.4 ns slower than estimated (lane-signoff-5);
 # the narrower sg13g2_buf_2 finds places closer together.

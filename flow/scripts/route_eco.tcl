@@ -1,6 +1,11 @@
 source $::env(PROJECT_ROOT)/flow/scripts/eco.tcl
-eco_load 5_3_eco_hold.odb
-read_snapshot $build/eco_snapshot.tcl
+# The clock balance stage routes its own changes with this script, from its
+# own database and snapshot into its own result.
+set route_input [expr {[info exists ::env(PPP_ECO_ROUTE_INPUT)] ? $::env(PPP_ECO_ROUTE_INPUT) : "5_3_eco_hold.odb"}]
+set route_snapshot [expr {[info exists ::env(PPP_ECO_SNAPSHOT)] ? $::env(PPP_ECO_SNAPSHOT) : "eco_snapshot.tcl"}]
+set route_output [expr {[info exists ::env(PPP_ECO_OUTPUT)] ? $::env(PPP_ECO_OUTPUT) : "5_3_eco.odb"}]
+eco_load $route_input
+read_snapshot $build/$route_snapshot
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -79,7 +84,7 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $build/reports/eco_antennas.log
 connect_supplies
-save_stage 5_3_eco.odb
+save_stage $route_output
 
 extract_routed
 eco_report "after routing at $corners"

@@ -4,7 +4,6 @@ read_snapshot $build/eco_snapshot.tcl
 
 # hold at the fast corner
 # Nets changed by the setup step have placement estimates here.
-source $build/eco_clock_renames.tcl
 read_routed_except eco [changed_nets]
 eco_report "before hold repair at $corners"
 repair_timing -hold -hold_margin $eco_hold_margin

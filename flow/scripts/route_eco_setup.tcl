@@ -10,25 +10,9 @@ read_snapshot $build/eco_snapshot.tcl
 set_dont_use [concat $dont_use_cells $eco_dont_use]
 read_routed eco
 eco_report "before repair at $corners"
-# clock tree balance, where the level asks for it
-if {[info exists clock_balance_buffer]} {
-  source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
-  set corner [lindex $corners 0]
-  balance_report "before" $corner $macro_clock_lead
-  for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
-    set added [balance_clock_tree clk $clock_balance_buffer $clock_balance_tolerance \
-      $macro_clock_lead $corner $clock_balance_max_chain]
-    legalise
-    read_routed_except eco [changed_nets]
-    balance_report "after pass $pass" $corner $macro_clock_lead
-    if {$added == 0} break
-  }
-  eco_report "after the clock balance at $corners"
-}
-# The chains' renamed pins are handed to the hold session.
-set stream [open $build/eco_clock_renames.tcl w]
-puts $stream [list set ::balance_pin_origin [expr {[info exists ::balance_pin_origin] ? $::balance_pin_origin : {}}]]
-close $stream
+# Nets whose pins changed have placement estimates from here on (none in the
+# input; the clock chains of the lane are routed by a stage of their own).
+set ::balance_pin_origin {}
 repair_design
 # Setup repair is kept off these buffers: without that it took 17 of 27 out
 # again in a trial on the first routed top.

@@ -1,0 +1,71 @@
+Lane clock balance
+==================
+
+The lane's clock tree is built on placement estimates. In lane-signoff-4 the
+routed tree put the registers' clock arrivals at slow between 1.604 and
+2.805 ns, and 97 of the 584 registers on port paths lay more than 0.5 ns from
+their mean (port skew 0.777 ns at slow, 0.611 ns at typical), so the
+``clocks`` check failed. The same tree on placement estimates had read 1.907
+to 2.323 ns. This record follows the balance step that the routed ECO now
+runs on extracted parasitics (physical design description, section Clock
+tree balance after routing).
+
+Where the arrivals went
+-----------------------
+
+The arrivals of lane-signoff-4 (``sta.tsv`` of its ``func`` run at slow),
+averaged over a 12 by 8 grid of the lane, north up, west left (macro rows
+have no registers):
+
+::
+
+    2.12 2.11 2.08 2.08 2.07 2.07 2.08 1.98 1.98  --   --   --
+    2.12 2.09 2.08 2.19 2.41 2.08 2.07 2.03 1.98 1.90 1.75  --
+     --   --   --   --   --   --  2.21 1.99 1.98 1.97 1.72 1.73
+     --   --   --   --   --   --  2.43 2.44 1.98 1.76 1.75 1.74
+    2.49 2.47 2.51 2.47 2.51 2.52 2.53 2.17 1.76 1.75 1.73 1.73
+    2.49 2.47 2.46 2.47 2.50 2.51 2.04 1.74 1.75 1.74 1.74 1.74
+     --   --  2.79 2.77 2.74 1.74 1.74 1.74 1.75 1.72 1.75 1.76
+     --   --  2.79 2.79  --  1.74 1.74 1.74 1.76 1.77 1.76 1.76
+
+The clock enters at the south-east corner. The east half came out at about
+1.74 ns; the channels between the macros, which the tree reaches round the
+column's east end, at 2.47 to 2.79 ns. On placement estimates the same tree
+read 2.03 ns in the east and 2.17 to 2.32 ns in the west, so the routed
+detours, not the tree's topology, made the spread. Three trials of the tree
+builder on the scan database (as committed, with ``-balance_levels``, and
+with ``-balance_levels -obstruction_aware``) gave the same arrivals to the
+picosecond, so the spread is mended after routing instead.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - Run
+     - Commit
+     - Result
+   * - lane-eco-2
+     - 897a4a2
+     - First balance, chains of ``sg13g2_buf_8`` sized by the arrival at the
+       branch input. The chain's head is a new pin on a routed net, which
+       the extracted file has no node for, so the head read its input wire
+       (up to 0.35 ns) as zero and the chains came out too long: the flow's
+       extraction after routing read ``u_acc_a``'s clock 0.3 ns after the
+       registers, hold -0.21 ns at slow into its data pins and setup
+       -0.25 ns. Not signed off.
+   * - lane-signoff-5
+     - d89ecdd
+     - Chains sized by their own delay; a net whose branch input a chain's
+       head replaced keeps its extracted wire with the pin renamed, other
+       changed nets take estimates. Estimated after the balance: registers
+       2.384 to 2.849 ns, mean 2.745 ns, macro leads 0.31 to 0.42 ns.
+       Sign-off: port skew 0.316 ns at slow, 0.151 ns at typical and
+       0.143 ns at fast, no register over (``clocks`` passes but for the
+       pending row, which is now removed); register skew 0.753 ns, mean
+       latency 2.935 ns. SIGNOFF FAIL with 25 passed; open: setup
+       -0.107 ns at slow (5 endpoints, ``u_trip2``), hold -0.006 ns at fast
+       (1 endpoint), one slew (0.5972 ns on ``u_acc_b/u_macro/A_ADDR[2]``
+       against 0.5952 ns) and two capacitances (303.3 fF against 300 fF).
