@@ -363,6 +363,36 @@ completeness. Area is the standard-cell area of the level without macros.
      - 24 TM1.b, density deck passes, LVS clean
      - 606,330
      - 8075ef3
+   * - lane-eco-2
+     - ppp_lane
+     - routed ECO with the first clock balance, chains sized by the arrival at the branch input (flow's extraction after routing)
+     - -0.25 (flow)
+     - -0.78 (flow)
+     - -0.21 (slow, flow)
+     - not run
+     - not run
+     - not read
+     - 897a4a2
+   * - lane-signoff-5
+     - ppp_lane
+     - whole ``signoff run`` after the routed ECO with the clock balance (chains sized by their own delay)
+     - -0.107
+     - -0.288
+     - -0.006 (fast)
+     - not run
+     - 0 router markers, DRC and LVS clean
+     - 452,646
+     - d89ecdd
+   * - lane-eco-3
+     - ppp_lane
+     - routed ECO with chains of ``sg13g2_buf_2``, margins 0.1 / 0.05 ns, limit check 3% high (flow's extraction after routing)
+     - -0.15 (flow)
+     - -0.96 (flow)
+     - -0.00 (slow, flow)
+     - not run
+     - not run
+     - not read
+     - 1b52fe5
 
 Records
 -------
@@ -400,3 +430,5 @@ Each record is a file of its own in this folder.
   the west channel's overflow, repair before global routing, Metal1 in the
   channels, and checks on the first routed layout (top-grt-8 to top-snap-1).
 - Density fill of both levels, section Second fill pattern: lane-signoff-4.
+- Lane clock balance: the routed tree's spread, the balance in the routed
+  ECO, and the stage of its own (lane-eco-2 to lane-eco-3).

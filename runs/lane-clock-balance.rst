@@ -69,3 +69,26 @@ Runs
        -0.107 ns at slow (5 endpoints, ``u_trip2``), hold -0.006 ns at fast
        (1 endpoint), one slew (0.5972 ns on ``u_acc_b/u_macro/A_ADDR[2]``
        against 0.5952 ns) and two capacitances (303.3 fF against 300 fF).
+   * - lane-eco-3
+     - 1b52fe5
+     - Chains of ``sg13g2_buf_2`` in place of ``sg13g2_buf_8``, ECO margins
+       of 0.1 ns (setup) and 0.05 ns (hold), and the limit check on
+       capacitance read 3% high. Estimated after the balance: registers
+       2.507 to 2.907 ns. The flow's extraction after routing read them at
+       2.516 to 3.261 ns (mean 2.972 ns), no closer than lane-signoff-5's
+       2.448 to 3.201 ns, and setup at -0.15 ns after 0.22 ns on estimates
+       after repair. Not signed off.
+
+What the routed chains showed
+-----------------------------
+
+In both lane-signoff-5 and lane-eco-3 the legaliser spread a chain's buffers
+over up to 100 um in the dense east half (``clock_balance_119473`` to
+``179479`` between y = 771 and 869 um, each driving 0.02 to 0.07 pF routed),
+so the chains routed slower than their estimates, and a branch that the
+balance left alone kept its own spread: the worst setup path of
+lane-signoff-5 starts on a chained branch at 3.22 ns and ends on one at
+2.49 ns. Since the repair ran on the estimated clock, the difference came
+back after routing as setup misses. The balance is therefore a stage of its
+own (``route_eco_clock.tcl``): its chains are routed first, and the routed
+ECO then repairs setup and hold on the extracted, routed clock.
