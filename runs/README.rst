@@ -393,6 +393,26 @@ completeness. Area is the standard-cell area of the level without macros.
      - not run
      - not read
      - 1b52fe5
+   * - lane-eco-4
+     - ppp_lane
+     - clock balance routed as a stage of its own, then the routed ECO on the routed clock (flow's extraction after routing)
+     - +0.04 (flow)
+     - 0.00 (flow)
+     - +0.07 (slow, flow)
+     - not run
+     - not run
+     - not read
+     - a3e92b1
+   * - lane-signoff-6
+     - ppp_lane
+     - whole ``signoff run`` on lane-eco-4; fails only on two pending rows left with nothing to cover
+     - +0.039
+     - 0.00
+     - +0.017
+     - not run
+     - 0 router markers, DRC and LVS clean
+     - 453,322
+     - a3e92b1
 
 Records
 -------
@@ -431,4 +451,4 @@ Each record is a file of its own in this folder.
   channels, and checks on the first routed layout (top-grt-8 to top-snap-1).
 - Density fill of both levels, section Second fill pattern: lane-signoff-4.
 - Lane clock balance: the routed tree's spread, the balance in the routed
-  ECO, and the stage of its own (lane-eco-2 to lane-eco-3).
+  ECO, and the stage of its own (lane-eco-2 to lane-signoff-6).

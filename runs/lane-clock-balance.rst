@@ -79,6 +79,24 @@ Runs
        2.448 to 3.201 ns, and setup at -0.15 ns after 0.22 ns on estimates
        after repair. Not signed off.
 
+   * - lane-eco-4
+     - a3e92b1
+     - The balance as a stage of its own (``route_eco_clock.tcl``, chains of
+       ``sg13g2_buf_2``), its chains routed (11 minutes), and the routed ECO
+       on that. The ECO's repair read the routed clock: setup -0.79 ns and
+       hold -0.10 ns at slow before repair, the same as the clock stage's
+       extraction after routing; 0.12 ns on estimates after setup repair,
+       35 nets buffered for routed limits, hold repaired with both corners
+       loaded; after routing +0.04 ns setup and +0.07 ns hold at slow (flow's
+       extraction). Registers at slow 2.573 to 3.160 ns (mean 2.957 ns), macro
+       clock pins 2.556 to 2.712 ns.
+   * - lane-signoff-6
+     - a3e92b1
+     - Whole ``signoff run`` on lane-eco-4: setup +0.039 ns, hold +0.017 ns,
+       electrical with no miss, clocks pass; SIGNOFF FAIL with 26 passed
+       only because the pending rows of slack and electrical had nothing
+       left to cover. The rows were removed.
+
 What the routed chains showed
 -----------------------------
 
