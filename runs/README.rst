@@ -413,6 +413,16 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, DRC and LVS clean
      - 453,322
      - a3e92b1
+   * - lane-signoff-7
+     - ppp_lane
+     - whole ``signoff run`` on lane-eco-4 with the covered pending rows removed: SIGNOFF PASS, 28 passed
+     - +0.039
+     - 0.00
+     - +0.017
+     - not run
+     - 0 router markers, DRC and LVS clean
+     - 453,322
+     - 1b9dc51
 
 Records
 -------
@@ -451,4 +461,4 @@ Each record is a file of its own in this folder.
   channels, and checks on the first routed layout (top-grt-8 to top-snap-1).
 - Density fill of both levels, section Second fill pattern: lane-signoff-4.
 - Lane clock balance: the routed tree's spread, the balance in the routed
-  ECO, and the stage of its own (lane-eco-2 to lane-signoff-6).
+  ECO, and the stage of its own (lane-eco-2 to lane-signoff-7).

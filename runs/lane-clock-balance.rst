@@ -96,6 +96,11 @@ Runs
        electrical with no miss, clocks pass; SIGNOFF FAIL with 26 passed
        only because the pending rows of slack and electrical had nothing
        left to cover. The rows were removed.
+   * - lane-signoff-7
+     - 1b9dc51
+     - The same layout, with those rows removed: SIGNOFF PASS, 28 passed.
+       Setup +0.039 ns at slow, hold +0.017 ns, port skew 0.309 ns, register
+       skew 0.587 ns, mean clock latency 2.957 ns at slow, 45.9 mW.
 
 What the routed chains showed
 -----------------------------

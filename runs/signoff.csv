@@ -1,28 +1,27 @@
 name,figure,value
 jinjar_ppp,bench_dump_cycles,6255
-jinjar_ppp,cell_area_um2,602765
+jinjar_ppp,cell_area_um2,601243
 jinjar_ppp,core_area_um2,9.81744e+06
 jinjar_ppp,die_area_um2,1.01177e+07
-jinjar_ppp,excepted_endpoints,3034
+jinjar_ppp,excepted_endpoints,3418
 jinjar_ppp,exceptions,10
-jinjar_ppp,hold_slack_ns,0.024398
+jinjar_ppp,hold_slack_ns,0.034359
 jinjar_ppp,max_delays_ns,8.333
 jinjar_ppp,period_ns,8.333
-jinjar_ppp,power_mw,217.819
-jinjar_ppp,setup_slack_ns,0.104476
+jinjar_ppp,setup_slack_ns,-1.19953
 jinjar_ppp,synth_cells,24895
-jinjar_ppp,timed_endpoints,34155
-jinjar_ppp,wire_length_um,2.9991e+06
+jinjar_ppp,timed_endpoints,34731
+jinjar_ppp,wire_length_um,2.90647e+06
 ppp_lane,bench_dump_cycles,6255
-ppp_lane,cell_area_um2,452246
+ppp_lane,cell_area_um2,453322
 ppp_lane,core_area_um2,1.98444e+06
 ppp_lane,die_area_um2,2.00856e+06
 ppp_lane,excepted_endpoints,0
 ppp_lane,exceptions,4
-ppp_lane,hold_slack_ns,-0.078488
+ppp_lane,hold_slack_ns,0.017428
 ppp_lane,period_ns,8.333
-ppp_lane,power_mw,45.7306
-ppp_lane,setup_slack_ns,-0.298491
+ppp_lane,power_mw,45.9297
+ppp_lane,setup_slack_ns,0.039288
 ppp_lane,synth_cells,28094
 ppp_lane,timed_endpoints,16393
-ppp_lane,wire_length_um,1.52773e+06
+ppp_lane,wire_length_um,1.52874e+06
