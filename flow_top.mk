@@ -46,8 +46,21 @@ $(TOP_DIR)/5_4_eco_fifo_clock.odb: $(TOP_DIR)/5_2_route.odb $(CURDIR)/flow/scrip
 
 ECO_INPUT_jinjar_ppp := 5_4_eco_fifo_clock.odb
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_3_eco.odb
-	cp $(TOP_DIR)/5_3_eco.odb $@
+# second routed ECO
+# The first pass routes the nets it changed anew, and some of the input
+# stage's went round a lane again, with new slew and capacitance misses
+# (top-signoff-3: setup -1.20 ns on two input-stage endpoints, five
+# capacitance misses). The second pass repairs them on their routed
+# parasitics, with the same scripts.
+$(TOP_DIR)/5_5_eco2.odb: $(TOP_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(wildcard $(CURDIR)/flow/jinjar_ppp/eco_settings.tcl) \
+	$(addprefix $(CURDIR)/flow/scripts/,route_eco_extract.tcl route_eco_setup.tcl route_eco_hold.tcl route_eco.tcl)
+	$(call stage,jinjar_ppp,route_eco_extract,PPP_ECO_INPUT=5_3_eco.odb,route_eco2_extract)
+	$(call stage,jinjar_ppp,route_eco_setup,PPP_CORNER=slow PPP_ECO_INPUT=5_3_eco.odb,route_eco2_setup)
+	$(call stage,jinjar_ppp,route_eco_hold,,route_eco2_hold)
+	$(call stage,jinjar_ppp,route_eco,PPP_CORNER=slow PPP_ECO_OUTPUT=5_5_eco2.odb,route_eco2)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_5_eco2.odb
+	cp $(TOP_DIR)/5_5_eco2.odb $@
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(CURDIR)/flow/scripts/top_final.tcl
 	$(call stage,jinjar_ppp,top_final)

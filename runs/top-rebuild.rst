@@ -152,3 +152,58 @@ slow on the extracted routing before repair (top-drt-2: -5.67 ns), buffered
 estimates for its changed nets; hold was -0.08 ns at fast before hold repair.
 Its detailed route was in its third antenna round (2 nets) when this state
 was recorded, so top-eco-3 has no figure after routing.
+
+Second rebuild
+--------------
+
+The top was built again by make from its floorplan (commits 87a5f5d to
+8797ca2, 10 threads), with the 14.5 um collector bars, Metal1 in the
+channels, an antenna margin of 30% at global route, hold repaired with the
+slow and fast corners loaded, and the routed-limit check on capacitance
+read 3% high. Its tree and routed ECO were timed against the views of the
+clock-balanced lane of lane-signoff-5; the lane of lane-eco-4 (signed off in
+lane-signoff-7) was merged into its stream before sign-off, since only the
+lanes' chains and repairs differ, not their pins or obstructions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Result
+   * - top-grt-10
+     - Global route with no overflow; setup -3.50 ns, hold -0.09 ns on
+       global-route parasitics. Antennas at global route: 292 nets, 281
+       jumpers, 63 diodes, none left.
+   * - top-drt-4
+     - 96 minutes at 10 threads (top-drt-3: 147 at 12): the first route
+       took 38.5 minutes, then 94 antenna nets took 129 diodes and a round
+       of about 50 minutes, 2 nets a second round; 0 router markers, 0
+       antenna nets.
+   * - top-eco-4
+     - Routed ECO: setup -1.93 ns at slow before repair, 59 nets buffered
+       for routed limits, +0.11 ns on estimates after repair; hold -0.25 ns
+       before hold repair (10 endpoints, a few left within the margin);
+       after routing setup -1.20 ns and hold +0.17 ns at slow (flow's
+       extraction), 18 minutes for its route.
+   * - top-signoff-3
+     - Whole ``signoff run`` on top-eco-4: SIGNOFF FAIL, 23 passed. Setup
+       -1.1995 ns at slow on 2 endpoints (``bf2_q[8]`` into
+       ``u_input_stage/edge_q[40]``, and ``edge_q[33]``); hold +0.034 ns;
+       electrical: 3 slew misses at slow (``edge_q[33]/D`` 3.397 ns against
+       2.507 ns), 5 capacitance misses (``u_config_spine/lane_coef0_1[2]``
+       651.7 fF against 600 fF), ``u_fifo/u_fifo_lo/u_macro/B_DOUT[31]``
+       66.42 fF against 64 fF at typical. power, ir, lvs, drc and levels
+       stopped on a missing lane report (the lane's sign-off folder had been
+       emptied by an interrupted run) and were run again (top-signoff-3b).
+       clocks, equiv, gatesim, rtl, routing, antenna, crossings, mutants,
+       coverage and the rest passed; register skew 0.776 ns, port skew
+       0.429 ns.
+
+The failing path of top-signoff-3 enters at ``bf2_q[8]`` through a hold
+delay cell that the ECO's hold repair put at the port (0.60 ns), then
+``input4666`` (``sg13g2_buf_1``) driving 0.246 pF and
+``u_input_stage/place12973`` (``sg13g2_buf_4``) driving 1.025 pF: the net
+still goes round a lane, since the input stage stands in the spine and its
+raw streams cross the full west channel. The ECO rerouted the nets it had
+changed, so new detours and limit misses appeared after its repair.
