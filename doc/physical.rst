@@ -723,7 +723,12 @@ are repaired after detailed routing (2 rounds at most) and in the ECO stage.
 Routed ECO
 ~~~~~~~~~~
 
-The routed ECO repairs both levels after detailed routing, in four sessions:
+The routed ECO repairs both levels after detailed routing, in four sessions.
+In the lane a clock stage comes first (``route_eco_clock.tcl``, then
+``route_eco.tcl`` on its changes alone; Clock tree balance after routing),
+and at the top the four sessions run a second time on the first pass's
+result, because the first pass routes the nets it changed anew and some of
+the input stage's came back round a lane (top-signoff-3):
 
 .. list-table::
    :header-rows: 1
@@ -803,9 +808,12 @@ routed ECO therefore balances the lane's tree on extracted parasitics
   pin in place of the branch input), and a second pass adds what is still
   missing.
 
-The chains change only the nets at their ends, which the ECO's last step
-routes again with the other changed nets. The figures of the balance are in
-the run record "Lane clock balance".
+The chains change only the nets at their ends. They are routed in a run of
+``route_eco.tcl`` of their own, before the routed ECO, so that the ECO's
+setup and hold repair time the routed clock: with chains and repair in one
+pass, the chains' routed delays moved registers' clocks by up to 0.4 ns from
+the repair's estimates (lane-eco-3). The figures of the balance are in the
+run record "Lane clock balance".
 
 Hand-off views
 ~~~~~~~~~~~~~~

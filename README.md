@@ -15,30 +15,19 @@ the top `jinjar_ppp` with the spine logic, the record FIFO and the grid.
 
 ![Top level after routing, the layout of top-snap-1, with the four lanes](runs/pictures/jinjar_ppp_route.png)
 
-The design is **not signed off**. Both levels have been taken from RTL to a
-filled GDS, the top with the four lanes merged, and repaired after routing by
-the routed ECO stage. The lane's latest verdict (lane-signoff-4, with the
-second fill pattern) is SIGNOFF OPEN, with setup, hold, port skew and slew
-misses listed in `signoff/pending`. The top's latest sign-off of a routed
-top from the flow of its time (top-signoff-2, commit 7b58589) is SIGNOFF
-FAIL: timing, clocks, IR drop and antennas pass; electrical, `rtl` (random
-differences), LVS (four faults at the lanes' outer edge) and levels are
-open, and DRC fails on the density deck.
-
-The flow has since changed for the top (run record "Top rebuild with the
-CORDIC reset, the wide grid and the lane's outer band"): the CORDIC `z_out`
-reset, lane obstructions to the lane's west edge, the wide grid drawn at the
-floorplan, a denser fill, and Metal1 in the channels between the lanes. A
-rebuild with these changes was routed once (top-eco-2, setup -4.61 ns, with
-input-stage nets round a lane), and routed again with Metal1 in the channels
-(top-drt-3, 0 router markers) without a sign-off run; the collector bars have
-changed since, so no routed top of the current flow exists here.
-A whole sign-off run on the first routed layout (top-snap-1) is SIGNOFF
-FAIL with 26 checks passed, `rtl`, LVS, IR drop (0.50%), clocks and the
-density deck among them; it failed slack and electrical on the input-stage
-nets that go round a lane, and DRC on 24 TM1.b markers where the collector
-bars met the spine's straps (the bars are now narrower). The figures of the top below are from top-signoff-2
-unless a run of the rebuild is named.
+The design is **not signed off** as a whole. The lane `ppp_lane` is signed
+off: lane-signoff-7 (commit 1b9dc51) is SIGNOFF PASS with 28 checks passed,
+setup +0.039 ns and hold +0.017 ns, after its clock tree was balanced on
+routed parasitics and routed before the routed ECO (run record "Lane clock
+balance"). The top `jinjar_ppp` was rebuilt from its floorplan with the
+current flow and signed off on that layout with the signed-off lane merged
+(top-signoff-3, run record "Top rebuild with the CORDIC reset, the wide grid
+and the lane's outer band", section Second rebuild): SIGNOFF FAIL with 23
+checks passed, setup -1.20 ns at slow on two input-stage endpoints whose
+nets still go round a lane, five capacitance and three slew misses; power,
+IR drop, LVS, DRC and levels had stopped on a missing lane report in that
+run and were run again (top-signoff-3b). The figures of the top below are
+from top-signoff-3 unless another run is named.
 
 RTL freeze: the RTL was frozen at commit a4a21ab. One change has been made
 since, with its reason from a report: the reset of the CORDIC `z_out`
@@ -135,35 +124,28 @@ extra_rules = false`), to keep a run within about 20 minutes.
 
 ## Open items
 
-- Lane timing after the routed ECO: setup -0.298 ns at slow and hold
-  -0.078 ns at fast, on paths into `u_acc_a`'s data pins. The ECO repairs hold
-  at the fast corner alone, and its delay cells land on paths that are
-  critical at the slow corner; a second ECO pass crashed the resizer (run
-  record "Routed ECO and post-route timing").
-- The lane's clock tree is built on placement estimates, and its routes go
-  round the macro column, so the registers west and south of the column
-  arrive late: port skew 0.777 ns against 0.5 ns, register skew 1.20 ns, and
-  flat insertion up to 5.26 ns against 5.1 ns. Flat skew across both levels
-  is 2.26 ns at slow against 0.7 ns.
-- Flat timing in `shift` mode misses recovery by 0.906 ns on lane registers
-  fed by the top's reset synchroniser, although each level meets its own
-  constraints.
-- Slew and capacitance misses remain on both levels (`signoff/pending`): a long
-  net in the lane's dump unit, the lane macros' data and address pins (0.6 ns
-  limit), and the top FIFO macros' pins and capture flops.
-- The top has no routed database from the current flow. The rebuild's first
-  routing missed setup by 4.61 ns after the routed ECO, because the full west
-  channel sent input-stage nets about 3 mm round a lane; with Metal1 in the
-  channels, global routing sent 4 nets round (was 40), and detailed routing
-  converged (top-drt-3), but its first antenna round spent about an hour in
-  one worker; the routed ECO on it read setup -1.02 ns before repair (was
-  -5.67 ns) and had not finished (run record "Top rebuild with the CORDIC
-  reset, the wide grid and the lane's outer band"). The input stage sits in the spine, so the
-  raw streams and not the two-beat bus cross the west channel.
-- The `z_out` reset and the lane obstructions to the lane's west edge were
-  checked on the first rebuild's layout only (top-snap-1: `rtl` and LVS
-  pass), not in a sign-off of the current flow's top, and the 14.5 um
-  collector bars have not been routed and checked.
+- Top setup: two input-stage endpoints miss setup at slow (-1.20 ns in
+  top-signoff-3), on nets that still go round a lane. The input stage sits
+  in the spine, so its raw streams cross the full west channel; the plan
+  puts it at the west edge with a two-beat bus and a clock branch of its own
+  along the west margin. A second routed ECO pass (in the flow since commit
+  fe43608) brought the flow's figure to -0.78 ns; its sign-off is listed in
+  `runs/README.rst` when made.
+- Top electrical: slew on the same input-stage endpoints, capacitance on
+  `u_config_spine` lane coefficient flops (651.7 fF against 600 fF) and on
+  a FIFO read data pin at typical (66.42 fF against 64 fF) in top-signoff-3.
+  The routed ECO reroutes the nets it changes, and some came back over a
+  limit.
+- The top's tree and routed ECO were timed against the views of the lane of
+  lane-signoff-5; the signed-off lane of lane-eco-4 was merged for
+  sign-off. A make run from a clean checkout builds the top against the
+  signed-off lane's views, which has not been run to its end here.
+- The lane's clock balance chains are placed by the legaliser up to 100 um
+  apart in the dense east half; the routed ECO absorbs the difference, but
+  register skew stays at 0.587 ns at slow (run record "Lane clock
+  balance").
+- Flat timing and flat clock figures across both levels (own checks) are
+  listed in the targets table with the run that made them.
 - The router joins off-grid pins of the lanes, the FIFO macros and the ports
   with diagonal jogs; the lanes are not placed on the top's track grid.
 - The die outline that the 52% lane utilisation gives from the measured areas
