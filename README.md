@@ -47,25 +47,25 @@ stage is named.
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, lane | 8.333 ns, setup and hold | setup +0.039 ns at slow, hold +0.017 ns, every mode and corner met | lane-signoff-7, 1b9dc51 |
-| Flat timing, both levels (own check) | no negative slack | setup -0.393 ns at slow (`func`, lane paths into `u_acc_a`), -0.906 ns at slow in `shift` (recovery of lane registers from the top's reset synchroniser under the shift-mode bound); hold -0.079 ns at fast (not met) | own checks, 7b58589 |
+| Flat timing, both levels (own check) | no negative slack | setup -1.286 ns at slow (`func` and `bist`, the top's input-stage paths of top-signoff-3), -0.404 ns at slow in `shift` (recovery of lane registers from the top's reset synchroniser under the shift-mode bound, through the lane's reset buffers); hold met at slow (+0.071 ns) and fast (+0.017 ns) | own checks at 699691f on lane-signoff-7 and top-signoff-3 |
 | Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.104 ns, hold +0.024 ns, every mode and corner met (top-signoff-2); on the rebuild's first routing setup -4.605 ns at slow (25 endpoints, input-stage nets round a lane), hold met (top-snap-1) | top-signoff-2, 7b58589; top-snap-1, 8075ef3 |
 | Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | lane-signoff-7, 1b9dc51 |
 | Bench runs on RTL | all pass | 10 of 10 | lane-signoff-7, 1b9dc51 |
 | Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | lane-signoff-7; top from the CI function run at 7b58589 (passed in top-signoff-2) |
 | Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | lane-signoff-7; top from the CI function run at 7b58589 (passed in top-signoff-2) |
-| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | lane-signoff-3, top-signoff-2 |
-| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | lane-signoff-3, top-signoff-2 |
+| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | lane-signoff-7, top-signoff-3 |
+| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | lane-signoff-7, top-signoff-3 |
 | Lane utilisation | 52% | 53.1% by sign-off; 53.8% with decap and spares by the own checklist (band 50 to 54%) at e0d5d17 | lane-signoff-7, 1b9dc51 |
 | Outline at 52% and 1.3 : 1 | derived | 3674.42 x 2826.48 um from the measured areas; current die 3626.88 x 2789.64 um | specification, Die outline |
-| Channels between lanes | at most 40 um | 39.9 um | top-place-4 |
+| Channels between lanes | at most 40 um | 39.90 um | own checklist at 699691f |
 | Clock skew, lane port registers | within 0.5 ns of the mean | 0.309 ns at slow, none over at any corner (register skew 0.587 ns, mean latency 2.957 ns at slow) | lane-signoff-7, 1b9dc51 |
 | Clock skew, top port registers | within 0.5 ns of the mean | 0.133 ns | top-signoff-2, 7b58589 |
-| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 5.264 ns at slow (not met) and 2.452 ns at fast; skew 2.256 ns at slow and 1.170 ns at fast, FIFO BIST clock pins to late lane registers (not met); `reg_clk` met | own checks, 7b58589 |
+| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 4.960 ns at slow and 2.251 ns at fast (met); skew 1.137 ns at slow, from the FIFO macros' BIST clock pins to late engine registers (not met), 0.584 ns at fast; `reg_clk` met | own checks at 699691f on lane-signoff-7 and top-signoff-3 |
 | Static IR drop | 2% at 1.25 x peak power | lane 0.071% (VDD) and 0.092% (VSS) at the workload (limit 0.6%); top 0.529% (VDD) and 0.469% (VSS) (limit 1.0%); combined 0.749% (VDD) and 0.700% (VSS) at 1.25 times the workload (limit 2%, own check); top with the wide grid drawn at the floorplan 0.50% (VDD) and 0.41% (VSS) (top-snap-1) | lane-signoff-3, top-signoff-2, own checks, top-snap-1 |
-| Decap | at least 3% | lane 3.34% of logic cells, top 3.07% | own checklist, e0d5d17 |
-| Spares | 2%, every flop within 150 um | lane 2.03%, 137.7 um; top 2.67%, 123.9 um | own checklist, e0d5d17 |
-| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of at most 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks, 7b58589 |
-| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks, 7b58589 |
+| Decap | at least 3% | lane 3.34% of logic cells, top 3.08% | own checklist at 699691f |
+| Spares | 2%, every flop within 150 um | lane 2.02%, 137.7 um; top 2.55%, 130.5 um | own checklist at 699691f |
+| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of at most 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks at 699691f |
+| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks at 699691f |
 | DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | lane-signoff-7, 1b9dc51 |
 | DRC, LVS, antennas (top) | clean | top-snap-1 (lane obstructions to the lane's west edge): LVS clean, density deck passes, front-end and well decks no marker, back end 24 TM1.b markers where the 16 um collector bars meet the spine's TopMetal1 straps (bars now 14.5 um, not yet checked), 0 antenna nets; top-signoff-2: LVS 4 faults at the lanes' outer edge, density misses | top-snap-1, 8075ef3; top-signoff-2, 7b58589 |
 | Density fill | every layer | filled at both levels; top density deck passes with the second fill pattern: global Activ 37.34%, GatPoly 16.47%, Metal1 to Metal5 37.35 to 48.48%, no window under its limit (top-signoff-2: GatPoly 13.65% and one Metal2 window 24.9%, not met) | top-snap-1, 8075ef3 |
@@ -144,8 +144,14 @@ extra_rules = false`), to keep a run within about 20 minutes.
   apart in the dense east half; the routed ECO absorbs the difference, but
   register skew stays at 0.587 ns at slow (run record "Lane clock
   balance").
-- Flat timing and flat clock figures across both levels (own checks) are
-  listed in the targets table with the run that made them.
+- Flat timing across both levels (own checks at 699691f): setup -1.286 ns
+  on the top's input-stage paths, and -0.404 ns in `shift` on the recovery
+  of lane registers from the top's reset synchroniser, which each level's
+  sign-off does not see, since the top times the lane by its Liberty view.
+  Flat clock skew 1.137 ns at slow against 0.7 ns, from the FIFO macros'
+  BIST clock pins to late engine registers.
+- The combined IR drop own check could not run on top-signoff-3, whose ir
+  check had stopped; IR drop itself passed in top-signoff-3b.
 - The router joins off-grid pins of the lanes, the FIFO macros and the ports
   with diagonal jogs; the lanes are not placed on the top's track grid.
 - The die outline that the 52% lane utilisation gives from the measured areas
