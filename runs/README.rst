@@ -423,6 +423,66 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, DRC and LVS clean
      - 453,322
      - 1b9dc51
+   * - top-grt-10
+     - jinjar_ppp
+     - global route of the second rebuild (14.5 um bars, Metal1 in the channels, antenna margin 30%)
+     - -3.50 (flow, global route)
+     - -13.67 (flow)
+     - -0.09 (flow)
+     - 0
+     - not run
+     - not read
+     - 8797ca2
+   * - top-drt-4
+     - jinjar_ppp
+     - detailed route, 96 min at 10 threads, two antenna rounds
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers, 0 antenna nets
+     - not read
+     - 8797ca2
+   * - top-eco-4
+     - jinjar_ppp
+     - routed ECO against the lane views of lane-signoff-5 (flow's extraction after routing)
+     - -1.20 (flow)
+     - -2.18 (flow)
+     - +0.17 (slow, flow)
+     - not run
+     - 0 router markers
+     - not read
+     - 8797ca2
+   * - top-signoff-3
+     - jinjar_ppp
+     - whole ``signoff run`` on top-eco-4 with the lane of lane-eco-4 merged; power, ir, lvs, drc and levels stopped on a missing lane report
+     - -1.200
+     - -2.183
+     - +0.034
+     - not run
+     - not run (see top-signoff-3b)
+     - 601,243
+     - fe43608
+   * - top-signoff-3b
+     - jinjar_ppp
+     - ``signoff run --only power,ir,lvs,drc,levels`` on the same layout: all pass; drc and levels fail only on pending rows left with nothing to cover, which were removed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - DRC clean (density deck passes), LVS clean
+     - n/a
+     - fe43608
+   * - top-eco-5
+     - jinjar_ppp
+     - second routed ECO pass on top-eco-4, run by hand with the stage scripts (4 threads); rule in the flow since fe43608
+     - -0.78 (flow)
+     - -1.36 (flow)
+     - +0.17 (slow, flow)
+     - not run
+     - 0 router markers
+     - not read
+     - fe43608
 
 Records
 -------
@@ -462,3 +522,5 @@ Each record is a file of its own in this folder.
 - Density fill of both levels, section Second fill pattern: lane-signoff-4.
 - Lane clock balance: the routed tree's spread, the balance in the routed
   ECO, and the stage of its own (lane-eco-2 to lane-signoff-7).
+- Top rebuild with the CORDIC reset, the wide grid and the lane's outer band,
+  section Second rebuild: top-grt-10 to top-signoff-4.
