@@ -200,6 +200,22 @@ lanes' chains and repairs differ, not their pins or obstructions.
        coverage and the rest passed; register skew 0.776 ns, port skew
        0.429 ns.
 
+   * - top-signoff-3b
+     - ``signoff run --only power,ir,lvs,drc,levels`` on the same layout,
+       once the lane's report was in place: power 219.09 mW, IR drop, LVS
+       (11 of 11) and levels pass; drc passes its decks (no TM1.b marker
+       with the 14.5 um bars, density deck passed) and fails only because
+       the pending rows of drc and levels had nothing left to cover; the
+       rows were removed.
+   * - top-eco-5
+     - The routed ECO's four sessions run again on top-eco-4 (by hand, with
+       the stage scripts, 4 threads; the flow's rule for it came with commit
+       fe43608): setup -1.20 ns before repair, 8 nets buffered for routed
+       limits, +0.10 ns on estimates after repair; after routing -0.78 ns
+       setup and +0.17 ns hold at slow, one slew miss left
+       (``edge_q[33]/D``), 51 minutes for its route with three antenna
+       nets.
+
 The failing path of top-signoff-3 enters at ``bf2_q[8]`` through a hold
 delay cell that the ECO's hold repair put at the port (0.60 ns), then
 ``input4666`` (``sg13g2_buf_1``) driving 0.246 pF and
