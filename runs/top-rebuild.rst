@@ -199,7 +199,6 @@ lanes' chains and repairs differ, not their pins or obstructions.
        clocks, equiv, gatesim, rtl, routing, antenna, crossings, mutants,
        coverage and the rest passed; register skew 0.776 ns, port skew
        0.429 ns.
-
    * - top-signoff-3b
      - ``signoff run --only power,ir,lvs,drc,levels`` on the same layout,
        once the lane's report was in place: power 219.09 mW, IR drop, LVS
