@@ -13,7 +13,7 @@ port on its own 25 MHz clock configures the block and starts memory BIST.
 The block has two levels: `ppp_lane`, hardened once and placed four times, and
 the top `jinjar_ppp` with the spine logic, the record FIFO and the grid.
 
-![Top level after routing, the layout of top-snap-1, with the four lanes](runs/pictures/jinjar_ppp_route.png)
+![Top level after routing, the layout of top-signoff-4 (second routed ECO pass), with the four lanes](runs/pictures/jinjar_ppp_route.png)
 
 The design is **not signed off** as a whole. The lane `ppp_lane` is signed
 off: lane-signoff-7 (commit 1b9dc51) is SIGNOFF PASS with 28 checks passed,
