@@ -47,7 +47,7 @@ stage is named.
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, lane | 8.333 ns, setup and hold | setup +0.039 ns at slow, hold +0.017 ns, every mode and corner met | lane-signoff-7, 1b9dc51 |
-| Flat timing, both levels (own check) | no negative slack | setup -1.286 ns at slow (`func` and `bist`, the top's input-stage paths of top-signoff-3), -0.404 ns at slow in `shift` (recovery of lane registers from the top's reset synchroniser under the shift-mode bound, through the lane's reset buffers); hold met at slow (+0.071 ns) and fast (+0.017 ns) | own checks at 699691f on lane-signoff-7 and top-signoff-3 |
+| Flat timing, both levels (own check) | no negative slack | setup -0.869 ns at slow (`func` and `bist`, the top's input-stage paths of top-signoff-4; -1.286 ns on top-signoff-3), -0.404 ns at slow in `shift` (recovery of lane registers from the top's reset synchroniser under the shift-mode bound, through the lane's reset buffers); hold met at slow (+0.071 ns) and fast (+0.017 ns) | own checks at fe43608 on lane-signoff-7 and top-signoff-4 |
 | Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.104 ns, hold +0.024 ns, every mode and corner met (top-signoff-2); on the rebuild's first routing setup -4.605 ns at slow (25 endpoints, input-stage nets round a lane), hold met (top-snap-1) | top-signoff-2, 7b58589; top-snap-1, 8075ef3 |
 | Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | lane-signoff-7, 1b9dc51 |
 | Bench runs on RTL | all pass | 10 of 10 | lane-signoff-7, 1b9dc51 |
@@ -60,7 +60,7 @@ stage is named.
 | Channels between lanes | at most 40 um | 39.90 um | own checklist at 699691f |
 | Clock skew, lane port registers | within 0.5 ns of the mean | 0.309 ns at slow, none over at any corner (register skew 0.587 ns, mean latency 2.957 ns at slow) | lane-signoff-7, 1b9dc51 |
 | Clock skew, top port registers | within 0.5 ns of the mean | 0.133 ns | top-signoff-2, 7b58589 |
-| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 4.960 ns at slow and 2.251 ns at fast (met); skew 1.137 ns at slow, from the FIFO macros' BIST clock pins to late engine registers (not met), 0.584 ns at fast; `reg_clk` met | own checks at 699691f on lane-signoff-7 and top-signoff-3 |
+| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 4.960 ns at slow and 2.250 ns at fast (met); skew 1.137 ns at slow, from the FIFO macros' BIST clock pins to late engine registers (not met), 0.583 ns at fast; `reg_clk` met | own checks at fe43608 on lane-signoff-7 and top-signoff-4 (the same on top-signoff-3) |
 | Static IR drop | 2% at 1.25 x peak power | lane 0.071% (VDD) and 0.092% (VSS) at the workload (limit 0.6%); top 0.529% (VDD) and 0.469% (VSS) (limit 1.0%); combined 0.749% (VDD) and 0.700% (VSS) at 1.25 times the workload (limit 2%, own check); top with the wide grid drawn at the floorplan 0.50% (VDD) and 0.41% (VSS) (top-snap-1) | lane-signoff-3, top-signoff-2, own checks, top-snap-1 |
 | Decap | at least 3% | lane 3.34% of logic cells, top 3.08% | own checklist at 699691f |
 | Spares | 2%, every flop within 150 um | lane 2.02%, 137.7 um; top 2.55%, 130.5 um | own checklist at 699691f |
@@ -144,8 +144,8 @@ extra_rules = false`), to keep a run within about 20 minutes.
   apart in the dense east half; the routed ECO absorbs the difference, but
   register skew stays at 0.587 ns at slow (run record "Lane clock
   balance").
-- Flat timing across both levels (own checks at 699691f): setup -1.286 ns
-  on the top's input-stage paths, and -0.404 ns in `shift` on the recovery
+- Flat timing across both levels (own checks at fe43608 on top-signoff-4):
+  setup -0.869 ns on the top's input-stage paths, and -0.404 ns in `shift` on the recovery
   of lane registers from the top's reset synchroniser, which each level's
   sign-off does not see, since the top times the lane by its Liberty view.
   Flat clock skew 1.137 ns at slow against 0.7 ns, from the FIFO macros'
