@@ -21,13 +21,15 @@ setup +0.039 ns and hold +0.017 ns, after its clock tree was balanced on
 routed parasitics and routed before the routed ECO (run record "Lane clock
 balance"). The top `jinjar_ppp` was rebuilt from its floorplan with the
 current flow and signed off on that layout with the signed-off lane merged
-(top-signoff-3, run record "Top rebuild with the CORDIC reset, the wide grid
-and the lane's outer band", section Second rebuild): SIGNOFF FAIL with 23
-checks passed, setup -1.20 ns at slow on two input-stage endpoints whose
-nets still go round a lane, five capacitance and three slew misses; power,
-IR drop, LVS, DRC and levels had stopped on a missing lane report in that
-run and were run again (top-signoff-3b). The figures of the top below are
-from top-signoff-3 unless another run is named.
+(run record "Top rebuild with the CORDIC reset, the wide grid and the
+lane's outer band", section Second rebuild). After a second routed ECO pass,
+top-signoff-4 (commit fe43608) is SIGNOFF FAIL with 26 checks passed: DRC
+and LVS clean, IR drop, clocks, levels and the rest pass; setup misses by
+0.784 ns at slow on two input-stage endpoints whose nets still go round a
+lane, with one slew miss on the same net, and drc and levels fail only on
+pending rows left with nothing to cover, which were removed (6e08bd8). The
+figures of the top below are from top-signoff-4 unless another run is
+named.
 
 RTL freeze: the RTL was frozen at commit a4a21ab. One change has been made
 since, with its reason from a report: the reset of the CORDIC `z_out`
@@ -48,7 +50,7 @@ stage is named.
 |---|---|---|---|
 | Core clock, lane | 8.333 ns, setup and hold | setup +0.039 ns at slow, hold +0.017 ns, every mode and corner met | lane-signoff-7, 1b9dc51 |
 | Flat timing, both levels (own check) | no negative slack | setup -0.869 ns at slow (`func` and `bist`, the top's input-stage paths of top-signoff-4; -1.286 ns on top-signoff-3), -0.404 ns at slow in `shift` (recovery of lane registers from the top's reset synchroniser under the shift-mode bound, through the lane's reset buffers); hold met at slow (+0.071 ns) and fast (+0.017 ns) | own checks at fe43608 on lane-signoff-7 and top-signoff-4 |
-| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.104 ns, hold +0.024 ns, every mode and corner met (top-signoff-2); on the rebuild's first routing setup -4.605 ns at slow (25 endpoints, input-stage nets round a lane), hold met (top-snap-1) | top-signoff-2, 7b58589; top-snap-1, 8075ef3 |
+| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup -0.784 ns at slow on 2 input-stage endpoints (not met; -1.200 ns after one ECO pass in top-signoff-3), hold +0.035 ns, every other mode and corner met | top-signoff-4, fe43608 |
 | Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | lane-signoff-7, 1b9dc51 |
 | Bench runs on RTL | all pass | 10 of 10 | lane-signoff-7, 1b9dc51 |
 | Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | lane-signoff-7; top from the CI function run at 7b58589 (passed in top-signoff-2) |
@@ -59,16 +61,16 @@ stage is named.
 | Outline at 52% and 1.3 : 1 | derived | 3674.42 x 2826.48 um from the measured areas; current die 3626.88 x 2789.64 um | specification, Die outline |
 | Channels between lanes | at most 40 um | 39.90 um | own checklist at 699691f |
 | Clock skew, lane port registers | within 0.5 ns of the mean | 0.309 ns at slow, none over at any corner (register skew 0.587 ns, mean latency 2.957 ns at slow) | lane-signoff-7, 1b9dc51 |
-| Clock skew, top port registers | within 0.5 ns of the mean | 0.133 ns | top-signoff-2, 7b58589 |
+| Clock skew, top port registers | within 0.5 ns of the mean | 0.430 ns (register skew 0.776 ns, mean latency 4.201 ns at slow) | top-signoff-4, fe43608 |
 | Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 4.960 ns at slow and 2.250 ns at fast (met); skew 1.137 ns at slow, from the FIFO macros' BIST clock pins to late engine registers (not met), 0.583 ns at fast; `reg_clk` met | own checks at fe43608 on lane-signoff-7 and top-signoff-4 (the same on top-signoff-3) |
-| Static IR drop | 2% at 1.25 x peak power | lane 0.071% (VDD) and 0.092% (VSS) at the workload (limit 0.6%); top 0.529% (VDD) and 0.469% (VSS) (limit 1.0%); combined 0.749% (VDD) and 0.700% (VSS) at 1.25 times the workload (limit 2%, own check); top with the wide grid drawn at the floorplan 0.50% (VDD) and 0.41% (VSS) (top-snap-1) | lane-signoff-3, top-signoff-2, own checks, top-snap-1 |
+| Static IR drop | 2% at 1.25 x peak power | lane 0.086% (VDD) and 0.090% (VSS) at the workload (limit 0.6%); top 0.514% (VDD) and 0.433% (VSS) (limit 1.0%); combined 0.750% (VDD) and 0.655% (VSS) at 1.25 times the workload (limit 2%, own check) | lane-signoff-7, top-signoff-4, own checks at fe43608 |
 | Decap | at least 3% | lane 3.34% of logic cells, top 3.08% | own checklist at 699691f |
 | Spares | 2%, every flop within 150 um | lane 2.02%, 137.7 um; top 2.55%, 130.5 um | own checklist at 699691f |
 | Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of at most 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks at 699691f |
 | Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks at 699691f |
 | DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | lane-signoff-7, 1b9dc51 |
-| DRC, LVS, antennas (top) | clean | top-snap-1 (lane obstructions to the lane's west edge): LVS clean, density deck passes, front-end and well decks no marker, back end 24 TM1.b markers where the 16 um collector bars meet the spine's TopMetal1 straps (bars now 14.5 um, not yet checked), 0 antenna nets; top-signoff-2: LVS 4 faults at the lanes' outer edge, density misses | top-snap-1, 8075ef3; top-signoff-2, 7b58589 |
-| Density fill | every layer | filled at both levels; top density deck passes with the second fill pattern: global Activ 37.34%, GatPoly 16.47%, Metal1 to Metal5 37.35 to 48.48%, no window under its limit (top-signoff-2: GatPoly 13.65% and one Metal2 window 24.9%, not met) | top-snap-1, 8075ef3 |
+| DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks; the 24 TM1.b markers of top-snap-1 gone with the 14.5 um collector bars), LVS clean, 0 router markers, 0 antenna nets | top-signoff-4, fe43608 (drc fails there only on a pending row with nothing to cover, removed at 6e08bd8) |
+| Density fill | every layer | filled at both levels; the kit's density deck passes at both levels with the second fill pattern | lane-signoff-7, top-signoff-4 |
 
 ## Using it
 
@@ -129,13 +131,12 @@ extra_rules = false`), to keep a run within about 20 minutes.
   in the spine, so its raw streams cross the full west channel; the plan
   puts it at the west edge with a two-beat bus and a clock branch of its own
   along the west margin. A second routed ECO pass (in the flow since commit
-  fe43608) brought the flow's figure to -0.78 ns; its sign-off is listed in
-  `runs/README.rst` when made.
-- Top electrical: slew on the same input-stage endpoints, capacitance on
-  `u_config_spine` lane coefficient flops (651.7 fF against 600 fF) and on
-  a FIFO read data pin at typical (66.42 fF against 64 fF) in top-signoff-3.
-  The routed ECO reroutes the nets it changes, and some came back over a
-  limit.
+  fe43608) brought it from -1.200 ns (top-signoff-3) to -0.784 ns
+  (top-signoff-4). The ECO times the nets it changes on Steiner estimates,
+  which miss the detour, so its repair reads them as met.
+- Top electrical: one slew miss at slow on the same input-stage net
+  (2.681 ns against 2.507 ns, top-signoff-4); the capacitance misses of
+  top-signoff-3 were repaired by the second ECO pass.
 - The top's tree and routed ECO were timed against the views of the lane of
   lane-signoff-5; the signed-off lane of lane-eco-4 was merged for
   sign-off. A make run from a clean checkout builds the top against the
@@ -150,8 +151,6 @@ extra_rules = false`), to keep a run within about 20 minutes.
   sign-off does not see, since the top times the lane by its Liberty view.
   Flat clock skew 1.137 ns at slow against 0.7 ns, from the FIFO macros'
   BIST clock pins to late engine registers.
-- The combined IR drop own check could not run on top-signoff-3, whose ir
-  check had stopped; IR drop itself passed in top-signoff-3b.
 - The router joins off-grid pins of the lanes, the FIFO macros and the ports
   with diagonal jogs; the lanes are not placed on the top's track grid.
 - The die outline that the 52% lane utilisation gives from the measured areas
