@@ -483,6 +483,16 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers
      - not read
      - fe43608
+   * - top-signoff-4
+     - jinjar_ppp
+     - whole ``signoff run`` on top-eco-5 with the lane of lane-eco-4 merged: SIGNOFF FAIL, 26 passed; drc and levels fail only on pending rows with nothing to cover (removed at 6e08bd8)
+     - -0.784
+     - -1.364
+     - +0.035
+     - not run
+     - 0 router markers, DRC and LVS clean
+     - 601,590
+     - fe43608
 
 Records
 -------

@@ -215,6 +215,24 @@ lanes' chains and repairs differ, not their pins or obstructions.
        (``edge_q[33]/D``), 51 minutes for its route with three antenna
        nets.
 
+   * - top-signoff-4
+     - Whole ``signoff run`` on top-eco-5 (its final, stream, merge and fill
+       made with the flow's commands in a separate build folder, so that
+       top-signoff-3b could finish on the first layout): SIGNOFF FAIL, 26
+       passed. Setup -0.784 ns at slow on the same 2 endpoints, hold
+       +0.035 ns; one slew miss (``edge_q[33]/D`` 2.681 ns against
+       2.507 ns), no capacitance miss; DRC clean, LVS clean, IR 0.514% (VDD)
+       and 0.433% (VSS), power 219.08 mW, port skew 0.430 ns, register skew
+       0.776 ns; drc and levels fail only on the pending rows that
+       top-signoff-3b had shown to be covered, since this run's checkout
+       predates their removal.
+
+In top-signoff-4 the path from ``bf2_q[8]`` still takes a 0.60 ns hold cell
+at the port, ``input4666`` (``sg13g2_buf_1``, 232 fF, 1.10 ns) and a routed-limit
+buffer driving 951 fF round a lane (1.24 ns of wire to the register). The
+ECO times a net that it changed on its Steiner estimate, which does not see
+the detour, so its repair read the path as met (+0.10 ns).
+
 The failing path of top-signoff-3 enters at ``bf2_q[8]`` through a hold
 delay cell that the ECO's hold repair put at the port (0.60 ns), then
 ``input4666`` (``sg13g2_buf_1``) driving 0.246 pF and
