@@ -31,7 +31,8 @@ stamp = $(shell mkdir -p $(FLOW_BUILD)/stamps && \
 SYNTH_STAMP_ppp_lane := $(call stamp,ppp_lane.synth,$(LANE_RTL) flow/ppp_lane/config.mk constraints/ppp_lane.sdc)
 SYNTH_STAMP_jinjar_ppp := $(call stamp,jinjar_ppp.synth,$(TOP_RTL) flow/jinjar_ppp/config.mk constraints/jinjar_ppp.sdc)
 FLOORPLAN_STAMP_ppp_lane := $(call stamp,ppp_lane.floorplan,flow/ppp_lane/settings.tcl constraints/ppp_lane.sdc $(FLOW_SCRIPTS))
-FLOORPLAN_STAMP_jinjar_ppp := $(call stamp,jinjar_ppp.floorplan,flow/jinjar_ppp/settings.tcl constraints/jinjar_ppp.sdc $(FLOW_SCRIPTS) $(CURDIR)/flow/scripts/pdn_top.tcl)
+FLOORPLAN_STAMP_jinjar_ppp := $(call stamp,jinjar_ppp.floorplan,flow/jinjar_ppp/settings.tcl constraints/jinjar_ppp.sdc $(FLOW_SCRIPTS) $(CURDIR)/flow/scripts/pdn_top.tcl \
+	$(CURDIR)/flow/scripts/top_input_region.tcl $(CURDIR)/flow/scripts/top_place.tcl)
 
 .SECONDEXPANSION:
 

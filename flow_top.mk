@@ -7,6 +7,13 @@ TOP_LOAD := $(CURDIR)/flow/scripts/top_load.tcl
 TOP_SRAM_EMPTY := RM_IHPSG13_(1P|2P)_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 scan-jinjar_ppp: $(TOP_DIR)/4_0_scan.odb
+
+# The top's placement has a script of its own, which places the input stage
+# into its region in the west margin. It counts in the top's floorplan stamp.
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_floorplan.odb
+	$(call stage,jinjar_ppp,top_place)
+	cp $(TOP_DIR)/3_5_place_dp.odb $@
+	cp $(CURDIR)/constraints/jinjar_ppp.sdc $(TOP_DIR)/3_place.sdc
 cts-jinjar_ppp: $(TOP_DIR)/4_cts.odb
 route-jinjar_ppp: $(TOP_DIR)/5_route.odb
 final-jinjar_ppp: $(TOP_DIR)/6_final.gds

@@ -100,8 +100,13 @@ set_output_delay {*}$register -min 0.0 [get_ports scan_out[44]]
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$register 0.0 [get_ports reg_rst_n]
 # Both resets are asynchronous in assertion and released through a reset
-# synchroniser, so they keep a bound of one clk period and no hold check.
-set_max_delay -ignore_clock_latency 8.333 -from [get_ports {rst_n reg_rst_n}]
+# synchroniser, so they keep a bound of one clk period and no hold check. In
+# shift mode the synchronisers are bypassed and the port reaches the reset
+# pins directly; the clk period is then the shift period, between whose
+# edges the tester changes rst_n, as it does test_mode and scan_en. With the
+# functional 8.333 ns the flat timing of the final netlists missed the bound
+# by 0.404 ns at the lanes' reset pins in shift mode.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n reg_rst_n}]
 # no hold check on the asynchronous resets
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

@@ -149,12 +149,23 @@ between them, and the register block lies north of the north FIFO. The top's
 rows keep 37.8 um from the north and south die edges, which leaves the margins
 to the collector bars.
 
-Soft placement blockages cover everything west and east of the spine, so the
-input stage and the record port stand in the spine and are clocked there. Only
-the port nets cross the margins and the 40 um channels, on repair buffers that
-legalisation may put inside the blockages. The few flops that legalisation
-still leaves in a channel are moved to the nearest spine edge before scan
-stitching.
+The input stage stands in a region of the west margin, 51.2 x 1000 um about
+the die's centre line, next to the ``bf*`` pins (``top_input_region.tcl``).
+It registers the raw streams there, so that only its two-beat bus of
+4 x 20 bits, one clock branch and a few control nets cross the west channel,
+not the 144 raw stream nets. The global placer cannot hold cells in such a
+region: with the lanes on the die it counts their whole area into the
+region's and diverges (GPL-0304). So after global placement the input stage's
+cells and the west ports' buffers are placed into the region by their
+connectivity (each moves to the mean of its pins' other ends, held inside the
+region, for fifty rounds), then dealt onto the region's rows in y order and
+legalised with everything else.
+
+Soft placement blockages cover the rest of the west margin, the west lanes
+and everything east of the spine, so the record port and the rest of the top
+logic stand in the spine and are clocked there. The few flops that
+legalisation leaves in a channel, other than the input stage's, are moved to
+the nearest spine edge before scan stitching.
 
 Pin plan
 --------
@@ -936,6 +947,21 @@ one for each 0.13 ns that the gated flops lie below the lanes' mean flat
 arrival. A leaf buffer whose flops are more than 0.2 ns late takes its input
 from an earlier buffer of its own branch within 500 um, and buffers left
 without load are removed.
+
+The input stage's 288 flops in the west margin are also taken off the tree
+before it is built. Left on it, they made the tree builder centre the register
+tree in the west channel and run every spine branch from there, and the input
+stage was clocked at 4.97 to 5.49 ns against a register mean of 4.28 ns at
+slow, past the insertion limit. After the tree they get a branch of their
+own: leaf buffers (``sg13g2_buf_8``) for runs of at most eight flops in y
+order, ``sg13g2_buf_16`` above them in the same way until one root buffer
+drives at most eight, each at the centre of its loads; a trunk of
+``sg13g2_buf_16`` at most 300 um apart along the middle of the west channel;
+and a tap buffer at the spine's west edge, hung on the tree net that brings
+the flops' mean arrival to the registers' mean, measured and corrected like
+the FIFO clock buffers. In the third rebuild this put the input stage at
+4.20 to 4.24 ns against a register mean of 4.24 ns, with the estimated
+parasitics of the tree stage.
 
 After the tree the SDC is read again with ``::clock_tree_built`` set to 1, so
 that the port delays follow the registers' mean arrival, and setup and hold

@@ -30,6 +30,18 @@ set pin_span_west 600
 set pin_span_east 300
 set pin_min_distance 0.84
 
+# input stage region
+# The input stage stands in the west margin, in a region of this height
+# centred on the die's centre line, which holds the 600 um of west pins.
+# Its 916 cells take 22,900 um2 after scan replacement, and took 25,300 um2
+# after placement repair in top-signoff-4, which fills about half of the
+# 51 x 1000 um region.
+set input_region_cells u_input_stage/*
+set input_region_ports bf*
+set input_region_height 1000
+set input_region_fanout 16
+set input_region_fill 0.65
+
 # power grid
 set rail_width 0.44
 set strap_layer TopMetal1
@@ -85,6 +97,9 @@ set clock_late_limit 0.2
 set clock_retap_reach 500
 set clock_max_wire 300
 set cts_setup_margin 0.1
+# first guess of the input stage branch's delay from its tap buffer's input
+# to its flops, corrected by measurement (top_cts.tcl)
+set input_branch_delay 1.3
 set hold_margin 0.06
 
 # decap and spares

@@ -180,3 +180,7 @@ pdngen -reset
 define_pdn_grid -name drawn -existing
 add_pdn_connect -grid drawn -layers [list $strap_layer $top_strap_layer]
 pdngen
+
+# input stage region, the last floorplan step
+source $root/flow/scripts/top_input_region.tcl
+open_input_region

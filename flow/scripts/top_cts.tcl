@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/scripts/top_load.tcl
+source $::env(PROJECT_ROOT)/flow/scripts/top_input_region.tcl
 load_stage 4_0_scan.odb
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -16,6 +17,28 @@ foreach inst [$block getInsts] {
     dict lappend macro_clock_pins [list $inst [string index $name 0]] $pin
     $pin disconnect
   }
+}
+
+# input stage clock pins
+# The input stage in the west margin is taken off the tree and gets a branch
+# of its own afterwards. With its flops among the tree's sinks, the tree
+# builder centred the register tree in the west channel, ran every spine
+# branch from there, and clocked the input stage at 4.97 to 5.49 ns against
+# a register mean of 4.28 ns at slow, past the insertion limit.
+set input_clock_net [odb::dbNet_create $block input_stage_clk]
+$input_clock_net setSigType CLOCK
+set input_flops {}
+foreach inst [$block getInsts] {
+  if {![string match $input_region_cells [$inst getName]]} continue
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  $pin disconnect
+  $pin connect $input_clock_net
+  lappend input_flops $inst
+}
+puts "input stage: [llength $input_flops] flops taken off the tree"
+if {[llength $input_flops] == 0} {
+  error "input stage: no flop matches $input_region_cells"
 }
 
 # lane insertion
@@ -314,6 +337,115 @@ dict for {key entry} $macro_buffers {
   set arrival [pin_arrival [macro_pin_name $pin] slow]
   puts [format "macro clock: %s at %.3f ns, lead %.3f ns" [macro_pin_name $pin] $arrival [expr {$register_arrival - $arrival}]]
 }
+# input stage branch
+# The input stage's flops get a tree of their own in the west margin: leaf
+# buffers for runs of at most eight flops in y order, buffers above them in
+# the same way until one root buffer drives at most eight, each buffer at the
+# centre of its loads. A trunk of buffers at most clock_max_wire apart runs
+# from a tap buffer at the spine's west edge along the middle of the west
+# channel to the root. The tap buffer is hung on the tree net that brings
+# the flops' mean arrival closest to the registers' mean, as the FIFO clock
+# buffers are, within macro_tap_reach.
+proc chain_buffer {master name x y input output} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $buffer setPlacementStatus PLACED
+  if {$input ne ""} {
+    [$buffer findITerm A] connect $input
+  }
+  [$buffer findITerm X] connect $output
+  return $buffer
+}
+
+proc tree_level {sinks master prefix} {
+  set block [ord::get_db_block]
+  set sinks [lsort -integer -index 2 [lsort -integer -index 1 $sinks]]
+  set drivers {}
+  for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+    set group [lrange $sinks $first [expr {$first + 7}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    set index [llength $drivers]
+    set net [odb::dbNet_create $block ${prefix}_$index]
+    $net setSigType CLOCK
+    set buffer [chain_buffer $master ${prefix}_buffer_$index $x $y "" $net]
+    foreach sink $group {
+      set pin [lindex $sink 0]
+      $pin disconnect
+      $pin connect $net
+    }
+    lappend drivers [list [$buffer findITerm A] $x $y]
+  }
+  return $drivers
+}
+
+set sinks {}
+foreach inst $input_flops {
+  lassign [$inst getLocation] x y
+  lappend sinks [list [$inst findITerm CLK] $x $y]
+}
+set leaf_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+set trunk_master [[ord::get_db] findMaster $clock_delay_buffer]
+set level 0
+while {[llength $sinks] > 8} {
+  set sinks [tree_level $sinks [expr {$level == 0 ? $leaf_master : $trunk_master}] input_stage_clk_$level]
+  incr level
+}
+lassign [input_region_box] region_west region_south region_east region_north
+set lane0_box [[$block findInst u_lane0] getBBox]
+set lane1_box [[$block findInst u_lane1] getBBox]
+set channel_y [expr {([$lane1_box yMax] + [$lane0_box yMin]) / 2}]
+set root_x [expr {($region_west + $region_east) / 2}]
+set root [chain_buffer $trunk_master input_stage_clk_root $root_x $channel_y "" $input_clock_net]
+foreach sink $sinks {
+  [lindex $sink 0] connect $input_clock_net
+}
+set tap_x [expr {[$lane0_box xMax] + 10000}]
+set segments [expr {int(ceil(($tap_x - $root_x) / ($clock_max_wire * 1000.0)))}]
+set next [$root findITerm A]
+for {set index 1} {$index < $segments} {incr index} {
+  set net [odb::dbNet_create $block input_stage_trunk_$index]
+  $net setSigType CLOCK
+  $next connect $net
+  set x [expr {$root_x + ($tap_x - $root_x) * $index / $segments}]
+  set buffer [chain_buffer $trunk_master input_stage_trunk_buffer_$index $x $channel_y "" $net]
+  set next [$buffer findITerm A]
+}
+set net [odb::dbNet_create $block input_stage_trunk_0]
+$net setSigType CLOCK
+$next connect $net
+set tap [chain_buffer $trunk_master input_stage_clock_tap $tap_x $channel_y "" $net]
+puts [format "input stage: %d tree levels, trunk of %d segments from x = %.1f um" \
+  $level $segments [expr {$tap_x / 1000.0}]]
+detailed_placement
+
+proc input_stage_arrival {} {
+  global input_flops
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach inst $input_flops {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/CLK] vertices] 0] rise]
+    lappend arrivals [expr {[dict get $arrival clk slow] * 1e9}]
+  }
+  list [mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+lassign [$tap getLocation] tap_x tap_y
+set tap_arrival [hook_macro_buffer $tap $tap_x $tap_y [expr {$register_arrival - $input_branch_delay}]]
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  lassign [input_stage_arrival] mean_arrival earliest latest
+  set error [expr {$mean_arrival - $register_arrival}]
+  puts [format "input stage round %d: flops at %.3f ns (%.3f to %.3f), tap at %.3f ns" \
+    $round $mean_arrival $earliest $latest $tap_arrival]
+  if {abs($error) <= 0.05} break
+  set tap_arrival [hook_macro_buffer $tap $tap_x $tap_y [expr {$tap_arrival - $error}]]
+  estimate_parasitics -placement
+}
+lassign [input_stage_arrival] mean_arrival earliest latest
+puts [format "input stage clock: flops at %.3f to %.3f ns, mean %.3f ns against the registers' %.3f ns" \
+  $earliest $latest $mean_arrival $register_arrival]
 save_stage 4_1_cts_tree.odb
 
 # repair

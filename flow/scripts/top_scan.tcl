@@ -3,10 +3,11 @@ load_stage 3_place.odb
 set block [ord::get_db_block]
 
 # flops out of the channels
-# The placer legalises a few input-stage and record flops into the lane
-# channels despite their soft blockages, and each would need a clock branch
-# down a 40 um channel. They are moved to the nearest spine edge, so that the
-# data wire crosses the channel instead of the clock.
+# The placer legalises a few record flops and others into the lane channels
+# despite their soft blockages, and each would need a clock branch down a
+# 40 um channel. They are moved to the nearest spine edge, so that the data
+# wire crosses the channel instead of the clock. The input stage's flops stay
+# in their region in the west margin, which has a clock branch of its own.
 set spine_west [[[$block findInst u_lane0] getBBox] xMax]
 set spine_east [[[$block findInst u_lane2] getBBox] xMin]
 set edge_room [expr {round(10 * 1000)}]
@@ -14,6 +15,7 @@ set moved 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] eq "NULL" || [$inst isFixed]} continue
   lassign [$inst getLocation] x y
+  if {[string match $input_region_cells [$inst getName]]} continue
   if {$x < $spine_west} {
     $inst setLocation [expr {$spine_west + $edge_room}] $y
   } elseif {$x + [[$inst getMaster] getWidth] > $spine_east} {
