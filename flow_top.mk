@@ -58,13 +58,23 @@ ECO_INPUT_jinjar_ppp := 5_4_eco_fifo_clock.odb
 # stage's went round a lane again, with new slew and capacitance misses
 # (top-signoff-3: setup -1.20 ns on two input-stage endpoints, five
 # capacitance misses). The second pass repairs them on their routed
-# parasitics, with the same scripts.
+# parasitics, with the same scripts. It runs only when the first pass left a
+# setup, hold or limit violation after routing, at the slow corner that the
+# routing session loads (route_eco_clean.py reads that from the first pass's
+# log; an unreadable log stops the build).
 $(TOP_DIR)/5_5_eco2.odb: $(TOP_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(wildcard $(CURDIR)/flow/jinjar_ppp/eco_settings.tcl) \
-	$(addprefix $(CURDIR)/flow/scripts/,route_eco_extract.tcl route_eco_setup.tcl route_eco_hold.tcl route_eco.tcl)
-	$(call stage,jinjar_ppp,route_eco_extract,PPP_ECO_INPUT=5_3_eco.odb,route_eco2_extract)
-	$(call stage,jinjar_ppp,route_eco_setup,PPP_CORNER=slow PPP_ECO_INPUT=5_3_eco.odb,route_eco2_setup)
-	$(call stage,jinjar_ppp,route_eco_hold,,route_eco2_hold)
-	$(call stage,jinjar_ppp,route_eco,PPP_CORNER=slow PPP_ECO_OUTPUT=5_5_eco2.odb,route_eco2)
+	$(addprefix $(CURDIR)/flow/scripts/,route_eco_extract.tcl route_eco_setup.tcl route_eco_hold.tcl route_eco.tcl route_eco_clean.py)
+	python3 flow/scripts/route_eco_clean.py $(TOP_DIR)/logs/route_eco.log; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "second routed ECO pass not needed"; cp $(TOP_DIR)/5_3_eco.odb $@; \
+	elif [ $$status -eq 1 ]; then \
+	  $(call stage,jinjar_ppp,route_eco_extract,PPP_ECO_INPUT=5_3_eco.odb,route_eco2_extract) && \
+	  $(call stage,jinjar_ppp,route_eco_setup,PPP_CORNER=slow PPP_ECO_INPUT=5_3_eco.odb,route_eco2_setup) && \
+	  $(call stage,jinjar_ppp,route_eco_hold,,route_eco2_hold) && \
+	  $(call stage,jinjar_ppp,route_eco,PPP_CORNER=slow PPP_ECO_OUTPUT=5_5_eco2.odb,route_eco2); \
+	else \
+	  exit 1; \
+	fi
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_5_eco2.odb
 	cp $(TOP_DIR)/5_5_eco2.odb $@
