@@ -856,12 +856,17 @@ in ``build/flow/jinjar_ppp``.
    * - Stage
      - Database
      - Work
+   * - ``top_place``
+     - ``3_place.odb``
+     - the shared placement steps, with the input stage placed into its
+       region in the west margin after global placement
    * - ``top_scan``
      - ``4_0_scan.odb``, ``scan_chains.json``
      - lane chains checked against their ports, top chains stitched
    * - ``top_cts``
      - ``4_1_cts_tree.odb``, ``4_cts.odb``
-     - tree, balance to the lanes, FIFO clock lead, setup and hold repair
+     - tree, balance to the lanes, FIFO clock lead, the input stage's own
+       branch, setup and hold repair
    * - ``top_decap_spares``
      - ``5_0_decap_spares.odb``
      - lane boundary diodes, spares, decap
@@ -869,8 +874,13 @@ in ``build/flow/jinjar_ppp``.
      - ``5_1_grt.odb``
      - global route, repair, antennas
    * - ``top_detail_route``
-     - ``5_2_route.odb``, ``5_route.odb``
+     - ``5_2_route.odb``
      - detailed route and antenna repair
+   * - ``top_eco_fifo_clock``, ``route_eco_*``
+     - ``5_4_eco_fifo_clock.odb``, ``5_3_eco.odb``, ``5_5_eco2.odb``,
+       ``5_route.odb``
+     - FIFO clock ECO, routed ECO, and a second routed ECO pass when the
+       first leaves a setup, hold or limit violation after routing
    * - ``top_final``
      - ``6_final.odb``, ``6_final.gds``
      - fill, netlists, extraction, GDS with the lane and SRAM GDS merged
@@ -1107,15 +1117,15 @@ Open items
   the engine's clock gate, because it chose tap nets by arrival alone. The
   stage now leaves gated nets out, and the routed top of top-drt-1 was
   repaired by the FIFO clock ECO.
-- The input stage's edge registers are placed in the spine, not at the west
-  edge as the plan has them, because with them in the west margin their
-  clock branch ran down the west channel and was detoured (run record "Top
-  logic in the spine"). So the raw beamformer streams (144 nets), not the
-  two-beat bus, cross the west channel, which then needs Metal1 besides
-  Metal3 and Metal5, and a few input-stage nets still go round a lane after
-  global routing (run record "Top rebuild with the CORDIC reset, the wide
-  grid and the lane's outer band"). The input stage at the west edge with a
-  clock branch of its own along the west margin would relieve the channel.
+- The input stage stood in the spine up to top-signoff-4, because with it in
+  the west margin its clock branch had run down the west channel and was
+  detoured (run record "Top logic in the spine"); the raw streams then
+  crossed the channel and some of their nets went round a lane after routing.
+  It now stands in the west margin with a clock branch of its own (run record
+  "Top input stage at the west edge"). The top's placement script repeats
+  the shared placement steps with the input stage's step added, because the
+  shared script counts in the lane's floorplan stamp; the two are to be made
+  one when the lane is next rebuilt.
 - Each antenna round of the top's detailed routing routes again with up to
   64 iterations and no bound in time; in top-drt-3 one worker of a
   guide-tile iteration ran for about an hour.

@@ -493,6 +493,56 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, DRC and LVS clean
      - 601,590
      - fe43608
+   * - top-grt-11
+     - jinjar_ppp
+     - global route of the third rebuild: input stage in the west margin with its own clock branch, 12 threads
+     - -0.46 (flow, global route; +0.16 in ``func``)
+     - -38.94 (flow)
+     - -0.02 (flow)
+     - 0
+     - not run
+     - not read
+     - a47e6c4
+   * - top-drt-5
+     - jinjar_ppp
+     - detailed route, 44 min at 12 threads, no antenna round needed
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers, 0 antenna nets
+     - not read
+     - a47e6c4
+   * - top-eco-6
+     - jinjar_ppp
+     - FIFO clock ECO and routed ECO against the signed-off lane's views (flow's extraction after routing); three antenna rounds left 1 antenna net
+     - -0.14 (flow)
+     - -0.46 (flow)
+     - +0.18 (slow, flow)
+     - not run
+     - 0 router markers, 5 slew and 9 capacitance misses
+     - not read
+     - a47e6c4
+   * - top-eco-7
+     - jinjar_ppp
+     - second routed ECO pass, run by make since top-eco-6 left slew misses
+     - +0.13 (flow)
+     - 0.00 (flow)
+     - +0.18 (slow, flow)
+     - not run
+     - 0 router markers, 0 antenna nets, no limit miss
+     - not read
+     - a3d4a2e
+   * - top-signoff-5
+     - jinjar_ppp
+     - whole ``signoff run --record`` on top-eco-7 with the lane of lane-eco-4 merged: SIGNOFF PASS, 30 passed
+     - +0.211
+     - 0.000
+     - +0.034
+     - not run
+     - 0 router markers, DRC and LVS clean
+     - 598,182
+     - 5b72516
 
 Records
 -------
@@ -534,3 +584,6 @@ Each record is a file of its own in this folder.
   ECO, and the stage of its own (lane-eco-2 to lane-signoff-7).
 - Top rebuild with the CORDIC reset, the wide grid and the lane's outer band,
   section Second rebuild: top-grt-10 to top-signoff-4.
+- Top input stage at the west edge: the input stage's region and clock
+  branch, the reset bound in shift mode, and the third rebuild (top-grt-11
+  to top-signoff-5).
