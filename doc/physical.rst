@@ -738,8 +738,12 @@ The routed ECO repairs both levels after detailed routing, in four sessions.
 In the lane a clock stage comes first (``route_eco_clock.tcl``, then
 ``route_eco.tcl`` on its changes alone; Clock tree balance after routing),
 and at the top the four sessions run a second time on the first pass's
-result, because the first pass routes the nets it changed anew and some of
-the input stage's came back round a lane (top-signoff-3):
+result when the first pass leaves a setup, hold or limit violation after
+routing (``route_eco_clean.py`` reads that from the first pass's log),
+because the first pass routes the nets it changed anew: in top-signoff-3
+some of the input stage's came back round a lane, and in the third rebuild
+the first pass left 5 slew and 9 capacitance misses on channel nets, which
+the second repaired:
 
 .. list-table::
    :header-rows: 1

@@ -13,22 +13,22 @@ port on its own 25 MHz clock configures the block and starts memory BIST.
 The block has two levels: `ppp_lane`, hardened once and placed four times, and
 the top `jinjar_ppp` with the spine logic, the record FIFO and the grid.
 
-![Top level after routing, the layout of top-signoff-4 (second routed ECO pass), with the four lanes](runs/pictures/jinjar_ppp_route.png)
+![Top level after routing, the layout of top-signoff-5, with the four lanes and the input stage in the west margin](runs/pictures/jinjar_ppp_route.png)
 
-The design is **not signed off** as a whole. The lane `ppp_lane` is signed
-off: lane-signoff-7 (commit 1b9dc51) is SIGNOFF PASS with 28 checks passed,
-setup +0.039 ns and hold +0.017 ns, after its clock tree was balanced on
-routed parasitics and routed before the routed ECO (run record "Lane clock
-balance"). The top `jinjar_ppp` was rebuilt from its floorplan with the
-current flow and signed off on that layout with the signed-off lane merged
-(run record "Top rebuild with the CORDIC reset, the wide grid and the
-lane's outer band", section Second rebuild). After a second routed ECO pass,
-top-signoff-4 (commit fe43608) is SIGNOFF FAIL with 26 checks passed: DRC
-and LVS clean, IR drop, clocks, levels and the rest pass; setup misses by
-0.784 ns at slow on two input-stage endpoints whose nets still go round a
-lane, with one slew miss on the same net, and drc and levels fail only on
-pending rows left with nothing to cover, which were removed (6e08bd8). The
-figures of the top below are from top-signoff-4 unless another run is
+Both levels are signed off. The lane `ppp_lane`: lane-signoff-7 (commit
+1b9dc51) is SIGNOFF PASS with 28 checks passed, setup +0.039 ns and hold
++0.017 ns, after its clock tree was balanced on routed parasitics and routed
+before the routed ECO (run record "Lane clock balance"). The top
+`jinjar_ppp`, with the signed-off lane merged: top-signoff-5 (commit
+5b72516) is SIGNOFF PASS with 30 checks passed, setup +0.211 ns and hold
++0.034 ns, DRC and LVS clean, on the third rebuild of the top from its
+floorplan against the signed-off lane's views. That rebuild puts the input
+stage in the west margin with a clock branch of its own, as the architecture
+plan has it, so that only its two-beat bus crosses the west channel (run
+record "Top input stage at the west edge"); before it, the raw streams'
+nets went round a lane and top-signoff-4 missed setup by 0.784 ns. The
+project's own checks that are not met are listed under Open items. The
+figures of the top below are from top-signoff-5 unless another run is
 named.
 
 RTL freeze: the RTL was frozen at commit a4a21ab. One change has been made
@@ -49,28 +49,28 @@ stage is named.
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, lane | 8.333 ns, setup and hold | setup +0.039 ns at slow, hold +0.017 ns, every mode and corner met | lane-signoff-7, 1b9dc51 |
-| Flat timing, both levels (own check) | no negative slack | setup -0.869 ns at slow (`func` and `bist`, the top's input-stage paths of top-signoff-4; -1.286 ns on top-signoff-3), -0.404 ns at slow in `shift` (recovery of lane registers from the top's reset synchroniser under the shift-mode bound, through the lane's reset buffers); hold met at slow (+0.071 ns) and fast (+0.017 ns) | own checks at fe43608 on lane-signoff-7 and top-signoff-4 |
-| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup -0.784 ns at slow on 2 input-stage endpoints (not met; -1.200 ns after one ECO pass in top-signoff-3), hold +0.035 ns, every other mode and corner met | top-signoff-4, fe43608 |
+| Flat timing, both levels (own check) | no negative slack | met in every mode: setup +0.039 ns at slow (`func` and `bist`), +0.211 ns in `shift`; hold +0.052 ns at slow and +0.005 ns at fast (top-signoff-4: setup -0.869 ns on the top's input-stage paths and -0.404 ns in `shift`) | own checks at 5b72516 on lane-signoff-7 and top-signoff-5 |
+| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.211 ns at slow, hold +0.034 ns, every mode and corner met (top-signoff-4: setup -0.784 ns on 2 input-stage endpoints) | top-signoff-5, 5b72516 |
 | Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | lane-signoff-7, 1b9dc51 |
 | Bench runs on RTL | all pass | 10 of 10 | lane-signoff-7, 1b9dc51 |
-| Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | lane-signoff-7; top from the CI function run at 7b58589 (passed in top-signoff-2) |
-| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | lane-signoff-7; top from the CI function run at 7b58589 (passed in top-signoff-2) |
-| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | lane-signoff-7, top-signoff-3 |
-| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | lane-signoff-7, top-signoff-3 |
+| Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | lane-signoff-7, 1b9dc51; top-signoff-5, 5b72516 |
+| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | lane-signoff-7, 1b9dc51; top-signoff-5, 5b72516 |
+| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | lane-signoff-7, top-signoff-5 |
+| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | lane-signoff-7, top-signoff-5 |
 | Lane utilisation | 52% | 53.1% by sign-off; 53.8% with decap and spares by the own checklist (band 50 to 54%) at e0d5d17 | lane-signoff-7, 1b9dc51 |
 | Outline at 52% and 1.3 : 1 | derived | 3674.42 x 2826.48 um from the measured areas; current die 3626.88 x 2789.64 um | specification, Die outline |
-| Channels between lanes | at most 40 um | 39.90 um | own checklist at 699691f |
+| Channels between lanes | at most 40 um | 39.90 um | own checklist at 5b72516 |
 | Clock skew, lane port registers | within 0.5 ns of the mean | 0.309 ns at slow, none over at any corner (register skew 0.587 ns, mean latency 2.957 ns at slow) | lane-signoff-7, 1b9dc51 |
-| Clock skew, top port registers | within 0.5 ns of the mean | 0.430 ns (register skew 0.776 ns, mean latency 4.201 ns at slow) | top-signoff-4, fe43608 |
-| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 4.960 ns at slow and 2.250 ns at fast (met); skew 1.137 ns at slow, from the FIFO macros' BIST clock pins to late engine registers (not met), 0.583 ns at fast; `reg_clk` met | own checks at fe43608 on lane-signoff-7 and top-signoff-4 (the same on top-signoff-3) |
-| Static IR drop | 2% at 1.25 x peak power | lane 0.086% (VDD) and 0.090% (VSS) at the workload (limit 0.6%); top 0.514% (VDD) and 0.433% (VSS) (limit 1.0%); combined 0.750% (VDD) and 0.655% (VSS) at 1.25 times the workload (limit 2%, own check) | lane-signoff-7, top-signoff-4, own checks at fe43608 |
-| Decap | at least 3% | lane 3.34% of logic cells, top 3.08% | own checklist at 699691f |
-| Spares | 2%, every flop within 150 um | lane 2.02%, 137.7 um; top 2.55%, 130.5 um | own checklist at 699691f |
-| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of at most 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks at 699691f |
-| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks at 699691f |
+| Clock skew, top port registers | within 0.5 ns of the mean | 0.287 ns at slow, none over at any corner (register skew 0.852 ns, mean latency 4.226 ns at slow) | top-signoff-5, 5b72516 |
+| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 4.926 ns at slow and 2.271 ns at fast (met); skew 1.037 ns at slow, from the south FIFO macro's clock pins to a late FIFO capture flop (not met), 0.561 ns at fast; `reg_clk` met | own checks at 5b72516 on lane-signoff-7 and top-signoff-5 |
+| Static IR drop | 2% at 1.25 x peak power | lane 0.086% (VDD) and 0.090% (VSS) at the workload (limit 0.6%); top 0.604% (VDD) and 0.575% (VSS) (limit 1.0%); combined 0.862% (VDD) and 0.832% (VSS) at 1.25 times the workload (limit 2%, own check) | lane-signoff-7, top-signoff-5, own checks at 5b72516 |
+| Decap | at least 3% | lane 3.34% of logic cells, top 3.07% | own checklist at 5b72516 |
+| Spares | 2%, every flop within 150 um | lane 2.02%, 137.7 um; top 1.99% (not met: 2.03% when inserted, before the routed ECO's repair cells), 137.3 um | own checklist at 5b72516 |
+| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of 372 to 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks at 5b72516 |
+| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks at 5b72516 on lane-signoff-7 and top-signoff-5 |
 | DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | lane-signoff-7, 1b9dc51 |
-| DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks; the 24 TM1.b markers of top-snap-1 gone with the 14.5 um collector bars), LVS clean, 0 router markers, 0 antenna nets | top-signoff-4, fe43608 (drc fails there only on a pending row with nothing to cover, removed at 6e08bd8) |
-| Density fill | every layer | filled at both levels; the kit's density deck passes at both levels with the second fill pattern | lane-signoff-7, top-signoff-4 |
+| DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks), LVS clean, 0 router markers, 0 antenna nets | top-signoff-5, 5b72516 |
+| Density fill | every layer | filled at both levels; the kit's density deck passes at both levels with the second fill pattern | lane-signoff-7, top-signoff-5 |
 
 ## Using it
 
@@ -126,31 +126,31 @@ extra_rules = false`), to keep a run within about 20 minutes.
 
 ## Open items
 
-- Top setup: two input-stage endpoints miss setup at slow (-1.20 ns in
-  top-signoff-3), on nets that still go round a lane. The input stage sits
-  in the spine, so its raw streams cross the full west channel; the plan
-  puts it at the west edge with a two-beat bus and a clock branch of its own
-  along the west margin. A second routed ECO pass (in the flow since commit
-  fe43608) brought it from -1.200 ns (top-signoff-3) to -0.784 ns
-  (top-signoff-4). The ECO times the nets it changes on Steiner estimates,
-  which miss the detour, so its repair reads them as met.
-- Top electrical: one slew miss at slow on the same input-stage net
-  (2.681 ns against 2.507 ns, top-signoff-4); the capacitance misses of
-  top-signoff-3 were repaired by the second ECO pass.
-- The top's tree and routed ECO were timed against the views of the lane of
-  lane-signoff-5; the signed-off lane of lane-eco-4 was merged for
-  sign-off. A make run from a clean checkout builds the top against the
-  signed-off lane's views, which has not been run to its end here.
+- Top spares: 1.99% of the logic cells on the layout of top-signoff-5
+  (own checklist), against 2%. The spare stage sized the groups to 2.03% of
+  the cell area at the tree stage, and the two routed ECO passes then added
+  repair cells. The stage should size the spares with room for that growth;
+  that change reruns the top from its spare stage and has not been made.
+- Flat clock skew at slow: 1.037 ns against 0.7 ns (own checks on
+  top-signoff-5), from the south FIFO macro's clock pins, which lead by the
+  planned 0.4 ns and more, to late FIFO capture flops. Inside each lane the
+  registers alone spread by 0.587 ns at slow (lane-signoff-7), and the lane
+  macros lead by 0.11 to 0.46 ns, so the flat spread over flops and macros
+  stays above 0.7 ns until the lane's registers are balanced closer; at fast
+  it is 0.561 ns.
 - The lane's clock balance chains are placed by the legaliser up to 100 um
   apart in the dense east half; the routed ECO absorbs the difference, but
   register skew stays at 0.587 ns at slow (run record "Lane clock
   balance").
-- Flat timing across both levels (own checks at fe43608 on top-signoff-4):
-  setup -0.869 ns on the top's input-stage paths, and -0.404 ns in `shift` on the recovery
-  of lane registers from the top's reset synchroniser, which each level's
-  sign-off does not see, since the top times the lane by its Liberty view.
-  Flat clock skew 1.137 ns at slow against 0.7 ns, from the FIFO macros'
-  BIST clock pins to late engine registers.
+- The top was rebuilt by make from synthesis against the signed-off lane's
+  views (third rebuild); a make run of both levels from a clean checkout has
+  not been run to its end here.
+- The top's placement script repeats the shared placement steps with the
+  input stage's step added, because the shared script counts in the lane's
+  floorplan stamp; the two are to be made one when the lane is next rebuilt.
+- The top's static drop now peaks in the west margin, at the input stage
+  (0.604% on VDD against the top's 1.0%; 0.514% before the input stage
+  moved there).
 - The router joins off-grid pins of the lanes, the FIFO macros and the ports
   with diagonal jogs; the lanes are not placed on the top's track grid.
 - The die outline that the 52% lane utilisation gives from the measured areas
