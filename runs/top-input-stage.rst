@@ -167,3 +167,21 @@ The drop now peaks in the west margin, where the input stage draws its
 current far from the supply taps on the north and south edges, through the
 margin's one TopMetal1 strap of each rail. The whole run took 64 minutes at
 12 jobs; drc finished last.
+
+Own checks (commit 5b72516, on lane-signoff-7 and top-signoff-5)
+----------------------------------------------------------------
+
+``make own-checks`` as printed: flat timing PASS in every mode and corner
+(setup +0.039 ns at slow in ``func`` and ``bist``, where the lane's own
+path binds, +0.211 ns in ``shift``; hold +0.052 ns at slow and +0.005 ns at
+fast; top-signoff-4 had -0.869 ns and -0.404 ns); scan shift PASS (8 lane
+chains, 45 chains of the top with its lanes); four-state run PASS (36
+outputs on RTL and netlist); combined IR drop PASS (0.862% on VDD and
+0.832% on VSS at 1.25 times the workload). Not met:
+
+- flat clocks: insertion 4.926 ns at slow (met), skew 1.037 ns at slow
+  against 0.7 ns, from the south FIFO macro's clock pins to a late FIFO
+  capture flop (1.137 ns on top-signoff-4); 0.561 ns at fast;
+- checklist: the top's spares are 1.99% of the logic cells against 2%. The
+  spare stage inserted 2.03% of the cell area at the tree stage (48 groups
+  of 20 cells); the two routed ECO passes then added repair cells.
