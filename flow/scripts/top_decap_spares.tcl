@@ -75,6 +75,10 @@ foreach inst [$block getInsts] {
     lappend group_sites [list $x $y]
   }
 }
+# The routed ECO passes add repair cells after this stage (2.2% of the cell
+# area in top-eco-7), so the spares are sized for 5% of growth. Units are
+# counted one by one and dealt round the groups, so the share lands close to
+# its target.
 set unit_area 0.0
 foreach unit $spare_units {
   foreach name $unit {
@@ -82,41 +86,41 @@ foreach unit $spare_units {
     set unit_area [expr {$unit_area + [$master getWidth] * [$master getHeight] / 1e6}]
   }
 }
-set units_per_group [expr {int(ceil($spare_share * $logic_area / ([llength $group_sites] * $unit_area)))}]
-puts "spare groups: [llength $group_sites], $units_per_group of each unit"
+set unit_area [expr {$unit_area / [llength $spare_units]}]
+set spare_growth 0.05
+set spare_target [expr {$spare_share * (1.0 + $spare_growth) * $logic_area}]
+set unit_count [expr {int(ceil($spare_target / $unit_area))}]
+set group_count [llength $group_sites]
+puts [format "spare groups: %d, %d units for %.0f um2" $group_count $unit_count $spare_target]
 
 # Every unit has its own tie cell, which drives at most eight inputs. The
 # cells and their tie nets are dont_touch, so that repair leaves them alone.
 set spares {}
 set spare_count 0
-set group_index 0
-foreach site $group_sites {
-  lassign $site x y
-  for {set copy 0} {$copy < $units_per_group} {incr copy} {
-    foreach unit $spare_units {
-      set tie ""
-      foreach name $unit {
-        set inst [odb::dbInst_create $block [$db findMaster $name] spare_${group_index}_$spare_count]
-        incr spare_count
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        lappend spares $inst
-        if {$tie eq ""} {
-          set tie_net [odb::dbNet_create $block [$inst getName]_low]
-          [$inst findITerm L_LO] connect $tie_net
-          set tie $inst
-          continue
-        }
-        foreach pin [$inst getITerms] {
-          if {[$pin isInputSignal]} {
-            $pin connect $tie_net
-          }
-        }
+for {set unit_index 0} {$unit_index < $unit_count} {incr unit_index} {
+  set group_index [expr {$unit_index % $group_count}]
+  lassign [lindex $group_sites $group_index] x y
+  set unit [lindex $spare_units [expr {($unit_index / $group_count) % [llength $spare_units]}]]
+  set tie ""
+  foreach name $unit {
+    set inst [odb::dbInst_create $block [$db findMaster $name] spare_${group_index}_$spare_count]
+    incr spare_count
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend spares $inst
+    if {$tie eq ""} {
+      set tie_net [odb::dbNet_create $block [$inst getName]_low]
+      [$inst findITerm L_LO] connect $tie_net
+      set tie $inst
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        $pin connect $tie_net
       }
-      $tie_net setDoNotTouch 1
     }
   }
-  incr group_index
+  $tie_net setDoNotTouch 1
 }
 detailed_placement
 connect_supplies
@@ -124,7 +128,7 @@ foreach inst $spares {
   $inst setDoNotTouch 1
 }
 set spare_area [expr {[cell_area] - $area_before_spares}]
-puts [format "spare cells: %d in %d groups, %.0f um2, %.2f%% of the cell area" $spare_count $group_index $spare_area [expr {100.0 * $spare_area / $logic_area}]]
+puts [format "spare cells: %d in %d groups, %.0f um2, %.2f%% of the cell area" $spare_count $group_count $spare_area [expr {100.0 * $spare_area / $logic_area}]]
 
 # decap
 # insert_decap fills to a total capacitance. Each cell is given its area in
