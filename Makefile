@@ -45,7 +45,7 @@ early-ppp_lane: place-ppp_lane
 # The top is judged on its synthesised netlist, since CI does not place it.
 early-jinjar_ppp: synth-jinjar_ppp
 	signoff run -j $(JOBS) signoff/jinjar_ppp.toml --early build/flow/jinjar_ppp/1_synth.v \
-	  -D lane_views=build/flow/ppp_lane --out build/signoff/jinjar_ppp.early
+	  -D lane_views=build/flow/ppp_lane -D lane_lef=build/flow/ppp_lane/ppp_lane.lef --out build/signoff/jinjar_ppp.early
 
 ci:
 	bash scripts/ci.sh
@@ -62,7 +62,8 @@ VIEWS := build/views
 views: final-ppp_lane views-ppp_lane final-jinjar_ppp
 	mkdir -p $(VIEWS)
 	cp build/flow/ppp_lane/6_final.gds $(VIEWS)/ppp_lane.gds
-	cp build/flow/ppp_lane/views/ppp_lane.lef build/flow/ppp_lane/views/ppp_lane_*.lib $(VIEWS)/
+	cp build/flow/ppp_lane/views/ppp_lane_antenna.lef $(VIEWS)/ppp_lane.lef
+	cp build/flow/ppp_lane/views/ppp_lane_*.lib $(VIEWS)/
 	cp build/flow/jinjar_ppp/6_final.gds $(VIEWS)/jinjar_ppp.gds
 	for level in ppp_lane jinjar_ppp; do \
 	  cp constraints/$$level.sdc $(VIEWS)/$$level.sdc || exit 1; \

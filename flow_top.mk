@@ -76,8 +76,22 @@ $(TOP_DIR)/5_5_eco2.odb: $(TOP_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(wildcard $(CURD
 	  exit 1; \
 	fi
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_5_eco2.odb
-	cp $(TOP_DIR)/5_5_eco2.odb $@
+# lane pin antennas
+# The lane's abstract has no antenna figures. The gate area behind each lane
+# input is taken from the routed lane into a Tcl dict for the antenna stage
+# and into a copy of the abstract, which sign-off and the hand-off views use.
+$(TOP_DIR)/lane_pin_antennas.tcl $(LANE_DIR)/views/ppp_lane_antenna.lef &: $(LANE_DIR)/6_final.odb $(LANE_FINAL_VIEWS) \
+	$(CURDIR)/flow/scripts/lane_pin_antennas.py
+	mkdir -p $(TOP_DIR)
+	python3 flow/scripts/lane_pin_antennas.py $(LANE_DIR)/6_final.def \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_SRAM)/lef/$(TOP_SRAM_NAME).lef --abstract $(LANE_DIR)/views/ppp_lane.lef \
+	  --tcl $(TOP_DIR)/lane_pin_antennas.tcl --lef $(LANE_DIR)/views/ppp_lane_antenna.lef
+
+$(TOP_DIR)/5_6_antenna.odb: $(TOP_DIR)/5_5_eco2.odb $(TOP_DIR)/lane_pin_antennas.tcl $(CURDIR)/flow/scripts/top_eco_antenna.tcl
+	$(call stage,jinjar_ppp,top_eco_antenna)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_6_antenna.odb
+	cp $(TOP_DIR)/5_6_antenna.odb $@
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(CURDIR)/flow/scripts/top_final.tcl
 	$(call stage,jinjar_ppp,top_final)

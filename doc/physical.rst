@@ -660,8 +660,11 @@ inputs at most, so that the tie cell keeps the fanout limit:
 
 Group sites are chosen by walking the flops and opening a group wherever no
 group lies within 140 um, so every flop is within 150 um of a group after
-legalisation. Each group holds enough units for the spares to reach 2% of
-the cell area. Every input of a spare is tied low, and the cells and their
+legalisation. In the lane, each group holds enough units for the spares to
+reach 2% of the cell area. At the top, the routed ECO passes add repair
+cells after the spare stage (2.2% of the cell area in top-eco-7, which left
+the spares at 1.99%), so the top's spares are sized for 5% growth of the cell
+area, and the units are dealt one at a time round the groups. Every input of a spare is tied low, and the cells and their
 tie nets are ``dont_touch``. The spares hold no flop, because a spare flop
 would be an unclocked register in every mode.
 
@@ -881,10 +884,13 @@ in ``build/flow/jinjar_ppp``.
      - ``5_2_route.odb``
      - detailed route and antenna repair
    * - ``top_eco_fifo_clock``, ``route_eco_*``
-     - ``5_4_eco_fifo_clock.odb``, ``5_3_eco.odb``, ``5_5_eco2.odb``,
-       ``5_route.odb``
+     - ``5_4_eco_fifo_clock.odb``, ``5_3_eco.odb``, ``5_5_eco2.odb``
      - FIFO clock ECO, routed ECO, and a second routed ECO pass when the
        first leaves a setup, hold or limit violation after routing
+   * - ``top_eco_antenna``
+     - ``5_6_antenna.odb``, ``5_route.odb``
+     - lane input pins given their gate area, antenna check and repair on
+       the routed database
    * - ``top_final``
      - ``6_final.odb``, ``6_final.gds``
      - fill, netlists, extraction, GDS with the lane and SRAM GDS merged
@@ -1029,8 +1035,22 @@ and the decap, as the lane does:
 
 The lane abstract has no antenna values, so the router's own antenna check
 cannot see a long top net that ends on a lane pin. The diodes are there for
-that case, and the stricter antenna deck is the only check that sees them in
-the merged GDS.
+that case. They do not settle it, because the router may join a diode to its
+net above the layer that carries the long wire. On the layout of
+top-signoff-5, the kit's antenna deck changed to count a diode or driver only
+where it is joined below the layer being checked found cumulative ratios up to
+Metal3 of 204 to 809 at the gates behind seven pins of lane 1, and of 228 at
+one pin of the north FIFO macro, against 200. Sign-off's antenna
+check had passed, with the note that the lane's inputs have no
+``ANTENNAGATEAREA``.
+
+The stage ``top_eco_antenna`` therefore gives every lane input pin the gate
+area that its net reaches inside the routed lane (``lane_pin_antennas.py``,
+from the lane's DEF and the cells' LEF), checks the routed top again, and
+repairs what it finds with diodes and a detailed route. The gate areas are
+kept in the lane's master in the database, so that sign-off's antenna check
+reads them, and in a copy of the lane's abstract
+(``views/ppp_lane_antenna.lef``), which is the hand-off LEF.
 
 Routing
 ~~~~~~~

@@ -180,7 +180,7 @@ outputs on RTL and netlist); combined IR drop PASS (0.862% on VDD and
 0.832% on VSS at 1.25 times the workload). Not met:
 
 - flat clocks: insertion 4.926 ns at slow (met), skew 1.037 ns at slow
-  against 0.7 ns, from the south FIFO macro's clock pins to a late FIFO
+  against 0.7 ns, from the north FIFO macro's clock pins to a late FIFO
   capture flop (1.137 ns on top-signoff-4); 0.561 ns at fast;
 - checklist: the top's spares are 1.99% of the logic cells against 2%. The
   spare stage inserted 2.03% of the cell area at the tree stage (48 groups

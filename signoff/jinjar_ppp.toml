@@ -5,6 +5,7 @@ patience = 4
 # The routed lane's views; the early run in CI takes the placed lane's.
 [vars]
 lane_views = "build/flow/ppp_lane/views"
+lane_lef = "build/flow/ppp_lane/views/ppp_lane_antenna.lef"
 
 [files]
 synth = "build/flow/jinjar_ppp/1_synth.v"
@@ -20,9 +21,10 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # the hardened lane, placed four times
 [[macro]]
 name = "ppp_lane"
-# The top was placed and routed with the placed lane's abstract; its pins
-# equal the routed lane's, and both obstruct Metal1 to TopMetal1.
-lef = "build/flow/ppp_lane/ppp_lane.lef"
+# The routed lane's abstract with the gate area behind each input, which the
+# flow's abstract leaves out; its pins equal the placed lane's, with which the
+# top was placed and routed, and both obstruct Metal1 to TopMetal1.
+lef = "$lane_lef"
 gds = "build/flow/ppp_lane/6_final.gds"
 lib = { slow = "$lane_views/ppp_lane_slow.lib", typical = "$lane_views/ppp_lane_typ.lib", fast = "$lane_views/ppp_lane_fast.lib" }
 report = "build/signoff/ppp_lane/report.json"

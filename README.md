@@ -132,12 +132,19 @@ extra_rules = false`), to keep a run within about 20 minutes.
   repair cells. The stage should size the spares with room for that growth;
   that change reruns the top from its spare stage and has not been made.
 - Flat clock skew at slow: 1.037 ns against 0.7 ns (own checks on
-  top-signoff-5), from the south FIFO macro's clock pins, which lead by the
-  planned 0.4 ns and more, to late FIFO capture flops. Inside each lane the
-  registers alone spread by 0.587 ns at slow (lane-signoff-7), and the lane
-  macros lead by 0.11 to 0.46 ns, so the flat spread over flops and macros
-  stays above 0.7 ns until the lane's registers are balanced closer; at fast
-  it is 0.561 ns.
+  top-signoff-5), from the north FIFO macro's clock pins at 3.889 ns to FIFO
+  capture flops at 4.926 ns. Three parts add up. Inside each lane the span
+  from the earliest macro clock pin to the latest register is 0.633 ns (the
+  registers alone 0.587 ns at slow in lane-signoff-7, where the plan gives
+  them 0.3 ns). The top's tree clocks the pins of lanes 0 and 2 at 1.768 and
+  1.764 ns and those of lanes 1 and 3 at 1.589 and 1.582 ns, 0.18 ns apart.
+  The top's own registers spread from 4.03 to 4.93 ns: the engine's gated
+  branch, which the tree stage brings to the lanes' mean, at 4.57 to 4.88 ns,
+  most of the rest at 4.13 to 4.46 ns. Within 0.7 ns, the lanes' pins and
+  the top's registers would have to be balanced to a few tens of
+  picoseconds around the lanes' registers, which needs the lane's registers
+  balanced closer first; both rerun a level from its clock tree. At fast the
+  flat skew is 0.561 ns.
 - The lane's clock balance chains are placed by the legaliser up to 100 um
   apart in the dense east half; the routed ECO absorbs the difference, but
   register skew stays at 0.587 ns at slow (run record "Lane clock
