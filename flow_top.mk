@@ -77,13 +77,14 @@ $(TOP_DIR)/5_5_eco2.odb: $(TOP_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(wildcard $(CURD
 	fi
 
 # lane pin antennas
-# The lane's abstract has no antenna figures. The gate area behind each lane
-# input is taken from the routed lane into a Tcl dict for the antenna stage
-# and into a copy of the abstract, which sign-off and the hand-off views use.
+# The lane's abstract has no antenna figures. The gate and wire areas behind
+# each lane input are taken from the routed lane into a Tcl dict for the
+# antenna stage and into a copy of the abstract, which sign-off and the
+# hand-off views use.
 $(TOP_DIR)/lane_pin_antennas.tcl $(LANE_DIR)/views/ppp_lane_antenna.lef &: $(LANE_DIR)/6_final.odb $(LANE_FINAL_VIEWS) \
 	$(CURDIR)/flow/scripts/lane_pin_antennas.py
 	mkdir -p $(TOP_DIR)
-	python3 flow/scripts/lane_pin_antennas.py $(LANE_DIR)/6_final.def \
+	python3 flow/scripts/lane_pin_antennas.py $(LANE_DIR)/6_final.def $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_SRAM)/lef/$(TOP_SRAM_NAME).lef --abstract $(LANE_DIR)/views/ppp_lane.lef \
 	  --tcl $(TOP_DIR)/lane_pin_antennas.tcl --lef $(LANE_DIR)/views/ppp_lane_antenna.lef
 
