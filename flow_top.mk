@@ -61,12 +61,14 @@ ECO_INPUT_jinjar_ppp := 5_4_eco_fifo_clock.odb
 # parasitics, with the same scripts. It runs only when the first pass left a
 # setup, hold or limit violation after routing, at the slow corner that the
 # routing session loads (route_eco_clean.py reads that from the first pass's
-# log; an unreadable log stops the build).
+# log; an unreadable log stops the build). When it does not run, the first
+# pass's log stands as its log, for the third pass to read.
 $(TOP_DIR)/5_5_eco2.odb: $(TOP_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(wildcard $(CURDIR)/flow/jinjar_ppp/eco_settings.tcl) \
 	$(addprefix $(CURDIR)/flow/scripts/,route_eco_extract.tcl route_eco_setup.tcl route_eco_hold.tcl route_eco.tcl route_eco_clean.py)
 	python3 flow/scripts/route_eco_clean.py $(TOP_DIR)/logs/route_eco.log; status=$$?; \
 	if [ $$status -eq 0 ]; then \
 	  echo "second routed ECO pass not needed"; cp $(TOP_DIR)/5_3_eco.odb $@; \
+	  cp $(TOP_DIR)/logs/route_eco.log $(TOP_DIR)/logs/route_eco2.log; \
 	elif [ $$status -eq 1 ]; then \
 	  $(call stage,jinjar_ppp,route_eco_extract,PPP_ECO_INPUT=5_3_eco.odb,route_eco2_extract) && \
 	  $(call stage,jinjar_ppp,route_eco_setup,PPP_CORNER=slow PPP_ECO_INPUT=5_3_eco.odb,route_eco2_setup) && \
@@ -91,8 +93,26 @@ $(TOP_DIR)/lane_pin_antennas.tcl $(LANE_DIR)/views/ppp_lane_antenna.lef &: $(LAN
 $(TOP_DIR)/5_6_antenna.odb: $(TOP_DIR)/5_5_eco2.odb $(TOP_DIR)/lane_pin_antennas.tcl $(CURDIR)/flow/scripts/top_eco_antenna.tcl
 	$(call stage,jinjar_ppp,top_eco_antenna)
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_6_antenna.odb
-	cp $(TOP_DIR)/5_6_antenna.odb $@
+# third routed ECO
+# The second pass's routing can leave a net just over a limit (0.30 pF on an
+# input-stage flop's output after the second pass of this layout, 304.4 fF
+# by sign-off's extraction). A third pass on the database of the antenna
+# stage repairs it in the same way, when the second pass left a violation.
+$(TOP_DIR)/5_7_eco3.odb: $(TOP_DIR)/5_6_antenna.odb $(TOP_DIR)/5_5_eco2.odb
+	python3 flow/scripts/route_eco_clean.py $(TOP_DIR)/logs/route_eco2.log; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "third routed ECO pass not needed"; cp $(TOP_DIR)/5_6_antenna.odb $@; \
+	elif [ $$status -eq 1 ]; then \
+	  $(call stage,jinjar_ppp,route_eco_extract,PPP_ECO_INPUT=5_6_antenna.odb,route_eco3_extract) && \
+	  $(call stage,jinjar_ppp,route_eco_setup,PPP_CORNER=slow PPP_ECO_INPUT=5_6_antenna.odb,route_eco3_setup) && \
+	  $(call stage,jinjar_ppp,route_eco_hold,,route_eco3_hold) && \
+	  $(call stage,jinjar_ppp,route_eco,PPP_CORNER=slow PPP_ECO_OUTPUT=5_7_eco3.odb,route_eco3); \
+	else \
+	  exit 1; \
+	fi
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_7_eco3.odb
+	cp $(TOP_DIR)/5_7_eco3.odb $@
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(CURDIR)/flow/scripts/top_final.tcl
 	$(call stage,jinjar_ppp,top_final)
