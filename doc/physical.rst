@@ -746,7 +746,10 @@ routing (``route_eco_clean.py`` reads that from the first pass's log),
 because the first pass routes the nets it changed anew: in top-signoff-3
 some of the input stage's came back round a lane, and in the third rebuild
 the first pass left 5 slew and 9 capacitance misses on channel nets, which
-the second repaired:
+the second repaired. A third run of the four sessions follows the antenna
+stage (``top_eco_antenna``), when the second pass leaves a violation: after
+the spare stage was rerun, the second pass left one input-stage flop output
+at the 0.30 pF limit in the flow, which sign-off read as 304.4 fF:
 
 .. list-table::
    :header-rows: 1
@@ -888,9 +891,12 @@ in ``build/flow/jinjar_ppp``.
      - FIFO clock ECO, routed ECO, and a second routed ECO pass when the
        first leaves a setup, hold or limit violation after routing
    * - ``top_eco_antenna``
-     - ``5_6_antenna.odb``, ``5_route.odb``
-     - lane input pins given their gate area, antenna check and repair on
-       the routed database
+     - ``5_6_antenna.odb``
+     - lane input pins given their gate and wire areas, antenna check and
+       repair on the routed database
+   * - ``route_eco_*``
+     - ``5_7_eco3.odb``, ``5_route.odb``
+     - a third routed ECO pass when the second leaves a violation
    * - ``top_final``
      - ``6_final.odb``, ``6_final.gds``
      - fill, netlists, extraction, GDS with the lane and SRAM GDS merged
@@ -1045,12 +1051,17 @@ check had passed, with the note that the lane's inputs have no
 ``ANTENNAGATEAREA``.
 
 The stage ``top_eco_antenna`` therefore gives every lane input pin the gate
-area that its net reaches inside the routed lane (``lane_pin_antennas.py``,
-from the lane's DEF and the cells' LEF), checks the routed top again, and
-repairs what it finds with diodes and a detailed route. The gate areas are
-kept in the lane's master in the database, so that sign-off's antenna check
-reads them, and in a copy of the lane's abstract
-(``views/ppp_lane_antenna.lef``), which is the hand-off LEF.
+area that its net reaches inside the routed lane and the net's wire area
+inside the lane on each layer (``lane_pin_antennas.py``, from the lane's DEF
+and the cells' LEF), checks the routed top again, and repairs what it finds
+with diodes and a detailed route, in up to five rounds. With gate areas alone
+a gate 72 um inside lane 1 stayed at 235, because the lane's own Metal3 from
+the pin adds about 80 to its ratio. The figures are kept in the lane's master
+in the database, so that sign-off's antenna check reads them, and in a copy
+of the lane's abstract (``views/ppp_lane_antenna.lef``), which is the
+hand-off LEF. They should be given to the lane's master before global
+routing when the top is next rebuilt, so that the router's own antenna
+repair sees them.
 
 Routing
 ~~~~~~~
