@@ -543,6 +543,86 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, DRC and LVS clean
      - 598,182
      - 5b72516
+   * - top-grt-12
+     - jinjar_ppp
+     - global route from the spare stage, spares sized for 5% growth (2.10% of cell area at the stage), 12 threads
+     - -0.48 (flow, global route)
+     - -43.70 (flow)
+     - -0.02 (flow)
+     - 0
+     - not run
+     - not read
+     - 87bfed4
+   * - top-drt-6
+     - jinjar_ppp
+     - detailed route, 47 min at 12 threads, two antenna rounds (84 and 9 nets)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers, 0 antenna nets
+     - not read
+     - 87bfed4
+   * - top-eco-8
+     - jinjar_ppp
+     - FIFO clock ECO and first routed ECO pass
+     - -0.21 (flow)
+     - -1.00 (flow)
+     - +0.14 (slow, flow)
+     - not run
+     - 0 router markers, 3 pins over the slew limit and 5 over the capacitance limit
+     - not read
+     - 87bfed4
+   * - top-eco-9
+     - jinjar_ppp
+     - second routed ECO pass
+     - +0.03 (flow)
+     - 0.00 (flow)
+     - +0.14 (slow, flow)
+     - not run
+     - 0 router markers; one output at the 0.30 pF limit, 304.4 fF by sign-off's electrical check
+     - not read
+     - 87bfed4
+   * - top-antenna-1
+     - jinjar_ppp
+     - trial of the antenna stage (gate areas only) on the database of top-signoff-5 after its second ECO pass, 3 threads, 51 min
+     - not read
+     - not read
+     - not read
+     - not run
+     - 5 nets over the ratio, 0 after three rounds (8 diodes); the stricter deck still finds 235 in lane 1
+     - not read
+     - f7c89f3
+   * - top-antenna-2
+     - jinjar_ppp
+     - antenna stage with the lane inputs' gate and wire areas on top-eco-9, 30 min at 12 threads
+     - not read
+     - not read
+     - not read
+     - not run
+     - 6 nets over the ratio, 0 after three rounds (8 diodes)
+     - not read
+     - 825ef85
+   * - top-eco-10
+     - jinjar_ppp
+     - third routed ECO pass, run by make since top-eco-9 left a limit miss
+     - +0.10 (flow)
+     - 0.00 (flow)
+     - +0.13 (slow, flow)
+     - not run
+     - 0 router markers, 0 antenna nets, no limit miss
+     - not read
+     - 18f1b22
+   * - top-signoff-6
+     - jinjar_ppp
+     - whole ``signoff run --record`` on top-eco-10 with the lane of lane-eco-4 merged: SIGNOFF PASS, 30 passed
+     - +0.370
+     - 0.000
+     - +0.030
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 598,269
+     - 18f1b22
 
 Records
 -------
@@ -587,3 +667,6 @@ Each record is a file of its own in this folder.
 - Top input stage at the west edge: the input stage's region and clock
   branch, the reset bound in shift mode, and the third rebuild (top-grt-11
   to top-signoff-5).
+- Top spares and lane pin antennas: the spares sized for the routed ECO's
+  growth, the antenna stage with the lane inputs' gate and wire areas, and
+  the third routed ECO pass (top-grt-12 to top-signoff-6).

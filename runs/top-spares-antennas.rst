@@ -79,3 +79,58 @@ Sign-off's electrical check on this layout before the antenna stage read
 in every mode; the flow had read it at the limit. A third routed ECO pass now
 follows the antenna stage when the second pass leaves a violation (commit
 18f1b22).
+
+Results
+-------
+
+The third pass buffered the net and ended at +0.10 ns in the flow, with no
+limit miss and no antenna net. Sign-off on that layout, with the lane of
+lane-eco-4 merged:
+
+.. list-table:: top-signoff-5 and top-signoff-6
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - top-signoff-5
+     - top-signoff-6
+   * - Verdict
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+   * - Setup at slow, hold at fast
+     - +0.211 ns, +0.034 ns
+     - +0.370 ns, +0.030 ns
+   * - Port skew, register skew, mean latency at slow
+     - 0.287, 0.852, 4.226 ns
+     - 0.320, 0.875, 4.276 ns
+   * - Static drop, VDD and VSS
+     - 0.604%, 0.575%
+     - 0.603%, 0.575%
+   * - Power
+     - 218.6 mW
+     - 218.6 mW
+   * - Cell area
+     - 598,182 um2
+     - 598,269 um2
+   * - Antenna check
+     - 0 nets, with the note that the lane's inputs have no gate area
+     - 0 nets, with the lane's inputs' gate and wire areas
+   * - Stricter antenna deck, gates over 200
+     - 8 nets, up to 809
+     - 5 nets: 280 in lane 1, 216 in lane 1, 220, 214 and 200 at the FIFO macros
+
+The stricter deck on the final GDS took 26 minutes. OpenROAD's check, with
+the lane's figures, finds no violation on the net of ``cfg_coef1_1[12]``
+whose gate in lane 1 the deck reads at 280: it counts a diffusion on that
+net at Metal3 (its required ratio there is that of a protected gate), where
+the deck finds none. The stage cannot see such a net, so it stays as a
+weakness of this layout. The help of the sign-off command lets ratios up to
+220 stand under this deck.
+
+Not run
+-------
+
+A make run of both levels from a clean checkout was not run. The stricter
+antenna deck is a copy of the kit's deck changed by hand and is not part of
+make; it was run on the GDS of top-signoff-5, on a GDS of the trial database
+(without fill) and on the GDS of top-signoff-6.
