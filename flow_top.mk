@@ -111,8 +111,19 @@ $(TOP_DIR)/5_7_eco3.odb: $(TOP_DIR)/5_6_antenna.odb $(TOP_DIR)/5_5_eco2.odb
 	  exit 1; \
 	fi
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_7_eco3.odb
-	cp $(TOP_DIR)/5_7_eco3.odb $@
+# flat hold at the lane inputs
+# Flat timing across both levels reads hold at the inputs of lanes 0 and 2
+# up to about 0.11 ns worse than the top's timing by the lane's views. A delay cell
+# goes in front of each lane input with little hold slack by the views, and
+# the changed nets are routed as in the routed ECO.
+$(TOP_DIR)/5_8_flat_hold.odb: $(TOP_DIR)/5_7_eco3.odb $(CURDIR)/flow/scripts/top_eco_flat_hold.tcl
+	$(call stage,jinjar_ppp,route_eco_extract,PPP_ECO_INPUT=5_7_eco3.odb,flat_hold_extract) && \
+	$(call stage,jinjar_ppp,top_eco_flat_hold,PPP_ECO_INPUT=5_7_eco3.odb) && \
+	$(call stage,jinjar_ppp,route_eco,PPP_CORNER=slow PPP_ECO_ROUTE_INPUT=5_8_flat_hold_placed.odb \
+	  PPP_ECO_SNAPSHOT=flat_hold_snapshot.tcl PPP_ECO_OUTPUT=5_8_flat_hold.odb,flat_hold_route)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_8_flat_hold.odb
+	cp $(TOP_DIR)/5_8_flat_hold.odb $@
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(CURDIR)/flow/scripts/top_final.tcl
 	$(call stage,jinjar_ppp,top_final)
