@@ -895,14 +895,32 @@ in ``build/flow/jinjar_ppp``.
      - lane input pins given their gate and wire areas, antenna check and
        repair on the routed database
    * - ``route_eco_*``
-     - ``5_7_eco3.odb``, ``5_route.odb``
+     - ``5_7_eco3.odb``
      - a third routed ECO pass when the second leaves a violation
+   * - ``top_eco_flat_hold``, ``route_eco``
+     - ``5_8_flat_hold.odb``, ``5_route.odb``
+     - a delay cell in front of each lane input with under 0.14 ns of hold
+       slack by the lane's views, routed as in the routed ECO
    * - ``top_final``
      - ``6_final.odb``, ``6_final.gds``
      - fill, netlists, extraction, GDS with the lane and SRAM GDS merged
 
 The make targets are ``scan-jinjar_ppp``, ``cts-jinjar_ppp``,
 ``route-jinjar_ppp`` and ``final-jinjar_ppp`` in ``flow_top.mk``.
+
+Hold at the lane inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's timing views ask for less hold at the lane inputs than flat
+timing across both levels finds. On the layout of top-signoff-6 the views gave
+``u_lane2/code2_i[11]`` a hold slack of +0.109 ns at fast, while flat timing
+gave the flop behind it -0.004 ns: the view's hold time at the pin is about
+85 ps short, and lanes 0 and 2, clocked 0.18 ns after lanes 1 and 3, are
+where it shows. The stage ``top_eco_flat_hold`` therefore puts an
+``sg13g2_dlygate4sd1_1`` in front of every lane input whose hold slack by the
+views is under 0.14 ns and whose setup slack is over 0.6 ns (32 inputs, 30 of
+them on lane 2 and 2 on lane 0, each with about 7 ns of setup slack), about 65 ps at fast,
+and the routed ECO's routing session routes the changed nets.
 
 Lane views
 ~~~~~~~~~~

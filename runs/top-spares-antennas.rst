@@ -127,6 +127,26 @@ the deck finds none. The stage cannot see such a net, so it stays as a
 weakness of this layout. The help of the sign-off command lets ratios up to
 220 stand under this deck.
 
+Hold at the lane inputs
+-----------------------
+
+The own checks on top-signoff-6 found flat hold of -0.006 ns at slow and
+-0.004 ns at fast on three input flops of lane 2 (``u_input/p1_i[15]``,
+``p1_i[0]``, ``p2_i[11]``), which the top's timing by the lane's views had
+passed: at ``u_lane2/code2_i[11]`` the views gave +0.109 ns at fast, so the
+view's hold time at that pin is about 85 ps short of what flat timing finds
+behind it. 23 input flops of lanes 0 and 2 had under 30 ps of flat hold
+slack at fast.
+
+The stage ``top_eco_flat_hold`` (commit d736b75) puts an
+``sg13g2_dlygate4sd1_1`` in front of each lane input with under 0.14 ns of
+hold slack by the views and over 0.6 ns of setup slack: 32 inputs, 30 on
+lane 2 and 2 on lane 0, each with about 7 ns of setup slack. Their hold slack
+by the views rose to 0.156 ns and more, on placement estimates for the new
+nets. The routed ECO's routing session then routed the 64 changed nets in 5
+minutes at 12 threads, with 0 router markers and 0 antenna nets, at +0.10 ns
+setup and +0.13 ns hold in the flow (top-hold-1).
+
 Not run
 -------
 
