@@ -623,6 +623,26 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets, DRC and LVS clean
      - 598,269
      - 18f1b22
+   * - top-hold-1
+     - jinjar_ppp
+     - delay cell in front of 32 lane inputs with under 0.14 ns of hold slack by the lane's views, changed nets routed, 12 threads
+     - +0.10 (flow)
+     - 0.00 (flow)
+     - +0.13 (slow, flow)
+     - not run
+     - 0 router markers, 0 antenna nets
+     - not read
+     - d736b75
+   * - top-signoff-7
+     - jinjar_ppp
+     - whole ``signoff run --record`` on top-hold-1 with the lane of lane-eco-4 merged: SIGNOFF PASS, 30 passed
+     - +0.370
+     - 0.000
+     - +0.030
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 598,734
+     - d736b75
 
 Records
 -------
@@ -669,4 +689,5 @@ Each record is a file of its own in this folder.
   to top-signoff-5).
 - Top spares and lane pin antennas: the spares sized for the routed ECO's
   growth, the antenna stage with the lane inputs' gate and wire areas, and
-  the third routed ECO pass (top-grt-12 to top-signoff-6).
+  the third routed ECO pass, and the delay cells at the lane inputs for
+  flat hold (top-grt-12 to top-signoff-7).

@@ -145,7 +145,11 @@ lane 2 and 2 on lane 0, each with about 7 ns of setup slack. Their hold slack
 by the views rose to 0.156 ns and more, on placement estimates for the new
 nets. The routed ECO's routing session then routed the 64 changed nets in 5
 minutes at 12 threads, with 0 router markers and 0 antenna nets, at +0.10 ns
-setup and +0.13 ns hold in the flow (top-hold-1).
+setup and +0.13 ns hold in the flow (top-hold-1). Sign-off on it,
+top-signoff-7, passed with the same slack as top-signoff-6 (setup +0.370 ns,
+hold +0.030 ns, both on paths away from the lane inputs), 598,734 um2 of
+cells, DRC and LVS clean, and the stricter antenna deck gave the same five
+gates as on top-signoff-6.
 
 Not run
 -------

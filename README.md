@@ -13,23 +13,24 @@ port on its own 25 MHz clock configures the block and starts memory BIST.
 The block has two levels: `ppp_lane`, hardened once and placed four times, and
 the top `jinjar_ppp` with the spine logic, the record FIFO and the grid.
 
-![Top level after routing, the layout of top-signoff-6, with the four lanes and the input stage in the west margin](runs/pictures/jinjar_ppp_route.png)
+![Top level after routing, the layout of top-signoff-7, with the four lanes and the input stage in the west margin](runs/pictures/jinjar_ppp_route.png)
 
 Both levels are signed off. The lane `ppp_lane`: lane-signoff-7 (commit
 1b9dc51) is SIGNOFF PASS with 28 checks passed, setup +0.039 ns and hold
 +0.017 ns, after its clock tree was balanced on routed parasitics and routed
 before the routed ECO (run record "Lane clock balance"). The top
-`jinjar_ppp`, with the signed-off lane merged: top-signoff-6 (commit
-18f1b22) is SIGNOFF PASS with 30 checks passed, setup +0.370 ns and hold
+`jinjar_ppp`, with the signed-off lane merged: top-signoff-7 (commit
+d736b75) is SIGNOFF PASS with 30 checks passed, setup +0.370 ns and hold
 +0.030 ns, DRC and LVS clean. Its layout is the third rebuild of the top,
 which put the input stage in the west margin with a clock branch of its own
 (run record "Top input stage at the west edge", top-signoff-5), run again
-from the spare stage with the spares sized for the routed ECO's growth, and
-with an antenna stage that gives the lane's inputs their gate and wire
-areas, which the lane's abstract leaves out (run record "Top spares and lane
-pin antennas"). The project's own checks that are not met are listed under
-Open items. The figures of the top below are from top-signoff-6 unless
-another run is named.
+from the spare stage with the spares sized for the routed ECO's growth, an
+antenna stage that gives the lane's inputs their gate and wire areas, which
+the lane's abstract leaves out, and a delay cell at each lane input whose
+hold by the lane's views is too thin for flat timing (run record "Top
+spares and lane pin antennas"). The project's own checks that are not met
+are listed under Open items. The figures of the top below are from
+top-signoff-7 unless another run is named.
 
 RTL freeze: the RTL was frozen at commit a4a21ab. One change has been made
 since, with its reason from a report: the reset of the CORDIC `z_out`
@@ -49,28 +50,28 @@ stage is named.
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, lane | 8.333 ns, setup and hold | setup +0.039 ns at slow, hold +0.017 ns, every mode and corner met | lane-signoff-7, 1b9dc51 |
-| Flat timing, both levels (own check) | no negative slack | not met for hold: -0.006 ns at slow and -0.004 ns at fast on three input flops of lane 2 (`u_lane2/u_input/p1_i[15]`, `p1_i[0]`, `p2_i[11]`) from the spine, where the top's timing by the lane's views reads at least +0.030 ns; setup met, +0.039 ns at slow inside lane 0 and +0.370 ns in `shift` (top-signoff-5 layout: hold +0.005 ns) | own checks at 18f1b22 on lane-signoff-7 and top-signoff-6 |
-| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.370 ns at slow, hold +0.030 ns, every mode and corner met (top-signoff-4: setup -0.784 ns on 2 input-stage endpoints) | top-signoff-6, 18f1b22 |
+| Flat timing, both levels (own check) | no negative slack | met in every mode: setup +0.039 ns at slow inside lane 0, +0.370 ns in `shift`; hold +0.071 ns at slow and +0.017 ns at fast (top-signoff-6, before the lane input delays: hold -0.006 ns at slow and -0.004 ns at fast on three lane 2 input flops) | own checks at d736b75 on lane-signoff-7 and top-signoff-7 |
+| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.370 ns at slow, hold +0.030 ns, every mode and corner met (top-signoff-4: setup -0.784 ns on 2 input-stage endpoints) | top-signoff-7, d736b75 |
 | Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | lane-signoff-7, 1b9dc51 |
 | Bench runs on RTL | all pass | 10 of 10 | lane-signoff-7, 1b9dc51 |
-| Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | lane-signoff-7, 1b9dc51; top-signoff-6, 18f1b22 |
-| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | lane-signoff-7, 1b9dc51; top-signoff-6, 18f1b22 |
-| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | lane-signoff-7, top-signoff-6 |
-| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | lane-signoff-7, top-signoff-6 |
+| Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | lane-signoff-7, 1b9dc51; top-signoff-7, d736b75 |
+| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | lane-signoff-7, 1b9dc51; top-signoff-7, d736b75 |
+| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | lane-signoff-7, top-signoff-7 |
+| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | lane-signoff-7, top-signoff-7 |
 | Lane utilisation | 52% | 53.1% by sign-off; 53.8% with decap and spares by the own checklist (band 50 to 54%) at e0d5d17 | lane-signoff-7, 1b9dc51 |
 | Outline at 52% and 1.3 : 1 | derived | 3674.42 x 2826.48 um from the measured areas; current die 3626.88 x 2789.64 um | specification, Die outline |
-| Channels between lanes | at most 40 um | 39.90 um | own checklist at 18f1b22 |
+| Channels between lanes | at most 40 um | 39.90 um | own checklist at d736b75 |
 | Clock skew, lane port registers | within 0.5 ns of the mean | 0.309 ns at slow, none over at any corner (register skew 0.587 ns, mean latency 2.957 ns at slow) | lane-signoff-7, 1b9dc51 |
-| Clock skew, top port registers | within 0.5 ns of the mean | 0.320 ns at slow, none over at any corner (register skew 0.875 ns, mean latency 4.276 ns at slow) | top-signoff-6, 18f1b22 |
-| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 4.986 ns at slow and 2.296 ns at fast (met); skew 1.056 ns at slow, from the north FIFO macro's clock pins to a late engine flop (not met), 0.566 ns at fast; `reg_clk` met | own checks at 18f1b22 on lane-signoff-7 and top-signoff-6 |
-| Static IR drop | 2% at 1.25 x peak power | lane 0.086% (VDD) and 0.090% (VSS) at the workload (limit 0.6%); top 0.603% (VDD) and 0.575% (VSS) (limit 1.0%); combined 0.861% (VDD) and 0.831% (VSS) at 1.25 times the workload (limit 2%, own check) | lane-signoff-7, top-signoff-6, own checks at 18f1b22 |
-| Decap | at least 3% | lane 3.34% of logic cells, top 3.07% | own checklist at 18f1b22 |
-| Spares | 2%, every flop within 150 um | lane 2.02%, 137.7 um; top 2.06% (2.10% when inserted; top-signoff-5 had 1.99%), 137.3 um | own checklist at 18f1b22 |
-| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of 372 to 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks at 18f1b22 |
-| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks at 18f1b22 on lane-signoff-7 and top-signoff-6 |
+| Clock skew, top port registers | within 0.5 ns of the mean | 0.320 ns at slow, none over at any corner (register skew 0.875 ns, mean latency 4.276 ns at slow) | top-signoff-7, d736b75 |
+| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 4.986 ns at slow and 2.296 ns at fast (met); skew 1.056 ns at slow, from the north FIFO macro's clock pins to a late engine flop (not met), 0.566 ns at fast; `reg_clk` met | own checks at d736b75 on lane-signoff-7 and top-signoff-7 |
+| Static IR drop | 2% at 1.25 x peak power | lane 0.086% (VDD) and 0.090% (VSS) at the workload (limit 0.6%); top 0.603% (VDD) and 0.575% (VSS) (limit 1.0%); combined 0.861% (VDD) and 0.831% (VSS) at 1.25 times the workload (limit 2%, own check) | lane-signoff-7, top-signoff-7, own checks at d736b75 |
+| Decap | at least 3% | lane 3.34% of logic cells, top 3.07% | own checklist at d736b75 |
+| Spares | 2%, every flop within 150 um | lane 2.02%, 137.7 um; top 2.05% (2.10% when inserted; top-signoff-5 had 1.99%), 137.3 um | own checklist at d736b75 |
+| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of 372 to 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks at d736b75 |
+| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks at d736b75 on lane-signoff-7 and top-signoff-7 |
 | DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | lane-signoff-7, 1b9dc51 |
-| DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks), LVS clean, 0 router markers, 0 antenna nets with the lane inputs' gate and wire areas (top-signoff-5 had passed without them); the kit's antenna deck counting a diode only below the layer checked finds one gate in lane 1 at a cumulative ratio of 280 and four at 200 to 220 (809 on top-signoff-5) | top-signoff-6, 18f1b22 |
-| Density fill | every layer | filled at both levels; the kit's density deck passes at both levels with the second fill pattern | lane-signoff-7, top-signoff-6 |
+| DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks), LVS clean, 0 router markers, 0 antenna nets with the lane inputs' gate and wire areas (top-signoff-5 had passed without them); the kit's antenna deck counting a diode only below the layer checked finds one gate in lane 1 at a cumulative ratio of 280 and four at 200 to 220 (809 on top-signoff-5), on top-signoff-6 and top-signoff-7 | top-signoff-7, d736b75 |
+| Density fill | every layer | filled at both levels; the kit's density deck passes at both levels with the second fill pattern | lane-signoff-7, top-signoff-7 |
 
 ## Using it
 
@@ -126,14 +127,8 @@ extra_rules = false`), to keep a run within about 20 minutes.
 
 ## Open items
 
-- Flat hold: -0.006 ns at slow and -0.004 ns at fast on three input flops
-  of lane 2 fed from the spine (own checks on top-signoff-6), about 34 ps
-  worse than the top's timing by the lane's views, which reads at least
-  +0.030 ns there; 23 input flops of lanes 0 and 2 have less than 30 ps of
-  flat hold slack at fast. Those two lanes are clocked 0.18 ns later than
-  lanes 1 and 3. On top-signoff-5 the flat hold slack was +0.005 ns.
 - Flat clock skew at slow: 1.056 ns against 0.7 ns (own checks on
-  top-signoff-6), from the north FIFO macro's clock pins at 3.93 ns to an
+  top-signoff-7), from the north FIFO macro's clock pins at 3.93 ns to an
   engine flop at 4.99 ns. Three parts add up. Inside each lane the span
   from the earliest macro clock pin to the latest register is 0.63 ns (the
   registers alone 0.587 ns at slow in lane-signoff-7, where the plan gives
@@ -157,6 +152,10 @@ extra_rules = false`), to keep a run within about 20 minutes.
   apart in the dense east half; the routed ECO absorbs the difference, but
   register skew stays at 0.587 ns at slow (run record "Lane clock
   balance").
+- Stage databases are kept as secondary files, so a stage inserted between
+  existing ones is not run by an incremental make until the later stage's
+  database is removed; a clean build runs every stage. The hand-off views in
+  `build/views` were not written again for top-signoff-7.
 - The top was rebuilt by make from synthesis against the signed-off lane's
   views (third rebuild); a make run of both levels from a clean checkout has
   not been run to its end here.
@@ -164,7 +163,7 @@ extra_rules = false`), to keep a run within about 20 minutes.
   input stage's step added, because the shared script counts in the lane's
   floorplan stamp; the two are to be made one when the lane is next rebuilt.
 - The top's static drop now peaks in the west margin, at the input stage
-  (0.603% on VDD against the top's 1.0% in top-signoff-6; 0.514% before the input stage
+  (0.603% on VDD against the top's 1.0% in top-signoff-7; 0.514% before the input stage
   moved there).
 - The router joins off-grid pins of the lanes, the FIFO macros and the ports
   with diagonal jogs; the lanes are not placed on the top's track grid.
