@@ -154,8 +154,7 @@ extra_rules = false`), to keep a run within about 20 minutes.
   balance").
 - Stage databases are kept as secondary files, so a stage inserted between
   existing ones is not run by an incremental make until the later stage's
-  database is removed; a clean build runs every stage. The hand-off views in
-  `build/views` were not written again for top-signoff-7.
+  database is removed; a clean build runs every stage.
 - The top was rebuilt by make from synthesis against the signed-off lane's
   views (third rebuild); a make run of both levels from a clean checkout has
   not been run to its end here.
