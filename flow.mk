@@ -1,5 +1,5 @@
 FLOW_BUILD := $(CURDIR)/build/flow
-FLOW_CORES ?= 4
+FLOW_CORES ?= 12
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 LANE_RTL ?= $(CURDIR)/rtl/common/ppp_sram_sp.sv \

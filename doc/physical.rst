@@ -399,7 +399,9 @@ Flow
 
 The make targets are ``synth-LEVEL``, ``floorplan-LEVEL`` and
 ``place-LEVEL`` for both levels, and ``abstract-ppp_lane``. Every stage runs
-in its own OpenROAD session with 4 threads, and its log and run time are kept
+in its own OpenROAD session with 12 threads (``FLOW_CORES``, pinned in
+``flow.mk``, since placement and routing repeat exactly only at a fixed thread
+count; CI sets its own), and its log and run time are kept
 under ``build/flow/LEVEL/logs``. Settings by stage are in
 ``flow/LEVEL/settings.tcl`` and the synthesis settings in
 ``flow/LEVEL/config.mk``.
@@ -500,7 +502,7 @@ Lane back end
 The lane is taken from the placed database through scan stitching, the clock
 tree, decap and spare cells, routing and fill to a GDS that holds the SRAM
 layouts. Each stage is one script in ``flow/scripts`` and one OpenROAD
-session with 4 threads, and saves a database:
+session with the pinned thread count, and saves a database:
 
 .. list-table::
    :header-rows: 1
