@@ -160,8 +160,33 @@ $(LANE_DIR)/5_4_eco_clock.odb: $(LANE_DIR)/5_2_route.odb $(ECO_SCRIPTS) $(CURDIR
 
 ECO_INPUT_ppp_lane := 5_4_eco_clock.odb
 
-$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_3_eco.odb
-	cp $(LANE_DIR)/5_3_eco.odb $@
+# second routed ECO of the lane
+# The first pass routes the nets it changed anew, and a clean-checkout build
+# of the lane at 12 threads was left with setup -0.03 ns on one endpoint and
+# slew misses at five macro pins after it (release-1). The second pass
+# repairs on the routed parasitics, with the same scripts, as the top's
+# does, and runs only when the first pass's log shows a setup, hold or limit
+# violation after routing (route_eco_clean.py; an unreadable log stops the
+# build). On that lane it met setup (+0.08 ns by the flow) and the fanout
+# limit, and left four of the five slew misses, whose routed wire into the
+# macro pins a buffer at the driver does not shorten (release-1-eco2).
+$(LANE_DIR)/5_5_eco2.odb: $(LANE_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(CURDIR)/flow/ppp_lane/eco_settings.tcl \
+	$(addprefix $(CURDIR)/flow/scripts/,route_eco_extract.tcl route_eco_setup.tcl route_eco_hold.tcl route_eco.tcl route_eco_clean.py)
+	python3 flow/scripts/route_eco_clean.py $(LANE_DIR)/logs/route_eco.log; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "second routed ECO pass not needed"; cp $(LANE_DIR)/5_3_eco.odb $@; \
+	  cp $(LANE_DIR)/logs/route_eco.log $(LANE_DIR)/logs/route_eco2.log; \
+	elif [ $$status -eq 1 ]; then \
+	  $(call stage,ppp_lane,route_eco_extract,PPP_ECO_INPUT=5_3_eco.odb,route_eco2_extract) && \
+	  $(call stage,ppp_lane,route_eco_setup,PPP_CORNER=slow PPP_ECO_INPUT=5_3_eco.odb,route_eco2_setup) && \
+	  $(call stage,ppp_lane,route_eco_hold,,route_eco2_hold) && \
+	  $(call stage,ppp_lane,route_eco,PPP_CORNER=slow PPP_ECO_OUTPUT=5_5_eco2.odb,route_eco2); \
+	else \
+	  exit 1; \
+	fi
+
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_5_eco2.odb
+	cp $(LANE_DIR)/5_5_eco2.odb $@
 
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_route.odb $(CURDIR)/flow/scripts/final.tcl
 	$(call stage,ppp_lane,final)

@@ -643,6 +643,26 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets, DRC and LVS clean
      - 598,734
      - d736b75
+   * - release-1 (lane)
+     - ppp_lane
+     - ``make signoff`` from an empty ``build/`` at 12 threads, lane flow from synthesis to views, 62 min
+     - -0.03 (flow)
+     - -0.03 (flow)
+     - +0.04 (slow, flow)
+     - not run
+     - 0 router markers, 0 antenna nets; 5 slew misses and 1 fanout miss left after the routed ECO
+     - not read
+     - 1cac0f7
+   * - release-1 (lane sign-off)
+     - ppp_lane
+     - whole ``signoff run`` on the lane of release-1: SIGNOFF FAIL, 25 passed; slack, electrical, clocks and record fail
+     - -0.033
+     - -0.033
+     - +0.039
+     - not run
+     - DRC and LVS clean
+     - 452,003
+     - 1cac0f7
 
 Records
 -------
@@ -691,3 +711,6 @@ Each record is a file of its own in this folder.
   growth, the antenna stage with the lane inputs' gate and wire areas, and
   the third routed ECO pass, and the delay cells at the lane inputs for
   flat hold (top-grt-12 to top-signoff-7).
+- Release run from a clean checkout: ``make signoff`` on an empty build
+  folder, the rebuilt lane's sign-off misses and the trial of a second
+  routed ECO pass on the lane (release-1).

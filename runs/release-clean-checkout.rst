@@ -1,0 +1,98 @@
+Release run from a clean checkout
+=================================
+
+``make signoff`` was started on an empty ``build/`` folder at commit 1cac0f7,
+with the thread count pinned at 12 (``FLOW_CORES``). It builds the lane from
+synthesis to its filled GDS and views, runs ``signoff run`` on it, builds the
+top from synthesis on that lane, runs ``signoff run`` on the top, the
+project's own checks and the hand-off views. This is the first run of both
+levels end to end from a clean checkout (release-1).
+
+Lane
+----
+
+The lane's flow took 62 minutes at 12 threads (stage times in
+``build/flow/ppp_lane/logs/*.time``): placement 217 s, global route 580 s,
+detailed route 1,056 s, the clock balance and its routing 578 s, the routed
+ECO 931 s.
+
+The lane came out different from lane-signoff-7. lane-signoff-7 was made
+from stage databases built incrementally over several sessions, and the
+thread count of each stage was not recorded with them; until commit 1cac0f7
+the default was 4 threads and other counts were set by hand. Placement and
+routing repeat exactly only at a fixed thread count, and the cause of the
+difference was not traced further here. The clean build at 12 threads
+has 1,475,500 um of wire against 1,528,740 um, which is why the ``record``
+check fails on it: the recorded figure is that of lane-signoff-7.
+
+``signoff run`` on the rebuilt lane: SIGNOFF FAIL, 25 passed; failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+   * - slack
+     - setup -0.033 ns at slow in ``func`` and ``bist``, one endpoint
+       (``u_trip2/u_multiplier_b/high[0]`` to ``u_trip2/lag_im[22]``);
+       hold +0.039 ns
+   * - electrical
+     - slew at five macro pins in every mode and corner, worst
+       ``u_hist/u_macro/A_BIST_ADDR[4]`` and ``u_acc_a/u_macro/A_BIST_ADDR[4]``
+       at 0.919 ns against 0.595 ns at slow
+   * - clocks
+     - clock slew 373 ps against 150 ps at typical on 2 of 2,205 clock pins
+       (``u_a_access/word[44]``), in every mode
+   * - record
+     - wire length 1.4755e6 um against the recorded 1.5287e6 um
+
+The flow's own log shows the same state before sign-off: the routed ECO's
+report after routing reads setup -0.03 ns and the five macro-pin slew misses
+and one fanout miss (``route_eco.log``). The routed ECO runs once on the
+lane. Its limit repair puts a buffer next to the driver of each net over a
+limit; on the macros' address and BIST address nets the wire beyond that
+buffer still gives the slew (1.15 ns before the ECO, 0.92 ns after it).
+
+Second routed ECO pass on the lane (trial)
+------------------------------------------
+
+The top already runs a second routed ECO pass when the first leaves a miss
+after routing. The same rule was tried on the rebuilt lane, in a separate
+checkout with a copy of its build folder, at 12 threads (release-1-eco2).
+The pass took 8 minutes (``route_eco2*.time``): its setup session found
+three endpoints under setup and the five slew and one fanout misses, put a
+buffer at the driver of each net over a limit, and repaired setup to
++0.09 ns on estimates; after routing the flow read setup +0.08 ns, hold
++0.05 ns at slow, and four slew misses at the macro pins.
+
+``signoff run`` on the lane after the second pass (the ``slack``,
+``electrical`` and ``clocks`` groups had reported when this was written; the
+rest of the run had not):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - passes, 63 of 63
+   * - electrical
+     - slew at four macro pins in every mode and corner, worst
+       ``u_acc_a/u_macro/A_ADDR[0]`` at 0.829 ns and
+       ``u_hist/u_macro/A_BIST_ADDR[4]`` at 0.764 ns against 0.595 ns at slow
+   * - clocks
+     - clock slew 375 ps against 150 ps at typical on the same two clock
+       pins (``u_a_access/word[44]``)
+
+The second pass went into the make chain (commit after 1cac0f7) for the
+setup and fanout misses it mends. The slew at the macro pins comes from the
+routed wire between the buffer at the driver and the macro pin, which a
+buffer at the driver does not shorten: the next step is a buffer next to
+the macro pin on each such net. The two clock pins over the typical limit
+(and not over the slow limit) were not traced here.
+
+Top
+---
+
+The top is built by the same run on the rebuilt lane. Its result is given
+below.

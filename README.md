@@ -29,7 +29,9 @@ antenna stage that gives the lane's inputs their gate and wire areas, which
 the lane's abstract leaves out, and a delay cell at each lane input whose
 hold by the lane's views is too thin for flat timing (run record "Top
 spares and lane pin antennas"). The project's own checks that are not met
-are listed under Open items. The figures of the top below are from
+are listed under Open items. A build of both levels by `make` from a clean
+checkout (release-1) does not yet give back the signed-off lane: its lane
+fails sign-off on four checks (Open items). The figures of the top below are from
 top-signoff-7 unless another run is named.
 
 RTL freeze: the RTL was frozen at commit a4a21ab. One change has been made
@@ -155,9 +157,18 @@ extra_rules = false`), to keep a run within about 20 minutes.
 - Stage databases are kept as secondary files, so a stage inserted between
   existing ones is not run by an incremental make until the later stage's
   database is removed; a clean build runs every stage.
-- The top was rebuilt by make from synthesis against the signed-off lane's
-  views (third rebuild); a make run of both levels from a clean checkout has
-  not been run to its end here.
+- `make` from a clean checkout does not give back the signed-off lane. The
+  release run at 1cac0f7, the first of both levels from an empty `build/`
+  with the thread count pinned at 12 (release-1, run record "Release run from
+  a clean checkout"), built a lane with 3.5% less wire than lane-signoff-7,
+  and `signoff run` on it fails: setup -0.033 ns on one endpoint, slew of
+  0.919 ns against 0.595 ns at five macro address pins, clock slew 373 ps
+  against 150 ps at typical on two clock pins, and the recorded wire length.
+  lane-signoff-7 was built stage by stage over several sessions at thread
+  counts that were not recorded. The figures above for the lane and the top
+  are those of the signed-off databases, not of this rebuild. The lane's
+  routed ECO runs once; a second pass, as the top has, was tried on the
+  rebuilt lane (release-1-eco2 in the same record).
 - The top's placement script repeats the shared placement steps with the
   input stage's step added, because the shared script counts in the lane's
   floorplan stamp; the two are to be made one when the lane is next rebuilt.
