@@ -800,8 +800,15 @@ passes nets whose routed parasitics break a slew or capacitance limit: each
 level (setting ``eco_limit_buffer``, the lane's in its ``eco_settings.tcl``,
 which only the ECO reads) then puts a ``sg13g2_buf_8`` next to the driver
 of every net that ``report_check_types`` still lists, clock nets and nets
-driven by a port excepted, and keeps setup repair off these buffers. The
-settings name nets to route again as well (``bist_addr[2]``,
+driven by a port excepted, and keeps setup repair off these buffers. A
+slew miss at a macro's input pin (an SRAM, or a lane at the top) gets a
+buffer of its own next to that pin instead, 6 um outside the macro's
+nearest edge, since a buffer at the driver leaves the routed wire into the
+pin as it was: in release-1 two ECO passes with buffers at the drivers left
+four macro address pins of the lane at up to 0.829 ns against 0.595 ns. The
+lane, like the top, runs a second ECO pass when the first leaves a setup,
+hold or limit miss after routing (run record "Release run from a clean
+checkout"). The settings name nets to route again as well (``bist_addr[2]``,
 left shorted to the Metal5 straps by the first detailed route of
 lane-route-7). The run record "Routed ECO and post-route timing" gives the
 figures.

@@ -663,6 +663,36 @@ completeness. Area is the standard-cell area of the level without macros.
      - DRC and LVS clean
      - 452,003
      - 1cac0f7
+   * - release-1-eco2 (lane)
+     - ppp_lane
+     - second routed ECO pass on the lane of release-1, in a separate checkout, 12 threads; whole ``signoff run``: SIGNOFF FAIL, 25 passed; electrical (4 macro-pin slews), clocks and record fail
+     - +0.08 (flow)
+     - 0.00 (flow)
+     - +0.05 (slow, flow)
+     - not run
+     - DRC and LVS clean
+     - not read
+     - 0d48b1d
+   * - release-1-eco3 (lane)
+     - ppp_lane
+     - both routed ECO passes again, with a buffer next to each macro pin over the slew limit; whole ``signoff run``: SIGNOFF FAIL, 26 passed; clocks (2 pins at typical) and record fail
+     - +0.06 (flow)
+     - 0.00 (flow)
+     - +0.05 (slow, flow)
+     - not run
+     - DRC and LVS clean
+     - not read
+     - see run record
+   * - release-1 (top sign-off)
+     - jinjar_ppp
+     - whole ``signoff run`` on the top of release-1, built on the lane of release-1: SIGNOFF FAIL, 29 passed; levels (the lane's report) and record fail
+     - +0.093
+     - 0.000
+     - +0.035
+     - not run
+     - DRC and LVS clean
+     - 599,190
+     - 1cac0f7
 
 Records
 -------

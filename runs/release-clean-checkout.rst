@@ -65,9 +65,10 @@ buffer at the driver of each net over a limit, and repaired setup to
 +0.09 ns on estimates; after routing the flow read setup +0.08 ns, hold
 +0.05 ns at slow, and four slew misses at the macro pins.
 
-``signoff run`` on the lane after the second pass (the ``slack``,
-``electrical`` and ``clocks`` groups had reported when this was written; the
-rest of the run had not):
+``signoff run`` on the lane after the second pass: SIGNOFF FAIL, 25 passed
+(DRC and LVS clean); ``electrical``, ``clocks`` and ``record`` fail (wire
+length 1.4757e6 um against the recorded 1.5287e6 um); the ``lock`` check was
+not applicable in that separate checkout:
 
 .. list-table::
    :header-rows: 1
@@ -84,15 +85,57 @@ rest of the run had not):
      - clock slew 375 ps against 150 ps at typical on the same two clock
        pins (``u_a_access/word[44]``)
 
-The second pass went into the make chain (commit after 1cac0f7) for the
+The second pass went into the make chain (commit 0d48b1d) for the
 setup and fanout misses it mends. The slew at the macro pins comes from the
 routed wire between the buffer at the driver and the macro pin, which a
 buffer at the driver does not shorten: the next step is a buffer next to
 the macro pin on each such net. The two clock pins over the typical limit
 (and not over the slow limit) were not traced here.
 
+Macro pins with a buffer of their own (trial)
+---------------------------------------------
+
+The routed ECO's limit repair was then changed so that a slew miss at a
+macro's input pin gets a buffer next to that pin, 6 um outside the macro's
+nearest edge, in place of one at the driver, and the lane was run again from
+the first routed ECO pass in the separate checkout, at 12 threads
+(release-1-eco3). The first pass buffered 17 nets at their drivers and 12
+macro pins; after routing the flow read setup -0.02 ns and one fanout miss
+(9 loads on a limit buffer). The second pass ran and left setup +0.06 ns,
+hold +0.05 ns and no limit miss after routing.
+
+``signoff run`` on that lane: SIGNOFF FAIL, 26 passed (``slack``,
+``electrical``, DRC and LVS pass). Two checks fail:
+
+- ``clocks``: clock slew 373 ps against 150 ps at typical on the same two
+  clock pins (``u_a_access/word[44]``), in every mode; not traced here.
+- ``record``: wire length 1.4765e6 um against 1.5287e6 um, the figure
+  recorded from lane-signoff-7.
+
+The change went into the ECO script (commit after 0d48b1d). It also acts at
+the top, where the lanes and the FIFO macros are macros.
+
 Top
 ---
 
-The top is built by the same run on the rebuilt lane. Its result is given
-below.
+The same run built the top from synthesis on the rebuilt lane of release-1
+(the lane before either trial), in 2 hours at 12 threads: placement 343 s,
+detailed route 2,173 s, first and second routed ECO passes 1,046 s and 811 s
+of routing, the antenna stage 390 s (2 lane pin nets over the ratio before
+it, none after one round), no third pass needed (setup +0.08 ns, hold
++0.19 ns after routing by the flow), the flat-hold stage, fill and GDS.
+
+The run's ``make signoff`` recipe was ended at about 16:30 by a process
+match meant for the first trial's sign-off, which matched the recipe's
+command line; its inner ``make final-jinjar_ppp`` ran on to the filled GDS.
+``signoff run`` on the top was then started by hand, on the same files.
+
+``signoff run`` on the top of release-1: SIGNOFF FAIL, 29 passed. Setup
++0.093 ns at slow, hold +0.035 ns, 216.1 mW, cell area 599,190 um2, DRC,
+LVS, antennas, clocks, electrical and IR pass. Two checks fail:
+
+- ``levels``: the lane's own report (the lane of release-1) says FAIL.
+- ``record``: setup slack +0.093 ns against the +0.370 ns recorded from
+  top-signoff-7 (within 0.167 ns).
+
+The project's own checks and the hand-off views were not run on release-1.

@@ -124,12 +124,18 @@ proc changed_nets {} {
 # nets and nets driven by a port are left alone. The new buffers are
 # returned; insert_buffer names them inside the net's module, with a number
 # appended.
+# distance of a macro pin's own buffer from the macro's edge, in DBU
+if {![info exists ::eco_block_pin_offset]} {
+  set ::eco_block_pin_offset 6000
+}
+
 proc buffer_violators {buffer_cell report} {
   set block [ord::get_db_block]
   report_check_types -max_slew -max_capacitance -violators > $report
   set stream [open $report]
   set section ""
   set nets {}
+  set block_pins {}
   while {[gets $stream line] >= 0} {
     if {[regexp {^max (slew|capacitance)} $line -> section]} continue
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
@@ -142,11 +148,38 @@ proc buffer_violators {buffer_cell report} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "buffer_violators: no net on $name (from $report)"
     }
+    # A slew miss at a macro's input pin comes from the routed wire into
+    # it, which a buffer at the driver does not shorten (four such misses
+    # were left after two routed ECO passes on the lane of release-1): that
+    # pin gets a buffer of its own next to it, outside the macro.
+    set inst [$iterm getInst]
+    if {$section eq "slew" && [[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+      dict set block_pins $name $iterm
+      continue
+    }
     dict set nets [[$iterm getNet] getName] [$iterm getNet]
   }
   close $stream
   set count 0
   set buffers {}
+  dict for {name iterm} $block_pins {
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK" || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    set pin_box [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set edges [list \
+      [list [expr {$x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $::eco_block_pin_offset}] $y] \
+      [list [expr {[$macro_box xMax] - $x}] [expr {[$macro_box xMax] + $::eco_block_pin_offset}] $y] \
+      [list [expr {$y - [$macro_box yMin]}] $x [expr {[$macro_box yMin] - $::eco_block_pin_offset}]] \
+      [list [expr {[$macro_box yMax] - $y}] $x [expr {[$macro_box yMax] + $::eco_block_pin_offset}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+    lappend buffers [insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $name] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_limit_$count -net_name eco_limit_net_$count]
+    incr count
+  }
   dict for {name net} $nets {
     if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} continue
     set driver ""
@@ -169,6 +202,6 @@ proc buffer_violators {buffer_cell report} {
       -buffer_name eco_limit_$count -net_name eco_limit_net_$count]
     incr count
   }
-  puts "buffer_violators: [dict size $nets] nets over a limit, $count buffered"
+  puts "buffer_violators: [dict size $nets] nets over a limit, [dict size $block_pins] macro pins over the slew limit, $count buffered"
   return $buffers
 }
