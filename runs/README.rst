@@ -682,7 +682,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - not run
      - DRC and LVS clean
      - not read
-     - see run record
+     - 9558448
    * - release-1 (top sign-off)
      - jinjar_ppp
      - whole ``signoff run`` on the top of release-1, built on the lane of release-1: SIGNOFF FAIL, 29 passed; levels (the lane's report) and record fail

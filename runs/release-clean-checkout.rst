@@ -112,7 +112,7 @@ hold +0.05 ns and no limit miss after routing.
 - ``record``: wire length 1.4765e6 um against 1.5287e6 um, the figure
   recorded from lane-signoff-7.
 
-The change went into the ECO script (commit after 0d48b1d). It also acts at
+The change went into the ECO script (commit 9558448). It also acts at
 the top, where the lanes and the FIFO macros are macros.
 
 Top

@@ -165,10 +165,16 @@ extra_rules = false`), to keep a run within about 20 minutes.
   0.919 ns against 0.595 ns at five macro address pins, clock slew 373 ps
   against 150 ps at typical on two clock pins, and the recorded wire length.
   lane-signoff-7 was built stage by stage over several sessions at thread
-  counts that were not recorded. The figures above for the lane and the top
-  are those of the signed-off databases, not of this rebuild. The lane's
-  routed ECO runs once; a second pass, as the top has, was tried on the
-  rebuilt lane (release-1-eco2 in the same record).
+  counts that were not recorded. A second routed ECO pass on the lane
+  (0d48b1d) and a buffer next to each macro pin over the slew limit
+  (9558448), tried on that lane in a separate checkout (release-1-eco3),
+  leave two sign-off misses: the two clock pins over the typical slew limit,
+  not yet traced, and the recorded wire length. The top of release-1, built
+  on the lane before those changes, passes every check but `levels` (the
+  lane's report) and `record` (setup +0.093 ns against +0.370 ns). The
+  figures above for the lane and the top are those of the signed-off
+  databases, not of this rebuild; make from a clean checkout now builds the
+  lane with both changes, which no run has yet taken through the top.
 - The top's placement script repeats the shared placement steps with the
   input stage's step added, because the shared script counts in the lane's
   floorplan stamp; the two are to be made one when the lane is next rebuilt.
