@@ -108,7 +108,14 @@ hold +0.05 ns and no limit miss after routing.
 ``electrical``, DRC and LVS pass). Two checks fail:
 
 - ``clocks``: clock slew 373 ps against 150 ps at typical on the same two
-  clock pins (``u_a_access/word[44]``), in every mode; not traced here.
+  clock pins (``u_a_access/word[44]``), in every mode. In the routed
+  database of this trial that flop's clock pin hangs on a trunk net of the
+  tree, ``clknet_6_13_0_clk``, whose ``sg13g2_buf_16`` at (655.7, 608.6) um
+  drives four leaf buffers 420 to 510 um north and the flop at
+  (565.0, 1024.4) um, so the flop sees the trunk's slew. The second pin
+  over the limit was not looked up. A register on a net that also drives
+  tree buffers wants a leaf buffer of its own after the tree is built; that
+  changes the lane from its clock tree stage and was not run here.
 - ``record``: wire length 1.4765e6 um against 1.5287e6 um, the figure
   recorded from lane-signoff-7.
 

@@ -168,8 +168,11 @@ extra_rules = false`), to keep a run within about 20 minutes.
   counts that were not recorded. A second routed ECO pass on the lane
   (0d48b1d) and a buffer next to each macro pin over the slew limit
   (9558448), tried on that lane in a separate checkout (release-1-eco3),
-  leave two sign-off misses: the two clock pins over the typical slew limit,
-  not yet traced, and the recorded wire length. The top of release-1, built
+  leave two sign-off misses: the two clock pins over the typical slew limit
+  and the recorded wire length. One of the two clock pins is a flop hung on
+  a trunk net of the tree that drives four leaf buffers over 400 um away, so
+  it sees the trunk's slew; a leaf buffer of its own after the tree is the
+  fix, not yet run. The top of release-1, built
   on the lane before those changes, passes every check but `levels` (the
   lane's report) and `record` (setup +0.093 ns against +0.370 ns). The
   figures above for the lane and the top are those of the signed-off
