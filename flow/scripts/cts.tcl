@@ -22,6 +22,59 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers
+
+# registers on trunk nets
+# The tree builder can leave a register on a net that also drives tree
+# buffers. Such a net spans hundreds of microns, so the register sees a slow
+# clock edge and arrives a buffer stage early. Each such register gets a leaf
+# buffer of its own beside it.
+# The tree builder's dummy loads (clkload*) drive nothing and are part of
+# the balance, so they stay.
+proc drives_net {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+set leaf_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set tree_loads 0
+  set register_pins {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set sink [$pin getInst]
+    if {[string match clkbuf* [$sink getName]]} {
+      incr tree_loads
+    } elseif {[drives_net $sink]} {
+      lappend register_pins $pin
+    }
+  }
+  if {$tree_loads == 0} continue
+  foreach pin $register_pins {
+    set register [$pin getInst]
+    lassign [$register getLocation] x y
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_register_$moved]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clknet_register_$moved]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $pin disconnect
+    $pin connect $leaf
+    puts [format "register on trunk net %s: %s at (%.1f, %.1f) um gets %s" \
+      [$net getName] [$register getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$buffer getName]]
+    incr moved
+  }
+}
+puts "registers on trunk nets: $moved given a leaf buffer"
 detailed_placement
 estimate_parasitics -placement
 
