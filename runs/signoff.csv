@@ -14,15 +14,15 @@ jinjar_ppp,synth_cells,24895
 jinjar_ppp,timed_endpoints,34731
 jinjar_ppp,wire_length_um,2.75771e+06
 ppp_lane,bench_dump_cycles,6255
-ppp_lane,cell_area_um2,453322
-ppp_lane,core_area_um2,1.98444e+06
-ppp_lane,die_area_um2,2.00856e+06
+ppp_lane,cell_area_um2,453054
+ppp_lane,core_area_um2,1.98635e+06
+ppp_lane,die_area_um2,2.01048e+06
 ppp_lane,excepted_endpoints,0
 ppp_lane,exceptions,4
-ppp_lane,hold_slack_ns,0.017428
+ppp_lane,hold_slack_ns,0.049931
 ppp_lane,period_ns,8.333
-ppp_lane,power_mw,45.9297
-ppp_lane,setup_slack_ns,0.039288
+ppp_lane,power_mw,45.4145
+ppp_lane,setup_slack_ns,0.202994
 ppp_lane,synth_cells,28094
 ppp_lane,timed_endpoints,16393
-ppp_lane,wire_length_um,1.52874e+06
+ppp_lane,wire_length_um,1.47712e+06
