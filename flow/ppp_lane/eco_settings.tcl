@@ -17,9 +17,14 @@ set eco_limit_cap_scale 1.03
 # two passes. With sg13g2_buf_8, the legaliser
 # spread a chain's buffers up to 100 um apart in the dense east half, and
 # the routed chain came out 0.4 ns slower than estimated (lane-signoff-5);
-# the narrower sg13g2_buf_2 finds places closer together.
+# the narrower sg13g2_buf_2 finds places closer together. With the channel
+# trees (cts.tcl) the routed registers came within 0.14 ns at slow before
+# any chain, and chains for a tolerance of 0.06 or 0.10 ns widened that to
+# 0.20 or 0.16 ns, their estimated delays being off by as much as they were
+# to correct (run record "Lane channel trees"); the balance now acts only on
+# a branch early by more than 0.15 ns.
 set clock_balance_buffer sg13g2_buf_2
-set clock_balance_tolerance 0.06
+set clock_balance_tolerance 0.15
 set clock_balance_passes 2
 set clock_balance_max_chain 16
 

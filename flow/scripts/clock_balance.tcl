@@ -185,3 +185,67 @@ proc balance_clock_tree {clock_port buffer_cell tolerance lead corner max_chain}
   puts "clock balance: $added_buffers buffers in $chains chains"
   return $added_buffers
 }
+
+# Late macro clock pins
+# The macro clock buffers are hooked to the tree on placement estimates. A
+# routed tap wire can leave a macro pin later than planned (u_acc_b 0.3 ns
+# late in a trial with channel trees), and the balance, which only adds
+# delay, would then delay every register to that pin's arrival plus the
+# lead. Each macro buffer whose pin's lead falls short of the planned lead
+# by more than the tolerance takes its input instead from the tree net
+# within reach, with a free fanout slot, whose arrival brings the pin
+# closest to the registers' mean less the lead.
+proc balance_macro_taps {corner lead tolerance reach max_fanout} {
+  set block [ord::get_db_block]
+  set registers {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set name [get_full_name $pin]
+    if {[string match */A_CLK $name] || [string match */A_BIST_CLK $name]} continue
+    lappend registers [expr {[dict get $corners $corner] * 1e9}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+  set moved 0
+  foreach buffer [$block getInsts] {
+    if {![string match clock_macro_buffer_* [$buffer getName]]} continue
+    set macro_pin ""
+    foreach pin [[balance_output_net $buffer] getITerms] {
+      if {[[$pin getMTerm] getName] eq "A_CLK"} {
+        set macro_pin [[$pin getInst] getName]/A_CLK
+      }
+    }
+    if {$macro_pin eq ""} continue
+    set arrival [balance_pin_arrival $macro_pin $corner]
+    if {$mean - $arrival >= $lead - $tolerance} continue
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    set delay [expr {$arrival - [balance_pin_arrival [$buffer getName]/A $corner]}]
+    set wanted [expr {$mean - $lead - $delay}]
+    lassign [$buffer getLocation] x y
+    set best ""
+    set best_cost 1e9
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf* [$inst getName]] && ![string match clock_channel_buffer* [$inst getName]]} continue
+      set net [balance_output_net $inst]
+      if {$net eq "" || $net eq $old} continue
+      if {[llength [$net getITerms]] - 1 >= $max_fanout} continue
+      lassign [$inst getLocation] net_x net_y
+      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / 1000.0}]
+      if {$distance > $reach} continue
+      set cost [expr {abs([balance_pin_arrival [$inst getName]/X $corner] - $wanted) + $distance / 1000.0}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock balance: %s at %.3f ns, lead %.3f ns, no tree net within %d um" $macro_pin $arrival [expr {$mean - $arrival}] $reach]
+      continue
+    }
+    $input disconnect
+    $input connect $best
+    incr moved
+    puts [format "clock balance: %s at %.3f ns, lead %.3f ns, buffer from %s to %s" \
+      $macro_pin $arrival [expr {$mean - $arrival}] [$old getName] [$best getName]]
+  }
+  return $moved
+}

@@ -15,6 +15,10 @@ read_routed eco
 eco_report "before the clock balance at $corners"
 set corner [lindex $corners 0]
 balance_report "before" $corner $macro_clock_lead
+if {[balance_macro_taps $corner $macro_clock_lead $clock_balance_tolerance $macro_tap_reach 8] > 0} {
+  read_routed_except eco [changed_nets]
+  balance_report "after the macro taps" $corner $macro_clock_lead
+}
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
   set added [balance_clock_tree clk $clock_balance_buffer $clock_balance_tolerance \
     $macro_clock_lead $corner $clock_balance_max_chain]
