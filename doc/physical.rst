@@ -595,14 +595,30 @@ The register tree is built by the OpenROAD tree builder from ``clk`` with
 Liberty fanout limit binds the tree too) within 60 um, and a buffer at least
 every 100 um on the trunk. The macro clock pins (``A_CLK`` and
 ``A_BIST_CLK``) are taken off the net before the tree is built, because the
-builder would balance them with the registers. After the tree, each macro
+builder would balance them with the registers.
+
+Before the tree is built, the bands of the macro column are found by query:
+each gap of at least 40 um between two macros, and the band beyond the end
+macro. The registers in a band, up to 20 um east of the column, get a net
+of their own, driven by a ``sg13g2_buf_16`` at the band's east mouth, and
+the tree builder grows a subtree inside each band and balances it with the
+rest. With a single tree over the lane, the builder moved the branch points
+that fell on the column into the middle channel, and fed the north and
+south channels from there round the macros, up to 734 um of wire from a
+branch buffer; the routed tree clocked those channels up to 1.0 ns after
+the logic region (run record "Lane channel trees"). After the tree, a
+register left on a net that also drives tree buffers gets a leaf buffer of
+its own beside it, since such a net spans hundreds of microns and its slew
+broke the typical clock slew limit at a flop in release-1. After the tree, each macro
 gets its own ``sg13g2_buf_8`` beside its clock pins, driven from the tree net
 within 600 um whose arrival brings the pin closest to 0.4 ns ahead of the
 mean register arrival. The arrival is measured and the tap corrected up to
 four times. The SDC is then read again with ``::clock_tree_built`` set to 1,
 and the design is repaired for setup and hold with both corners loaded.
 
-The figures below are from ``4_cts.odb`` with estimated wires, after repair.
+The figures below are from ``4_cts.odb`` with estimated wires, after repair,
+of the single tree that the lane had before the channel trees; the channel
+trees' figures are in the run record "Lane channel trees".
 
 .. list-table::
    :header-rows: 1
@@ -828,8 +844,13 @@ routed ECO therefore balances the lane's tree on extracted parasitics
 - The arrival of every register clock pin is read at slow, and each macro
   clock pin counts with the planned 0.4 ns lead added. The latest of them is
   the target.
+- A macro buffer whose pin leads the registers' mean by less than the
+  planned lead less the tolerance first takes its input from the tree net
+  within 600 um, with a free fanout slot, whose arrival brings the pin
+  closest to the planned lead; the balance would otherwise delay every
+  register towards that pin.
 - From the root down, each tree buffer whose latest sink is early by more
-  than 0.06 ns gets a chain of ``sg13g2_buf_8`` at its input, grown one
+  than the tolerance (0.15 ns) gets a chain of ``sg13g2_buf_2`` at its input, grown one
   buffer at a time until the chain's own delay, from its head's input to the
   branch input, reaches the deficit less half a buffer. Branches below a
   chain count with its delay.
