@@ -88,6 +88,8 @@ set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set macro_clock_lead 0.4
 set macro_clock_buffer sg13g2_buf_8
+# buffer at each lane clock pin
+set lane_clock_buffer sg13g2_buf_16
 set macro_buffer_delay 0.25
 set macro_tap_reach 600
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}

@@ -19,6 +19,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# lane clock pins
+# The lanes' clock pins are taken off the tree as well. Given the lanes as
+# sinks with the insertion of their timing view, the tree builder clocked
+# the top's registers 0.38 ns ahead of the lanes' registers and the lanes'
+# pins 0.21 ns apart (release-2, on placement estimates). Each lane gets a
+# buffer of its own beside its clock pin instead, hooked after the tree to
+# the tree net that brings the lane's registers, the pin's arrival plus the
+# view's insertion, to the mean of the top's registers.
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set lane_clock_pins {}
+foreach lane $lanes {
+  set pin [[$block findInst $lane] findITerm clk]
+  dict set lane_clock_pins $lane $pin
+  $pin disconnect
+}
+
 # input stage clock pins
 # The input stage in the west margin is taken off the tree and gets a branch
 # of its own afterwards. With its flops among the tree's sinks, the tree
@@ -41,10 +57,7 @@ if {[llength $input_flops] == 0} {
   error "input stage: no flop matches $input_region_cells"
 }
 
-# lane insertion
-# The tree builder takes the lanes' clock pins as macro sinks with the
-# insertion of their timing view, so the lanes' registers are balanced with
-# the top's.
+# lane insertion, from the lanes' timing view
 foreach corner $corners {
   puts [format "lane insertion from the view: %.3f ns at %s" [lane_insertion $corner] $corner]
 }
@@ -80,18 +93,12 @@ proc pin_arrival {pin corner} {
   expr {[dict get $arrivals clk $corner] * 1e9}
 }
 
-foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-  set arrival [pin_arrival $lane/clk slow]
-  puts [format "lane clock: %s pin at %.3f ns, registers at %.3f ns with the view's insertion" \
-    $lane $arrival [expr {$arrival + [lane_insertion slow]}]]
-}
-
 # balance
-# The tree builder leaves the gated engine branch about 0.5 ns early and
-# the flops in the east margin, reached through a channel, up to 0.7 ns late.
-# Both are brought to the lanes' mean flat arrival, the gated branch by a
-# chain of buffers behind its clock gate, and a late leaf buffer by taking
-# its input from an earlier buffer on its own branch.
+# The tree builder leaves the gated engine branch early and the flops in
+# the east margin, reached through a channel, up to 0.7 ns late. Both are
+# brought to the mean arrival of the registers outside the gated branch,
+# the gated branch by a chain of buffers behind its clock gate, and a late
+# leaf buffer by taking its input from an earlier buffer on its own branch.
 proc leaf_arrivals {} {
   sta::worst_slack_cmd max
   set leaves {}
@@ -109,11 +116,6 @@ proc mean {values} {
   expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
 }
 
-set lane_target 0.0
-foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-  set lane_target [expr {$lane_target + ([pin_arrival $lane/clk slow] + [lane_insertion slow]) / 4.0}]
-}
-puts [format "balance: lanes' mean flat arrival %.3f ns at slow" $lane_target]
 
 # Registers below a gate are found by walking its subtree.
 proc subtree_nets {net} {
@@ -134,6 +136,21 @@ proc subtree_nets {net} {
 
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
 set leaves [leaf_arrivals]
+set gated_leaf_nets {}
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ni $clock_gate_masters} continue
+  foreach net [subtree_nets [[$gate findITerm GCLK] getNet]] {
+    dict set gated_leaf_nets $net 1
+  }
+}
+set ungated {}
+dict for {net arrivals} $leaves {
+  if {![dict exists $gated_leaf_nets $net]} {
+    lappend ungated {*}$arrivals
+  }
+}
+set balance_target [mean $ungated]
+puts [format "balance: %d registers outside the gated branches at %.3f ns at slow" [llength $ungated] $balance_target]
 foreach gate [$block getInsts] {
   if {[[$gate getMaster] getName] ni $clock_gate_masters} continue
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -143,7 +160,7 @@ foreach gate [$block getInsts] {
       lappend arrivals {*}[dict get $leaves $net]
     }
   }
-  set deficit [expr {$lane_target - [mean $arrivals]}]
+  set deficit [expr {$balance_target - [mean $arrivals]}]
   set count [expr {int(round($deficit / $clock_delay_step))}]
   puts [format "balance: %s, %d flops at %.3f ns, %d delay buffers" [$gate getName] [llength $arrivals] [mean $arrivals] $count]
   if {$count <= 0} continue
@@ -183,7 +200,7 @@ proc driver_buffer {net} {
 set leaves [leaf_arrivals]
 set moved 0
 dict for {net arrivals} $leaves {
-  set late [expr {[mean $arrivals] - $lane_target}]
+  set late [expr {[mean $arrivals] - $balance_target}]
   if {$late < $clock_late_limit} continue
   set leaf [driver_buffer $net]
   if {$leaf eq ""} continue
@@ -337,6 +354,62 @@ dict for {key entry} $macro_buffers {
   set arrival [pin_arrival [macro_pin_name $pin] slow]
   puts [format "macro clock: %s at %.3f ns, lead %.3f ns" [macro_pin_name $pin] $arrival [expr {$register_arrival - $arrival}]]
 }
+
+# lane clock buffers
+# Each lane's buffer stands 6 um out from its clock pin, on the pin's edge,
+# and is hooked like the FIFO buffers, to the registers' mean less the
+# view's insertion.
+set lane_master [[ord::get_db] findMaster $lane_clock_buffer]
+set balance_target_pin [expr {$register_arrival - [lane_insertion slow]}]
+set lane_buffers {}
+dict for {lane pin} $lane_clock_pins {
+  set box [$pin getBBox]
+  set lane_box [[$pin getInst] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$lane_master getHeight] / 2}]
+  if {[$box xMin] - [$lane_box xMin] < [$lane_box xMax] - [$box xMax]} {
+    set x [expr {[$lane_box xMin] - 6000 - [$lane_master getWidth]}]
+  } else {
+    set x [expr {[$lane_box xMax] + 6000}]
+  }
+  set name clock_lane_buffer_$lane
+  set buffer [odb::dbInst_create $block $lane_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  dict set lane_buffers $lane [list $buffer $x $y]
+}
+detailed_placement
+dict for {lane entry} $lane_buffers {
+  lassign $entry buffer x y
+  set driver_arrival [hook_macro_buffer $buffer $x $y [expr {$balance_target_pin - $macro_buffer_delay}]]
+  dict set lane_buffers $lane [list $buffer $x $y $driver_arrival]
+}
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+  set worst 0.0
+  dict for {lane entry} $lane_buffers {
+    lassign $entry buffer x y driver_arrival
+    set arrival [pin_arrival $lane/clk slow]
+    set error [expr {$arrival - $balance_target_pin}]
+    set worst [expr {max($worst, abs($error))}]
+    puts [format "lane round %d: %s/clk at %.3f ns, tap at %.3f ns" $round $lane $arrival $driver_arrival]
+    if {abs($error) > 0.05} {
+      set driver_arrival [hook_macro_buffer $buffer $x $y [expr {$driver_arrival - $error}]]
+      dict set lane_buffers $lane [list $buffer $x $y $driver_arrival]
+    }
+  }
+  if {$worst <= 0.05} break
+  estimate_parasitics -placement
+}
+foreach lane $lanes {
+  set arrival [pin_arrival $lane/clk slow]
+  puts [format "lane clock: %s pin at %.3f ns, registers at %.3f ns with the view's insertion, against %.3f ns" \
+    $lane $arrival [expr {$arrival + [lane_insertion slow]}] $register_arrival]
+}
+
 # input stage branch
 # The input stage's flops get a tree of their own in the west margin: leaf
 # buffers for runs of at most eight flops in y order, buffers above them in
