@@ -1010,17 +1010,24 @@ names of the netlist (no escapes), and the lane chains with their ports.
 Clock tree
 ~~~~~~~~~~
 
-The tree builder takes the lanes' clock pins as macro sinks with the
-insertion of their view, and the top's registers as the register tree. The
-FIFO macro clock pins are taken off the tree first and hung afterwards on a
-buffer of their own for each port, tapped from the tree net that gives them
-the 0.4 ns lead on the registers' mean arrival. The tree builder balances the
-gated branch of the moment engine coarsely, and leaves it about 0.5 ns early.
-The stage therefore puts a chain of ``sg13g2_buf_16`` behind the clock gate,
-one for each 0.13 ns that the gated flops lie below the lanes' mean flat
-arrival. A leaf buffer whose flops are more than 0.2 ns late takes its input
-from an earlier buffer of its own branch within 500 um, and buffers left
-without load are removed.
+The tree builder builds the top's register tree alone. The lanes' clock
+pins and the FIFO macro clock pins are taken off the tree first. Each FIFO
+port is hung afterwards on a buffer of its own, tapped from the tree net that
+gives it the 0.4 ns lead on the registers' mean arrival. Each lane gets a
+``sg13g2_buf_16`` 6 um out from its clock pin, tapped from the tree net
+within 600 um that brings the lane's registers, the pin's arrival plus the
+insertion of the lane's timing view, to the registers' mean; the arrival is
+measured and the tap corrected up to four times, as for the FIFO buffers.
+Until commit 0ece8f5 the tree builder took the lanes' pins as macro sinks
+with the insertion of their view; at release-2's tree stage that clocked the
+top's registers at a mean of 4.09 ns and the lanes' registers at 4.37 to
+4.58 ns, with lanes 1 and 3 0.21 ns ahead of lanes 0 and 2. The tree builder
+balances the gated branch of the moment engine coarsely. The stage therefore
+puts a chain of ``sg13g2_buf_16`` behind the clock gate, one for each
+0.13 ns that the gated flops lie below the mean of the registers outside
+it. A leaf buffer whose flops are more than 0.2 ns late on that mean takes
+its input from an earlier buffer of its own branch within 500 um, and
+buffers left without load are removed.
 
 The input stage's 288 flops in the west margin are also taken off the tree
 before it is built. Left on it, they made the tree builder centre the register
@@ -1041,7 +1048,8 @@ After the tree the SDC is read again with ``::clock_tree_built`` set to 1, so
 that the port delays follow the registers' mean arrival, and setup and hold
 are repaired at both corners.
 
-The tree on the current floorplan clocks the lane pins at 1.49 to 1.77 ns and
+The next paragraph is of an earlier tree, with the lanes as the tree
+builder's sinks. The tree on that floorplan clocks the lane pins at 1.49 to 1.77 ns and
 the top's registers at a mean of 3.78 ns, all at the slow corner. With the
 view's insertion the lanes' registers lie at 3.60 to 3.88 ns, and the FIFO
 macro clock pins lead the registers by 0.40 to 0.43 ns. The latest top
