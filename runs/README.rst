@@ -693,6 +693,36 @@ completeness. Area is the standard-cell area of the level without macros.
      - DRC and LVS clean
      - 599,190
      - 1cac0f7
+   * - release-2 (lane sign-off)
+     - ppp_lane
+     - ``make signoff`` from an empty ``build/`` at 12 threads; whole ``signoff run`` on the lane, then again with ``--record``: SIGNOFF PASS, 28 passed
+     - +0.203
+     - 0.000
+     - +0.050
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 453,054
+     - 2a27ed5
+   * - release-2 (top sign-off)
+     - jinjar_ppp
+     - whole ``signoff run`` on the top of release-2, built on the lane of release-2: SIGNOFF FAIL, 30 passed; record fails (setup against +0.370 ns); own checks: flat skew 1.177 ns and lane spares 1.970% fail
+     - +0.195
+     - 0.000
+     - +0.032
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 599,579
+     - 2a27ed5
+   * - lane-channel-1
+     - ppp_lane
+     - channel trees and routed macro taps, from release-2's placement in a separate checkout at 3 threads, through the first routed ECO pass; routed register spread at slow 0.135 ns before the ECO
+     - +0.21 (flow)
+     - 0.00 (flow)
+     - +0.15 (slow, flow)
+     - not run
+     - not run
+     - not read
+     - 0b4bcd1
 
 Records
 -------
@@ -744,3 +774,8 @@ Each record is a file of its own in this folder.
 - Release run from a clean checkout: ``make signoff`` on an empty build
   folder, the rebuilt lane's sign-off misses and the trial of a second
   routed ECO pass on the lane (release-1).
+- Lane channel trees: registers on trunk nets, the subtrees in the bands of
+  the macro column, the routed macro taps and the balance tolerance
+  (release-2 and lane-channel-1).
+- Release run from a clean checkout, section Second release run: release-2
+  at both levels with sign-off and the project's checks.

@@ -95,7 +95,7 @@ placement):
      - 1.761 to 1.853 ns
      - 1.826 ns
 
-Trial through routing, in a separate checkout from release-2's placement,
+Trial through routing (lane-channel-1), in a separate checkout from release-2's placement,
 with the clock tree and routing at 3 threads (so not the lane that ``make``
 builds at 12 threads): the routed tree, before any balance, put the
 registers at 1.568 to 1.708 ns (mean 1.669 ns). Three macro clock pins led

@@ -146,3 +146,52 @@ LVS, antennas, clocks, electrical and IR pass. Two checks fail:
   top-signoff-7 (within 0.167 ns).
 
 The project's own checks and the hand-off views were not run on release-1.
+
+Second release run (release-2)
+------------------------------
+
+``make signoff`` on an empty ``build/`` at commit 2a27ed5, which adds the
+clock tree script's leaf buffer for a register left on a trunk net (run
+record "Lane channel trees") to 9558448. A first start at the commit
+before, which also gave the tree builder's dummy loads a leaf buffer, was
+stopped during the lane's detailed routing and the lane restarted from its
+tree stage. Stage times at 12 threads: the lane from its tree stage to the
+views about 25 minutes (global route 280 s, detailed route 550 s), the top
+from synthesis to the filled GDS about 65 minutes (global route 58 s).
+Global and detailed routing took about half the time they took in
+release-1.
+
+Lane: ``signoff run`` gave SIGNOFF FAIL with 28 passed and only
+``record`` failed (wire length 1.4771e6 um against lane-signoff-7's
+1.5287e6 um). Run again with ``--record``: SIGNOFF PASS, 28 passed, and
+``runs/signoff.csv`` renewed (commit fd0ad01). Setup +0.203 ns at slow,
+hold +0.050 ns at fast, clock slew at typical 51.5 ps, port register skew
+0.218 ns around a mean of 3.116 ns at slow, register skew 0.655 ns, cell
+area 453,054 um2, 45.41 mW, IR drop 0.068% (VDD) and 0.095% (VSS), DRC and
+LVS clean.
+
+Top, built on that lane: ``signoff run`` gave SIGNOFF FAIL with 30 passed;
+only ``record`` failed (setup +0.195 ns against +0.370 ns recorded from
+top-signoff-7, and 3,420 excepted endpoints against 3,418). Setup
++0.195 ns at slow, hold +0.032 ns at fast, clock latency 4.193 ns at slow,
+port skew 0.336 ns, cell area 599,579 um2, 216.7 mW, IR drop 0.619% (VDD)
+and 0.571% (VSS), DRC (590 rules and density) and LVS clean, 0 antenna
+nets. The top was not run again with ``--record``, because release-3 (below)
+rebuilds it.
+
+Own checks (``make own-checks``), on release-2's lane and top:
+
+- Flat timing: passes in every mode and corner, setup +0.195 ns at slow,
+  hold +0.016 ns at fast.
+- Flat clocks: insertion 5.033 ns at slow (limit 5.1 ns), skew 1.177 ns at
+  slow from a lane 1 flop to ``u_fifo/capture[49]`` (limit 0.7 ns, not
+  met); skew 0.531 ns at fast; ``reg_clk`` met.
+- Checklist: 19 of 20 pass; the lane's spares are 1.970% of its logic cells
+  against 2.0% (not met). The lane sizes its spares on the cell area before
+  the routed ECO, and the ECO's repair adds cells after them; the top sizes
+  its spares for 5% of growth (2.042% there).
+- Combined IR drop 0.858% (VDD) and 0.833% (VSS) at 1.25 times the workload,
+  within 2%.
+- Scan shift through all 45 chains and the four-state run pass.
+
+The hand-off views were written (``make views``).
