@@ -209,12 +209,17 @@ dict for {net arrivals} $leaves {
   set start [pin_arrival [$leaf getName]/A slow]
   set tap $input
   set upper [driver_buffer $input]
+  # A net takes the leaf only with a free slot under the kit's fanout limit
+  # of 8: without that check, release-3's 230 retaps left two gated-branch
+  # buffers driving 9 and 10 loads.
   while {$upper ne ""} {
     set candidate [[$upper findITerm A] getNet]
     lassign [$upper getLocation] upper_x upper_y
     if {abs($upper_x - $x) + abs($upper_y - $y) > $clock_retap_reach * 1000} break
     if {$start - [pin_arrival [$upper getName]/A slow] > $late} break
-    set tap $candidate
+    if {[llength [$candidate getITerms]] - 1 < 8} {
+      set tap $candidate
+    }
     set upper [driver_buffer $candidate]
   }
   if {$tap eq $input} continue
