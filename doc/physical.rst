@@ -1026,8 +1026,9 @@ balances the gated branch of the moment engine coarsely. The stage therefore
 puts a chain of ``sg13g2_buf_16`` behind the clock gate, one for each
 0.13 ns that the gated flops lie below the mean of the registers outside
 it. A leaf buffer whose flops are more than 0.2 ns late on that mean takes
-its input from an earlier buffer of its own branch within 500 um, and
-buffers left without load are removed.
+its input from an earlier buffer of its own branch within 500 um that has a
+free slot under the fanout limit of 8, and buffers left without load are
+removed.
 
 The input stage's 288 flops in the west margin are also taken off the tree
 before it is built. Left on it, they made the tree builder centre the register

@@ -723,6 +723,26 @@ completeness. Area is the standard-cell area of the level without macros.
      - not run
      - not read
      - 0b4bcd1
+   * - release-3 (lane sign-off)
+     - ppp_lane
+     - ``make signoff`` from an empty ``build/`` in a fresh checkout, 12 threads, with the channel trees; whole ``signoff run``: SIGNOFF PASS, 29 passed (record within 2% of release-2)
+     - +0.186
+     - 0.000
+     - +0.055
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 450,216
+     - 0b4bcd1
+   * - release-3 (top sign-off)
+     - jinjar_ppp
+     - top of release-3 with a buffer at each lane's clock pin; whole ``signoff run``: SIGNOFF FAIL, 29 passed; electrical fails (two gated-branch clock buffers at 10 and 9 loads); own flat clocks: skew 1.297 ns, insertion 3.934 ns
+     - +0.119
+     - 0.000
+     - +0.031
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 593,570
+     - 0ece8f5
 
 Records
 -------
@@ -777,5 +797,6 @@ Each record is a file of its own in this folder.
 - Lane channel trees: registers on trunk nets, the subtrees in the bands of
   the macro column, the routed macro taps and the balance tolerance
   (release-2 and lane-channel-1).
-- Release run from a clean checkout, section Second release run: release-2
-  at both levels with sign-off and the project's checks.
+- Release run from a clean checkout, sections Second and Third release
+  run: release-2 and release-3 at both levels with sign-off and the
+  project's checks.

@@ -137,14 +137,22 @@ two capacitance misses left for the second pass; the trial was stopped
 there, because the lane at 12 threads is built by the release run
 (release-3), which carries the sign-off figures.
 
+Release-3
+---------
+
+The release run release-3 built the lane with these scripts at 12 threads
+from synthesis (run record "Release run from a clean checkout", section
+Third release run): the routed tree before the balance was the trial's to
+the picosecond (registers at 1.568 to 1.708 ns at slow, no chain), and
+``signoff run`` gave SIGNOFF PASS with register skew 0.143 ns, port
+register skew 0.095 ns and a clock latency of 1.699 ns at slow, against
+0.655 ns, 0.218 ns and 3.116 ns in release-2.
+
 Open
 ----
 
-- The trial's figures are from 3 threads; release-3 builds the same scripts
-  at 12 threads from synthesis.
-- The top's tree is unchanged. At release-2's top clock tree stage, on
-  placement estimates, the top's registers lay at 3.987 to 4.540 ns (1% to
-  99%), the lanes' clock pins at 1.535 to 1.747 ns with 2.837 ns of lane
-  insertion from the view, and the FIFO macro pins at 3.73 to 3.83 ns. The
-  flat skew needs the top's registers and the lanes' pins balanced to the
-  lanes' registers as well.
+- Flat across the levels the skew is still over 0.7 ns (release-3): the
+  top's own tree has the same fault as the lane's had, a branch buffer over
+  1 mm from the leaf it drives, and the lanes' pins are hooked within
+  about 0.17 ns of their target (run record "Release run from a clean
+  checkout", section Third release run).

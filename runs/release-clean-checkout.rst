@@ -195,3 +195,58 @@ Own checks (``make own-checks``), on release-2's lane and top:
 - Scan shift through all 45 chains and the four-state run pass.
 
 The hand-off views were written (``make views``).
+
+Third release run (release-3)
+-----------------------------
+
+``make signoff`` on an empty ``build/`` in a fresh checkout at commit
+0b4bcd1, which adds the lane's channel trees and routed macro taps (run
+record "Lane channel trees"). Before the top's flow began, the checkout was
+moved to commit 0ece8f5, which changes only the top's clock tree script and
+settings (a buffer of its own at each lane's clock pin), so the run equals
+``make signoff`` at 0ece8f5.
+
+Lane: the flow built the same routed tree as the trial lane-channel-1 at 3
+threads (registers at 1.568 to 1.708 ns at slow before the balance, no
+balance chain), and ``signoff run`` gave SIGNOFF PASS with 29 passed,
+``record`` included (all figures within 2% of release-2's). Setup
++0.186 ns at slow, hold +0.055 ns at fast, clock latency 1.699 ns at slow
+(3.116 ns in release-2), register skew 0.143 ns (0.655 ns), port register
+skew 0.095 ns (0.218 ns), clock slew at typical 36.5 ps, cell area
+450,216 um2, wire 1.4605e6 um, 45.14 mW, IR drop 0.059%, DRC and LVS
+clean. The project's checklist on this lane: decap 3.37% of the logic
+cells, spares 1.983% (against 2.0%, not met, as in release-2), the largest
+flop-to-spare distance 123.8 um, utilisation with decap and spares 53.6%.
+
+Top at 0ece8f5: the lane insertion read from the new lane's view is
+1.356 ns at slow. At the tree stage the top's registers lay at a mean of
+3.067 ns, the lanes' registers (pin plus the view's insertion) at 2.980 to
+3.120 ns, the FIFO macro pins 0.35 to 0.40 ns ahead of the mean; 230 late
+leaf buffers were retapped onto earlier nets. After the routed ECO passes
+the flow read setup +0.04 ns and hold +0.14 ns at slow.
+
+``signoff run --record`` on that top was started by hand in place of the
+recipe's run, to save a second whole run for the record. Its ``electrical``
+check failed: two clock buffers of the engine's gated branch,
+``clkbuf_4_13_0_u_engine/gated_clk`` and ``clkbuf_4_14_0_u_engine/gated_clk``,
+drive 10 and 9 loads against the fanout limit of 8, in every mode and
+corner. The retap of late leaf buffers added loads to a net without
+checking its fanout. Every other check passed: SIGNOFF FAIL with 29
+passed, setup +0.119 ns at slow, hold +0.031 ns at fast, 214.8 mW, cell
+area 593,570 um2, DRC (590 rules and density) and LVS clean; its recorded
+figures were not kept. The fix (commit 7c225f3) retaps only onto a net with
+a free slot, and the top was run again from its tree stage at that commit
+(below).
+
+The project's flat clock check on that top and lane (``make
+check-clocks``): insertion 3.934 ns at slow (5.033 ns in release-2), flops
+at 3.041 to 3.934 ns (mean 3.287 ns), skew 1.297 ns at slow from lane 0's
+``u_acc_a`` clock pin to ``u_fifo/capture[49]`` (not met; 1.177 ns in
+release-2), 0.530 ns at fast. The macro pins lead the flat mean by 0.26
+to 0.31 ns (FIFO) and 0.47 to 0.65 ns (lanes). The latest flop,
+``u_fifo/capture[49]`` beside the south FIFO macro, is clocked through
+``clkbuf_6_1_0_clk_regs`` and then four buffers that the tree's wire repair
+put on a wire of over 1 mm to its leaf buffer (3.061 ns at the branch
+buffer, 3.934 ns at the flop): the top's tree has the lane's old fault, a
+branch point far from its leaves. The same flop was the latest in
+release-2.

@@ -51,7 +51,7 @@ stage is named.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 8.333 ns, setup and hold | setup +0.039 ns at slow, hold +0.017 ns, every mode and corner met | lane-signoff-7, 1b9dc51 |
+| Core clock, lane | 8.333 ns, setup and hold | setup +0.186 ns at slow, hold +0.055 ns, every mode and corner met (lane-signoff-7: +0.039 ns, +0.017 ns) | release-3 lane, 0b4bcd1 |
 | Flat timing, both levels (own check) | no negative slack | met in every mode: setup +0.039 ns at slow inside lane 0, +0.370 ns in `shift`; hold +0.071 ns at slow and +0.017 ns at fast (top-signoff-6, before the lane input delays: hold -0.006 ns at slow and -0.004 ns at fast on three lane 2 input flops) | own checks at d736b75 on lane-signoff-7 and top-signoff-7 |
 | Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.370 ns at slow, hold +0.030 ns, every mode and corner met (top-signoff-4: setup -0.784 ns on 2 input-stage endpoints) | top-signoff-7, d736b75 |
 | Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | lane-signoff-7, 1b9dc51 |
@@ -60,18 +60,18 @@ stage is named.
 | Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | lane-signoff-7, 1b9dc51; top-signoff-7, d736b75 |
 | Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | lane-signoff-7, top-signoff-7 |
 | Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | lane-signoff-7, top-signoff-7 |
-| Lane utilisation | 52% | 53.1% by sign-off; 53.8% with decap and spares by the own checklist (band 50 to 54%) at e0d5d17 | lane-signoff-7, 1b9dc51 |
+| Lane utilisation | 52% | 52.9% by sign-off; 53.6% with decap and spares by the own checklist (band 50 to 54%) | release-3 lane, 0b4bcd1 |
 | Outline at 52% and 1.3 : 1 | derived | 3674.42 x 2826.48 um from the measured areas; current die 3626.88 x 2789.64 um | specification, Die outline |
 | Channels between lanes | at most 40 um | 39.90 um | own checklist at d736b75 |
-| Clock skew, lane port registers | within 0.5 ns of the mean | 0.309 ns at slow, none over at any corner (register skew 0.587 ns, mean latency 2.957 ns at slow) | lane-signoff-7, 1b9dc51 |
+| Clock skew, lane port registers | within 0.5 ns of the mean | 0.095 ns at slow, none over at any corner (register skew 0.143 ns, mean latency 1.699 ns at slow; lane-signoff-7: 0.309 ns, 0.587 ns, 2.957 ns) | release-3 lane, 0b4bcd1 |
 | Clock skew, top port registers | within 0.5 ns of the mean | 0.320 ns at slow, none over at any corner (register skew 0.875 ns, mean latency 4.276 ns at slow) | top-signoff-7, d736b75 |
 | Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 4.986 ns at slow and 2.296 ns at fast (met); skew 1.056 ns at slow, from the north FIFO macro's clock pins to a late engine flop (not met), 0.566 ns at fast; `reg_clk` met | own checks at d736b75 on lane-signoff-7 and top-signoff-7 |
 | Static IR drop | 2% at 1.25 x peak power | lane 0.086% (VDD) and 0.090% (VSS) at the workload (limit 0.6%); top 0.603% (VDD) and 0.575% (VSS) (limit 1.0%); combined 0.861% (VDD) and 0.831% (VSS) at 1.25 times the workload (limit 2%, own check) | lane-signoff-7, top-signoff-7, own checks at d736b75 |
-| Decap | at least 3% | lane 3.34% of logic cells, top 3.07% | own checklist at d736b75 |
-| Spares | 2%, every flop within 150 um | lane 2.02%, 137.7 um; top 2.05% (2.10% when inserted; top-signoff-5 had 1.99%), 137.3 um | own checklist at d736b75 |
+| Decap | at least 3% | lane 3.37% of logic cells, top 3.07% | own checklist on the release-3 lane; at d736b75 for the top |
+| Spares | 2%, every flop within 150 um | lane 1.983%, 123.8 um (not met; 1.970% in release-2, 2.02% on lane-signoff-7); top 2.05% (2.10% when inserted; top-signoff-5 had 1.99%), 137.3 um | own checklist on the release-3 lane; at d736b75 for the top |
 | Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of 372 to 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks at d736b75 |
 | Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks at d736b75 on lane-signoff-7 and top-signoff-7 |
-| DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | lane-signoff-7, 1b9dc51 |
+| DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | release-3 lane, 0b4bcd1; lane-signoff-7 |
 | DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks), LVS clean, 0 router markers, 0 antenna nets with the lane inputs' gate and wire areas (top-signoff-5 had passed without them); the kit's antenna deck counting a diode only below the layer checked finds one gate in lane 1 at a cumulative ratio of 280 and four at 200 to 220 (809 on top-signoff-5), on top-signoff-6 and top-signoff-7 | top-signoff-7, d736b75 |
 | Density fill | every layer | filled at both levels; the kit's density deck passes at both levels with the second fill pattern | lane-signoff-7, top-signoff-7 |
 
@@ -129,19 +129,18 @@ extra_rules = false`), to keep a run within about 20 minutes.
 
 ## Open items
 
-- Flat clock skew at slow: 1.056 ns against 0.7 ns (own checks on
-  top-signoff-7), from the north FIFO macro's clock pins at 3.93 ns to an
-  engine flop at 4.99 ns. Three parts add up. Inside each lane the span
-  from the earliest macro clock pin to the latest register is 0.63 ns (the
-  registers alone 0.587 ns at slow in lane-signoff-7, where the plan gives
-  them 0.3 ns). The top's tree clocks the pins of lanes 0 and 2 at 1.77 ns
-  and those of lanes 1 and 3 at 1.59 ns, 0.18 ns apart. The top's own
-  registers spread from 4.07 to 4.99 ns, with the engine's gated branch, which
-  the tree stage brings to the lanes' mean, at the late end. Within 0.7 ns,
-  the lanes' pins and the top's registers would have to be balanced to a few
-  tens of picoseconds around the lanes' registers, which needs the lane's
-  registers balanced closer first; both rerun a level from its clock tree.
-  At fast the flat skew is 0.566 ns.
+- Flat clock skew at slow: not met. 1.177 ns against 0.7 ns on release-2
+  and 1.297 ns on release-3's first top (own checks), both times to
+  `u_fifo/capture[49]` beside the south FIFO macro, the latest flop. The
+  lane's own registers now lie within 0.143 ns (release-3, channel trees;
+  0.655 ns in release-2), and the top's tree now hangs each lane on a
+  buffer of its own tapped for the top registers' mean, which brought the
+  flat insertion from 5.033 ns to 3.934 ns. What is left is the top's own
+  tree: its branch buffer for `u_fifo/capture[49]` sits over 1 mm from the
+  leaf buffer it drives (four repair buffers between them), the fault that
+  the lane's tree had before its channel trees, and the lanes' pins are
+  hooked within about 0.17 ns of their target. At fast the flat skew is
+  0.530 ns. RERUN_FLAT
 - Antennas at the lane pins: sign-off's antenna check passes with the lane
   inputs' gate and wire areas, but the kit's antenna deck changed to count a
   diode only below the layer checked still finds one gate in lane 1 at a
@@ -150,34 +149,22 @@ extra_rules = false`), to keep a run within about 20 minutes.
   gates at 200 to 220 (run record "Top spares and lane pin antennas"). The
   lane's figures should be given to its master before global routing at the
   next rebuild, so that the router's own antenna repair sees them.
-- The lane's clock balance chains are placed by the legaliser up to 100 um
-  apart in the dense east half; the routed ECO absorbs the difference, but
-  register skew stays at 0.587 ns at slow (run record "Lane clock
-  balance").
 - Stage databases are kept as secondary files, so a stage inserted between
   existing ones is not run by an incremental make until the later stage's
   database is removed; a clean build runs every stage.
-- `make` from a clean checkout does not give back the signed-off lane. The
-  release run at 1cac0f7, the first of both levels from an empty `build/`
-  with the thread count pinned at 12 (release-1, run record "Release run from
-  a clean checkout"), built a lane with 3.5% less wire than lane-signoff-7,
-  and `signoff run` on it fails: setup -0.033 ns on one endpoint, slew of
-  0.919 ns against 0.595 ns at five macro address pins, clock slew 373 ps
-  against 150 ps at typical on two clock pins, and the recorded wire length.
-  lane-signoff-7 was built stage by stage over several sessions at thread
-  counts that were not recorded. A second routed ECO pass on the lane
-  (0d48b1d) and a buffer next to each macro pin over the slew limit
-  (9558448), tried on that lane in a separate checkout (release-1-eco3),
-  leave two sign-off misses: the two clock pins over the typical slew limit
-  and the recorded wire length. One of the two clock pins is a flop hung on
-  a trunk net of the tree that drives four leaf buffers over 400 um away, so
-  it sees the trunk's slew; a leaf buffer of its own after the tree is the
-  fix, not yet run. The top of release-1, built
-  on the lane before those changes, passes every check but `levels` (the
-  lane's report) and `record` (setup +0.093 ns against +0.370 ns). The
-  figures above for the lane and the top are those of the signed-off
-  databases, not of this rebuild; make from a clean checkout now builds the
-  lane with both changes, which no run has yet taken through the top.
+- `make` from a clean checkout: release-2 (2a27ed5) gave a lane with
+  SIGNOFF PASS (after `--record`, since its wire length differs from
+  lane-signoff-7) and a top that failed only `record`; release-3 gave a
+  lane with SIGNOFF PASS at 0b4bcd1 and a top at 0ece8f5 that failed
+  sign-off's fanout check on two clock buffers of the engine's gated branch
+  (10 and 9 loads against 8), from the retap of late leaf buffers. The fix
+  (7c225f3) was run from the top's tree stage (release-3b). RERUN_STATE
+- The lane's spares are 1.970% (release-2) and 1.983% (release-3) of its
+  logic cells against 2.0% (own checklist): the lane sizes its spares on the
+  cell area before the routed ECO, which then adds cells. The top sizes its
+  spares for 5% of growth and deals the units round its groups; the lane's
+  script is to do the same, which reruns the lane from its decap and spare
+  stage.
 - The top's placement script repeats the shared placement steps with the
   input stage's step added, because the shared script counts in the lane's
   floorplan stamp; the two are to be made one when the lane is next rebuilt.
