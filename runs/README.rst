@@ -743,6 +743,16 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets, DRC and LVS clean
      - 593,570
      - 0ece8f5
+   * - release-3b (top)
+     - jinjar_ppp
+     - top of release-3 run again from its tree stage with the retap fanout fix; stopped at the lane pin antenna stage, 1 of 6 nets over the ratio after 5 rounds
+     - +0.04 (flow)
+     - 0.00 (flow)
+     - +0.14 (slow, flow)
+     - not run
+     - not run
+     - not read
+     - 7c225f3
 
 Records
 -------

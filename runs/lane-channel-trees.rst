@@ -156,3 +156,6 @@ Open
   1 mm from the leaf it drives, and the lanes' pins are hooked within
   about 0.17 ns of their target (run record "Release run from a clean
   checkout", section Third release run).
+- The top's rerun with the retap fanout fix (release-3b) stopped at the
+  lane pin antenna stage, so no flat check has run on a top with a clean
+  sign-off since release-2.

@@ -250,3 +250,18 @@ put on a wire of over 1 mm to its leaf buffer (3.061 ns at the branch
 buffer, 3.934 ns at the flop): the top's tree has the lane's old fault, a
 branch point far from its leaves. The same flop was the latest in
 release-2.
+
+Top rerun from its tree stage (release-3b)
+------------------------------------------
+
+The top of release-3 was run again from its tree stage at commit 7c225f3,
+in the same checkout and build folder, at 12 threads. The tree stage
+retapped 215 late leaf buffers, each onto a net with a free fanout slot.
+After routing, the first routed ECO pass read setup -0.01 ns, the second
++0.04 ns, hold +0.14 ns at slow. The antenna stage for the lane pins then
+found 6 lane pin nets over the ratio before repair and 1 still over it
+after its 5 rounds, and stopped the flow with an error, as the stage is
+written to. release-3b therefore has no final database, GDS or sign-off;
+the cause of the one net was not traced in this session.
+
+The lane's routed layout of release-3 is in ``pictures/ppp_lane_route.png``.

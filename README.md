@@ -29,9 +29,12 @@ antenna stage that gives the lane's inputs their gate and wire areas, which
 the lane's abstract leaves out, and a delay cell at each lane input whose
 hold by the lane's views is too thin for flat timing (run record "Top
 spares and lane pin antennas"). The project's own checks that are not met
-are listed under Open items. A build of both levels by `make` from a clean
-checkout (release-1) does not yet give back the signed-off lane: its lane
-fails sign-off on four checks (Open items). The figures of the top below are from
+are listed under Open items. Built by `make` from a clean checkout, the lane
+is SIGNOFF PASS in release-2 (2a27ed5) and release-3 (0b4bcd1, with the
+channel trees of run record "Lane channel trees"); the top fails only
+`record` in release-2 and only a clock fanout check in release-3, and the
+rerun with its fix stops at the antenna stage (Open items, run record
+"Release run from a clean checkout"). The figures of the top below are from
 top-signoff-7 unless another run is named.
 
 RTL freeze: the RTL was frozen at commit a4a21ab. One change has been made
@@ -140,7 +143,7 @@ extra_rules = false`), to keep a run within about 20 minutes.
   leaf buffer it drives (four repair buffers between them), the fault that
   the lane's tree had before its channel trees, and the lanes' pins are
   hooked within about 0.17 ns of their target. At fast the flat skew is
-  0.530 ns. RERUN_FLAT
+  0.530 ns.
 - Antennas at the lane pins: sign-off's antenna check passes with the lane
   inputs' gate and wire areas, but the kit's antenna deck changed to count a
   diode only below the layer checked still finds one gate in lane 1 at a
@@ -158,7 +161,12 @@ extra_rules = false`), to keep a run within about 20 minutes.
   lane with SIGNOFF PASS at 0b4bcd1 and a top at 0ece8f5 that failed
   sign-off's fanout check on two clock buffers of the engine's gated branch
   (10 and 9 loads against 8), from the retap of late leaf buffers. The fix
-  (7c225f3) was run from the top's tree stage (release-3b). RERUN_STATE
+  (7c225f3) was run from the top's tree stage (release-3b): the routed ECO
+  passes met setup (+0.04 ns at slow after the second), and the antenna
+  stage then stopped the flow with 1 of 6 lane pin nets still over the
+  antenna ratio after its 5 rounds, so release-3b has no GDS and no
+  sign-off. `make` at the current commit therefore builds a signed-off lane
+  (release-3) and a top that stops at the antenna stage.
 - The lane's spares are 1.970% (release-2) and 1.983% (release-3) of its
   logic cells against 2.0% (own checklist): the lane sizes its spares on the
   cell area before the routed ECO, which then adds cells. The top sizes its
