@@ -68,7 +68,7 @@ stage is named.
 | Channels between lanes | at most 40 um | 39.90 um | own checklist at d736b75 |
 | Clock skew, lane port registers | within 0.5 ns of the mean | 0.095 ns at slow, none over at any corner (register skew 0.143 ns, mean latency 1.699 ns at slow; lane-signoff-7: 0.309 ns, 0.587 ns, 2.957 ns) | release-3 lane, 0b4bcd1 |
 | Clock skew, top port registers | within 0.5 ns of the mean | 0.320 ns at slow, none over at any corner (register skew 0.875 ns, mean latency 4.276 ns at slow) | top-signoff-7, d736b75 |
-| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | flat insertion up to 4.986 ns at slow and 2.296 ns at fast (met); skew 1.056 ns at slow, from the north FIFO macro's clock pins to a late engine flop (not met), 0.566 ns at fast; `reg_clk` met | own checks at d736b75 on lane-signoff-7 and top-signoff-7 |
+| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | release-3 (lane with channel trees, top at 0ece8f5): insertion 3.934 ns at slow (met), skew 1.297 ns at slow to `u_fifo/capture[49]` (not met), 0.530 ns at fast; release-2: 5.033 ns, 1.177 ns (not met); top-signoff-7: 4.986 ns, 1.056 ns (not met); `reg_clk` met | own checks on release-3 (0b4bcd1, 0ece8f5), release-2 (2a27ed5), d736b75 |
 | Static IR drop | 2% at 1.25 x peak power | lane 0.086% (VDD) and 0.090% (VSS) at the workload (limit 0.6%); top 0.603% (VDD) and 0.575% (VSS) (limit 1.0%); combined 0.861% (VDD) and 0.831% (VSS) at 1.25 times the workload (limit 2%, own check) | lane-signoff-7, top-signoff-7, own checks at d736b75 |
 | Decap | at least 3% | lane 3.37% of logic cells, top 3.07% | own checklist on the release-3 lane; at d736b75 for the top |
 | Spares | 2%, every flop within 150 um | lane 1.983%, 123.8 um (not met; 1.970% in release-2, 2.02% on lane-signoff-7); top 2.05% (2.10% when inserted; top-signoff-5 had 1.99%), 137.3 um | own checklist on the release-3 lane; at d736b75 for the top |
