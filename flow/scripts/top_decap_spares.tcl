@@ -56,77 +56,9 @@ connect_supplies
 puts "lane boundary diodes: $diode_count"
 
 # spare groups
+source $::env(PROJECT_ROOT)/flow/scripts/spares.tcl
 set area_before_spares [cell_area]
-# Group sites are picked by walking the flops and opening a group wherever
-# no group lies within reach, so every flop ends up near one.
-set group_sites {}
-set reach [expr {$spare_reach * 1000}]
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} continue
-  lassign [$inst getLocation] x y
-  set covered 0
-  foreach site $group_sites {
-    if {hypot([lindex $site 0] - $x, [lindex $site 1] - $y) <= $reach} {
-      set covered 1
-      break
-    }
-  }
-  if {!$covered} {
-    lappend group_sites [list $x $y]
-  }
-}
-# The routed ECO passes add repair cells after this stage (2.2% of the cell
-# area in top-eco-7), so the spares are sized for 5% of growth. Units are
-# counted one by one and dealt round the groups, so the share lands close to
-# its target.
-set unit_area 0.0
-foreach unit $spare_units {
-  foreach name $unit {
-    set master [$db findMaster $name]
-    set unit_area [expr {$unit_area + [$master getWidth] * [$master getHeight] / 1e6}]
-  }
-}
-set unit_area [expr {$unit_area / [llength $spare_units]}]
-set spare_growth 0.05
-set spare_target [expr {$spare_share * (1.0 + $spare_growth) * $logic_area}]
-set unit_count [expr {int(ceil($spare_target / $unit_area))}]
-set group_count [llength $group_sites]
-puts [format "spare groups: %d, %d units for %.0f um2" $group_count $unit_count $spare_target]
-
-# Every unit has its own tie cell, which drives at most eight inputs. The
-# cells and their tie nets are dont_touch, so that repair leaves them alone.
-set spares {}
-set spare_count 0
-for {set unit_index 0} {$unit_index < $unit_count} {incr unit_index} {
-  set group_index [expr {$unit_index % $group_count}]
-  lassign [lindex $group_sites $group_index] x y
-  set unit [lindex $spare_units [expr {($unit_index / $group_count) % [llength $spare_units]}]]
-  set tie ""
-  foreach name $unit {
-    set inst [odb::dbInst_create $block [$db findMaster $name] spare_${group_index}_$spare_count]
-    incr spare_count
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    lappend spares $inst
-    if {$tie eq ""} {
-      set tie_net [odb::dbNet_create $block [$inst getName]_low]
-      [$inst findITerm L_LO] connect $tie_net
-      set tie $inst
-      continue
-    }
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal]} {
-        $pin connect $tie_net
-      }
-    }
-  }
-  $tie_net setDoNotTouch 1
-}
-detailed_placement
-connect_supplies
-foreach inst $spares {
-  $inst setDoNotTouch 1
-}
+lassign [insert_spares $logic_area $spare_share $spare_growth $spare_reach $spare_units] spare_count group_count
 set spare_area [expr {[cell_area] - $area_before_spares}]
 puts [format "spare cells: %d in %d groups, %.0f um2, %.2f%% of the cell area" $spare_count $group_count $spare_area [expr {100.0 * $spare_area / $logic_area}]]
 
