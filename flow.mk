@@ -113,7 +113,7 @@ views-ppp_lane: $(LANE_FINAL_VIEWS)
 $(LANE_DIR)/4_0_scan.odb: $(LANE_DIR)/3_place.odb $(CURDIR)/flow/scripts/scan_stitch.tcl
 	$(call stage,ppp_lane,scan_stitch)
 
-$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/4_0_scan.odb $(CURDIR)/flow/scripts/cts.tcl
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/4_0_scan.odb $(CURDIR)/flow/scripts/cts.tcl $(CURDIR)/flow/scripts/clock_channels.tcl
 	$(call stage,ppp_lane,cts)
 
 $(LANE_DIR)/5_0_decap_spares.odb: $(LANE_DIR)/4_cts.odb $(CURDIR)/flow/scripts/decap_spares.tcl $(CURDIR)/flow/scripts/spares.tcl

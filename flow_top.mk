@@ -33,7 +33,7 @@ $(TOP_LANE_VIEWS) &: $(LANE_DIR)/4_cts.odb $(CURDIR)/flow/scripts/top_lane_view.
 	  flow/scripts/top_lane_view.tcl > /dev/null || exit 1; \
 	done
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_0_scan.odb $(CURDIR)/flow/scripts/top_cts.tcl \
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_0_scan.odb $(CURDIR)/flow/scripts/top_cts.tcl $(CURDIR)/flow/scripts/clock_channels.tcl \
 	$(if $(wildcard $(LANE_FINAL_VIEWS)),$(LANE_FINAL_VIEWS),$(TOP_LANE_VIEWS))
 	$(call stage,jinjar_ppp,top_cts)
 

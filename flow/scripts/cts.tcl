@@ -16,67 +16,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# channel trees
-# The register tree builder lays an H-tree over the whole lane and moves the
-# branch points that fall on the macro column into the nearest channel, so
-# branches from the middle channel fed leaves in the north and south
-# channels round the macros: the routed tree clocked the channel registers
-# up to 1.0 ns after those of the logic region. The registers in each band
-# of the column (the channels between macros and the band beyond the end
-# macro) are given a net of their own, driven by a buffer at the band's
-# east mouth, so that the tree builder grows a subtree inside the band and
-# balances it with the rest. A band counts from 40 um high, and a register
-# in it from 20 um east of the column in.
-set channel_min_height 40
-set channel_reach 20
+# channel trees (see clock_channels.tcl)
+source $root/flow/scripts/clock_channels.tcl
 set column {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend column [$inst getBBox]
   }
 }
-set column_east [tcl::mathfunc::max {*}[lmap box $column {$box xMax}]]
-set column [lsort -integer -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $column]
-set die [$block getDieArea]
-set bands {}
-set south [$die yMin]
-foreach box $column {
-  if {[$box yMin] - $south >= $channel_min_height * 1000} {
-    lappend bands [list $south [$box yMin]]
-  }
-  set south [expr {max($south, [$box yMax])}]
-}
-if {[$die yMax] - $south >= $channel_min_height * 1000} {
-  lappend bands [list $south [$die yMax]]
-}
 set root_master [[ord::get_db] findMaster [lindex $cts_buffers end]]
-set clock_net [[$block findBTerm clk] getNet]
-set index 0
-foreach band $bands {
-  lassign $band band_south band_north
-  set sinks {}
-  foreach pin [$clock_net getITerms] {
-    lassign [[$pin getInst] getLocation] x y
-    if {$x < $column_east + $channel_reach * 1000 && $y >= $band_south && $y < $band_north} {
-      lappend sinks $pin
-    }
-  }
-  if {[llength $sinks] == 0} continue
-  set buffer [odb::dbInst_create $block $root_master clock_channel_buffer_$index]
-  $buffer setLocation [expr {$column_east + 5000}] [expr {($band_south + $band_north) / 2}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_channel_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm X] connect $net
-  foreach pin $sinks {
-    $pin disconnect
-    $pin connect $net
-  }
-  puts [format "channel tree %d: %d registers between y = %.1f and %.1f um" \
-    $index [llength $sinks] [expr {$band_south / 1000.0}] [expr {$band_north / 1000.0}]]
-  incr index
-}
+channel_trees [[$block findBTerm clk] getNet] $column east 40 1e6 20 $root_master clock_channel
 detailed_placement
 
 # register tree
@@ -86,58 +35,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers
 
-# registers on trunk nets
-# The tree builder can leave a register on a net that also drives tree
-# buffers. Such a net spans hundreds of microns, so the register sees a slow
-# clock edge and arrives a buffer stage early. Each such register gets a leaf
-# buffer of its own beside it.
-# The tree builder's dummy loads (clkload*) drive nothing and are part of
-# the balance, so they stay.
-proc drives_net {inst} {
-  foreach pin [$inst getITerms] {
-    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-      return 1
-    }
-  }
-  return 0
-}
-set leaf_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] && ![string match clock_channel_buffer* [$inst getName]]} continue
-  set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set net [$output getNet]
-  set tree_loads 0
-  set register_pins {}
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    set sink [$pin getInst]
-    if {[string match clkbuf* [$sink getName]]} {
-      incr tree_loads
-    } elseif {[drives_net $sink]} {
-      lappend register_pins $pin
-    }
-  }
-  if {$tree_loads == 0} continue
-  foreach pin $register_pins {
-    set register [$pin getInst]
-    lassign [$register getLocation] x y
-    set buffer [odb::dbInst_create $block $leaf_master clkbuf_register_$moved]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block clknet_register_$moved]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $leaf
-    $pin disconnect
-    $pin connect $leaf
-    puts [format "register on trunk net %s: %s at (%.1f, %.1f) um gets %s" \
-      [$net getName] [$register getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$buffer getName]]
-    incr moved
-  }
-}
-puts "registers on trunk nets: $moved given a leaf buffer"
+# registers on trunk nets (see clock_channels.tcl)
+trunk_register_buffers [[ord::get_db] findMaster [lindex $cts_buffers 0]]
 detailed_placement
 estimate_parasitics -placement
 

@@ -62,12 +62,23 @@ foreach corner $corners {
   puts [format "lane insertion from the view: %.3f ns at %s" [lane_insertion $corner] $corner]
 }
 
+# No channel trees here: given the bands at the spine's south and north
+# ends beyond the FIFO column their own subtrees, as the lane's channels get
+# theirs, the tree builder clocked every register about 1.0 ns later (mean
+# 4.11 ns against 3.10 ns at slow on the placement of release-3's top).
+source $root/flow/scripts/clock_channels.tcl
+
 # tree
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers
+
+# registers on trunk nets (see clock_channels.tcl); release-3's earliest top
+# registers (3.085 ns at slow, against a mean of 3.37 ns) were two on a
+# trunk net.
+trunk_register_buffers [[ord::get_db] findMaster [lindex $cts_buffers 0]]
 
 # The tree's own wire repair leaves clock wires of about 1 mm, such as the
 # branch through the west channel to the input stage. The global router
@@ -124,7 +135,8 @@ proc subtree_nets {net} {
     foreach pin [[lindex $nets $index] getITerms] {
       if {![$pin isInputSignal]} continue
       set inst [$pin getInst]
-      if {![string match clkbuf* [$inst getName]] && ![string match clock_delay* [$inst getName]]} continue
+      if {![string match clkbuf* [$inst getName]] && ![string match clock_delay* [$inst getName]] \
+        && ![string match clock_channel*buffer* [$inst getName]]} continue
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} {
         lappend nets $output
@@ -163,7 +175,41 @@ foreach gate [$block getInsts] {
   set deficit [expr {$balance_target - [mean $arrivals]}]
   set count [expr {int(round($deficit / $clock_delay_step))}]
   puts [format "balance: %s, %d flops at %.3f ns, %d delay buffers" [$gate getName] [llength $arrivals] [mean $arrivals] $count]
-  if {$count <= 0} continue
+  if {$count < 0} {
+    # A late gated branch takes its clock from an earlier net of the free
+    # tree near the gate, with a free slot under the fanout limit of 8
+    # (release-3: the gated engine branch at 3.227 ns against 3.003 ns).
+    set gate_pin [$gate findITerm CLK]
+    set now [pin_arrival [$gate getName]/CLK slow]
+    set wanted [expr {$now + $deficit}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    set best_cost [expr {abs($deficit)}]
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf* [$inst getName]]} continue
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      if {[dict exists $gated_leaf_nets $net] || $net eq [$gate_pin getNet]} continue
+      if {[llength [$net getITerms]] - 1 >= 8} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) > $macro_tap_reach * 1000} continue
+      set cost [expr {abs([pin_arrival [$inst getName]/X slow] - $wanted)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {$best ne ""} {
+      set old_net [$gate_pin getNet]
+      $gate_pin disconnect
+      $gate_pin connect $best
+      puts [format "balance: %s clock input moved from %s to %s, %.3f ns off the wanted %.3f ns" \
+        [$gate getName] [$old_net getName] [$best getName] $best_cost $wanted]
+    }
+    continue
+  }
+  if {$count == 0} continue
   lassign [$gate getLocation] x y
   set tail [odb::dbNet_create $block [$gate getName]_delayed_0]
   $tail setSigType CLOCK
@@ -387,11 +433,71 @@ dict for {lane pin} $lane_clock_pins {
   dict set lane_buffers $lane [list $buffer $x $y]
 }
 detailed_placement
+
+# A tree net alone brought the lanes' pins only within 0.17 ns of their
+# target (release-3: lane registers at 2.980 to 3.239 ns by the view against
+# 3.070 ns). The lane buffer is hooked to a tree net no later than wanted,
+# with a chain of up to four delay buffers, clock_delay_step each, making up
+# the rest.
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+proc hook_padded {buffer x y wanted} {
+  global tree_nets macro_tap_reach clock_delay_step delay_master lane_chains
+  set block [ord::get_db_block]
+  set input [$buffer findITerm A]
+  if {[dict exists $lane_chains $buffer]} {
+    lassign [dict get $lane_chains $buffer] insts nets
+    foreach inst $insts {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    dict unset lane_chains $buffer
+  }
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  set best ""
+  set best_cost 1e9
+  foreach entry $tree_nets {
+    lassign $entry net arrival net_x net_y
+    if {abs($net_x - $x) + abs($net_y - $y) > $macro_tap_reach * 1000} continue
+    if {$arrival > $wanted + $clock_delay_step / 2.0} continue
+    set count [expr {min(4, max(0, int(round(($wanted - $arrival) / $clock_delay_step))))}]
+    set cost [expr {abs($arrival + $count * $clock_delay_step - $wanted)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $count]
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net within $macro_tap_reach um of [$buffer getName] at or before [format %.3f $wanted] ns"
+  }
+  lassign $best net arrival count
+  set insts {}
+  set nets {}
+  for {set index 0} {$index < $count} {incr index} {
+    set delay [odb::dbInst_create $block $delay_master [$buffer getName]_delay_$index]
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block [$buffer getName]_delay_$index]
+    $net setSigType CLOCK
+    [$delay findITerm X] connect $net
+    lappend insts $delay
+    lappend nets $net
+  }
+  $input connect $net
+  dict set lane_chains $buffer [list $insts $nets]
+  return [expr {$arrival + $count * $clock_delay_step}]
+}
+set lane_chains {}
 dict for {lane entry} $lane_buffers {
   lassign $entry buffer x y
-  set driver_arrival [hook_macro_buffer $buffer $x $y [expr {$balance_target_pin - $macro_buffer_delay}]]
+  set driver_arrival [hook_padded $buffer $x $y [expr {$balance_target_pin - $macro_buffer_delay}]]
   dict set lane_buffers $lane [list $buffer $x $y $driver_arrival]
 }
+detailed_placement
 estimate_parasitics -placement
 for {set round 0} {$round < 4} {incr round} {
   set worst 0.0
@@ -401,12 +507,13 @@ for {set round 0} {$round < 4} {incr round} {
     set error [expr {$arrival - $balance_target_pin}]
     set worst [expr {max($worst, abs($error))}]
     puts [format "lane round %d: %s/clk at %.3f ns, tap at %.3f ns" $round $lane $arrival $driver_arrival]
-    if {abs($error) > 0.05} {
-      set driver_arrival [hook_macro_buffer $buffer $x $y [expr {$driver_arrival - $error}]]
+    if {abs($error) > 0.04} {
+      set driver_arrival [hook_padded $buffer $x $y [expr {$driver_arrival - $error}]]
       dict set lane_buffers $lane [list $buffer $x $y $driver_arrival]
     }
   }
-  if {$worst <= 0.05} break
+  if {$worst <= 0.04} break
+  detailed_placement
   estimate_parasitics -placement
 }
 foreach lane $lanes {
