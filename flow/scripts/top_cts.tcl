@@ -245,6 +245,101 @@ proc driver_buffer {net} {
 
 set leaves [leaf_arrivals]
 set moved 0
+
+# A leaf whose own branch has no earlier buffer within reach (release-3's
+# latest top registers, at the spine's south end, hung behind a level-6
+# branch buffer 1.1 mm away in the middle of the spine, through four wire
+# repair buffers) is hooked to another net of the free tree within reach
+# instead, the one whose arrival comes closest to its input's arrival less
+# its lateness, with a free slot under the fanout limit of 8.
+set gated_now {}
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ni $clock_gate_masters} continue
+  foreach net [subtree_nets [[$gate findITerm GCLK] getNet]] {
+    dict set gated_now $net 1
+  }
+}
+set free_nets {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {[dict exists $gated_now [$output getNet]]} continue
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/X] vertices] 0] rise]
+  if {![dict exists $arrivals clk]} continue
+  lassign [$inst getLocation] x y
+  lappend free_nets [list [$output getNet] [expr {[dict get $arrivals clk slow] * 1e9}] $x $y]
+}
+set hooked 0
+proc tree_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [regexp {^(clkbuf|wire)} [[$pin getInst] getName]]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+proc hook_far_leaf {leaf input start late} {
+  global free_nets clock_retap_reach clock_late_limit clock_max_wire clock_delay_step far_chains
+  global gated_now
+  set block [ord::get_db_block]
+  # A leaf below a clock gate stays below it.
+  if {[dict exists $gated_now $input]} {
+    return ""
+  }
+  lassign [$leaf getLocation] x y
+  set own [[$leaf findITerm X] getNet]
+  set wanted [expr {$start - $late}]
+  set best ""
+  set best_cost 1e9
+  foreach entry $free_nets {
+    lassign $entry net arrival net_x net_y
+    if {$net eq $input || $net eq $own} continue
+    if {[llength [$net getITerms]] - 1 >= 8} continue
+    # Beyond reach, a chain of buffers at most clock_max_wire apart brings
+    # the net to the leaf, each counted at clock_delay_step.
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    set segments [expr {$distance > $clock_retap_reach * 1000 ? int(ceil($distance / ($clock_max_wire * 1000.0))) : 0}]
+    set reached [expr {$arrival + $segments * $clock_delay_step}]
+    if {$reached > $start - $clock_late_limit} continue
+    set cost [expr {abs($reached - $wanted)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $segments $net_x $net_y]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best net segments net_x net_y
+  set master [[ord::get_db] findMaster $::clock_delay_buffer]
+  for {set index 1} {$index <= $segments} {incr index} {
+    # along x first, then y
+    set fraction [expr {double($index) / ($segments + 1)}]
+    set total [expr {abs($x - $net_x) + abs($y - $net_y)}]
+    set along [expr {$fraction * $total}]
+    if {$along <= abs($x - $net_x)} {
+      set chain_x [expr {$net_x + ($x > $net_x ? 1 : -1) * $along}]
+      set chain_y $net_y
+    } else {
+      set chain_x $x
+      set chain_y [expr {$net_y + ($y > $net_y ? 1 : -1) * ($along - abs($x - $net_x))}]
+    }
+    set name clock_far_leaf_${far_chains}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation [expr {round($chain_x)}] [expr {round($chain_y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+  if {$segments > 0} {
+    incr far_chains
+  }
+  return $net
+}
+set far_chains 0
 dict for {net arrivals} $leaves {
   set late [expr {[mean $arrivals] - $balance_target}]
   if {$late < $clock_late_limit} continue
@@ -268,20 +363,27 @@ dict for {net arrivals} $leaves {
     }
     set upper [driver_buffer $candidate]
   }
-  if {$tap eq $input} continue
+  if {$tap eq $input} {
+    set tap [hook_far_leaf $leaf $input $start $late]
+    if {$tap eq ""} continue
+    incr hooked
+  }
   [$leaf findITerm A] disconnect
   [$leaf findITerm A] connect $tap
   incr moved
-  set unloaded [driver_buffer $input]
+  # The tree's wire repair buffers (wire*) on the way are removed as well.
+  set unloaded [tree_driver $input]
   while {$unloaded ne "" && [llength [[[$unloaded findITerm X] getNet] getITerms]] == 1} {
     set dead_net [[$unloaded findITerm X] getNet]
     set above [[$unloaded findITerm A] getNet]
+    set free_nets [lsearch -all -inline -not -exact -index 0 $free_nets $dead_net]
     odb::dbInst_destroy $unloaded
     odb::dbNet_destroy $dead_net
-    set unloaded [driver_buffer $above]
+    set unloaded [tree_driver $above]
   }
 }
-puts "balance: $moved late leaf buffers tapped earlier"
+puts "balance: $moved late leaf buffers tapped earlier, $hooked of them on another branch, $far_chains through a chain of buffers"
+detailed_placement
 estimate_parasitics -placement
 set register_arrival [mean_clock_arrival clk slow]
 puts [format "registers: mean clock arrival %.3f ns at slow after balancing" $register_arrival]
@@ -348,12 +450,13 @@ detailed_placement
 # Only tree nets near the buffer are taken, to keep its input wire short and
 # its slew low.
 proc hook_macro_buffer {buffer x y wanted} {
-  global tree_nets macro_tap_reach
+  global tree_nets macro_tap_reach reserved_nets
   set best ""
   set best_arrival 0.0
   set best_cost 1e9
   foreach entry $tree_nets {
     lassign $entry net arrival net_x net_y
+    if {[dict exists $reserved_nets $net]} continue
     if {abs($net_x - $x) + abs($net_y - $y) > $macro_tap_reach * 1000} continue
     set cost [expr {abs($arrival - $wanted)}]
     if {$cost < $best_cost} {
@@ -378,6 +481,11 @@ proc macro_pin_name {pin} {
 }
 
 # The buffer's own delay is first guessed, then measured and corrected.
+# A tree net that feeds one of the lane buffers is reserved to it: with the
+# lanes, the FIFO ports and the input stage free to share nets, each hook
+# moved the others' arrivals (one lane's pin by 0.33 ns after its last
+# round, in a trial on release-3's placement). The FIFO ports may share.
+set reserved_nets {}
 dict for {key entry} $macro_buffers {
   lassign $entry buffer x y pin
   set driver_arrival [hook_macro_buffer $buffer $x $y [expr {$macro_target - $macro_buffer_delay}]]
@@ -441,11 +549,20 @@ detailed_placement
 # the rest.
 set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
 proc hook_padded {buffer x y wanted} {
-  global tree_nets macro_tap_reach clock_delay_step delay_master lane_chains
+  global tree_nets macro_tap_reach clock_delay_step delay_master lane_chains reserved_nets
   set block [ord::get_db_block]
   set input [$buffer findITerm A]
+  set best ""
   if {[dict exists $lane_chains $buffer]} {
-    lassign [dict get $lane_chains $buffer] insts nets
+    # Later rounds keep the net and change only the chain's length, as long
+    # as that can make up the error: a new net brings a new wire to the
+    # buffer, and the lanes' arrivals then jumped by up to 0.28 ns a round.
+    lassign [dict get $lane_chains $buffer] insts nets base base_arrival
+    dict unset reserved_nets $base
+    set count [expr {int(round(($wanted - $base_arrival) / $clock_delay_step))}]
+    if {$count >= 0 && $count <= 4} {
+      set best [list $base $base_arrival $count]
+    }
     foreach inst $insts {
       odb::dbInst_destroy $inst
     }
@@ -457,23 +574,26 @@ proc hook_padded {buffer x y wanted} {
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
-  set best ""
-  set best_cost 1e9
-  foreach entry $tree_nets {
-    lassign $entry net arrival net_x net_y
-    if {abs($net_x - $x) + abs($net_y - $y) > $macro_tap_reach * 1000} continue
-    if {$arrival > $wanted + $clock_delay_step / 2.0} continue
-    set count [expr {min(4, max(0, int(round(($wanted - $arrival) / $clock_delay_step))))}]
-    set cost [expr {abs($arrival + $count * $clock_delay_step - $wanted)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $arrival $count]
+  if {$best eq ""} {
+    set best_cost 1e9
+    foreach entry $tree_nets {
+      lassign $entry net arrival net_x net_y
+      if {[dict exists $reserved_nets $net]} continue
+      if {abs($net_x - $x) + abs($net_y - $y) > $macro_tap_reach * 1000} continue
+      if {$arrival > $wanted + $clock_delay_step / 2.0} continue
+      set count [expr {min(4, max(0, int(round(($wanted - $arrival) / $clock_delay_step))))}]
+      set cost [expr {abs($arrival + $count * $clock_delay_step - $wanted)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $net $arrival $count]
+      }
     }
   }
   if {$best eq ""} {
     error "no tree net within $macro_tap_reach um of [$buffer getName] at or before [format %.3f $wanted] ns"
   }
   lassign $best net arrival count
+  set base $net
   set insts {}
   set nets {}
   for {set index 0} {$index < $count} {incr index} {
@@ -488,10 +608,14 @@ proc hook_padded {buffer x y wanted} {
     lappend nets $net
   }
   $input connect $net
-  dict set lane_chains $buffer [list $insts $nets]
+  dict set lane_chains $buffer [list $insts $nets $base $arrival]
+  dict set reserved_nets $base 1
   return [expr {$arrival + $count * $clock_delay_step}]
 }
 set lane_chains {}
+dict for {key entry} $macro_buffers {
+  dict set reserved_nets [[[lindex $entry 0] findITerm A] getNet] 1
+}
 dict for {lane entry} $lane_buffers {
   lassign $entry buffer x y
   set driver_arrival [hook_padded $buffer $x $y [expr {$balance_target_pin - $macro_buffer_delay}]]
