@@ -678,12 +678,14 @@ inputs at most, so that the tie cell keeps the fanout limit:
 
 Group sites are chosen by walking the flops and opening a group wherever no
 group lies within 140 um, so every flop is within 150 um of a group after
-legalisation. In the lane, each group holds enough units for the spares to
-reach 2% of the cell area. At the top, the routed ECO passes add repair
-cells after the spare stage (2.2% of the cell area in top-eco-7, which left
-the spares at 1.99%), so the top's spares are sized for 5% growth of the cell
-area, and the units are dealt one at a time round the groups. Every input of a spare is tied low, and the cells and their
-tie nets are ``dont_touch``. The spares hold no flop, because a spare flop
+legalisation. The routed ECO passes add repair cells after the spare stage
+(2.2% of the cell area at the top in top-eco-7, which left its spares at
+1.99%; about 1% in the lane of release-3, which left its spares, sized for
+the stage's own cell area, at 1.983%), so at both levels the spares are
+sized for 5% growth of the cell area, and the units are dealt one at a time
+round the groups (``flow/scripts/spares.tcl``, shared by both levels). Every
+input of a spare is tied low, and the cells and their tie nets are
+``dont_touch``. The spares hold no flop, because a spare flop
 would be an unclocked register in every mode.
 
 Decap is inserted by ``insert_decap`` at the places of highest static drop
@@ -899,7 +901,8 @@ in ``build/flow/jinjar_ppp``.
    * - ``top_place``
      - ``3_place.odb``
      - the shared placement steps, with the input stage placed into its
-       region in the west margin after global placement
+       region in the west margin and the FIFO macros' tie cells set beside
+       their pins after global placement
    * - ``top_scan``
      - ``4_0_scan.odb``, ``scan_chains.json``
      - lane chains checked against their ports, top chains stitched
@@ -1010,14 +1013,22 @@ names of the netlist (no escapes), and the lane chains with their ports.
 Clock tree
 ~~~~~~~~~~
 
-The tree builder builds the top's register tree alone. The lanes' clock
+The tree builder builds the top's register tree alone, and a register left
+on a trunk net of the tree gets a leaf buffer of its own, as in the lane
+(``flow/scripts/clock_channels.tcl``). The lanes' clock
 pins and the FIFO macro clock pins are taken off the tree first. Each FIFO
 port is hung afterwards on a buffer of its own, tapped from the tree net that
 gives it the 0.4 ns lead on the registers' mean arrival. Each lane gets a
-``sg13g2_buf_16`` 6 um out from its clock pin, tapped from the tree net
-within 600 um that brings the lane's registers, the pin's arrival plus the
-insertion of the lane's timing view, to the registers' mean; the arrival is
-measured and the tap corrected up to four times, as for the FIFO buffers.
+``sg13g2_buf_16`` 6 um out from its clock pin, tapped from a tree net
+within 600 um, no later than wanted, through a chain of up to four
+``sg13g2_buf_16`` delay buffers (0.13 ns each), so that the lane's
+registers, the pin's arrival plus the insertion of the lane's timing view,
+come to the registers' mean. The tree net is reserved to that lane, and the
+FIFO ports' nets are left out, since each further load on a shared net
+moved the others' arrivals. The arrival is measured, and in up to three
+more rounds only the chain's length is changed. A tap by tree net alone
+(until commit dec6956) brought the lanes within 0.17 ns of their target in
+release-3.
 Until commit 0ece8f5 the tree builder took the lanes' pins as macro sinks
 with the insertion of their view; at release-2's tree stage that clocked the
 top's registers at a mean of 4.09 ns and the lanes' registers at 4.37 to
@@ -1025,10 +1036,27 @@ top's registers at a mean of 4.09 ns and the lanes' registers at 4.37 to
 balances the gated branch of the moment engine coarsely. The stage therefore
 puts a chain of ``sg13g2_buf_16`` behind the clock gate, one for each
 0.13 ns that the gated flops lie below the mean of the registers outside
-it. A leaf buffer whose flops are more than 0.2 ns late on that mean takes
-its input from an earlier buffer of its own branch within 500 um that has a
-free slot under the fanout limit of 8, and buffers left without load are
-removed.
+it; when they lie late instead (0.22 ns in release-3), the gate's clock
+input is moved to the free tree net within 600 um, with a free slot under
+the fanout limit of 8, whose arrival comes closest to making that up. A
+leaf buffer whose flops are more than 0.2 ns late on that mean takes its
+input from an earlier buffer of its own branch within 500 um that has a
+free slot under the fanout limit of 8. A leaf outside the gated branch
+whose own branch has no such buffer is hooked to another free tree net
+instead, the one whose arrival comes closest to the leaf's input arrival
+less its lateness, through a chain of ``sg13g2_buf_16`` at most 300 um
+apart (counted at 0.13 ns each) when that net lies beyond 500 um. The
+latest top registers of release-3, at the spine's south end beyond the
+south FIFO, hung behind a level-6 branch buffer 1.1 mm away in the middle
+of the spine, through four wire repair buffers. Buffers, the tree's wire
+repair buffers included, that are left without load are removed. On
+release-3's placement this took the top's registers from 2.883 to 3.667 ns
+to 2.999 to 3.382 ns at slow, with estimated wires at the tree stage.
+
+Subtrees of their own for the bands beyond the FIFO column's ends, as the
+lane's channels get, were tried on the same placement: the tree builder
+then clocked every register about 1.0 ns later (mean 4.11 ns against
+3.10 ns), and they were left out.
 
 The input stage's 288 flops in the west margin are also taken off the tree
 before it is built. Left on it, they made the tree builder centre the register
@@ -1065,6 +1093,22 @@ global router detoured one of them around the congested mouth of the west
 channel, which loaded one buffer with 0.85 pF and delayed the input stage's
 clock by 3.5 ns. ``repair_clock_nets -max_wire_length 300`` after the tree
 splits such wires (115 buffers on 49 nets).
+
+FIFO tie cells
+~~~~~~~~~~~~~~
+
+The floorplan's tie repair gives every tied pin a tie cell of its own while
+the macros still lie unplaced at the origin. Global placement put the FIFO
+macros' tie cells (397) at the macros' east edges, in the 8 um slit beside
+the east lanes, though the macros' pins face west, and legalisation pushed
+them out of the slit, up to 700 um from their pins (691 tie loads over
+30 um in release-3b). A routed ECO then took one such net, to ``B_DIN[0]``
+of the north FIFO, along 200 um of Metal2, over the antenna ratio, and the
+diodes that repair put beside the pin only added wire, so the lane pin
+antenna stage stopped the build. After global placement, each tie cell
+whose loads are all macro pins is therefore set 1 um outside its first pin,
+on the pin's edge, and legalisation keeps it there: 17.2 um at most from
+the pin in a trial on release-3's floorplan.
 
 FIFO placement
 ~~~~~~~~~~~~~~
