@@ -40,7 +40,8 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_0_scan.odb $(CURDIR)/flow/scripts/top_cts.tcl
 $(TOP_DIR)/5_0_decap_spares.odb: $(TOP_DIR)/4_cts.odb $(CURDIR)/flow/scripts/top_decap_spares.tcl $(CURDIR)/flow/scripts/spares.tcl
 	$(call stage,jinjar_ppp,top_decap_spares)
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_0_decap_spares.odb $(CURDIR)/flow/scripts/top_global_route.tcl
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_0_decap_spares.odb $(CURDIR)/flow/scripts/top_global_route.tcl \
+	$(TOP_DIR)/lane_pin_antennas.tcl $(CURDIR)/flow/scripts/lane_antenna_model.tcl
 	$(call stage,jinjar_ppp,top_global_route)
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(CURDIR)/flow/scripts/top_detail_route.tcl
@@ -90,7 +91,8 @@ $(TOP_DIR)/lane_pin_antennas.tcl $(LANE_DIR)/views/ppp_lane_antenna.lef &: $(LAN
 	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_SRAM)/lef/$(TOP_SRAM_NAME).lef --abstract $(LANE_DIR)/views/ppp_lane.lef \
 	  --tcl $(TOP_DIR)/lane_pin_antennas.tcl --lef $(LANE_DIR)/views/ppp_lane_antenna.lef
 
-$(TOP_DIR)/5_6_antenna.odb: $(TOP_DIR)/5_5_eco2.odb $(TOP_DIR)/lane_pin_antennas.tcl $(CURDIR)/flow/scripts/top_eco_antenna.tcl
+$(TOP_DIR)/5_6_antenna.odb: $(TOP_DIR)/5_5_eco2.odb $(TOP_DIR)/lane_pin_antennas.tcl $(CURDIR)/flow/scripts/top_eco_antenna.tcl \
+	$(CURDIR)/flow/scripts/lane_antenna_model.tcl
 	$(call stage,jinjar_ppp,top_eco_antenna)
 
 # third routed ECO

@@ -5,38 +5,10 @@ load_stage $antenna_input
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
-# lane pin gates
-# The lane's abstract has no antenna figures, so the router's antenna check
-# saw no gate behind a lane input. The kit's deck with diodes counted only
-# below each layer then found top wires of up to 800 times the gate area on
-# Metal3 at lane 1's spine edge, where the diode beside the pin was joined
-# through Metal4. Each lane input is given the gate area that its net reaches
-# inside the lane and the net's wire area there, layer by layer, and the
-# nets are checked and repaired again.
-source $build/lane_pin_antennas.tcl
-set lane_master [[ord::get_db] findMaster ppp_lane]
-set tech [ord::get_db_tech]
-set annotated 0
-dict for {pin figures} $lane_pin_antennas {
-  lassign $figures gate_area wire_areas
-  set mterm [$lane_master findMTerm $pin]
-  if {$mterm eq "NULL"} {
-    error "lane pin antennas: the lane has no pin $pin"
-  }
-  if {![$mterm hasDefaultAntennaModel]} {
-    $mterm createDefaultAntennaModel
-  }
-  [$mterm getDefaultAntennaModel] addGateAreaEntry $gate_area
-  dict for {layer_name area} $wire_areas {
-    set layer [$tech findLayer $layer_name]
-    if {$layer eq "NULL"} {
-      error "lane pin antennas: no layer $layer_name"
-    }
-    $mterm addPartialMetalAreaEntry $area $layer
-  }
-  incr annotated
-}
-puts "lane pin antennas: gate area on $annotated lane pins"
+# lane pin gates (see lane_antenna_model.tcl); the global route stage gave
+# them to the database's lane master already.
+source $root/flow/scripts/lane_antenna_model.tcl
+annotate_lane_pins $build/lane_pin_antennas.tcl
 set violations [check_antennas -report_file $build/reports/lane_antennas_before.log]
 puts "lane pin antennas: $violations nets over the ratio before repair"
 

@@ -87,6 +87,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # antennas
+# The lane's pins are given their gate and wire areas first (see
+# lane_antenna_model.tcl), so that this repair sees the gates behind them.
+source $root/flow/scripts/lane_antenna_model.tcl
+annotate_lane_pins $build/lane_pin_antennas.tcl
 repair_antennas -iterations 5 -ratio_margin $top_antenna_ratio_margin
 check_placement -verbose
 check_antennas -report_file $build/reports/top_grt_antennas.log
