@@ -265,3 +265,27 @@ written to. release-3b therefore has no final database, GDS or sign-off;
 the cause of the one net was not traced in this session.
 
 The lane's routed layout of release-3 is in ``pictures/ppp_lane_route.png``.
+
+Cause of release-3b's stop
+--------------------------
+
+Read from release-3b's databases after the run. The one net left over the
+ratio was not a lane pin's: it was ``net644``, from the tie cell
+``u_fifo/u_fifo_lo/u_macro_644`` to ``B_DIN[0]`` of the north FIFO macro
+(gate area 0.20 um2 in the macro's LEF). The tie cell stood at
+(1835.5, 2290.7) um, 230 um south of its pin at (1841.9, 2520.7) um. The
+net was within the ratio after detailed routing (``5_2_route.odb``); the
+first routed ECO pass routed it again along about 200 um of Metal2 (ratio
+208 against 200 on Metal2), and each antenna round after that put a diode
+beside the pin, whose wire only added Metal2: 11 diodes over the ECO passes
+and the antenna stage, and the ratio rose to 235. The tie cells of both
+FIFO macros were far from their pins throughout: 691 tie loads lay over
+30 um from their tie cell, up to 700 um. The floorplan's tie repair gives
+each tied pin a cell at the pin while the macros still lie unplaced at the
+origin; global placement then put the FIFO macros' tie cells at the macros'
+east edges, in the 8 um slit beside the east lanes (the pins face west),
+and legalisation pushed them out of the slit along the macros. In the lane
+the farthest tie load is 46 um. The fix (commit 7140c63) sets each tie cell
+whose loads are all macro pins 1 um outside its first pin after global
+placement; on release-3's floorplan the farthest tie load after
+legalisation was then 17.2 um.
