@@ -71,7 +71,9 @@ stage = cd $(CURDIR) && mkdir -p $(FLOW_BUILD)/$(1)/logs && \
 	PPP_LEVEL=$(1) PPP_MODE=flow PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
 	/usr/bin/time -f "$(or $(4),$(2)): %e s, %M kB" -o $(FLOW_BUILD)/$(1)/logs/$(or $(4),$(2)).time \
 	openroad -exit -no_init -threads $(FLOW_CORES) -log $(FLOW_BUILD)/$(1)/logs/$(or $(4),$(2)).log \
-	flow/scripts/$(2).tcl > /dev/null && cat $(FLOW_BUILD)/$(1)/logs/$(or $(4),$(2)).time
+	flow/scripts/$(2).tcl > $(FLOW_BUILD)/$(1)/logs/$(or $(4),$(2)).out 2>&1 && \
+	cat $(FLOW_BUILD)/$(1)/logs/$(or $(4),$(2)).time || \
+	{ tail -n 5 $(FLOW_BUILD)/$(1)/logs/$(or $(4),$(2)).out; false; }
 
 $(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/1_synth.v $$(FLOORPLAN_STAMP_$$*)
 	$(call stage,$*,scan_replace)

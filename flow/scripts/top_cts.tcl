@@ -590,7 +590,24 @@ proc hook_padded {buffer x y wanted} {
     }
   }
   if {$best eq ""} {
-    error "no tree net within $macro_tap_reach um of [$buffer getName] at or before [format %.3f $wanted] ns"
+    # No net within reach comes early enough (release-4: lane 2 wanted
+    # 1.383 ns, and the earliest net within reach brought 1.468 ns): the
+    # earliest net within reach is taken without a chain.
+    foreach entry $tree_nets {
+      lassign $entry net arrival net_x net_y
+      if {[dict exists $reserved_nets $net]} continue
+      if {abs($net_x - $x) + abs($net_y - $y) > $macro_tap_reach * 1000} continue
+      if {$best eq "" || $arrival < [lindex $best 1]} {
+        set best [list $net $arrival 0]
+      }
+    }
+    if {$best ne ""} {
+      puts [format "%s: no tree net within %d um at or before %.3f ns, the earliest (%.3f ns) taken" \
+        [$buffer getName] $macro_tap_reach $wanted [lindex $best 1]]
+    }
+  }
+  if {$best eq ""} {
+    error "no tree net within $macro_tap_reach um of [$buffer getName]"
   }
   lassign $best net arrival count
   set base $net
