@@ -618,7 +618,7 @@ proc hook_padded {buffer x y wanted} {
     $delay setLocation $x $y
     $delay setPlacementStatus PLACED
     [$delay findITerm A] connect $net
-    set net [odb::dbNet_create $block [$buffer getName]_delay_$index]
+    set net [odb::dbNet_create $block [$buffer getName]_delay_${index}_clk]
     $net setSigType CLOCK
     [$delay findITerm X] connect $net
     lappend insts $delay
@@ -806,4 +806,19 @@ report_checks -path_delay min -scenes fast -group_path_count 5 > $reports/4_cts_
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+# An instance and a net of one name make the written netlist unreadable
+# (release-4: the lane buffers' delay cells and their output nets).
+proc check_name_clashes {} {
+  set block [ord::get_db_block]
+  set clashes {}
+  foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+      lappend clashes [$inst getName]
+    }
+  }
+  if {[llength $clashes]} {
+    error "[llength $clashes] instances share their name with a net: [lrange $clashes 0 4]"
+  }
+}
+check_name_clashes
 save_stage 4_cts.odb
