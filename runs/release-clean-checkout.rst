@@ -289,3 +289,51 @@ the farthest tie load is 46 um. The fix (commit 7140c63) sets each tie cell
 whose loads are all macro pins 1 um outside its first pin after global
 placement; on release-3's floorplan the farthest tie load after
 legalisation was then 17.2 um.
+
+Fourth release run (release-4)
+------------------------------
+
+``make signoff`` was started on an empty ``build/`` in a fresh checkout at
+commit dec6956, at 12 threads (``FLOW_CORES``). It carries the spares sized
+for 5% growth at both levels (commit 7140c63), the FIFO tie cells set beside
+their pins (7140c63) and the channel trees in a shared script (dec6956).
+While the lane was being built, the checkout was moved to commit cdce71d,
+which changes only the top's tree script (far-leaf hooks, padded lane taps
+on reserved nets); no lane file differs between the two commits.
+
+Lane: SIGNOFF PASS with 29 passed, ``record`` included (against the
+figures of release-2 in ``runs/signoff.csv``). Setup +0.185 ns at slow,
+hold +0.056 ns at fast, clock latency 1.627 ns at slow, register skew
+0.163 ns, port register skew 0.097 ns, clock slew at typical 36.9 ps, cell
+area 450,608 um2, wire 1.4563e6 um, 45.13 mW, IR drop 0.059%, DRC and LVS
+clean. The spare stage placed 760 spare cells, 9,188 um2, 2.10% of the
+cell area at that stage. The routed clock balance found the macro leads at
+0.42 to 0.47 ns before and 0.47 to 0.49 ns after its one macro retap (the
+retap of ``u_acc_b``, whose lead was 0.116 ns, moved the other macros'
+arrivals too).
+
+Top: the tree stage stopped with an error. Lane 2's buffer wanted its tap
+at 1.383 ns and no tree net within 600 um came that early (the earliest
+brought 1.468 ns); the script stopped on that, and the error text had gone
+to ``/dev/null`` with the stage's output, so it was found by running the
+stage again by hand. Commit b3ad159 takes the earliest net in that case and
+keeps each stage's output in ``logs/<stage>.out``. The top was then run on
+from its tree stage in the same checkout at b3ad159 (its global route
+stage also giving the lane pins their antenna figures, commit bdceaa7).
+The flow reached the GDS: the lane pin antenna stage found no net over the
+ratio, the second and third routed ECO passes were not needed, and the
+flow's last setup slack was +0.19 ns at slow.
+
+``signoff run --record`` on that top then failed from its first checks:
+three of the lane buffers' delay cells had the names of their own output
+nets (``clock_lane_buffer_u_lane0_delay_0`` and two on lane 3), so the
+written netlist could not be read (``rtl``, ``structure``, ``equiv``,
+``crossings``, ``power``, ``ir`` and ``gatesim`` ended in errors;
+``parasitics`` found those three nets without parasitics). The checks that
+did not read the netlist passed: ``grid``, ``placement``, ``antenna``,
+``bench``, ``coverage``, ``macros``, ``corners``, ``electrical``,
+``slack`` (60 of 60), ``constrained``, ``clocks`` and ``exceptions``. The
+run was stopped there, and its own checks and views were not run. Commit
+9cb44f5 names the delay nets apart and makes the tree stage stop on a
+name shared by an instance and a net; that check finds the three in
+release-4's tree database and none after the fix.
