@@ -4,6 +4,48 @@ load_stage 4_0_scan.odb
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# clock sources
+# Each register's clock source, the clock gate or the clock port above it
+# through buffers, is noted before the tree and compared at the end of the
+# stage, so that no edit below moves a register across a clock gate.
+proc clock_source {pin} {
+  set net [$pin getNet]
+  for {set depth 0} {$depth < 200} {incr depth} {
+    if {$net eq "NULL"} {
+      return "none"
+    }
+    if {[llength [$net getBTerms]]} {
+      return "port [[lindex [$net getBTerms] 0] getName]"
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "none"
+    }
+    if {[$driver findITerm X] ne "NULL" && [$driver findITerm A] ne "NULL"} {
+      set net [[$driver findITerm A] getNet]
+      continue
+    }
+    return "cell [$driver getName]"
+  }
+  error "clock source: no end above [[$pin getInst] getName]"
+}
+proc clock_sources {} {
+  set sources {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
+    dict set sources [$inst getName] [clock_source $pin]
+  }
+  return $sources
+}
+set sources_before [clock_sources]
+puts "clock sources: [llength [lsort -unique [dict values $sources_before]]] for [dict size $sources_before] registers"
+
 # fifo clock pins
 # The FIFO macros are taken off the tree and hung on an earlier tree net
 # afterwards, one buffer for each port (A, B), because the tree builder would
@@ -134,13 +176,14 @@ proc subtree_nets {net} {
   for {set index 0} {$index < [llength $nets]} {incr index} {
     foreach pin [[lindex $nets $index] getITerms] {
       if {![$pin isInputSignal]} continue
+      # Every buffer counts, the tree's wire repair buffers (wire*) too:
+      # walking clkbuf* alone left the nets below a wire repair buffer out
+      # of the gated branch, and release-5 hooked gated leaves there to free
+      # nets (56 registers lost their clock gate, found by sign-off's equiv).
       set inst [$pin getInst]
-      if {![string match clkbuf* [$inst getName]] && ![string match clock_delay* [$inst getName]] \
-        && ![string match clock_channel*buffer* [$inst getName]]} continue
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} {
-        lappend nets $output
-      }
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$inst findITerm A] eq "NULL" || [$output getNet] eq "NULL"} continue
+      lappend nets [$output getNet]
     }
   }
   return $nets
@@ -821,4 +864,13 @@ proc check_name_clashes {} {
   }
 }
 check_name_clashes
+set moved_registers {}
+dict for {name source} [clock_sources] {
+  if {$source ne [dict get $sources_before $name]} {
+    lappend moved_registers "$name ([dict get $sources_before $name] -> $source)"
+  }
+}
+if {[llength $moved_registers]} {
+  error "[llength $moved_registers] registers changed their clock source: [lrange $moved_registers 0 2]"
+}
 save_stage 4_cts.odb
