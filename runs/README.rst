@@ -753,6 +753,36 @@ completeness. Area is the standard-cell area of the level without macros.
      - not run
      - not read
      - 7c225f3
+   * - release-4 (lane sign-off)
+     - ppp_lane
+     - ``make signoff`` from an empty ``build/`` in a fresh checkout, 12 threads, with spares sized for 5% growth; whole ``signoff run``: SIGNOFF PASS, 29 passed (record within 2% of release-2)
+     - +0.185
+     - 0.000
+     - +0.056
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 450,608
+     - dec6956
+   * - release-4 (top)
+     - jinjar_ppp
+     - top of release-4; the tree stage stopped on lane 2's tap, and the rerun from it (b3ad159) wrote a netlist with three cells named as nets: ``signoff run`` stopped after its netlist checks had ended in errors
+     - +0.19 (flow)
+     - 0.00 (flow)
+     - not read
+     - not run
+     - not read
+     - not read
+     - b3ad159
+   * - release-5 (top)
+     - jinjar_ppp
+     - top of release-4 run from its tree stage at 9cb44f5 in a copy of its build folder; ``signoff run``: equiv and rtl fail (56 registers of the engine's gated branch hooked to free clock nets by the far-leaf hook), other checks as in the record
+     - see record
+     - see record
+     - see record
+     - not run
+     - see record
+     - see record
+     - 9cb44f5
 
 Records
 -------

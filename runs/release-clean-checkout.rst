@@ -337,3 +337,51 @@ run was stopped there, and its own checks and views were not run. Commit
 9cb44f5 names the delay nets apart and makes the tree stage stop on a
 name shared by an instance and a net; that check finds the three in
 release-4's tree database and none after the fix.
+
+Top from its tree stage with the names fixed (release-5)
+--------------------------------------------------------
+
+The top of release-4 was run from its tree stage at commit 9cb44f5, at 12
+threads, in a fresh checkout whose build folder was a copy of release-4's
+(the lane and the top up to scan stitching; no file that those stages read
+differs between the two commits, and the tracked files were given a date
+before the copied stages', with the tree script after them, so that make
+reran the top from its tree stage on).
+
+The tree stage gave the same figures as its trial: top registers at 2.999
+to 3.382 ns at slow with estimated wires, lanes at 3.042 to 3.154 ns by the
+view against a register mean of 3.069 ns, latest clock pin 3.413 ns. The
+global route stage gave the 254 lane input pins their antenna figures; the
+lane pin antenna stage found no net over the ratio; the second and third
+routed ECO passes were not needed.
+
+``signoff run --record``: SIGNOFF FAIL with 28 passed; ``equiv`` and
+``rtl`` failed. ``equiv``: 56 of 4,656 registers' next states differ from
+the synthesised netlist, all in the CORDIC stages of the moment engine
+(``u_engine.u_cordic.gen_stage[10].x_in[11]`` first); ``rtl`` found 86
+registers differing from the RTL in the same branch. The tree stage's
+far-leaf hook had moved leaves of the engine's gated branch onto free clock
+nets: the walk that marks the gated branch's nets followed only the tree
+builder's ``clkbuf*`` buffers, so nets below one of its wire repair buffers
+(``wire*``) counted as free. Commit 38d519a walks through every buffer and
+makes the stage stop when a register's clock source (its clock gate or its
+clock port, traced up through buffers) differs from before the tree; that
+check finds exactly these 56 registers (all from
+``u_engine/u_clock_gate/u_cell`` to the port ``clk``) in release-5's tree
+database, and none in a trial of the fixed stage.
+
+Every other check passed: setup +0.220 ns at slow, hold +0.034 ns at fast,
+clock latency 3.153 ns at slow (4.276 ns in top-signoff-7), register skew
+0.396 ns (0.875 ns), port register skew 0.277 ns (0.320 ns), clock slew at
+typical 47.1 ps, cell area 600,127 um2, wire 2.584e6 um, 218.3 mW, IR drop
+0.617%, DRC (590 rules and density) and LVS clean, no router marker, lines
+and branches 96.6% and 93.5%, mutants 86.7% and 80%. Its recorded figures
+were not kept.
+
+The stricter antenna deck of ``signoff help closing`` (a diode counted only
+below the layer checked) on release-5's GDS took 13 minutes and found two
+gates over 200, both lane inputs seen from the top: cumulative ratios of
+212.1 at (1483.3, 1569.0) um in lane 0 and 216.6 at (2131.9, 1228.3) um in
+lane 3, against 280 on top-signoff-7, where the lane pins' gate areas were
+given to the router only after routing. Each is reported on Metal3 and on
+every layer above it.
