@@ -783,6 +783,16 @@ completeness. Area is the standard-cell area of the level without macros.
      - see record
      - see record
      - 9cb44f5
+   * - release-6 (top sign-off)
+     - jinjar_ppp
+     - top of release-4 run from its tree stage at 38d519a in a copy of its build folder, with the gated branch kept; whole ``signoff run --record``: SIGNOFF PASS, 30 passed; register skew 0.340 ns; own flat clocks: skew 0.899 ns (not met), insertion 3.518 ns
+     - +0.088
+     - 0.000
+     - +0.035
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 597,319
+     - 38d519a
 
 Records
 -------

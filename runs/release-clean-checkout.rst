@@ -385,3 +385,51 @@ gates over 200, both lane inputs seen from the top: cumulative ratios of
 lane 3, against 280 on top-signoff-7, where the lane pins' gate areas were
 given to the router only after routing. Each is reported on Metal3 and on
 every layer above it.
+
+Top from its tree stage with the gated branch kept (release-6)
+--------------------------------------------------------------
+
+The top was run from its tree stage again at commit 38d519a, at 12
+threads, in a fresh checkout with a copy of release-5's build folder,
+prepared as for release-5. The tree stage found 3 clock sources for 4,656
+registers before and after its edits (the ``clk`` port, the ``reg_clk``
+port and the engine's clock gate); it moved the gated branch's clock input
+to ``clknet_0_clk_regs`` and hooked 14 late leaf buffers to other free
+nets through buffer chains. With estimated wires: top registers at a mean
+of 3.054 ns at slow, lanes at 3.001 to 3.094 ns by the view, the input
+stage at 3.051 to 3.093 ns, latest clock pin 3.353 ns. The spare stage
+placed 995 spare cells (2.09% of the cell area there) and decap of 3.03%.
+The first routed ECO pass left 10 limit violations, so the second ran; the
+lane pin antenna stage found no net over the ratio; the third pass was not
+needed. The flow's last setup slack was +0.03 ns at slow.
+
+``signoff run --record``: SIGNOFF PASS with 30 passed (``record`` not
+applicable, the run renewing ``runs/signoff.csv``). Setup +0.088 ns at
+slow, hold +0.035 ns at fast (every mode; ``shift`` setup +0.771 ns),
+clock latency 3.137 ns at slow (4.276 ns in top-signoff-7), register skew
+0.340 ns (0.875 ns), port register skew 0.177 ns (0.320 ns), clock slew at
+typical 45.0 ps, cell area 597,319 um2, wire 2.568e6 um, 216.3 mW, IR drop
+0.617%, DRC (590 rules and density) and LVS clean, no router marker, lines
+and branches 96.6% and 93.5%, mutants 86.7% and 80%, gate-level bench 20
+of 20 with the FIFO macros' BIST. The equivalence checks that failed in
+release-5 pass.
+
+The project's checks (``make own-checks``, started once sign-off had
+written the netlists and parasitics): flat timing passes in every mode
+(setup +0.088 ns at slow in ``func``, hold +0.035 ns at fast); the flat
+clock check fails on skew at slow, 0.899 ns from lane 3's ``u_acc_a`` clock
+pin to ``u_distributor/g_stream[3].u_stream/lane_i[1]`` (1.056 ns in
+release-5, 1.297 ns in release-3), with insertion 3.518 ns (met) and
+0.362 ns of skew at fast (met). At slow the top's flops lie at 3.161 to
+3.518 ns (mean 3.294 ns, 95% by 3.431 ns), the lanes' flops at means of
+3.141 (lane 3), 3.162 (lane 2), 3.233 (lane 0) and 3.236 ns (lane 1), each
+lane within 0.17 ns, the FIFO macro pins 0.28 to 0.39 ns and the lane
+macro pins 0.46 to 0.61 ns ahead of the flat mean of the flops. The lane
+macros' own lead on their lane's registers is 0.47 to 0.49 ns (release-4's
+routed clock balance). Checklist, scan shift through all 53 chains and the
+four-state run pass. The combined IR check first ran before the top's
+sign-off report existed and failed on that, as it is written to; run again
+after sign-off it passes: 0.844% on VDD and 0.782% on VSS at 1.25 times the
+workload (lane 0.059% and 0.057%, top 0.617% and 0.569% at the workload).
+The hand-off views were written (``make views``). The layout pictures in
+``pictures/`` are of this run's lane (release-4) and top.

@@ -15,27 +15,26 @@ the top `jinjar_ppp` with the spine logic, the record FIFO and the grid.
 
 ![Top level after routing, the layout of top-signoff-7, with the four lanes and the input stage in the west margin](runs/pictures/jinjar_ppp_route.png)
 
-Both levels are signed off. The lane `ppp_lane`: lane-signoff-7 (commit
-1b9dc51) is SIGNOFF PASS with 28 checks passed, setup +0.039 ns and hold
-+0.017 ns, after its clock tree was balanced on routed parasitics and routed
-before the routed ECO (run record "Lane clock balance"). The top
-`jinjar_ppp`, with the signed-off lane merged: top-signoff-7 (commit
-d736b75) is SIGNOFF PASS with 30 checks passed, setup +0.370 ns and hold
-+0.030 ns, DRC and LVS clean. Its layout is the third rebuild of the top,
-which put the input stage in the west margin with a clock branch of its own
-(run record "Top input stage at the west edge", top-signoff-5), run again
-from the spare stage with the spares sized for the routed ECO's growth, an
-antenna stage that gives the lane's inputs their gate and wire areas, which
-the lane's abstract leaves out, and a delay cell at each lane input whose
-hold by the lane's views is too thin for flat timing (run record "Top
-spares and lane pin antennas"). The project's own checks that are not met
-are listed under Open items. Built by `make` from a clean checkout, the lane
-is SIGNOFF PASS in release-2 (2a27ed5) and release-3 (0b4bcd1, with the
-channel trees of run record "Lane channel trees"); the top fails only
-`record` in release-2 and only a clock fanout check in release-3, and the
-rerun with its fix stops at the antenna stage (Open items, run record
-"Release run from a clean checkout"). The figures of the top below are from
-top-signoff-7 unless another run is named.
+Both levels are signed off on builds that `make` made. The lane `ppp_lane`:
+release-4 (commit dec6956, `make signoff` on an empty build folder) is
+SIGNOFF PASS with 29 checks passed, setup +0.185 ns and hold +0.056 ns,
+with the channel trees of run record "Lane channel trees" and the spares
+sized for the routed ECO's growth (2.08% of the logic cells). The top
+`jinjar_ppp`, with that lane merged: release-6 (commit 38d519a) is SIGNOFF
+PASS with 30 checks passed, setup +0.088 ns and hold +0.035 ns, DRC and LVS
+clean, register skew 0.340 ns. release-6 is release-4's top run again from
+its tree stage, in a copy of release-4's build folder, after three faults of
+the new top tree script had been found there and fixed, each with a check (release-4's lane
+and the top's stages before the tree read no changed file; run record
+"Release run from a clean checkout", sections Fourth release run to
+release-6). The top's tree now gives registers on trunk nets a leaf buffer,
+moves the late gated branch's clock input, hooks far late leaves to other
+tree nets and taps each lane through a delay chain, and the FIFO macros'
+tie cells stand beside their pins (run record, section Cause of
+release-3b's stop). The project's own checks pass except the flat clock
+skew at slow (0.899 ns against 0.7 ns), listed under Open items. The
+earlier sign-offs lane-signoff-7 (1b9dc51) and top-signoff-7 (d736b75)
+were of databases rebuilt stage by stage.
 
 RTL freeze: the RTL was frozen at commit a4a21ab. One change has been made
 since, with its reason from a report: the reset of the CORDIC `z_out`
@@ -54,29 +53,29 @@ stage is named.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 8.333 ns, setup and hold | setup +0.186 ns at slow, hold +0.055 ns, every mode and corner met (lane-signoff-7: +0.039 ns, +0.017 ns) | release-3 lane, 0b4bcd1 |
-| Flat timing, both levels (own check) | no negative slack | met in every mode: setup +0.039 ns at slow inside lane 0, +0.370 ns in `shift`; hold +0.071 ns at slow and +0.017 ns at fast (top-signoff-6, before the lane input delays: hold -0.006 ns at slow and -0.004 ns at fast on three lane 2 input flops) | own checks at d736b75 on lane-signoff-7 and top-signoff-7 |
-| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.370 ns at slow, hold +0.030 ns, every mode and corner met (top-signoff-4: setup -0.784 ns on 2 input-stage endpoints) | top-signoff-7, d736b75 |
+| Core clock, lane | 8.333 ns, setup and hold | setup +0.185 ns at slow, hold +0.056 ns, every mode and corner met (release-3: +0.186 ns, +0.055 ns; lane-signoff-7: +0.039 ns, +0.017 ns) | release-4 lane, dec6956 |
+| Flat timing, both levels (own check) | no negative slack | met in every mode: setup +0.088 ns at slow in `func`, +0.771 ns in `shift`; hold +0.111 ns at slow and +0.035 ns at fast (top-signoff-7: setup +0.039 ns, hold +0.017 ns at fast) | own checks on release-4 lane and release-6 top, 38d519a |
+| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.088 ns at slow, hold +0.035 ns at fast, every mode and corner met (top-signoff-7: +0.370 ns, +0.030 ns) | release-6 top, 38d519a |
 | Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | lane-signoff-7, 1b9dc51 |
 | Bench runs on RTL | all pass | 10 of 10 | lane-signoff-7, 1b9dc51 |
-| Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | lane-signoff-7, 1b9dc51; top-signoff-7, d736b75 |
-| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | lane-signoff-7, 1b9dc51; top-signoff-7, d736b75 |
-| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | lane-signoff-7, top-signoff-7 |
-| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | lane-signoff-7, top-signoff-7 |
-| Lane utilisation | 52% | 52.9% by sign-off; 53.6% with decap and spares by the own checklist (band 50 to 54%) | release-3 lane, 0b4bcd1 |
+| Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | release-4 lane, dec6956; release-6 top, 38d519a |
+| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | release-4 lane, dec6956; release-6 top, 38d519a |
+| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | release-4 lane, release-6 top |
+| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | release-4 lane, release-6 top |
+| Lane utilisation | 52% | 52.9% by sign-off; 53.7% with decap and spares by the own checklist (band 50 to 54%) | release-4 lane, dec6956 |
 | Outline at 52% and 1.3 : 1 | derived | 3674.42 x 2826.48 um from the measured areas; current die 3626.88 x 2789.64 um | specification, Die outline |
-| Channels between lanes | at most 40 um | 39.90 um | own checklist at d736b75 |
-| Clock skew, lane port registers | within 0.5 ns of the mean | 0.095 ns at slow, none over at any corner (register skew 0.143 ns, mean latency 1.699 ns at slow; lane-signoff-7: 0.309 ns, 0.587 ns, 2.957 ns) | release-3 lane, 0b4bcd1 |
-| Clock skew, top port registers | within 0.5 ns of the mean | 0.320 ns at slow, none over at any corner (register skew 0.875 ns, mean latency 4.276 ns at slow) | top-signoff-7, d736b75 |
-| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | release-3 (lane with channel trees, top at 0ece8f5): insertion 3.934 ns at slow (met), skew 1.297 ns at slow to `u_fifo/capture[49]` (not met), 0.530 ns at fast; release-2: 5.033 ns, 1.177 ns (not met); top-signoff-7: 4.986 ns, 1.056 ns (not met); `reg_clk` met | own checks on release-3 (0b4bcd1, 0ece8f5), release-2 (2a27ed5), d736b75 |
-| Static IR drop | 2% at 1.25 x peak power | lane 0.086% (VDD) and 0.090% (VSS) at the workload (limit 0.6%); top 0.603% (VDD) and 0.575% (VSS) (limit 1.0%); combined 0.861% (VDD) and 0.831% (VSS) at 1.25 times the workload (limit 2%, own check) | lane-signoff-7, top-signoff-7, own checks at d736b75 |
-| Decap | at least 3% | lane 3.37% of logic cells, top 3.07% | own checklist on the release-3 lane; at d736b75 for the top |
-| Spares | 2%, every flop within 150 um | lane 1.983%, 123.8 um (not met; 1.970% in release-2, 2.02% on lane-signoff-7); top 2.05% (2.10% when inserted; top-signoff-5 had 1.99%), 137.3 um | own checklist on the release-3 lane; at d736b75 for the top |
-| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of 372 to 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists | own checks at d736b75 |
-| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks at d736b75 on lane-signoff-7 and top-signoff-7 |
-| DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | release-3 lane, 0b4bcd1; lane-signoff-7 |
-| DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks), LVS clean, 0 router markers, 0 antenna nets with the lane inputs' gate and wire areas (top-signoff-5 had passed without them); the kit's antenna deck counting a diode only below the layer checked finds one gate in lane 1 at a cumulative ratio of 280 and four at 200 to 220 (809 on top-signoff-5), on top-signoff-6 and top-signoff-7 | top-signoff-7, d736b75 |
-| Density fill | every layer | filled at both levels; the kit's density deck passes at both levels with the second fill pattern | lane-signoff-7, top-signoff-7 |
+| Channels between lanes | at most 40 um | 39.90 um | own checklist on release-6 |
+| Clock skew, lane port registers | within 0.5 ns of the mean | 0.097 ns at slow, none over at any corner (register skew 0.163 ns, mean latency 1.627 ns at slow; release-3: 0.095 ns, 0.143 ns, 1.699 ns; lane-signoff-7: 0.309 ns, 0.587 ns, 2.957 ns) | release-4 lane, dec6956 |
+| Clock skew, top port registers | within 0.5 ns of the mean | 0.177 ns at slow, none over at any corner (register skew 0.340 ns, mean latency 3.137 ns at slow; top-signoff-7: 0.320 ns, 0.875 ns, 4.276 ns) | release-6 top, 38d519a |
+| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | release-6: insertion 3.518 ns at slow (met), skew 0.899 ns at slow from lane 3's `u_acc_a` clock pin to `u_distributor/g_stream[3].u_stream/lane_i[1]` (not met), 0.362 ns at fast (met); release-5: 3.602 ns, 1.056 ns; release-3: 3.934 ns, 1.297 ns; top-signoff-7: 4.986 ns, 1.056 ns; `reg_clk` met | own checks on release-4 lane and release-6 top, 38d519a |
+| Static IR drop | 2% at 1.25 x peak power | lane 0.059% (VDD) and 0.057% (VSS) at the workload (limit 0.6%); top 0.617% (VDD) and 0.569% (VSS) (limit 1.0%); combined 0.844% (VDD) and 0.782% (VSS) at 1.25 times the workload (limit 2%, own check) | release-4 lane, release-6 top, own check at 38d519a |
+| Decap | at least 3% | lane 3.37% of logic cells, top 3.07% | own checklist on release-4 lane and release-6 top |
+| Spares | 2%, every flop within 150 um | lane 2.08%, 123.5 um (release-3: 1.983%, not met); top 2.05%, 132.6 um | own checklist on release-4 lane and release-6 top |
+| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of up to 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists (8 lane chains and the top's 45 with the lanes' chains among them) | own checks on release-4 lane and release-6 top |
+| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks on release-4 lane and release-6 top |
+| DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | release-4 lane, dec6956; lane-signoff-7 |
+| DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks), LVS clean, 0 router markers, 0 antenna nets with the lane inputs' gate and wire areas given before global routing; the kit's antenna deck counting a diode only below the layer checked finds two lane input gates at cumulative ratios of 212.1 and 216.6 on release-5's GDS (280 on top-signoff-7) | release-6 top, 38d519a; the stricter deck on release-5 |
+| Density fill | every layer | filled at both levels; the top's sign-off `drc` runs the density deck and passes; the lane's limits leave density out, so its sign-off did not run it ("density was not checked"), and the lane's fill was last run through the kit's density deck on lane-signoff-4 (run record "Density fill of both levels") | release-6 top; release-4 lane; lane-signoff-4 |
 
 ## Using it
 
@@ -132,53 +131,51 @@ extra_rules = false`), to keep a run within about 20 minutes.
 
 ## Open items
 
-- Flat clock skew at slow: not met. 1.177 ns against 0.7 ns on release-2
-  and 1.297 ns on release-3's first top (own checks), both times to
-  `u_fifo/capture[49]` beside the south FIFO macro, the latest flop. The
-  lane's own registers now lie within 0.143 ns (release-3, channel trees;
-  0.655 ns in release-2), and the top's tree now hangs each lane on a
-  buffer of its own tapped for the top registers' mean, which brought the
-  flat insertion from 5.033 ns to 3.934 ns. What is left is the top's own
-  tree: its branch buffer for `u_fifo/capture[49]` sits over 1 mm from the
-  leaf buffer it drives (four repair buffers between them), the fault that
-  the lane's tree had before its channel trees, and the lanes' pins are
-  hooked within about 0.17 ns of their target. At fast the flat skew is
-  0.530 ns.
-- Antennas at the lane pins: sign-off's antenna check passes with the lane
-  inputs' gate and wire areas, but the kit's antenna deck changed to count a
-  diode only below the layer checked still finds one gate in lane 1 at a
-  cumulative ratio of 280 (net `lane_cfg_coef1_1[12]`), where OpenROAD's
-  check counts a diffusion at Metal3 that the deck does not find, and four
-  gates at 200 to 220 (run record "Top spares and lane pin antennas"). The
-  lane's figures should be given to its master before global routing at the
-  next rebuild, so that the router's own antenna repair sees them.
+- Flat clock skew at slow: not met. 0.899 ns against 0.7 ns on release-6
+  (own checks), from lane 3's `u_acc_a` macro clock pin (2.619 ns) to
+  `u_distributor/g_stream[3].u_stream/lane_i[1]` (3.518 ns); 1.056 ns on
+  release-5, 1.297 ns on release-3. Insertion (3.518 ns) is met, and so is
+  skew at fast (0.362 ns). The plan leaves 0.3 ns for the registers beside
+  the 0.4 ns macro lead (architecture plan, Floorplan). What is over: the
+  lanes' macros lead their own registers by 0.47 to 0.49 ns (the lane's
+  routed clock balance acts only when a macro is late, and each macro
+  retap moves the others); the lanes' flops sit at means of 3.141 to
+  3.236 ns against the top's 3.294 ns, since the top's routed tree came out
+  about 0.24 ns later than the tree stage's estimate (3.054 ns) while the
+  lane taps were set on that estimate with the views' insertion, and
+  lanes 2 and 3 came out 0.09 ns earlier than lanes 0 and 1; and the top's
+  latest flops (the distributor's stream 3 and `u_spine3`, 3.43 to
+  3.52 ns) form a tail 0.22 ns past the top's mean. Next: balance the lane
+  taps and the macro taps on routed parasitics, as the lane's routed ECO
+  does for its branches.
+- Antennas at the lane pins: sign-off's antenna check passes. Since commit
+  bdceaa7 the lane inputs' gate and wire areas are given to the lane's
+  master before the top's global route, so that the router's own antenna
+  repair sees them. The kit's antenna deck changed to count a diode only
+  below the layer checked (`signoff help closing`) still finds two lane
+  input gates over 200 on release-5's GDS, at cumulative ratios of 212.1
+  (lane 0) and 216.6 (lane 3), against 280 on top-signoff-7 (run record
+  "Release run from a clean checkout", section on release-5).
 - Stage databases are kept as secondary files, so a stage inserted between
   existing ones is not run by an incremental make until the later stage's
   database is removed; a clean build runs every stage.
-- `make` from a clean checkout: release-2 (2a27ed5) gave a lane with
-  SIGNOFF PASS (after `--record`, since its wire length differs from
-  lane-signoff-7) and a top that failed only `record`; release-3 gave a
-  lane with SIGNOFF PASS at 0b4bcd1 and a top at 0ece8f5 that failed
-  sign-off's fanout check on two clock buffers of the engine's gated branch
-  (10 and 9 loads against 8), from the retap of late leaf buffers. The fix
-  (7c225f3) was run from the top's tree stage (release-3b): the routed ECO
-  passes met setup (+0.04 ns at slow after the second), and the antenna
-  stage then stopped the flow with 1 of 6 lane pin nets still over the
-  antenna ratio after its 5 rounds, so release-3b has no GDS and no
-  sign-off. `make` at the current commit therefore builds a signed-off lane
-  (release-3) and a top that stops at the antenna stage.
-- The lane's spares are 1.970% (release-2) and 1.983% (release-3) of its
-  logic cells against 2.0% (own checklist): the lane sizes its spares on the
-  cell area before the routed ECO, which then adds cells. The top sizes its
-  spares for 5% of growth and deals the units round its groups; the lane's
-  script is to do the same, which reruns the lane from its decap and spare
-  stage.
+- `make` from a clean checkout: release-4 built and signed off the lane at
+  dec6956; its top stopped at the tree stage (a lane tap with no net early
+  enough), and the two reruns from that stage in copies of its build
+  folder found a netlist with cells named as nets (release-4's rerun) and
+  gated registers moved to free clock nets (release-5, failing `equiv`
+  and `rtl`). Each fault was fixed with a check in the tree stage that
+  fails on it; release-6 at 38d519a, run from the tree stage, is signed
+  off. A whole `make signoff` on an empty build folder at 38d519a has not
+  been run: the lane and the top's stages before the tree read no file
+  that changed after dec6956, and the top from its tree stage on was
+  built at 38d519a.
 - The top's placement script repeats the shared placement steps with the
   input stage's step added, because the shared script counts in the lane's
   floorplan stamp; the two are to be made one when the lane is next rebuilt.
 - The top's static drop now peaks in the west margin, at the input stage
-  (0.603% on VDD against the top's 1.0% in top-signoff-7; 0.514% before the input stage
-  moved there).
+  (0.617% on VDD against the top's 1.0% in release-6, 0.603% in
+  top-signoff-7; 0.514% before the input stage moved there).
 - The router joins off-grid pins of the lanes, the FIFO macros and the ports
   with diagonal jogs; the lanes are not placed on the top's track grid.
 - The die outline that the 52% lane utilisation gives from the measured areas
