@@ -1053,6 +1053,18 @@ repair buffers included, that are left without load are removed. On
 release-3's placement this took the top's registers from 2.883 to 3.667 ns
 to 2.999 to 3.382 ns at slow, with estimated wires at the tree stage.
 
+The gated branch's nets are found by walking down from the clock gate's
+output through every buffer, the wire repair buffers included; a leaf below
+the gate is never hooked outside it. Walking the tree builder's ``clkbuf*``
+buffers alone left the nets below a wire repair buffer out, and release-5
+moved 56 gated registers onto free nets (sign-off's ``equiv`` and ``rtl``
+failed). The stage therefore notes each register's clock source before the
+tree (its clock gate or clock port, traced up through buffers) and stops if
+any differs at the end, and it stops as well if an instance shares its name
+with a net, which makes the written netlist unreadable (release-4's delay
+cells). The figures of release-6's tree stage, and the routed and flat
+figures, are in the run record "Release run from a clean checkout".
+
 Subtrees of their own for the bands beyond the FIFO column's ends, as the
 lane's channels get, were tried on the same placement: the tree builder
 then clocked every register about 1.0 ns later (mean 4.11 ns against
