@@ -14,7 +14,7 @@ export LANE_RTL TOP_RTL
 # change in a later stage does not rerun the floorplan. The top's grid script
 # counts for the top alone.
 FLOW_SCRIPTS := $(addprefix $(CURDIR)/flow/scripts/,load.tcl scan_replace.tcl floorplan.tcl \
-	macro_place.tcl pin_place.tcl pdn.tcl place.tcl report_place.tcl)
+	macro_place.tcl pin_place.tcl pdn.tcl place.tcl place_repair.tcl report_place.tcl)
 LANE_DIR := $(FLOW_BUILD)/ppp_lane
 TOP_DIR := $(FLOW_BUILD)/jinjar_ppp
 LANE_VIEWS := $(LANE_DIR)/ppp_lane.lef $(LANE_DIR)/ppp_lane_slow.lib \

@@ -49,10 +49,22 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb $(CURDIR)/flow/scripts/top_deta
 
 # The FIFO clock ECO moves FIFO clock buffers off gated tree nets and routes
 # the touched clock nets alone. The routed ECO follows it.
-$(TOP_DIR)/5_4_eco_fifo_clock.odb: $(TOP_DIR)/5_2_route.odb $(CURDIR)/flow/scripts/top_eco_fifo_clock.tcl
+$(TOP_DIR)/5_4_eco_fifo_clock.odb: $(TOP_DIR)/5_2_route.odb $(CURDIR)/flow/scripts/top_eco_fifo_clock.tcl \
+	$(CURDIR)/flow/scripts/clock_balance.tcl
 	$(call stage,jinjar_ppp,top_eco_fifo_clock)
 
-ECO_INPUT_jinjar_ppp := 5_4_eco_fifo_clock.odb
+# clock taps of the routed top
+# The lanes' and the FIFO ports' taps are set again on the extracted
+# parasitics (top_eco_clock.tcl), and the changed nets are routed in a run
+# of their own, so that the routed ECO's repair times the routed clock.
+$(TOP_DIR)/5_4_eco_clock.odb: $(TOP_DIR)/5_4_eco_fifo_clock.odb $(ECO_SCRIPTS) $(CURDIR)/flow/jinjar_ppp/eco_settings.tcl \
+	$(addprefix $(CURDIR)/flow/scripts/,route_eco_extract.tcl top_eco_clock.tcl route_eco.tcl)
+	$(call stage,jinjar_ppp,route_eco_extract,PPP_ECO_INPUT=5_4_eco_fifo_clock.odb,clock_taps_extract)
+	$(call stage,jinjar_ppp,top_eco_clock,PPP_CORNER=slow PPP_ECO_INPUT=5_4_eco_fifo_clock.odb)
+	$(call stage,jinjar_ppp,route_eco,PPP_CORNER=slow PPP_ECO_ROUTE_INPUT=5_4_clock_placed.odb \
+	  PPP_ECO_SNAPSHOT=eco_clock_snapshot.tcl PPP_ECO_OUTPUT=5_4_eco_clock.odb,clock_taps_route)
+
+ECO_INPUT_jinjar_ppp := 5_4_eco_clock.odb
 
 # second routed ECO
 # The first pass routes the nets it changed anew, and some of the input

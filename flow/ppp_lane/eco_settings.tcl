@@ -27,6 +27,11 @@ set clock_balance_buffer sg13g2_buf_2
 set clock_balance_tolerance 0.15
 set clock_balance_passes 2
 set clock_balance_max_chain 16
+# A macro's clock buffer is held closer: pad buffers of these cells bring
+# the macro pin within this of the latest register less the planned lead
+# (balance_pad in clock_balance.tcl).
+set clock_balance_macro_tolerance 0.04
+set clock_pad_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 
 # Margins of the ECO's repair. Setup missed by 0.107 ns (5 endpoints) and
 # hold by 0.006 ns (1 endpoint) in lane-signoff-5 after repair to 0.05 and

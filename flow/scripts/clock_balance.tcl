@@ -122,8 +122,16 @@ proc balance_take_pin_place {head inst} {
 # A chain of buffer_cell grows at the input of each tree cell whose branch
 # is early by more than the tolerance, one buffer at a time, until the
 # arrival at that input has moved by the deficit less half a buffer's delay.
-proc balance_clock_tree {clock_port buffer_cell tolerance lead corner max_chain} {
-  global balance_late balance_early balance_children balance_count
+# A macro's own clock buffer (clock_macro_buffer_*) is held to the
+# macro_tolerance instead, when one is given, by pad buffers chosen from
+# pad_cells (balance_pad): with the register tolerance alone, the lane's
+# macro pins stayed 0.47 to 0.49 ns ahead of the registers' mean at slow in
+# the routed lane of release-4 (0.12 to 0.14 ns early against the latest
+# register less the lead), and they were the earliest clock pins of flat
+# timing across both levels. A chain of sg13g2_buf_2 there moved a macro pin
+# by 0.19 ns a buffer, past its aim.
+proc balance_clock_tree {clock_port buffer_cell tolerance lead corner max_chain {macro_tolerance ""} {pad_cells ""}} {
+  global balance_late balance_early balance_children balance_count balance_sink_arrival
   set block [ord::get_db_block]
   if {![info exists balance_count]} {
     set balance_count 0
@@ -136,7 +144,16 @@ proc balance_clock_tree {clock_port buffer_cell tolerance lead corner max_chain}
   set balance_children {}
   balance_sinks $corner $lead
   set root_net [[$block findBTerm $clock_port] getNet]
-  lassign [balance_subtree $root_net] target early roots
+  lassign [balance_subtree $root_net] late early roots
+  # The target is the latest register. A macro pin that comes out later than
+  # that less the lead is left to balance_macro_taps: counted here, a macro
+  # padded past its aim raised the target in the next pass, and registers
+  # got chains for it (0.07 ns in a trial on the lane of release-4).
+  set target -1e9
+  dict for {name arrival} $balance_sink_arrival {
+    if {[string match */A_CLK $name] || [string match */A_BIST_CLK $name]} continue
+    set target [expr {max($target, $arrival)}]
+  }
   puts [format "clock balance: target %.3f ns, earliest %.3f ns" $target $early]
   set queue [lmap inst $roots {list $inst 0.0}]
   set chains 0
@@ -145,7 +162,20 @@ proc balance_clock_tree {clock_port buffer_cell tolerance lead corner max_chain}
     set queue [lassign $queue entry]
     lassign $entry inst shift
     set deficit [expr {$target - [dict get $balance_late $inst] - $shift}]
-    if {$deficit > $tolerance} {
+    set allowed $tolerance
+    set padded 0
+    if {$macro_tolerance ne "" && [string match clock_macro_buffer_* [$inst getName]]} {
+      set allowed $macro_tolerance
+      set padded [expr {$pad_cells ne ""}]
+    }
+    if {$deficit > $allowed && $padded} {
+      set added [balance_pad $inst $deficit $allowed $pad_cells $max_chain $corner clock_balance]
+      if {$added > 0} {
+        incr chains
+        incr added_buffers
+      }
+      set shift [expr {$shift + $added}]
+    } elseif {$deficit > $allowed} {
       set input [$inst getName]/A
       set before [balance_pin_arrival $input $corner]
       lassign [$inst getLocation] x y
@@ -171,7 +201,7 @@ proc balance_clock_tree {clock_port buffer_cell tolerance lead corner max_chain}
         set stage [expr {$now - $added}]
         set added $now
       }
-      if {$length == $max_chain && $added < $deficit - $tolerance} {
+      if {$length == $max_chain && $added < $deficit - $allowed} {
         puts [format "clock balance: chain at %s ends at %d buffers, %.3f of %.3f ns" $input $length $added $deficit]
       }
       incr chains
@@ -184,6 +214,94 @@ proc balance_clock_tree {clock_port buffer_cell tolerance lead corner max_chain}
   }
   puts "clock balance: $added_buffers buffers in $chains chains"
   return $added_buffers
+}
+
+# Pad buffers at a clock buffer's input
+# Pads go in one at a time at the input of inst, each of the cell in
+# pad_cells whose measured delay comes closest to what is still missing;
+# a pad that would leave the input further from its aim than without it is
+# taken out again, and padding ends within the tolerance. The delay is
+# measured from the first pad's input to inst's input, as in
+# balance_clock_tree. A change of a net's pins drops its parasitics in the
+# timer, and a pad then read its input slew from a net without its wire:
+# in a trial on the lane of release-4, pads measured at 0.13 ns moved the
+# macro pins by 0.21 ns once the parasitics were read again. So the script
+# in ::balance_refresh, which reads the parasitics again with estimates for
+# the changed nets, runs after each pad goes in or out; the cells are then
+# tried by swapping the pad's master, which keeps the parasitics. Returns
+# the delay added, in ns.
+proc balance_refresh {} {
+  if {[info exists ::balance_refresh]} {
+    uplevel #0 $::balance_refresh
+  }
+}
+
+proc balance_pad_undo {pad load} {
+  set input [[$pad findITerm A] getNet]
+  set output [balance_output_net $pad]
+  $load disconnect
+  $load connect $input
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+}
+
+proc balance_pad {inst deficit tolerance pad_cells max_pads corner prefix} {
+  global balance_count
+  if {![info exists balance_count]} {
+    set balance_count 0
+  }
+  set input [$inst getName]/A
+  set load [$inst findITerm A]
+  lassign [$inst getLocation] x y
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set masters [lmap cell $pad_cells {[ord::get_db] findMaster $cell}]
+  set added 0.0
+  set head ""
+  set pads {}
+  set origin_before $::balance_pin_origin
+  while {[llength $pads] < $max_pads && $deficit - $added > $tolerance} {
+    # After parasitics read from SPEF and a master swapped, insert_buffer
+    # stopped with EST-0104 (inconsistent parasitics state), so the estimates
+    # are made again first; balance_refresh reads the SPEF back.
+    if {[info exists ::balance_refresh]} {
+      estimate_parasitics -placement
+    }
+    set pad [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $pad_cells 0] -load_pins [get_pins $input] \
+      -location $location -buffer_name ${prefix}_$balance_count -net_name ${prefix}_net_$balance_count]]
+    incr balance_count
+    [balance_output_net $pad] setSigType CLOCK
+    if {$head eq ""} {
+      set head [$pad getName]/A
+      balance_take_pin_place $pad $inst
+    }
+    balance_refresh
+    set best ""
+    set best_error 1e9
+    foreach master $masters {
+      $pad swapMaster $master
+      set delay [expr {[balance_pin_arrival $input $corner] - [balance_pin_arrival $head $corner] - $added}]
+      set error [expr {abs($deficit - $added - $delay)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best [list $master $delay]
+      }
+    }
+    lassign $best master delay
+    if {$best_error >= abs($deficit - $added)} {
+      balance_pad_undo $pad $load
+      if {[llength $pads] == 0} {
+        set ::balance_pin_origin $origin_before
+      }
+      balance_refresh
+      break
+    }
+    $pad swapMaster $master
+    lappend pads [list [$pad getName] [$master getName] $delay]
+    set added [expr {$added + $delay}]
+  }
+  puts [format "clock balance: %s padded by %.3f of %.3f ns with %s" [$inst getName] $added $deficit \
+    [expr {[llength $pads] ? [join [lmap entry $pads {lindex $entry 1}] ", "] : "nothing"}]]
+  return $added
 }
 
 # Late macro clock pins
@@ -248,4 +366,28 @@ proc balance_macro_taps {corner lead tolerance reach max_fanout} {
       $macro_pin $arrival [expr {$mean - $arrival}] [$old getName] [$best getName]]
   }
   return $moved
+}
+
+# Nets below a clock gate: the gates' output nets and every clock net that
+# a buffer below them drives, by name.
+proc gated_clock_nets {gate_masters} {
+  set gated {}
+  set todo {}
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {[[$gate getMaster] getName] ni $gate_masters} continue
+    lappend todo [[$gate findITerm GCLK] getNet]
+  }
+  while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $gated [$net getName]]} continue
+    dict set gated [$net getName] 1
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set output [[$pin getInst] findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        lappend todo [$output getNet]
+      }
+    }
+  }
+  return $gated
 }

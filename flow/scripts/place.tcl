@@ -15,30 +15,9 @@ buffer_ports
 global_placement -density $place_density -timing_driven -routability_driven
 save_stage 3_3_place_gp.odb
 
-# repair
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-
-# Setup repair can string long chains of rebuffer cells on a side path and
-# then fail on it. The chains are removed and repair runs again without
-# buffering. An empty list would make remove_buffers strip every buffer.
-set chained {}
-foreach inst [get_cells -quiet -hierarchical *rebuffer*] {
-  set name [get_full_name $inst]
-  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction==output"] {
-    if {[string match *rebuffer* [get_full_name $driver]]} {
-      lappend chained $name
-      break
-    }
-  }
-}
-puts "chained rebuffer cells: [llength $chained]"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-}
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -sequence "unbuffer,sizeup,swap"
+# repair (place_repair.tcl)
+source $root/flow/scripts/place_repair.tcl
+place_repair $setup_margin
 save_stage 3_4_place_resized.odb
 
 # legalisation

@@ -19,9 +19,10 @@ if {[balance_macro_taps $corner $macro_clock_lead $clock_balance_tolerance $macr
   read_routed_except eco [changed_nets]
   balance_report "after the macro taps" $corner $macro_clock_lead
 }
+set balance_refresh {read_routed_except eco [changed_nets]}
 for {set pass 0} {$pass < $clock_balance_passes} {incr pass} {
   set added [balance_clock_tree clk $clock_balance_buffer $clock_balance_tolerance \
-    $macro_clock_lead $corner $clock_balance_max_chain]
+    $macro_clock_lead $corner $clock_balance_max_chain $clock_balance_macro_tolerance $clock_pad_cells]
   legalise
   read_routed_except eco [changed_nets]
   balance_report "after pass $pass" $corner $macro_clock_lead

@@ -7,24 +7,8 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # tree nets outside the gated branch
-set gated {}
-set todo {}
-foreach gate [$block getInsts] {
-  if {[[$gate getMaster] getName] ni $clock_gate_masters} continue
-  lappend todo [[$gate findITerm GCLK] getNet]
-}
-while {[llength $todo]} {
-  set todo [lassign $todo net]
-  if {[dict exists $gated [$net getName]]} continue
-  dict set gated [$net getName] 1
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    set output [[$pin getInst] findITerm X]
-    if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
-      lappend todo [$output getNet]
-    }
-  }
-}
+source $::env(PROJECT_ROOT)/flow/scripts/clock_balance.tcl
+set gated [gated_clock_nets $clock_gate_masters]
 
 proc arrival {pin} {
   sta::worst_slack_cmd max
