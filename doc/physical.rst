@@ -844,8 +844,9 @@ routed ECO therefore balances the lane's tree on extracted parasitics
 (``clock_balance.tcl``, in the setup session, before any repair):
 
 - The arrival of every register clock pin is read at slow, and each macro
-  clock pin counts with the planned 0.4 ns lead added. The latest of them is
-  the target.
+  clock pin counts with the planned 0.4 ns lead added. The latest register
+  is the target (until commit f5fc721 the latest of both, so that a macro
+  padded past its aim raised the target of the next pass).
 - A macro buffer whose pin leads the registers' mean by less than the
   planned lead less the tolerance first takes its input from the tree net
   within 600 um, with a free fanout slot, whose arrival brings the pin
@@ -856,6 +857,22 @@ routed ECO therefore balances the lane's tree on extracted parasitics
   buffer at a time until the chain's own delay, from its head's input to the
   branch input, reaches the deficit less half a buffer. Branches below a
   chain count with its delay.
+- A macro's own clock buffer is held to 0.04 ns instead (since commit
+  f5fc721). It gets pad buffers at its input, one at a time, each of the
+  cell among ``sg13g2_buf_16``, ``_8``, ``_4``, ``_2`` and ``_1`` whose
+  measured delay comes closest to what is still missing; a pad that would
+  leave the pin further from its aim is taken out again. The parasitics are
+  read again after each pad goes in or out, because a net whose pins change
+  loses its parasitics in the timer: measured on such a net, without its
+  wire's slew, pads of 0.13 ns moved the macro pins by 0.21 ns. The cells
+  are then tried by swapping the pad's master, which keeps the parasitics.
+  With the register tolerance alone the macro pins stayed 0.47 to 0.49 ns
+  ahead of the registers' mean (release-4), and they were the earliest
+  clock pins of flat timing across both levels; a chain of
+  ``sg13g2_buf_2`` moved a macro pin by 0.19 ns a buffer, past its aim.
+  In a trial on release-4's routed lane (6 threads), the pads brought the
+  four macro pins to 0.32 to 0.35 ns ahead of the mean, 0.36 to 0.40 ns
+  ahead of the latest register.
 - The chains are legalised with every other cell held, the parasitics are
   read again (the parent net keeps its extracted wire with the chain head's
   pin in place of the branch input), and a second pass adds what is still
@@ -1064,6 +1081,41 @@ any differs at the end, and it stops as well if an instance shares its name
 with a net, which makes the written netlist unreadable (release-4's delay
 cells). The figures of release-6's tree stage, and the routed and flat
 figures, are in the run record "Release run from a clean checkout".
+
+Clock taps after routing
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lanes' and the FIFO ports' taps are set on estimated wires. On
+release-6's routed top the top's registers came out at a mean of 3.137 ns
+at slow (sign-off's latency, without the timing derates; the flat check
+reads late arrivals, 1.05 times these), 0.083 ns later than the tree
+stage's estimate, and lanes 2 and 3 about 0.1 ns before that mean, since
+the delay chains step by 0.13 ns and the tree stage stops within 0.04 ns
+of its estimate. A stage after the FIFO clock ECO (``top_eco_clock.tcl``,
+database ``5_4_eco_clock.odb``) reads the routed tree on the flow's
+extraction at slow and sets the taps again:
+
+- A leaf buffer outside the gated branch whose latest register is more than
+  0.12 ns after the top registers' mean takes its input from a net higher
+  up its own branch or another free tree net of ``clk``, within 150 um and
+  with a free slot under the fanout limit of 8 (nets that feed a tap's
+  buffer left out), the one that brings it closest to 0.05 ns after the
+  mean and no more than 0.08 ns before it. A wire repair buffer left
+  without load goes.
+- A lane whose latest register by the view (the pin's arrival plus the
+  view's insertion) is more than 0.04 ns after the mean loses delay buffers
+  of its chain; an early lane, and a FIFO port whose lead exceeds 0.4 ns by
+  more than 0.04 ns, gets pad buffers at its clock buffer's input, chosen
+  by measured delay as in the lane's balance.
+
+The changed nets are routed in a run of ``route_eco.tcl`` of their own
+before the routed ECO, whose repair then times the routed clock. In a
+trial on release-6's routed top (4 threads), 20 of the 33 leaves over
+0.12 ns late moved (latest register 3.364 to 3.294 ns, mean 3.147 ns; with
+their own branch alone, 11 moved and the latest was 3.325 ns) and lanes 2
+and 3, 0.088 and 0.105 ns early, came to +0.006 and -0.011 ns on the mean,
+on estimates for the changed nets; the FIFO's south ports, 0.035 ns past
+the planned lead, were left.
 
 Subtrees of their own for the bands beyond the FIFO column's ends, as the
 lane's channels get, were tried on the same placement: the tree builder

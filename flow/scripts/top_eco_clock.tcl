@@ -16,12 +16,13 @@
 #   to the deficit (balance_pad in clock_balance.tcl).
 # Before that, a leaf buffer of the free tree whose latest register is
 # later than the mean by more than clock_tail_limit takes its input from a
-# net higher up its own branch, within clock_tail_reach and with a free slot
-# under the kit's fanout limit of 8: the net whose arrival brings the leaf
+# net higher up its own branch or another free tree net, within
+# clock_tail_reach and with a free slot under the kit's fanout limit of 8
+# (nets feeding a tap's buffer left out): the net whose arrival brings the leaf
 # closest to clock_tail_aim after the mean, and never more than
 # clock_tail_floor before it. The tree stage does the same on estimates with
-# clock_late_limit, and release-6's routed top still had 143 of 594 leaves
-# over 0.12 ns late, the latest 0.21 ns.
+# clock_late_limit (0.2 ns), and release-6's routed top still had 33 leaves
+# over 0.12 ns late on the flow's extraction, the latest 0.211 ns.
 # Nets that change are routed by route_eco.tcl in a run of its own, and the
 # routed ECO that follows times the routed clock.
 source $::env(PROJECT_ROOT)/flow/scripts/eco.tcl
@@ -150,6 +151,26 @@ dict for {pin by_corner} [dict get [::clock_arrival::latencies] clk] {
     dict set leaf_latest $net $arrival
   }
 }
+# free tree nets, by their driver's output arrival; nets that feed a lane's,
+# a FIFO port's or a pad's buffer are left out, as in the tree stage
+set free_nets {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|wire)} [$inst getName]]} continue
+  set output [balance_output_net $inst]
+  if {$output eq "" || [dict exists $gated [$output getName]]} continue
+  set reserved 0
+  foreach pin [$output getITerms] {
+    if {[regexp {^clock_(lane_buffer|macro_buffer|tap_pad)} [[$pin getInst] getName]]} {
+      set reserved 1
+    }
+  }
+  if {$reserved} continue
+  # only clk's tree (reg_clk has its own)
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/X] vertices] 0] rise]
+  if {![dict exists $arrivals clk]} continue
+  lassign [$inst getLocation] net_x net_y
+  lappend free_nets [list $output [expr {[dict get $arrivals clk $corner] * 1e9}] $net_x $net_y]
+}
 set moved 0
 dict for {net latest} $leaf_latest {
   set late [expr {$latest - $mean}]
@@ -176,8 +197,21 @@ dict for {net latest} $leaf_latest {
     }
     set upper [tree_driver $candidate]
   }
+  # any other free net within reach, by its driver's output arrival
+  foreach entry $free_nets {
+    lassign $entry candidate arrival net_x net_y
+    if {$candidate eq $input || $candidate eq $net} continue
+    if {abs($net_x - $x) + abs($net_y - $y) > $clock_tail_reach * 1000} continue
+    if {[llength [$candidate getITerms]] - 1 >= 8} continue
+    set gain [expr {$start - $arrival}]
+    if {$gain > $late + $clock_tail_floor} continue
+    if {abs($gain - $need) < $best_error} {
+      set tap $candidate
+      set best_error [expr {abs($gain - $need)}]
+    }
+  }
   if {$tap eq $input} {
-    puts [format "clock taps: leaf %s %.3f ns late, no earlier net on its branch" [$leaf getName] $late]
+    puts [format "clock taps: leaf %s %.3f ns late, no earlier net within reach" [$leaf getName] $late]
     continue
   }
   puts [format "clock taps: leaf %s %.3f ns late, from %s to %s" [$leaf getName] $late [$input getName] [$tap getName]]
