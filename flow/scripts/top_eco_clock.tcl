@@ -130,9 +130,11 @@ proc refresh {} {
 set ::balance_refresh refresh
 
 # late leaves
+# tree buffers: the tree builder's (clkbuf*, wire*) and the clock net
+# repair's (max_length*)
 proc tree_driver {net} {
   foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal] && [regexp {^(clkbuf|wire)} [[$pin getInst] getName]]} {
+    if {[$pin isOutputSignal] && [regexp {^(clkbuf|wire|max_length)} [[$pin getInst] getName]]} {
       return [$pin getInst]
     }
   }
@@ -155,7 +157,7 @@ dict for {pin by_corner} [dict get [::clock_arrival::latencies] clk] {
 # a FIFO port's or a pad's buffer are left out, as in the tree stage
 set free_nets {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf|wire)} [$inst getName]]} continue
+  if {![regexp {^(clkbuf|wire|max_length)} [$inst getName]]} continue
   set output [balance_output_net $inst]
   if {$output eq "" || [dict exists $gated [$output getName]]} continue
   set reserved 0
@@ -218,17 +220,29 @@ dict for {net latest} $leaf_latest {
   [$leaf findITerm A] disconnect
   [$leaf findITerm A] connect $tap
   incr moved
-  # A wire repair buffer left without a load goes, as in the tree stage.
+  # A tree buffer left without a load goes, and the one above it when that
+  # is left without a load in turn, as in the tree stage; its net leaves the
+  # candidates. With wire repair buffers alone removed, release-7's stage
+  # left three buffers driving nets without a load, and the router stopped
+  # on them (DRT-0222).
   set unloaded [tree_driver $input]
-  while {$unloaded ne "" && [string match wire* [$unloaded getName]] \
-      && [llength [[[$unloaded findITerm X] getNet] getITerms]] == 1} {
+  while {$unloaded ne "" && [llength [[[$unloaded findITerm X] getNet] getITerms]] == 1} {
     set dead_net [[$unloaded findITerm X] getNet]
     set above [[$unloaded findITerm A] getNet]
     puts "clock taps: [$unloaded getName] left without a load, removed"
     dict set removed_nets [$dead_net getName] 1
+    set free_nets [lsearch -all -inline -not -exact -index 0 $free_nets $dead_net]
     odb::dbInst_destroy $unloaded
     odb::dbNet_destroy $dead_net
     set unloaded [tree_driver $above]
+  }
+}
+# no tree buffer of clk may be left without a load
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|wire|max_length)} [$inst getName]]} continue
+  set output [balance_output_net $inst]
+  if {$output eq "" || [llength [$output getITerms]] < 2} {
+    error "top_eco_clock: [$inst getName] drives no load after the late leaves"
   }
 }
 puts "clock taps: $moved late leaves tapped earlier"
