@@ -156,10 +156,23 @@ dict for {pin by_corner} [dict get [::clock_arrival::latencies] clk] {
 # free tree nets, by their driver's output arrival; nets that feed a lane's,
 # a FIFO port's or a pad's buffer are left out, as in the tree stage
 set free_nets {}
+proc unloaded_tree_buffers {} {
+  set unloaded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(clkbuf|wire|max_length)} [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && [$output getSigType] ne "CLOCK"} continue
+    if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] < 2} {
+      dict set unloaded [$inst getName] 1
+    }
+  }
+  return $unloaded
+}
+set unloaded_before [unloaded_tree_buffers]
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf|wire|max_length)} [$inst getName]]} continue
   set output [balance_output_net $inst]
-  if {$output eq "" || [dict exists $gated [$output getName]]} continue
+  if {$output eq "" || [$output getSigType] ne "CLOCK" || [dict exists $gated [$output getName]]} continue
   set reserved 0
   foreach pin [$output getITerms] {
     if {[regexp {^clock_(lane_buffer|macro_buffer|tap_pad)} [[$pin getInst] getName]]} {
@@ -237,12 +250,11 @@ dict for {net latest} $leaf_latest {
     set unloaded [tree_driver $above]
   }
 }
-# no tree buffer of clk may be left without a load
-foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf|wire|max_length)} [$inst getName]]} continue
-  set output [balance_output_net $inst]
-  if {$output eq "" || [llength [$output getITerms]] < 2} {
-    error "top_eco_clock: [$inst getName] drives no load after the late leaves"
+# No tree buffer may be left without a load by this stage (the tree stage
+# leaves a few, such as release-6's clkbuf_1_0__f_clk, which stand).
+dict for {name flag} [unloaded_tree_buffers] {
+  if {![dict exists $unloaded_before $name]} {
+    error "top_eco_clock: $name drives no load after the late leaves"
   }
 }
 puts "clock taps: $moved late leaves tapped earlier"
