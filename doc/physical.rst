@@ -1100,8 +1100,11 @@ extraction at slow and sets the taps again:
   up its own branch or another free tree net of ``clk``, within 150 um and
   with a free slot under the fanout limit of 8 (nets that feed a tap's
   buffer left out), the one that brings it closest to 0.05 ns after the
-  mean and no more than 0.08 ns before it. A wire repair buffer left
-  without load goes.
+  mean and no more than 0.08 ns before it. A tree buffer left without a
+  load goes, and the one above it in turn, and the stage stops if it has
+  left one (release-7's first run removed only wire repair buffers, and
+  three tree buffers left driving nothing stopped the router with
+  DRT-0222).
 - A lane whose latest register by the view (the pin's arrival plus the
   view's insertion) is more than 0.04 ns after the mean loses delay buffers
   of its chain; an early lane, and a FIFO port whose lead exceeds 0.4 ns by
@@ -1115,7 +1118,11 @@ trial on release-6's routed top (4 threads), 20 of the 33 leaves over
 their own branch alone, 11 moved and the latest was 3.325 ns) and lanes 2
 and 3, 0.088 and 0.105 ns early, came to +0.006 and -0.011 ns on the mean,
 on estimates for the changed nets; the FIFO's south ports, 0.035 ns past
-the planned lead, were left.
+the planned lead, were left. On release-7 the stage moved 21 leaves
+(latest register 3.402 to 3.327 ns at slow, mean 3.178 ns) and padded
+lanes 2 and 3; flat timing across both levels then read a skew of
+0.669 ns at slow (run record "Release run from a clean checkout", section
+Fifth release run).
 
 Subtrees of their own for the bands beyond the FIFO column's ends, as the
 lane's channels get, were tried on the same placement: the tree builder

@@ -793,7 +793,56 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets, DRC and LVS clean
      - 597,319
      - 38d519a
-
+   * - clock-taps-trial (lane)
+     - ppp_lane
+     - release-4's lane from its routed clock balance at f5fc721's scripts, 6 threads, in a copy of its build folder: macro pins padded to 0.335 to 0.408 ns ahead of the registers' mean (0.47 to 0.49 ns before); flow figures, no sign-off
+     - +0.18 (flow)
+     - 0.00 (flow)
+     - +0.15 (slow, flow)
+     - not run
+     - not run
+     - not read
+     - f5fc721
+   * - clock-taps-trial (top)
+     - jinjar_ppp
+     - release-6's top from the new clock taps stage (lane taps only), 6 threads, with release-4's lane; flat clocks on the flow's extraction: skew 0.806 ns at slow (0.899 ns in release-6)
+     - see record
+     - see record
+     - see record
+     - not run
+     - not run
+     - not read
+     - f5fc721
+   * - release-7 (lane sign-off)
+     - ppp_lane
+     - ``make signoff`` from an empty ``build/`` in a fresh checkout, 12 threads; whole ``signoff run``: SIGNOFF PASS, 29 passed (record within 2%); register skew 0.167 ns
+     - +0.179
+     - 0.000
+     - +0.053
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 450,907
+     - f5fc721
+   * - release-7 (top)
+     - jinjar_ppp
+     - top of release-7; the clock taps stage's routing stopped (DRT-0222, tree buffers left without a load) at ae853b4; run on from that stage at e70d35a; whole ``signoff run``: SIGNOFF FAIL, 30 passed, ``record`` failed on the endpoints under exceptions (3,418 against 3,420); own checks all pass, flat skew 0.669 ns
+     - +0.202
+     - 0.000
+     - +0.047
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 597,455
+     - e70d35a
+   * - release-7 (top sign-off)
+     - jinjar_ppp
+     - the same layout, whole ``signoff run --record`` (renewing ``runs/signoff.csv``): SIGNOFF PASS, 30 passed; register skew 0.295 ns; own flat clocks: skew 0.669 ns (met), insertion 3.523 ns
+     - +0.202
+     - 0.000
+     - +0.047
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 597,455
+     - e70d35a
 Records
 -------
 

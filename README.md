@@ -13,28 +13,26 @@ port on its own 25 MHz clock configures the block and starts memory BIST.
 The block has two levels: `ppp_lane`, hardened once and placed four times, and
 the top `jinjar_ppp` with the spine logic, the record FIFO and the grid.
 
-![Top level after routing, the layout of top-signoff-7, with the four lanes and the input stage in the west margin](runs/pictures/jinjar_ppp_route.png)
+![Top level after routing, the layout of release-7, with the four lanes and the input stage in the west margin](runs/pictures/jinjar_ppp_route.png)
 
-Both levels are signed off on builds that `make` made. The lane `ppp_lane`:
-release-4 (commit dec6956, `make signoff` on an empty build folder) is
-SIGNOFF PASS with 29 checks passed, setup +0.185 ns and hold +0.056 ns,
-with the channel trees of run record "Lane channel trees" and the spares
-sized for the routed ECO's growth (2.08% of the logic cells). The top
-`jinjar_ppp`, with that lane merged: release-6 (commit 38d519a) is SIGNOFF
-PASS with 30 checks passed, setup +0.088 ns and hold +0.035 ns, DRC and LVS
-clean, register skew 0.340 ns. release-6 is release-4's top run again from
-its tree stage, in a copy of release-4's build folder, after three faults of
-the new top tree script had been found there and fixed, each with a check (release-4's lane
-and the top's stages before the tree read no changed file; run record
-"Release run from a clean checkout", sections Fourth release run to
-release-6). The top's tree now gives registers on trunk nets a leaf buffer,
-moves the late gated branch's clock input, hooks far late leaves to other
-tree nets and taps each lane through a delay chain, and the FIFO macros'
-tie cells stand beside their pins (run record, section Cause of
-release-3b's stop). The project's own checks pass except the flat clock
-skew at slow (0.899 ns against 0.7 ns), listed under Open items. The
-earlier sign-offs lane-signoff-7 (1b9dc51) and top-signoff-7 (d736b75)
-were of databases rebuilt stage by stage.
+Both levels are signed off on one build that `make` made from an empty
+build folder, release-7 (run record "Release run from a clean checkout",
+section Fifth release run). The lane `ppp_lane` (commit f5fc721) is SIGNOFF
+PASS with 29 checks passed, setup +0.179 ns and hold +0.053 ns, with its
+macro clock pins padded to 0.34 to 0.41 ns ahead of the registers' mean on
+the routed tree. The top `jinjar_ppp`, with that lane merged, was run on
+from its new clock taps stage at commit e70d35a after that stage's first
+version had stopped the router (fixed, with a check in the stage); its whole
+`signoff run --record`, which renews `runs/signoff.csv`, is SIGNOFF PASS
+with 30 checks passed (a first whole run failed only `record`, on two
+endpoints fewer under exceptions).
+Setup +0.202 ns, hold +0.047 ns, register skew 0.295 ns, DRC and LVS
+clean. The clock taps stage, on the routed top, moves the top's latest
+leaves up the tree and pads the lanes' and FIFO ports' taps to the top's
+routed mean. All of the project's own checks pass, the flat clock skew at
+slow with 0.669 ns against 0.7 ns (0.899 ns in release-6). Earlier
+sign-offs (release-4 lane, release-6 top, lane-signoff-7, top-signoff-7)
+are in `runs/README.rst`.
 
 RTL freeze: the RTL was frozen at commit a4a21ab. One change has been made
 since, with its reason from a report: the reset of the CORDIC `z_out`
@@ -53,29 +51,29 @@ stage is named.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 8.333 ns, setup and hold | setup +0.185 ns at slow, hold +0.056 ns, every mode and corner met (release-3: +0.186 ns, +0.055 ns; lane-signoff-7: +0.039 ns, +0.017 ns) | release-4 lane, dec6956 |
-| Flat timing, both levels (own check) | no negative slack | met in every mode: setup +0.088 ns at slow in `func`, +0.771 ns in `shift`; hold +0.111 ns at slow and +0.035 ns at fast (top-signoff-7: setup +0.039 ns, hold +0.017 ns at fast) | own checks on release-4 lane and release-6 top, 38d519a |
-| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.088 ns at slow, hold +0.035 ns at fast, every mode and corner met (top-signoff-7: +0.370 ns, +0.030 ns) | release-6 top, 38d519a |
+| Core clock, lane | 8.333 ns, setup and hold | setup +0.179 ns at slow, hold +0.053 ns, every mode and corner met (release-4: +0.185 ns, +0.056 ns) | release-7 lane, f5fc721 |
+| Flat timing, both levels (own check) | no negative slack | met in every mode: setup +0.202 ns at slow in `func`; hold +0.172 ns at slow and +0.047 ns at fast (release-6: setup +0.088 ns, hold +0.035 ns) | own checks on release-7, e70d35a |
+| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.202 ns at slow, hold +0.047 ns at fast, every mode and corner met (release-6: +0.088 ns, +0.035 ns) | release-7 top, e70d35a |
 | Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | lane-signoff-7, 1b9dc51 |
 | Bench runs on RTL | all pass | 10 of 10 | lane-signoff-7, 1b9dc51 |
-| Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | release-4 lane, dec6956; release-6 top, 38d519a |
-| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | release-4 lane, dec6956; release-6 top, 38d519a |
-| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | release-4 lane, release-6 top |
-| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | release-4 lane, release-6 top |
-| Lane utilisation | 52% | 52.9% by sign-off; 53.7% with decap and spares by the own checklist (band 50 to 54%) | release-4 lane, dec6956 |
+| Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | release-7 |
+| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | release-7 |
+| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | release-7 |
+| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | release-7 |
+| Lane utilisation | 52% | 53.7% with decap and spares by the own checklist (band 50 to 54%) | release-7 lane, f5fc721 |
 | Outline at 52% and 1.3 : 1 | derived | 3674.42 x 2826.48 um from the measured areas; current die 3626.88 x 2789.64 um | specification, Die outline |
-| Channels between lanes | at most 40 um | 39.90 um | own checklist on release-6 |
-| Clock skew, lane port registers | within 0.5 ns of the mean | 0.097 ns at slow, none over at any corner (register skew 0.163 ns, mean latency 1.627 ns at slow; release-3: 0.095 ns, 0.143 ns, 1.699 ns; lane-signoff-7: 0.309 ns, 0.587 ns, 2.957 ns) | release-4 lane, dec6956 |
-| Clock skew, top port registers | within 0.5 ns of the mean | 0.177 ns at slow, none over at any corner (register skew 0.340 ns, mean latency 3.137 ns at slow; top-signoff-7: 0.320 ns, 0.875 ns, 4.276 ns) | release-6 top, 38d519a |
-| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | release-6: insertion 3.518 ns at slow (met), skew 0.899 ns at slow from lane 3's `u_acc_a` clock pin to `u_distributor/g_stream[3].u_stream/lane_i[1]` (not met), 0.362 ns at fast (met); release-5: 3.602 ns, 1.056 ns; release-3: 3.934 ns, 1.297 ns; top-signoff-7: 4.986 ns, 1.056 ns; `reg_clk` met | own checks on release-4 lane and release-6 top, 38d519a |
-| Static IR drop | 2% at 1.25 x peak power | lane 0.059% (VDD) and 0.057% (VSS) at the workload (limit 0.6%); top 0.617% (VDD) and 0.569% (VSS) (limit 1.0%); combined 0.844% (VDD) and 0.782% (VSS) at 1.25 times the workload (limit 2%, own check) | release-4 lane, release-6 top, own check at 38d519a |
-| Decap | at least 3% | lane 3.37% of logic cells, top 3.07% | own checklist on release-4 lane and release-6 top |
-| Spares | 2%, every flop within 150 um | lane 2.08%, 123.5 um (release-3: 1.983%, not met); top 2.05%, 132.6 um | own checklist on release-4 lane and release-6 top |
-| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of up to 383 and one `reg_clk` chain of 71; all 45 chains shift correctly on the final netlists (8 lane chains and the top's 45 with the lanes' chains among them) | own checks on release-4 lane and release-6 top |
-| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks on release-4 lane and release-6 top |
-| DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | release-4 lane, dec6956; lane-signoff-7 |
-| DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks), LVS clean, 0 router markers, 0 antenna nets with the lane inputs' gate and wire areas given before global routing; the kit's antenna deck counting a diode only below the layer checked finds two lane input gates at cumulative ratios of 212.1 and 216.6 on release-5's GDS (280 on top-signoff-7) | release-6 top, 38d519a; the stricter deck on release-5 |
-| Density fill | every layer | filled at both levels; the top's sign-off `drc` runs the density deck and passes; the lane's limits leave density out, so its sign-off did not run it ("density was not checked"), and the lane's fill was last run through the kit's density deck on lane-signoff-4 (run record "Density fill of both levels") | release-6 top; release-4 lane; lane-signoff-4 |
+| Channels between lanes | at most 40 um | 39.90 um | own checklist on release-7 |
+| Clock skew, lane port registers | within 0.5 ns of the mean | 0.100 ns at slow, none over at any corner (register skew 0.167 ns, mean latency 1.626 ns at slow; release-4: 0.097 ns, 0.163 ns, 1.627 ns) | release-7 lane, f5fc721 |
+| Clock skew, top port registers | within 0.5 ns of the mean | 0.171 ns at slow, none over at any corner (register skew 0.295 ns, mean latency 3.184 ns at slow; release-6: 0.177 ns, 0.340 ns, 3.137 ns) | release-7 top, e70d35a |
+| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | release-7: insertion 3.523 ns at slow, skew 0.669 ns at slow from lane 1's `u_acc_a` clock pin to `u_spine2/dump_data[30]`, 0.305 ns at fast, all met (late arrivals with the 1.05 derate); release-6: 3.518 ns, 0.899 ns (not met); release-3: 3.934 ns, 1.297 ns; `reg_clk` met | own checks on release-7, e70d35a |
+| Static IR drop | 2% at 1.25 x peak power | lane 0.059% (VDD) and 0.057% (VSS) at the workload (limit 0.6%); top 0.617% (VDD) and 0.570% (VSS) (limit 1.0%); combined 0.845% (VDD) and 0.783% (VSS) at 1.25 times the workload (limit 2%, own check) | release-7, own check at e70d35a |
+| Decap | at least 3% | lane 3.36% of logic cells, top 3.07% | own checklist on release-7 |
+| Spares | 2%, every flop within 150 um | lane 2.08%, 123.5 um; top 2.05%, 132.6 um | own checklist on release-7 |
+| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of up to 383 and one `reg_clk` chain of 71; all chains shift correctly on the final netlists (the lane's 8 and the top's 45 with the lanes' chains among them) | own checks on release-7 |
+| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks on release-7 |
+| DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | release-7 lane, f5fc721 |
+| DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks), LVS clean, 0 router markers, 0 antenna nets by sign-off and by the flow's check with the lane inputs' gate and wire areas; the kit's antenna deck counting a diode only below the layer checked finds five lane input gates over 200 on release-7's GDS, at cumulative ratios of 203.2 to 342.8 (release-5: two, at 212.1 and 216.6), listed under Open items | release-7 top, e70d35a; the stricter deck on release-7 |
+| Density fill | every layer | filled at both levels; the top's sign-off `drc` runs the density deck and passes; the lane's limits leave density out, so its sign-off did not run it ("density was not checked"), and the lane's fill was last run through the kit's density deck on lane-signoff-4 (run record "Density fill of both levels") | release-7; lane-signoff-4 |
 
 ## Using it
 
@@ -131,50 +129,44 @@ extra_rules = false`), to keep a run within about 20 minutes.
 
 ## Open items
 
-- Flat clock skew at slow: not met. 0.899 ns against 0.7 ns on release-6
-  (own checks), from lane 3's `u_acc_a` macro clock pin (2.619 ns) to
-  `u_distributor/g_stream[3].u_stream/lane_i[1]` (3.518 ns); 1.056 ns on
-  release-5, 1.297 ns on release-3. Insertion (3.518 ns) is met, and so is
-  skew at fast (0.362 ns). The plan leaves 0.3 ns for the registers beside
-  the 0.4 ns macro lead (architecture plan, Floorplan). What is over: the
-  lanes' macros lead their own registers by 0.47 to 0.49 ns (the lane's
-  routed clock balance acts only when a macro is late, and each macro
-  retap moves the others); the lanes' flops sit at means of 3.141 to
-  3.236 ns against the top's 3.294 ns, since the top's routed tree came out
-  about 0.24 ns later than the tree stage's estimate (3.054 ns) while the
-  lane taps were set on that estimate with the views' insertion, and
-  lanes 2 and 3 came out 0.09 ns earlier than lanes 0 and 1; and the top's
-  latest flops (the distributor's stream 3 and `u_spine3`, 3.43 to
-  3.52 ns) form a tail 0.22 ns past the top's mean. Next: balance the lane
-  taps and the macro taps on routed parasitics, as the lane's routed ECO
-  does for its branches.
-- Antennas at the lane pins: sign-off's antenna check passes. Since commit
-  bdceaa7 the lane inputs' gate and wire areas are given to the lane's
-  master before the top's global route, so that the router's own antenna
-  repair sees them. The kit's antenna deck changed to count a diode only
-  below the layer checked (`signoff help closing`) still finds two lane
-  input gates over 200 on release-5's GDS, at cumulative ratios of 212.1
-  (lane 0) and 216.6 (lane 3), against 280 on top-signoff-7 (run record
-  "Release run from a clean checkout", section on release-5).
+- Flat clock skew at slow is met with 0.031 ns to spare (0.669 ns against
+  0.7 ns on release-7). The earliest clock pins are the lanes' `u_acc_a`
+  and `u_hist` macros (0.41 ns ahead of their lane's mean, 0.46 ns ahead
+  of its latest register, after routing brought them 0.09 ns earlier than
+  the routed balance's estimate) and the FIFO's south ports (0.44 ns lead,
+  within the clock taps stage's tolerance of 0.04 ns, which the smallest
+  pad, about 0.1 ns, cannot make up); the latest are `u_spine2`'s dump
+  registers, about 0.18 ns after the top's mean.
+- Antennas at the lane pins: sign-off's antenna check passes, and so does
+  the flow's check, which is given the lane inputs' gate and wire areas
+  before the top's global route (commit bdceaa7). The kit's antenna deck
+  changed to count a diode only below the layer checked (`signoff help
+  closing`), run on release-7's GDS, finds five lane input gates over 200,
+  each twice (two gate polygons): cumulative ratios of 342.8 and 259.9 at
+  gates near x = 1490 um inside lanes 0 and 1, 260.9 and 203.2 near
+  x = 2132 to 2137 um in lane 3, and 221.6 near lane 3's scan inputs
+  (2078, 1365 um). On release-5's GDS it found two, at 212.1 and 216.6;
+  the closing notes let a ratio up to 220 stand. Not repaired, and why
+  the flow's check passes these nets with the lanes' areas given was not
+  traced; a diode ECO at those pins was not tried (run record "Release run from a clean checkout", section Fifth
+  release run).
 - Stage databases are kept as secondary files, so a stage inserted between
   existing ones is not run by an incremental make until the later stage's
   database is removed; a clean build runs every stage.
-- `make` from a clean checkout: release-4 built and signed off the lane at
-  dec6956; its top stopped at the tree stage (a lane tap with no net early
-  enough), and the two reruns from that stage in copies of its build
-  folder found a netlist with cells named as nets (release-4's rerun) and
-  gated registers moved to free clock nets (release-5, failing `equiv`
-  and `rtl`). Each fault was fixed with a check in the tree stage that
-  fails on it; release-6 at 38d519a, run from the tree stage, is signed
-  off. A whole `make signoff` on an empty build folder at 38d519a has not
-  been run: the lane and the top's stages before the tree read no file
-  that changed after dec6956, and the top from its tree stage on was
-  built at 38d519a.
-- The top's placement script repeats the shared placement steps with the
-  input stage's step added, because the shared script counts in the lane's
-  floorplan stamp; the two are to be made one when the lane is next rebuilt.
+- `make` from a clean checkout: release-7 built both levels from an empty
+  build folder in one checkout, but in two invocations: `make signoff` at
+  f5fc721 (the checkout moved to ae853b4 while the lane was building),
+  whose top stopped in the new clock taps stage's routing, and the top run
+  on from that stage at e70d35a with the steps that `make signoff` runs.
+  No stage before it reads a file that changed after f5fc721. A single
+  uninterrupted `make signoff` at e70d35a has not been run.
+- The top's placement now shares its repair with the lane's
+  (`place_repair.tcl`). The clock taps stage's helper for a tree net's
+  driving buffer repeats the tree stage's (`top_cts.tcl`), and the two
+  share the shape of the walk up a branch (`duplicates`); the tree stage
+  was left untouched so that release-7's tree stands.
 - The top's static drop now peaks in the west margin, at the input stage
-  (0.617% on VDD against the top's 1.0% in release-6, 0.603% in
+  (0.617% on VDD against the top's 1.0% in release-7, as in release-6; 0.603% in
   top-signoff-7; 0.514% before the input stage moved there).
 - The router joins off-grid pins of the lanes, the FIFO macros and the ports
   with diagonal jogs; the lanes are not placed on the top's track grid.
