@@ -118,7 +118,7 @@ $(LANE_DIR)/4_0_scan.odb: $(LANE_DIR)/3_place.odb $(CURDIR)/flow/scripts/scan_st
 $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/4_0_scan.odb $(CURDIR)/flow/scripts/cts.tcl $(CURDIR)/flow/scripts/clock_channels.tcl
 	$(call stage,ppp_lane,cts)
 
-$(LANE_DIR)/5_0_decap_spares.odb: $(LANE_DIR)/4_cts.odb $(CURDIR)/flow/scripts/decap_spares.tcl $(CURDIR)/flow/scripts/spares.tcl
+$(LANE_DIR)/5_0_decap_spares.odb: $(LANE_DIR)/4_cts.odb $(CURDIR)/flow/scripts/decap_spares.tcl $(CURDIR)/flow/scripts/spares.tcl $(CURDIR)/flow/scripts/diodes.tcl
 	$(call stage,ppp_lane,decap_spares)
 
 $(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/5_0_decap_spares.odb $(CURDIR)/flow/scripts/global_route.tcl

@@ -37,7 +37,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_0_scan.odb $(CURDIR)/flow/scripts/top_cts.tcl
 	$(if $(wildcard $(LANE_FINAL_VIEWS)),$(LANE_FINAL_VIEWS),$(TOP_LANE_VIEWS))
 	$(call stage,jinjar_ppp,top_cts)
 
-$(TOP_DIR)/5_0_decap_spares.odb: $(TOP_DIR)/4_cts.odb $(CURDIR)/flow/scripts/top_decap_spares.tcl $(CURDIR)/flow/scripts/spares.tcl
+$(TOP_DIR)/5_0_decap_spares.odb: $(TOP_DIR)/4_cts.odb $(CURDIR)/flow/scripts/top_decap_spares.tcl $(CURDIR)/flow/scripts/spares.tcl $(CURDIR)/flow/scripts/diodes.tcl
 	$(call stage,jinjar_ppp,top_decap_spares)
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_0_decap_spares.odb $(CURDIR)/flow/scripts/top_global_route.tcl \

@@ -60,6 +60,7 @@ set hold_margin 0.06
 
 # decap and spares
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
+set antenna_diode sg13g2_antennanp
 set spare_reach 140
 set spare_units {{sg13g2_tielo sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_inv_4} {sg13g2_tielo sg13g2_mux2_2 sg13g2_xor2_1 sg13g2_and2_2 sg13g2_buf_4}}
 

@@ -15,6 +15,19 @@ proc cell_area {{masters *}} {
   }
   return $area
 }
+# input gate diodes
+# The top's wires join the lane's inputs at their pins, on Metal3 or Metal5,
+# so no diode at the top protects a gate inside the lane while the layers
+# below the pin are etched. The kit's antenna deck, changed to count a diode
+# only where the layers up to the one checked join it, found five lane input
+# gates over the ratio of 200 in the top's GDS of release-7, 66 to 76 um
+# inside the lane (the input buffers lie up to 216 um from their pins). Each
+# gate behind an input port gets a diode beside it (diodes.tcl).
+source $::env(PROJECT_ROOT)/flow/scripts/diodes.tcl
+set input_diodes [place_input_gate_diodes $block [$db findMaster $antenna_diode] input_antenna_]
+detailed_placement
+puts "input gate diodes: $input_diodes"
+
 set logic_area [cell_area]
 puts [format "cell area before decap and spares: %.0f um2" $logic_area]
 

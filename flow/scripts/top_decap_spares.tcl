@@ -22,16 +22,11 @@ puts [format "cell area before decap and spares: %.0f um2" $logic_area]
 # The lane's abstract has no antenna values, so a net across its edge can
 # break the rule in the merged GDS while check_antennas passes. A diode is
 # put beside every lane input pin and beside every gate that a lane drives.
+# The gates inside the lane behind its inputs have diodes of their own, put
+# there by the lane's decap and spare stage (diodes.tcl).
+source $::env(PROJECT_ROOT)/flow/scripts/diodes.tcl
 set diode_master [$db findMaster $antenna_diode]
 set diode_count 0
-proc place_diode {net x y} {
-  global block diode_master diode_count
-  set diode [odb::dbInst_create $block $diode_master lane_antenna_$diode_count]
-  incr diode_count
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ppp_lane"} continue
   set lane_box [$inst getBBox]
@@ -41,12 +36,14 @@ foreach inst [$block getInsts] {
     if {[$pin isInputSignal]} {
       set box [$pin getBBox]
       set x [expr {[$box xMin] > [$lane_box xMin] + 1000 ? [$lane_box xMax] + 1000 : [$lane_box xMin] - 1000 - [$diode_master getWidth]}]
-      place_diode $net $x [$box yMin]
+      place_diode $block $diode_master $net $x [$box yMin] lane_antenna_$diode_count
+      incr diode_count
     } elseif {[$pin isOutputSignal]} {
       foreach load [$net getITerms] {
         if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
         lassign [[$load getInst] getLocation] x y
-        place_diode $net $x $y
+        place_diode $block $diode_master $net $x $y lane_antenna_$diode_count
+        incr diode_count
       }
     }
   }
