@@ -7,7 +7,8 @@ OWN_LANE_DB ?= $(OWN_FLOW)/ppp_lane/6_final.odb
 OWN_TOP_DB ?= $(OWN_FLOW)/jinjar_ppp/6_final.odb
 OWN_LANE_CHAINS ?= $(OWN_FLOW)/ppp_lane/scan_chains.json
 OWN_TOP_CHAINS ?= $(OWN_FLOW)/jinjar_ppp/scan_chains.json
-OWN_CHECKS := check-flat-timing check-clocks check-checklist check-ir check-scan check-xprop
+OWN_TOP_GDS ?= $(OWN_FLOW)/jinjar_ppp/6_final.gds
+OWN_CHECKS := check-flat-timing check-clocks check-checklist check-ir check-scan check-xprop check-antenna-strict
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS)
 
@@ -41,6 +42,11 @@ check-scan:
 
 check-xprop:
 	$(PYTHON) scripts/own/xprop.py
+
+# the kit's antenna deck with a diode counted only below the layer checked,
+# on the top's filled GDS with the lanes merged (4 threads, up to 90 minutes)
+check-antenna-strict:
+	$(PYTHON) scripts/own/antenna_strict.py --gds $(OWN_TOP_GDS) --top jinjar_ppp --threads 4
 
 test-own-checks:
 	$(PYTHON) tests/own/test_own_checks.py

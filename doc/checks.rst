@@ -4,7 +4,8 @@ Project checks
 Sign-off of each level is made by ``signoff`` with the configurations in
 ``signoff/``. A few targets of the block are not measured there: timing and
 clock insertion across the two levels, the checklist figures, the IR drop of
-both levels together, the scan chains and unknown values after reset. These
+both levels together, the scan chains, unknown values after reset, and
+antennas with a diode counted only where the layers below have joined it. These
 are checked by the scripts in ``scripts/own/``, which are run from
 ``checks.mk``. Each script prints one ``PASS`` or ``FAIL`` line for every item
 and ends with a verdict line. It exits with 1 on any failure.
@@ -42,13 +43,17 @@ silently.
    * - ``check-xprop``
      - ``xprop.py``
      - No control output unknown after reset
+   * - ``check-antenna-strict``
+     - ``antenna_strict.py``
+     - No gate of the top's filled GDS (lanes merged) over the kit's
+       antenna ratios when a diode counts only below the layer checked
    * - ``own-checks``
      - all of the above
      - Fails if any check fails
 
 The paths of the inputs can be given as make variables (``OWN_LANE_NETLIST``,
 ``OWN_TOP_NETLIST``, ``OWN_LANE_DB``, ``OWN_TOP_DB``, ``OWN_LANE_CHAINS`` and
-``OWN_TOP_CHAINS``). Results and logs are written to ``build/own/``.
+``OWN_TOP_CHAINS``, ``OWN_TOP_GDS``). Results and logs are written to ``build/own/``.
 
 Flat timing
 -----------
@@ -156,7 +161,8 @@ found by their instance names (``spare_*``, as the flow creates them).
 A database without signal wires fails the layer items, so the figures can only
 pass on routed databases.
 
-Not covered: antenna, fill density, DRC and LVS, which ``signoff`` judges. The
+Not covered: antenna, fill density, DRC and LVS, which ``signoff`` judges (and
+antennas again under Antennas with the diode below the layer). The
 spare reach is measured to single cells, not to complete spare groups.
 
 Combined IR drop
@@ -231,6 +237,31 @@ cycles on ``rec_data`` and ``rp_rdata`` are printed as notes and not judged.
 Not covered: traffic on the streams, BIST, scan and any state beyond the
 first few hundred cycles after reset.
 
+Antennas with the diode below the layer
+---------------------------------------
+
+The kit's antenna deck decides per net whether a protection diode is
+present, and a gate whose net has a diode anywhere is held to the limit with
+a diode (Ant.e, a ratio of 20,000). A diode that only a metal above the layer
+checked joins to the gate does not protect it while that layer is etched.
+This is so at every lane input: the top's wire joins the lane at its Metal3
+or Metal5 pin, so a diode at the top joins a gate inside the lane only
+through the pin's layer. Sign-off runs the kit's deck and does not see such
+gates.
+
+``antenna_strict.py`` writes a copy of the kit's deck into its output folder
+at run time, changed as ``signoff help closing`` gives for the kit: the metal
+(or via) area of a layer counts as zero for a gate only when the layers up to
+that one join it to a diode of over 0.16 um2, and the limit without a diode
+(Ant.b, 200; Ant.d for the vias) holds for every gate. Each of the three
+changes must match exactly one place in the kit's deck, or the check cannot
+run and fails. The deck runs in KLayout at 4 threads on the top's filled GDS
+with the lanes merged (``build/flow/jinjar_ppp/6_final.gds``). Every gate in
+its report fails the check; each is listed once with its cell, the centre of
+its gate polygon in that cell's coordinates, and its largest cumulative
+ratio. ``signoff help closing`` adds that a ratio up to 220 may stand; the
+check does not use that allowance.
+
 Tests of the checks
 -------------------
 
@@ -261,3 +292,8 @@ on a bad input from ``tests/cases/own/`` and expects it to fail:
    * - ``xprop.py``
      - A stand-in ``jinjar_ppp`` whose ``rec_valid`` comes from a register
        without reset
+   * - ``antenna_strict.py``
+     - A layout written at test time by ``tests/cases/own/antenna/make_cases.py``:
+       one gate of 0.2 um2 with a 300 um Metal2 wire and a diode that only
+       Metal3 joins (cumulative ratio 301.8 at Metal2, which fails); the same
+       gate with a diode joined through Metal1 beside it passes

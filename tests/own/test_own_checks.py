@@ -109,5 +109,28 @@ class XpropTest(unittest.TestCase):
         self.assertIn("PASS netlist/rp_ack", output)
 
 
+class AntennaStrictTest(unittest.TestCase):
+    """A gate with a 300 um Metal2 wire: a diode that only Metal3 joins does
+    not count, one joined through Metal1 beside the gate does."""
+
+    def run_case(self, name, folder):
+        subprocess.run([sys.executable, str(CASES / "antenna" / "make_cases.py"), folder], check=True, timeout=120)
+        return run_check("antenna_strict.py", "--gds", Path(folder) / f"{name}.gds", "--top", "TOP",
+                         "--out", Path(folder) / name, "--threads", "2")
+
+    def test_diode_joined_above_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, output = self.run_case("high", folder)
+        self.assertEqual(code, 1, output)
+        self.assertIn("ratio 301.8, first reported by Ant.b_Metal2", output)
+        self.assertIn("FAIL gates: 1 gates", output)
+
+    def test_diode_beside_gate_passes(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, output = self.run_case("low", folder)
+        self.assertEqual(code, 0, output)
+        self.assertIn("PASS gates: 0 gates", output)
+
+
 if __name__ == "__main__":
     unittest.main()
