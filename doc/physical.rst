@@ -521,7 +521,7 @@ session with the pinned thread count, and saves a database:
        setup and hold repair at both corners
    * - ``decap_spares``
      - ``5_0_decap_spares.odb``
-     - spare groups, decap
+     - input gate diodes, spare groups, decap
    * - ``global_route``
      - ``5_1_grt.odb``
      - buffers on nets across the macro pair, global routing, repair of
@@ -1234,6 +1234,22 @@ of the lane's abstract (``views/ppp_lane_antenna.lef``), which is the
 hand-off LEF. They should be given to the lane's master before global
 routing when the top is next rebuilt, so that the router's own antenna
 repair sees them.
+
+Those figures reach the lane's master before the top's global route since
+commit bdceaa7, and the router's check then passed every lane input. The
+stricter deck still found five lane input gates over 200 in release-7's
+GDS (203.2 to 342.8): a diode at the top joins a gate inside the lane only
+through the pin's layer, whatever the top's router does, so the lane's own
+wire below the pin and the top's wire on the pin's layer count in full. The
+lane's decap and spare stage therefore puts a diode beside each gate behind
+a lane input port, joined through Metal1 (``diodes.tcl``, 253 diodes per
+lane; the ``clk`` port, the root of the lane's tree, and ``test_mode``,
+which drives no gate, have none). Tried on the clock tree database of
+release-8's lane, legalisation moved only the diodes, 13.4 um on average and
+60.9 um at most (the input buffers sit in dense rows), so a gate and its
+diode lie at most that far apart. The project's check
+``check-antenna-strict`` (document Project checks, section Antennas with the
+diode below the layer) runs the stricter deck on the top's GDS.
 
 Routing
 ~~~~~~~
