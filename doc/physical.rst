@@ -1245,9 +1245,9 @@ lane's decap and spare stage therefore puts a diode beside each gate behind
 a lane input port, joined through Metal1 (``diodes.tcl``, 253 diodes per
 lane; the ``clk`` port, the root of the lane's tree, and ``test_mode``,
 which drives no gate, have none). Tried on the clock tree database of
-release-8's lane, legalisation moved only the diodes, 13.4 um on average and
+release-8's lane, legalisation moved the diodes 13.4 um on average and
 60.9 um at most (the input buffers sit in dense rows), so a gate and its
-diode lie at most that far apart. The project's check
+diode lie at most that far apart; one other cell moved, by 1.4 um. The project's check
 ``check-antenna-strict`` (document Project checks, section Antennas with the
 diode below the layer) runs the stricter deck on the top's GDS.
 
