@@ -43,6 +43,7 @@ step early_ppp_lane make early-ppp_lane
 step early_jinjar_ppp make early-jinjar_ppp FLOW_CORES=8
 step floorplan_ppp_lane python3 scripts/check_floorplan.py ppp_lane
 step floorplan_check_fails python3 tests/floorplan/test_check_floorplan.py
+step own_checks_fail make test-own-checks
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

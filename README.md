@@ -89,8 +89,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's self-tests, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane's flow through
 global placement and scan stitching, `signoff run --early` on the placed lane
-and on the top's synthesised netlist, and the floorplan and scan target check
-with its own failing-input test. It takes about 10 minutes on 15 cores. Other
+and on the top's synthesised netlist, the floorplan and scan target check
+with its own failing-input test, and the project's checks on their bad inputs
+(`make test-own-checks`). It takes about 10 minutes on 15 cores. Other
 targets:
 
 | Target | Result |
