@@ -843,6 +843,37 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets, DRC and LVS clean
      - 597,455
      - e70d35a
+   * - release-8 (lane sign-off)
+     - ppp_lane
+     - ``make signoff`` from an empty ``build/`` in a fresh checkout, 12 threads; lane SIGNOFF PASS, 29 passed; stopped by hand during its top's routing, nothing of its top kept
+     - see record
+     - see record
+     - see record
+     - not run
+     - not read
+     - not read
+     - 97fc70d
+   * - release-9 (lane sign-off)
+     - ppp_lane
+     - ``make signoff`` from an empty ``build/`` in a fresh checkout, 12 threads, lane input gate diodes; whole ``signoff run``: SIGNOFF PASS, 29 passed (record within 2%); register skew 0.161 ns, port skew 0.096 ns
+     - +0.258
+     - 0.000
+     - +0.055
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 451,887
+     - d4488ab
+   * - release-9 (top sign-off)
+     - jinjar_ppp
+     - top of release-9 (sub-make of ``make signoff`` to the filled GDS; sign-off, checks and views by hand at e811d73, no flow file changed); whole ``signoff run``: SIGNOFF PASS, 31 passed (record within 2%); register skew 0.282 ns; own checks pass but for the stricter antenna check (two FIFO macro gates at 207.2 and 206.7); flat skew 0.657 ns
+     - +0.137
+     - 0.000
+     - +0.048
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 597,099
+     - d4488ab
+
 Records
 -------
 

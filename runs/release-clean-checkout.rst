@@ -576,3 +576,86 @@ x = 2132 to 2137 um in lane 3, and 221.6 near lane 3's scan inputs (about
 2078, 1365 um). On release-5's GDS it had found two, at 212.1 and 216.6.
 Sign-off's own antenna check and the flow's (with the lane inputs' gate and
 wire areas) pass. These gates were not repaired in this run.
+
+Sixth release run (release-8 and release-9)
+-------------------------------------------
+
+The build folder of the earlier runs was gone on this machine, so every
+level was built again from an empty build folder.
+
+release-8: ``make signoff`` at commit 97fc70d in a fresh checkout, 12
+threads. Its lane was SIGNOFF PASS with 29 passed. It was stopped by hand
+while its top was in the second routed ECO pass, to give the cores to
+release-9; nothing of its top was kept.
+
+release-9: ``make signoff`` from an empty build folder at commit d4488ab in
+a fresh checkout, 12 threads, beside release-8 until then. d4488ab adds the
+lane input gate diodes (253 per lane, placed in the lane's decap and spare
+stage beside each gate behind an input port). The top-level ``make`` of this
+run was stopped by mistake by a kill meant for release-8, during the top's
+second routed ECO pass; its sub-make that builds the top (``make
+final-jinjar_ppp``) ran on to the filled, merged GDS. The steps that ``make
+signoff`` runs after it were then started by hand in the same checkout,
+moved to commit e811d73, which changes no flow file (only the project's
+checks, CI and the documents): ``signoff run`` on the top, the project's
+checks (``make check-...``, started once sign-off had written the netlist
+and parasitics, the stricter antenna check beside sign-off) and ``make
+views``. The lane's sign-off had already run within ``make signoff``.
+
+Lane: SIGNOFF PASS with 29 passed, ``record`` within 2% of release-7's
+figures. Setup +0.258 ns at slow, hold +0.055 ns at fast, clock latency
+1.634 ns, register skew 0.161 ns, port register skew 0.096 ns, clock slew
+at typical 40.5 ps, cell area 451,887 um2 (450,907 in release-7; the diodes
+add 920 um2), utilisation 52.98% by sign-off, DRC and LVS clean, no router
+marker.
+
+Top: the clock taps stage found the routed registers at 3.050 to 3.386 ns
+(mean 3.174 ns) at slow, moved 19 of 30 late leaves (one had no earlier net
+within reach), removed 7 tree buffers left without a load, and padded lanes
+1 and 3 (0.114 and 0.095 ns); the FIFO's south ports kept a lead of
+0.429 ns. The lane pin antenna stage found no net over the ratio. All three
+routed ECO passes ran. The flow's worst setup slack on its own constraints
+(``scan_en`` and ``test_mode`` free) was +0.05 and +0.06 ns after the first
+two passes and -1.14 ns after the third, on a ``test_mode`` path into the
+resets and a ``scan_en`` path into the scan enables of ``u_spine2``; why the
+third pass lengthened them was not traced. Sign-off's modes hold both ports
+by case analysis, and its ``shift`` mode times them at 40 ns.
+
+``signoff run`` on the top: SIGNOFF PASS with 31 passed, ``record`` within
+2% of release-7's recorded figures. Setup +0.137 ns at slow, hold
++0.048 ns at fast (every mode; ``shift`` setup +0.197 ns), clock latency
+3.186 ns at slow, register skew 0.282 ns, port register skew 0.143 ns,
+clock slew at typical 44.9 ps, cell area 597,099 um2, wire 2.571e6 um,
+216.3 mW, IR drop 0.617%, DRC and LVS clean, no router marker, lines and
+branches 96.6% and 93.5%, mutants 86.7% and 80%, gate-level bench 20 of 20.
+
+The project's checks:
+
+- Flat timing in every mode: setup +0.137 ns at slow in ``func`` (+0.197 ns
+  in ``shift``), hold +0.049 ns at fast, no unannotated driver.
+- Flat clocks: skew 0.657 ns at slow, from lane 2's ``u_hist`` clock pin to
+  ``u_phase_code/step[18]``, within 0.7 ns; 0.282 ns at fast; insertion
+  3.517 ns at slow.
+- Checklist: lane utilisation 53.7%, decap 3.37% and 3.07%, spares 2.08%
+  and 2.05%, farthest flop from a spare 123.5 and 132.6 um, channels
+  39.90 um, chains of at most 383 flops.
+- Scan shift through the lane's 8 chains and the top's 45; the four-state
+  run (36 outputs known).
+- Combined IR drop 0.844% on VDD and 0.784% on VSS at 1.25 times the
+  workload.
+
+The hand-off views were written (``make views``), and the layout pictures
+in ``pictures/`` are of this run (``make pictures pictures-route``).
+
+The new check ``check-antenna-strict`` (the kit's antenna deck with a diode
+counted only below the layer checked, 4 threads, 28 minutes beside
+sign-off) fails on this run's top GDS with four gate polygons, two gates of
+two polygons each, at cumulative ratios of 207.2 and 206.7 first reported
+at Metal4, at (1890, 2163) and (1890, 2211) um in the top cell. Both lie
+inside the lower FIFO macro ``u_fifo/u_fifo_lo``, behind input pins whose
+nets are routed at the top; which pins was not traced. No lane input gate
+is reported any more: release-7's GDS had five, at 203.2 to 342.8, before
+the lanes had input gate diodes. ``signoff help closing`` lets a ratio up
+to 220 stand; the check does not use that allowance, so it stays a listed
+miss.
+

@@ -127,7 +127,7 @@ def main():
             print(f"gate in {cell} at ({x:.2f}, {y:.2f}) um: ratio {ratio:.1f}, first reported by {category}")
         worst = max((ratio for ratio, _ in gates.values()), default=0.0)
         verdict.item("gates", not gates,
-                     f"{len(gates)} gates over the kit's antenna limits with a diode counted only below the "
+                     f"{len(gates)} gate polygons over the kit's antenna limits with a diode counted only below the "
                      f"layer checked" + (f", largest cumulative ratio {worst:.1f}" if gates else ""))
 
     main_guard(Verdict(f"stricter antenna check of {arguments.top}"), body)

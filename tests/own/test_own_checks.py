@@ -123,13 +123,13 @@ class AntennaStrictTest(unittest.TestCase):
             code, output = self.run_case("high", folder)
         self.assertEqual(code, 1, output)
         self.assertIn("ratio 301.8, first reported by Ant.b_Metal2", output)
-        self.assertIn("FAIL gates: 1 gates", output)
+        self.assertIn("FAIL gates: 1 gate polygons", output)
 
     def test_diode_beside_gate_passes(self):
         with tempfile.TemporaryDirectory() as folder:
             code, output = self.run_case("low", folder)
         self.assertEqual(code, 0, output)
-        self.assertIn("PASS gates: 0 gates", output)
+        self.assertIn("PASS gates: 0 gate polygons", output)
 
 
 if __name__ == "__main__":

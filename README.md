@@ -13,26 +13,23 @@ port on its own 25 MHz clock configures the block and starts memory BIST.
 The block has two levels: `ppp_lane`, hardened once and placed four times, and
 the top `jinjar_ppp` with the spine logic, the record FIFO and the grid.
 
-![Top level after routing, the layout of release-7, with the four lanes and the input stage in the west margin](runs/pictures/jinjar_ppp_route.png)
+![Top level after routing, the layout of release-9, with the four lanes and the input stage in the west margin](runs/pictures/jinjar_ppp_route.png)
 
 Both levels are signed off on one build that `make` made from an empty
-build folder, release-7 (run record "Release run from a clean checkout",
-section Fifth release run). The lane `ppp_lane` (commit f5fc721) is SIGNOFF
-PASS with 29 checks passed, setup +0.179 ns and hold +0.053 ns, with its
-macro clock pins padded to 0.34 to 0.41 ns ahead of the registers' mean on
-the routed tree. The top `jinjar_ppp`, with that lane merged, was run on
-from its new clock taps stage at commit e70d35a after that stage's first
-version had stopped the router (fixed, with a check in the stage); its whole
-`signoff run --record`, which renews `runs/signoff.csv`, is SIGNOFF PASS
-with 30 checks passed (a first whole run failed only `record`, on two
-endpoints fewer under exceptions).
-Setup +0.202 ns, hold +0.047 ns, register skew 0.295 ns, DRC and LVS
-clean. The clock taps stage, on the routed top, moves the top's latest
-leaves up the tree and pads the lanes' and FIFO ports' taps to the top's
-routed mean. All of the project's own checks pass, the flat clock skew at
-slow with 0.669 ns against 0.7 ns (0.899 ns in release-6). Earlier
-sign-offs (release-4 lane, release-6 top, lane-signoff-7, top-signoff-7)
-are in `runs/README.rst`.
+build folder, release-9 (run record "Release run from a clean checkout",
+section Sixth release run), at commit d4488ab, which gives every gate behind
+a lane input a protection diode. The lane `ppp_lane` is SIGNOFF PASS with 29
+checks passed, setup +0.258 ns and hold +0.055 ns. The top `jinjar_ppp`,
+with that lane merged, is SIGNOFF PASS with 31 checks passed, setup +0.137 ns, hold +0.048 ns,
+register skew 0.282 ns, DRC and LVS clean. The project's own checks pass
+(flat timing setup +0.137 ns and hold +0.049 ns, flat clock skew at slow
+0.657 ns against 0.7 ns) except the new stricter antenna check, which finds
+two gates inside a FIFO macro at 207.2 and 206.7 against 200 (Open items). The run's top-level `make`
+was stopped by mistake during the top's routing; its sub-make built the top
+to the filled GDS, and the sign-off, checks and views that `make signoff`
+runs after it were started by hand. Earlier sign-offs (release-7,
+release-4 lane, release-6 top, lane-signoff-7, top-signoff-7) are in
+`runs/README.rst`.
 
 RTL freeze: the RTL was frozen at commit a4a21ab. One change has been made
 since, with its reason from a report: the reset of the CORDIC `z_out`
@@ -51,35 +48,36 @@ stage is named.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 8.333 ns, setup and hold | setup +0.179 ns at slow, hold +0.053 ns, every mode and corner met (release-4: +0.185 ns, +0.056 ns) | release-7 lane, f5fc721 |
-| Flat timing, both levels (own check) | no negative slack | met in every mode: setup +0.202 ns at slow in `func`; hold +0.172 ns at slow and +0.047 ns at fast (release-6: setup +0.088 ns, hold +0.035 ns) | own checks on release-7, e70d35a |
-| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.202 ns at slow, hold +0.047 ns at fast, every mode and corner met (release-6: +0.088 ns, +0.035 ns) | release-7 top, e70d35a |
+| Core clock, lane | 8.333 ns, setup and hold | setup +0.258 ns at slow, hold +0.055 ns, every mode and corner met (release-7: +0.179 ns, +0.053 ns) | release-9 lane, d4488ab |
+| Flat timing, both levels (own check) | no negative slack | met in every mode: setup +0.137 ns at slow in `func`; hold +0.110 ns at slow and +0.049 ns at fast (release-7: setup +0.202 ns, hold +0.047 ns) | own checks on release-9, d4488ab |
+| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.137 ns at slow, hold +0.048 ns at fast, every mode and corner met (release-7: +0.202 ns, +0.047 ns) | release-9 top, d4488ab |
 | Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | lane-signoff-7, 1b9dc51 |
 | Bench runs on RTL | all pass | 10 of 10 | lane-signoff-7, 1b9dc51 |
-| Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | release-7 |
-| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | release-7 |
-| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | release-7 |
+| Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | release-9 |
+| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | release-9 |
+| Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | release-9 |
 | Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | release-7 |
-| Lane utilisation | 52% | 53.7% with decap and spares by the own checklist (band 50 to 54%) | release-7 lane, f5fc721 |
+| Lane utilisation | 52% | 53.7% with decap and spares by the own checklist (band 50 to 54%); 52.98% by sign-off | release-9 lane, d4488ab |
 | Outline at 52% and 1.3 : 1 | derived | 3674.42 x 2826.48 um from the measured areas; current die 3626.88 x 2789.64 um | specification, Die outline |
-| Channels between lanes | at most 40 um | 39.90 um | own checklist on release-7 |
-| Clock skew, lane port registers | within 0.5 ns of the mean | 0.100 ns at slow, none over at any corner (register skew 0.167 ns, mean latency 1.626 ns at slow; release-4: 0.097 ns, 0.163 ns, 1.627 ns) | release-7 lane, f5fc721 |
-| Clock skew, top port registers | within 0.5 ns of the mean | 0.171 ns at slow, none over at any corner (register skew 0.295 ns, mean latency 3.184 ns at slow; release-6: 0.177 ns, 0.340 ns, 3.137 ns) | release-7 top, e70d35a |
-| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | release-7: insertion 3.523 ns at slow, skew 0.669 ns at slow from lane 1's `u_acc_a` clock pin to `u_spine2/dump_data[30]`, 0.305 ns at fast, all met (late arrivals with the 1.05 derate); release-6: 3.518 ns, 0.899 ns (not met); release-3: 3.934 ns, 1.297 ns; `reg_clk` met | own checks on release-7, e70d35a |
-| Static IR drop | 2% at 1.25 x peak power | lane 0.059% (VDD) and 0.057% (VSS) at the workload (limit 0.6%); top 0.617% (VDD) and 0.570% (VSS) (limit 1.0%); combined 0.845% (VDD) and 0.783% (VSS) at 1.25 times the workload (limit 2%, own check) | release-7, own check at e70d35a |
-| Decap | at least 3% | lane 3.36% of logic cells, top 3.07% | own checklist on release-7 |
-| Spares | 2%, every flop within 150 um | lane 2.08%, 123.5 um; top 2.05%, 132.6 um | own checklist on release-7 |
-| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of up to 383 and one `reg_clk` chain of 71; all chains shift correctly on the final netlists (the lane's 8 and the top's 45 with the lanes' chains among them) | own checks on release-7 |
-| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks on release-7 |
-| DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | release-7 lane, f5fc721 |
-| DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks), LVS clean, 0 router markers, 0 antenna nets by sign-off and by the flow's check with the lane inputs' gate and wire areas; the kit's antenna deck counting a diode only below the layer checked finds five lane input gates over 200 on release-7's GDS, at cumulative ratios of 203.2 to 342.8 (release-5: two, at 212.1 and 216.6), listed under Open items | release-7 top, e70d35a; the stricter deck on release-7 |
+| Channels between lanes | at most 40 um | 39.90 um | own checklist on release-9 |
+| Clock skew, lane port registers | within 0.5 ns of the mean | 0.096 ns at slow (register skew 0.161 ns, mean latency 1.634 ns at slow; release-7: 0.100 ns, 0.167 ns, 1.626 ns) | release-9 lane, d4488ab |
+| Clock skew, top port registers | within 0.5 ns of the mean | 0.143 ns at slow (register skew 0.282 ns, mean latency 3.186 ns at slow; release-7: 0.171 ns, 0.295 ns, 3.184 ns) | release-9 top, d4488ab |
+| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | release-9: insertion 3.517 ns at slow, skew 0.657 ns at slow from lane 2's `u_hist` clock pin to `u_phase_code/step[18]`, 0.282 ns at fast, all met (late arrivals with the 1.05 derate); release-7: 3.523 ns, 0.669 ns; `reg_clk` met | own checks on release-9, d4488ab |
+| Static IR drop | 2% at 1.25 x peak power | lane 0.059% (VDD) and 0.057% (VSS) at the workload (limit 0.6%); top 0.617% (VDD) and 0.571% (VSS) (limit 1.0%); combined 0.844% (VDD) and 0.784% (VSS) at 1.25 times the workload (limit 2%, own check) | release-9, own check |
+| Decap | at least 3% | lane 3.37% of logic cells, top 3.07% | own checklist on release-9 |
+| Spares | 2%, every flop within 150 um | lane 2.08%, 123.5 um; top 2.05%, 132.6 um | own checklist on release-9 |
+| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of up to 383 and one `reg_clk` chain of 71; all chains shift correctly on the final netlists (the lane's 8 and the top's 45 with the lanes' chains among them) | own checks on release-9 |
+| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks on release-9 |
+| DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets; a diode beside each of the 253 gates behind the input ports | release-9 lane, d4488ab |
+| DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks), LVS clean, 0 router markers, 0 antenna nets by sign-off; the project's stricter antenna check (a diode counted only below the layer checked) fails with two gates inside the FIFO macro `u_fifo/u_fifo_lo` at 207.2 and 206.7 against 200, and finds no lane input gate (release-7: five, 203.2 to 342.8), listed under Open items | release-9 top, d4488ab |
 | Density fill | every layer | filled at both levels; the top's sign-off `drc` runs the density deck and passes; the lane's limits leave density out, so its sign-off did not run it ("density was not checked"), and the lane's fill was last run through the kit's density deck on lane-signoff-4 (run record "Density fill of both levels") | release-7; lane-signoff-4 |
 
 ## Using it
 
 The tools are OpenROAD-flow-scripts (`$FLOW_HOME`), the IHP SG13G2 kit
 (`$PDK_ROOT/ihp-sg13g2`), Yosys with `read_slang`, Verilator, Icarus Verilog,
-OpenROAD, KLayout, Python 3 and the sign-off command `signoff`. Only
+OpenROAD, KLayout, Python 3 and the sign-off command `signoff`; the layout
+pictures need `xvfb-run` (Debian's package `xvfb`). Only
 `SIGNOFF PASS` from `signoff` is a sign-off.
 
 The test command, which CI runs through `.ci/run`, is:
@@ -130,37 +128,35 @@ extra_rules = false`), to keep a run within about 20 minutes.
 
 ## Open items
 
-- Flat clock skew at slow is met with 0.031 ns to spare (0.669 ns against
-  0.7 ns on release-7). The earliest clock pins are the lanes' `u_acc_a`
-  and `u_hist` macros (0.41 ns ahead of their lane's mean, 0.46 ns ahead
-  of its latest register, after routing brought them 0.09 ns earlier than
-  the routed balance's estimate) and the FIFO's south ports (0.44 ns lead,
-  within the clock taps stage's tolerance of 0.04 ns, which the smallest
-  pad, about 0.1 ns, cannot make up); the latest are `u_spine2`'s dump
-  registers, about 0.18 ns after the top's mean.
-- Antennas at the lane pins: sign-off's antenna check passes, and so does
-  the flow's check, which is given the lane inputs' gate and wire areas
-  before the top's global route (commit bdceaa7). The kit's antenna deck
-  changed to count a diode only below the layer checked (`signoff help
-  closing`), run on release-7's GDS, finds five lane input gates over 200,
-  each twice (two gate polygons): cumulative ratios of 342.8 and 259.9 at
-  gates near x = 1490 um inside lanes 0 and 1, 260.9 and 203.2 near
-  x = 2132 to 2137 um in lane 3, and 221.6 near lane 3's scan inputs
-  (2078, 1365 um). On release-5's GDS it found two, at 212.1 and 216.6;
-  the closing notes let a ratio up to 220 stand. Not repaired, and why
-  the flow's check passes these nets with the lanes' areas given was not
-  traced; a diode ECO at those pins was not tried (run record "Release run from a clean checkout", section Fifth
-  release run).
+- Flat clock skew at slow is met with 0.043 ns to spare (0.657 ns against
+  0.7 ns on release-9, from lane 2's `u_hist` macro clock pin to
+  `u_phase_code/step[18]`; 0.669 ns on release-7). The earliest clock pins
+  are still the lanes' macros and the FIFO's south ports (0.429 ns lead in
+  release-9's clock taps stage, within its tolerance).
+- Antennas with a diode counted only below the layer checked (the project's
+  check `check-antenna-strict`, which sign-off does not make): it fails on
+  release-9's top GDS with two gates (four gate polygons) inside the lower
+  FIFO macro `u_fifo/u_fifo_lo`, at cumulative ratios of 207.2 and 206.7
+  against 200; which of its input pins lead to them was not traced, and no
+  diode was added for them. `signoff help closing` lets a ratio up to 220
+  stand; the check holds 200. No lane input gate is reported since the
+  lanes give each input gate a diode (commit d4488ab; release-7 had five,
+  up to 342.8). Sign-off's antenna check passes at both levels.
 - Stage databases are kept as secondary files, so a stage inserted between
   existing ones is not run by an incremental make until the later stage's
   database is removed; a clean build runs every stage.
-- `make` from a clean checkout: release-7 built both levels from an empty
-  build folder in one checkout, but in two invocations: `make signoff` at
-  f5fc721 (the checkout moved to ae853b4 while the lane was building),
-  whose top stopped in the new clock taps stage's routing, and the top run
-  on from that stage at e70d35a with the steps that `make signoff` runs.
-  No stage before it reads a file that changed after f5fc721. A single
-  uninterrupted `make signoff` at e70d35a has not been run.
+- `make` from a clean checkout: release-9 built both levels from an empty
+  build folder at d4488ab in one `make signoff`, but its top-level `make`
+  was stopped by mistake during the top's second routed ECO pass; the
+  sub-make building the top ran on to the filled GDS, and the top's
+  sign-off, the project's checks and the views were then started by hand
+  at e811d73, which changes no flow file. release-8 (97fc70d) was stopped
+  after its lane's sign-off. No `make signoff` of the current flow has run
+  from an empty build folder to its end in one invocation.
+- The flow's own setup figure on the routed top, with `scan_en` and
+  `test_mode` left free, fell from +0.06 ns to -1.14 ns in release-9's third
+  routed ECO pass, on `test_mode` and `scan_en` paths that sign-off holds by
+  case analysis (timed at 40 ns in `shift`); the cause was not traced.
 - The top's placement now shares its repair with the lane's
   (`place_repair.tcl`). The clock taps stage's helper for a tree net's
   driving buffer repeats the tree stage's (`top_cts.tcl`), and the two
