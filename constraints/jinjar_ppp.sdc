@@ -117,14 +117,16 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks clk] -to [get_clocks reg_clk]
 # bound from reg_clk to clk, as above
 set_max_delay -ignore_clock_latency 8.333 -from [get_clocks reg_clk] -to [get_clocks clk]
-# test inputs into reg_clk
-# In the flow's own mode test_mode and scan_en are free, and their clk-based
-# input delay would put them under the one-period bound into the reg_clk
-# registers. Both are static in functional use and change only between shift
-# cycles, so they keep the shift period there. The sign-off modes hold both
-# by case analysis.
+# test inputs
+# In the flow's own mode test_mode and scan_en are free. The tester changes
+# them only between shift cycles, so they are bounded by the 40 ns shift
+# period into both clocks' registers instead of one functional period. At
+# 8.333 ns repair buffered the test_mode paths into the resets and the
+# scan_en paths into u_spine2's scan enables, and the routed setup figure
+# fell to -1.14 ns (release-9). The sign-off modes hold both by case
+# analysis, and the flat timing check reports these paths in this mode.
 if {$mode eq "flow"} {
-  set_max_delay -ignore_clock_latency 40.0 -from [get_ports {test_mode scan_en}] -to [get_clocks reg_clk]
+  set_max_delay -ignore_clock_latency 40.0 -from [get_ports {test_mode scan_en}]
 }
 # the synchronisers take the hold side of both directions
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

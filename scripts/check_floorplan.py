@@ -14,16 +14,23 @@ MAX_CHAIN = 400
 ROW_HEIGHT = 3.78
 
 # plan values that the settings must not drift from
+# The SRAMs' pin pitch is no multiple of the track pitch, so only the lane and
+# the turned FIFO macros, whose pins share one track column, must be on track.
 PLAN = {
     "ppp_lane": {"max_signal_layer": "Metal5", "supply_pin_layer": "TopMetal1",
-                 "utilisation": (0.50, 0.54)},
+                 "utilisation": (0.50, 0.54), "track_masters": []},
     "jinjar_ppp": {"max_signal_layer": "TopMetal1", "supply_pin_layer": "TopMetal2",
-                   "lane_channel_max": 40.0},
+                   "lane_channel_max": 40.0,
+                   "track_masters": ["ppp_lane", "RM_IHPSG13_2P_512x32_c2_bm_bist"]},
 }
+SIGNAL_LAYERS = LAYERS[:5]
 
 
-def parse_tcl_value(text):
+def parse_tcl_value(text, known=None):
     """A number, a word or a brace list, as Python values."""
+    match = re.fullmatch(r"\$(\w+)", text.strip())
+    if match and known is not None and match.group(1) in known:
+        return known[match.group(1)]
     tokens = re.findall(r"\{|\}|[^\s{}]+", text)
     stack = [[]]
     for token in tokens:
@@ -58,7 +65,7 @@ def read_settings(path):
         if not match:
             raise ValueError(f"{path}:{number}: unparsed line: {line}")
         try:
-            settings[match.group(1)] = parse_tcl_value(match.group(2))
+            settings[match.group(1)] = parse_tcl_value(match.group(2), settings)
         except ValueError as error:
             raise ValueError(f"{path}:{number}: {error}") from error
     return settings
@@ -229,6 +236,46 @@ def check_common(level, data, settings, report, before_stitching):
                     f"{counted} of {data['cells']['scan_flops']} scan flops; over {MAX_CHAIN}: {long_chains}")
 
 
+def on_grid(value, offset, pitch):
+    steps = (value - offset) / pitch
+    return abs(steps - round(steps)) < 1e-3
+
+
+def on_track(pin, tracks):
+    grid = tracks[pin["layer"]]
+    value = pin["y"] if grid["direction"] == "horizontal" else pin["x"]
+    return on_grid(value, grid["offset"], grid["pitch"])
+
+
+def check_tracks(level, data, report):
+    tracks = data["tracks"]
+    ports = [pin["name"] for pin in data["pins"] if not on_track(pin, tracks)]
+    counts = {}
+    for pin in data["macro_pins"]:
+        total, off = counts.get(pin["macro"], (0, 0))
+        counts[pin["macro"]] = (total + 1, off + (not on_track(pin, tracks)))
+    masters = {pin["macro"]: pin["master"] for pin in data["macro_pins"]}
+    judged = [name for name in counts if masters[name] in PLAN[level]["track_masters"]]
+    off_judged = [f"{name} {counts[name][1]} of {counts[name][0]}" for name in sorted(judged) if counts[name][1]]
+    others = sum(off for name, (_, off) in counts.items() if name not in judged)
+    report.item("pins on tracks", not ports and not off_judged,
+                f"ports off track {len(ports)} of {len(data['pins'])} {ports[:3]}; "
+                f"macro pins off track: {'; '.join(off_judged) or 'none'} in {len(judged)} macros judged; "
+                f"{others} pins of other macros off track, not judged")
+
+    # a mirrored copy keeps its pins on track only if the outline spans whole tracks
+    if level == "ppp_lane":
+        vertical = [tracks[layer] for layer in SIGNAL_LAYERS if tracks[layer]["direction"] == "vertical"]
+        horizontal = [tracks[layer] for layer in SIGNAL_LAYERS if tracks[layer]["direction"] == "horizontal"]
+        x0, y0, x1, y1 = data["die"]
+        wrong = [f"width {x1 - x0:.2f} um against {grid['pitch']} um" for grid in vertical
+                 if not on_grid(x1 - x0, 0.0, grid["pitch"])]
+        wrong += [f"height {y1 - y0:.2f} um against {grid['pitch']} um" for grid in horizontal
+                  if not on_grid(y1 - y0, 0.0, grid["pitch"])]
+        report.item("outline on tracks", not wrong,
+                    "; ".join(wrong) or f"{x1 - x0:.2f} x {y1 - y0:.2f} um, whole tracks of every signal layer")
+
+
 def check_logs(folder, report):
     logs = sorted(folder.glob("*.log"))
     unmatched = [f"{log.name}: {line.strip()}" for log in logs
@@ -263,6 +310,7 @@ def main():
         else:
             check_top(data, settings, report)
         check_common(args.level, data, settings, report, args.before_scan_stitching)
+        check_tracks(args.level, data, report)
         check_logs(json_path.parent / "logs", report)
     except (OSError, ValueError, KeyError, IndexError, TypeError, json.JSONDecodeError) as error:
         print(f"FAIL check_floorplan could not run: {error!r}")

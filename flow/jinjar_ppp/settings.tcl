@@ -1,5 +1,8 @@
 # floorplan
-set die_ratio 1.3
+# The die is derived from the lane's outline (specification, section Die
+# outline), 1.3 times as wide as tall.
+set die_width 3674.42
+set die_height 2826.48
 set margin_west 60
 set margin_east 50
 set margin_north_south 40

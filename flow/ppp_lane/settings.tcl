@@ -1,17 +1,16 @@
 # floorplan
-set utilisation 0.52
-# Buffers for the fanout limit of 8 and the repairs at placement add to the
-# synthesised cell area, by 5% on the current netlist.
-set placement_growth 0.05
+# The outline is derived from the frozen RTL's areas at 52% utilisation
+# (specification, section Die outline). It spans whole tracks, 3189 of 0.48 um
+# across and 3222 of 0.42 um up, so that the mirrored lanes at the top keep
+# their pins on the top's tracks.
+set die_width 1530.72
+set die_height 1353.24
 # Repair after decap placement adds cells, so the share is set above 3%
 # (2.97% of the final cell area in lane-signoff-2 at 0.03).
 set decap_share 0.034
 set spare_share 0.02
 set core_margin_x 4.8
 set core_margin_y 3.78
-set die_ratio 1.3
-set die_spine_and_margins_x 610
-set die_channels_and_margins_y 120
 
 # macro placement
 set macro_order {u_hist u_acc_a u_acc_b u_acc_c}

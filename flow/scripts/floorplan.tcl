@@ -21,32 +21,19 @@ foreach inst [$block getInsts] {
 puts [format "cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 # core and die
-# The lane's shape follows from the die. Its width is chosen so that two lanes
-# side by side, the spine and the margins make the die die_ratio times as wide
-# as two lanes, the channel and the margins make it tall.
+# Both outlines are fixed in the settings. The core takes whole sites and
+# rows inside the margins, and any remainder goes to the east and north.
 set site_width 0.48
 set row_height 3.78
+set core_width [expr {floor(($die_width - 2.0 * $core_margin_x) / $site_width + 1e-6) * $site_width}]
+set core_height [expr {floor(($die_height - 2.0 * $core_margin_y) / $row_height + 1e-6) * $row_height}]
 if {$level eq "ppp_lane"} {
-  set planned_cells [expr {$cell_area * (1.0 + $placement_growth) * (1.0 + $decap_share + $spare_share)}]
-  set core_area [expr {($planned_cells + $macro_area) / $utilisation}]
-  puts [format "with growth, decap and spares %.0f um2, core %.0f um2" $planned_cells $core_area]
-  set offset [expr {($die_ratio * $die_channels_and_margins_y - $die_spine_and_margins_x) / 2.0 \
-    + 2.0 * ($die_ratio * $core_margin_y - $core_margin_x)}]
-  set core_height [expr {(-$offset + sqrt($offset ** 2 + 4.0 * $die_ratio * $core_area)) / (2.0 * $die_ratio)}]
-  set core_width [expr {$core_area / $core_height}]
-  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-  set die_width [expr {$core_width + 2.0 * $core_margin_x}]
-  set die_height [expr {$core_height + 2.0 * $core_margin_y}]
+  set used [expr {$cell_area * (1.0 + $decap_share + $spare_share) + $macro_area}]
+  puts [format "utilisation %.1f%% with decap and spares" [expr {100.0 * $used / ($core_width * $core_height)}]]
 } else {
   set lane [[ord::get_db] findMaster ppp_lane]
   set lane_width [expr {[$lane getWidth] / 1000.0}]
   set lane_height [expr {[$lane getHeight] / 1000.0}]
-  set die_height [expr {2.0 * $lane_height + $lane_channel + 2.0 * $margin_north_south}]
-  set core_height [expr {ceil(($die_height - 2.0 * $core_margin_y) / $row_height) * $row_height}]
-  set die_height [expr {$core_height + 2.0 * $core_margin_y}]
-  set die_width [expr {ceil($die_ratio * $die_height / $site_width) * $site_width}]
-  set core_width [expr {$die_width - 2.0 * $core_margin_x}]
   set spine_width [expr {$die_width - 2.0 * $lane_width - $margin_west - $margin_east}]
   puts [format "lane %.2f x %.2f um, spine %.2f um" $lane_width $lane_height $spine_width]
 }

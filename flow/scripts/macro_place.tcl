@@ -46,12 +46,16 @@ if {$level eq "ppp_lane"} {
   set die_height [expr {[$die yMax] / 1000.0}]
   set west_x [snap $margin_west 0.48]
   set east_x [snap [expr {$die_width - $margin_east - $lane_width}] 0.48]
-  set south_y [snap [expr {($die_height - $lane_channel) / 2.0 - $lane_height}] 0.005]
-  set north_y [snap [expr {($die_height + $lane_channel) / 2.0}] 0.005]
-  place_macro -macro_name u_lane0 -location [list $west_x $north_y] -orientation R0
-  place_macro -macro_name u_lane1 -location [list $west_x $south_y] -orientation MX
-  place_macro -macro_name u_lane2 -location [list $east_x $north_y] -orientation MY
-  place_macro -macro_name u_lane3 -location [list $east_x $south_y] -orientation R180
+  # The origins lie on the 0.48 um and 0.42 um track grids, and the lane spans
+  # whole tracks, so every copy has its pins on the top's tracks. The north
+  # pair ends inside the core.
+  set core_top [expr {[$core yMax] / 1000.0}]
+  set south_y [snap [expr {($die_height - $lane_channel) / 2.0 - $lane_height}] 0.42]
+  set north_y [snap [expr {min(($die_height + $lane_channel) / 2.0, $core_top - $lane_height)}] 0.42]
+  place_macro -macro_name u_lane0 -location [list $west_x $north_y] -orientation R0 -exact
+  place_macro -macro_name u_lane1 -location [list $west_x $south_y] -orientation MX -exact
+  place_macro -macro_name u_lane2 -location [list $east_x $north_y] -orientation MY -exact
+  place_macro -macro_name u_lane3 -location [list $east_x $south_y] -orientation R180 -exact
 
   # margins
   # Soft blockages keep the placer's cells out of the west and east margins
@@ -71,10 +75,23 @@ if {$level eq "ppp_lane"} {
   set fifo_x [snap [expr {$east_x - $fifo_gap - [[[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist] getHeight] / 1000.0}] 0.48]
   set centre [expr {$die_height / 2.0}]
   set fifo_length [expr {[[[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist] getWidth] / 1000.0}]
-  place_macro -macro_name [[find_macro $fifo_north] getName] \
-    -location [list $fifo_x [snap [expr {$centre + $hub_half_height}] 3.78]] -orientation R270
-  place_macro -macro_name [[find_macro $fifo_south] getName] \
-    -location [list $fifo_x [snap [expr {$centre - $hub_half_height - $fifo_length}] 3.78]] -orientation R270
+  set fifo_north_y [snap [expr {$centre + $hub_half_height}] 3.78]
+  set fifo_south_y [snap [expr {$centre - $hub_half_height - $fifo_length}] 3.78]
+  place_macro -macro_name [[find_macro $fifo_north] getName] -location [list $fifo_x $fifo_north_y] -orientation R270 -exact
+  place_macro -macro_name [[find_macro $fifo_south] getName] -location [list $fifo_x $fifo_south_y] -orientation R270 -exact
+
+  # Turned, the FIFO macros' Metal2 pins share one column 0.13 um in from the
+  # west edge. The macros move west until that column is on a Metal2 track.
+  foreach pin [[find_macro $fifo_north] getITerms] {
+    if {[[$pin getMTerm] getSigType] eq "SIGNAL"} break
+  }
+  set shift [expr {round(fmod(([[$pin getBBox] xMin] + [[$pin getBBox] xMax]) / 2.0, 480))}]
+  foreach name [list $fifo_north $fifo_south] {
+    set inst [find_macro $name]
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - $shift}] $y
+  }
 }
 
 # keep-outs

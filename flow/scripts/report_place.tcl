@@ -194,6 +194,34 @@ foreach port [$block getBTerms] {
   }
 }
 
+# tracks and macro pins
+# A pin is on track when its centre lies on a track of its own layer in the
+# layer's routing direction.
+set tracks {}
+foreach grid [$block getTrackGrids] {
+  set layer [$grid getTechLayer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set origins [$grid getGridY]
+  } else {
+    set origins [$grid getGridX]
+  }
+  set pitch [expr {[llength $origins] > 1 ? [lindex $origins 1] - [lindex $origins 0] : 0}]
+  lappend tracks [format {"%s": {"direction": "%s", "offset": %.3f, "pitch": %.3f}} \
+    [$layer getName] [string tolower [$layer getDirection]] [microns [lindex $origins 0]] [microns $pitch]]
+}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] ne "SIGNAL"} continue
+    set geometry [lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0]
+    set pin_box [$pin getBBox]
+    lappend macro_pins [format {{"macro": "%s", "master": "%s", "pin": "%s", "layer": "%s", "x": %.3f, "y": %.3f}} \
+      [$inst getName] [[$inst getMaster] getName] [[$pin getMTerm] getName] [[$geometry getTechLayer] getName] \
+      [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+  }
+}
+
 # supplies
 set supplies {}
 foreach net_name {VDD VSS} {
@@ -247,6 +275,8 @@ puts $json [format {  "utilisation": %.4f,} $utilisation]
 puts $json "  \"placement_clean\": [expr {$placement_clean ? "true" : "false"}],"
 puts $json "  \"macros\": \[\n    [join $macros ",\n    "]\n  \],"
 puts $json "  \"pins\": \[\n    [join $pins ",\n    "]\n  \],"
+puts $json "  \"tracks\": \{[join $tracks {, }]\},"
+puts $json "  \"macro_pins\": \[\n    [join $macro_pins ",\n    "]\n  \],"
 puts $json "  \"supplies\": \{[join $supplies {, }]\},"
 puts $json "  \"scan\": {\"stitched_inputs\": $stitched, \"chains\": [json_list $chains]},"
 puts $json "  \"routing\": {\"min_signal_layer\": \"$min_signal_layer\", \"max_signal_layer\": \"$max_signal_layer\"},"

@@ -48,9 +48,27 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# fifo input diodes
+# The FIFO macros' input gates are joined to their drivers through Metal3 and
+# above, so a diode beside each input pin protects them while the lower
+# layers are etched. The clock pins have none, to keep the tree's loads.
+set fifo_diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_512x32_c2_bm_bist"} continue
+  set fifo_box [$inst getBBox]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [[$pin getMTerm] getSigType] ne "SIGNAL" || ![$pin isInputSignal]} continue
+    if {[string match *CLK [[$pin getMTerm] getName]]} continue
+    set x [expr {[$fifo_box xMin] - 1000 - [$diode_master getWidth]}]
+    place_diode $block $diode_master $net $x [[$pin getBBox] yMin] fifo_antenna_$fifo_diodes
+    incr fifo_diodes
+  }
+}
 detailed_placement
 connect_supplies
-puts "lane boundary diodes: $diode_count"
+puts "lane boundary diodes: $diode_count, FIFO input diodes: $fifo_diodes"
 
 # spare groups
 source $::env(PROJECT_ROOT)/flow/scripts/spares.tcl

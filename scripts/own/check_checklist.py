@@ -12,7 +12,7 @@ from chains import read_chains
 from verdict import BUILD, ROOT, CannotRun, Verdict, main_guard, need_tool, run
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
-LANE_UTILISATION = (50.0, 54.0)
+LANE_UTILISATION = (51.0, 53.0)
 CHANNEL_MAX_UM = 40.0
 DECAP_MIN_PCT = 3.0
 SPARE_MIN_PCT = 2.0

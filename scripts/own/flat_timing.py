@@ -12,7 +12,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from verdict import BUILD, CORNER_NAMES, LIBERTY, ROOT, CannotRun, Verdict, main_guard, need_tool, run
 
-MODES = ["func", "shift", "bist"]
+MODES = ["func", "shift", "bist", "flow"]
+# The flow's own mode leaves test_mode and scan_en free. Only the paths from
+# those two ports are judged there, since the sign-off modes hold them.
+TEST_PORTS_MODE = "flow"
 CORNERS = ["slow", "fast"]
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 INSERTION_MAX_NS = 5.1
@@ -93,6 +96,12 @@ def session(arguments, mode, corner, spef, folder):
     figures["boundary"], figures["inner"] = split_partial(text[partial.end():].split("\n", 1)[-1], figures["partial"], log)
     figures["spef_warnings"] = len(re.findall(r"^Warning: .*\.spef.*$", text, re.M))
     figures["errors"] = re.findall(r"^Error: .*$", text, re.M)[:5]
+    if mode == TEST_PORTS_MODE:
+        for check in ("setup", "hold"):
+            found = re.search(rf"^flat: test ports {check} (\S+) paths (\d+)$", text, re.M)
+            if not found or int(found.group(2)) == 0:
+                raise CannotRun(f"no {check} path from test_mode or scan_en in {log}")
+            figures[f"test_ports_{check}"] = float(found.group(1))
     if mode == "func":
         figures["sinks"] = []
         for line in sinks.read_text().splitlines():
@@ -143,6 +152,13 @@ def judge_timing(figures, verdict):
         setup, hold = session["setup"], session["hold"]
         print(f"{name:14} {setup[0]:10.3f} {setup[1]:10.3f} {hold[0]:10.3f} {hold[1]:10.3f} {session['unannotated']:12d}")
     for name, session in figures["sessions"].items():
+        if name.startswith(TEST_PORTS_MODE + "/"):
+            for check in ("setup", "hold"):
+                slack = session[f"test_ports_{check}"]
+                verdict.item(f"{check}/test_ports/{name}", slack >= 0.0,
+                             f"{slack:.3f} ns from test_mode and scan_en, at the shift period "
+                             f"(the mode's other paths are not judged)")
+            continue
         for check in ("setup", "hold"):
             worst, total = session[check]
             verdict.item(f"{check}/{name}", worst >= 0.0, f"WNS {worst:.3f} ns, TNS {total:.3f} ns")

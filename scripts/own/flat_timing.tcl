@@ -27,6 +27,20 @@ foreach {check side} {setup max hold min} {
   set total [sta::total_negative_slack_cmd $side]
   puts [format "flat: %s %.4f %.4f" $check [expr {$worst * 1e9}] [expr {$total * 1e9}]]
 }
+# test ports
+if {$::env(PPP_MODE) eq "flow"} {
+  set test_ports [get_ports {test_mode scan_en}]
+  foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -from $test_ports -path_delay $side -group_path_count 1000 -endpoint_path_count 1]
+    set worst 1e9
+    foreach path $paths {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts [format "flat: test ports %s %.4f paths %d" $check $worst [llength $paths]]
+  }
+  report_checks -from $test_ports -path_delay max -digits 3
+  report_checks -from $test_ports -path_delay min -digits 3
+}
 report_checks -path_delay max -group_path_count 3 -format end -digits 3
 report_checks -path_delay min -group_path_count 3 -format end -digits 3
 report_checks -path_delay max -digits 3
