@@ -81,6 +81,13 @@ apart. A net that crosses a lane boundary
 is annotated across it only when both SPEF files give complete networks. A
 gap in either one shows as a partly annotated driver.
 
+A fourth session at each corner reads the SDC in the ``flow`` mode, which
+leaves ``test_mode`` and ``scan_en`` free and bounds their paths by the 40 ns
+shift period. Only the worst setup and hold slack of the paths from those two
+ports is judged there, and the check fails when no such path is found. The
+mode's other paths are reported and not judged, because the sign-off modes
+cover them.
+
 The figures are kept in ``build/own/flat/figures.json`` and are reused by the
 clock check as long as no input has changed.
 
@@ -124,7 +131,7 @@ found by their instance names (``spare_*``, as the flow creates them).
      - Limit
    * - Utilisation
      - Lane
-     - 50% to 54%, which is the planned 52% with a margin of two points.
+     - 51% to 53%, which is the planned 52% with a margin of one point.
        Standard cells with decap and spares, and the SRAMs, over the core
        area. Filler is not counted.
    * - Channel width

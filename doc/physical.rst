@@ -29,44 +29,77 @@ north to south spine, so the die width and height follow from the lane:
      - south margin 40 um, lane, channel 40 um, lane, north margin 40 um
 
 The west and east margins take the port pins and the nets that cross to the
-spine, and the north and south margins hold the supply collector bars. The spine width is what remains once the die is
-1.3 times as wide as it is tall.
+spine, and the north and south margins hold the supply collector bars. Both
+outlines are those derived at RTL freeze in the specification (section Die
+outline) and are set in the settings of each level, so a netlist change moves
+the utilisation and not the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Outline
+     - ``ppp_lane``
+     - ``jinjar_ppp``
+   * - Die
+     - 1530.72 x 1353.24 um
+     - 3674.42 x 2826.48 um
+   * - Core
+     - 1521.12 x 1345.68 um
+     - 3664.80 x 2748.06 um
+   * - Core margins, west and south
+     - 4.80 um and 3.78 um
+     - 4.80 um and 37.80 um
+
+The core takes whole sites (0.48 um) and rows (3.78 um) inside the margins,
+and any remainder goes to the east and north. The die is 1.3 times as wide as
+it is tall, and the spine is 502.56 um once the east lanes' origin is on the
+track grid.
+
+Tracks
+~~~~~~
+
+Metal1 to Metal5 carry tracks every 0.48 um across and every 0.42 um up, from
+the die origin, at both levels. A pin is on track when its centre lies on a
+track of its own layer in that layer's direction. The lane spans 3189 tracks
+across and 3222 up, so a copy mirrored about either axis keeps its Metal3 and
+Metal5 pins on the top's tracks when its origin is on the grid. The lanes'
+origins are therefore rounded to 0.48 um across and 0.42 um up, and are placed
+without the macro placer's own snapping.
+
+The turned FIFO macros have all their Metal2 pins in one column 0.13 um in
+from the west edge. The macros are moved west by up to 0.48 um until that
+column lies on a Metal2 track. The SRAMs' pins stand at pitches of 0.51 um and
+more, which are no multiple of 0.48 um, so no origin puts the lane's own SRAM
+pins on track, and the floorplan check leaves them out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins off track at the top
+     - release-9
+     - this floorplan
+   * - Lanes (4 x 366)
+     - 0
+     - 0
+   * - FIFO macros (2 x 372)
+     - 744
+     - 0
+   * - Ports (381)
+     - 0
+     - 0
 
 Lane
 ~~~~
 
-The lane core is sized for 52% utilisation, counted as standard cells (decap
+The lane core holds 52% by the specification's count, standard cells (decap
 and spares included, filler excluded) plus the four macros, over the core.
 Cells grow between synthesis and placement, because IHP limits every net to
-a fanout of 8 and placement repairs slew, capacitance and setup. The growth
-was 5% on the current netlist and 22% on an earlier one that missed setup by
-0.8 ns, so it is set in the lane's settings and must be measured again when
-the netlist changes. The floorplan stage takes the cell area of the netlist
-after scan replacement and derives the core from it:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 55 45
-
-   * - Quantity
-     - Current netlist
-   * - Cells after synthesis and scan replacement
-     - 389,978 um\ :sup:`2`
-   * - With 5% placement growth, 3% decap and 2% spares
-     - 429,951 um\ :sup:`2`
-   * - Four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um)
-     - 600,410 um\ :sup:`2`
-   * - Core at 52%
-     - 1,981,462 um\ :sup:`2`
-
-The shape of the lane is fixed by the die. With lane width w and height h
-(die of the lane, margins included), 610 + 2w = 1.3 (120 + 2h), so
-w = 1.3 h - 227 um. The core keeps 4.80 um on the east and west sides and
-3.78 um (one row) on the north and south sides. The current netlist gives a
-core of 1495.68 x 1326.78 um and a lane of 1505.28 x 1334.34 um. The top then
-has a die of 3626.88 x 2789.64 um and a spine of 506.32 um. The placed lane
-holds about 31,700 cells, which is twice the planned 16,000, and the die grows
-with it.
+a fanout of 8 and placement repairs slew, capacitance and setup, so the
+floorplan stage prints the utilisation of the netlist after scan replacement
+with decap and spares (49.4% in release-10) and the checklist judges
+the final layout within 51% to 53%.
 
 Lane macros
 ~~~~~~~~~~~
@@ -358,6 +391,15 @@ The exceptions at the top are these:
   directions, with no hold check. The register handshake passes its request
   and acknowledge levels through ``ppp_sync`` and holds address and data
   stable around them.
+- In the ``flow`` mode only, every path from ``test_mode`` and ``scan_en`` is
+  bounded by the 40 ns shift period, with hold checked as usual. The tester
+  changes both only between shift cycles, and in functional use they are
+  static. Timed against 8.333 ns, the routed top of release-9 read -1.14 ns
+  of setup on a ``test_mode`` path into the resets and a ``scan_en`` path into
+  ``u_spine2``'s scan enables, on which repair spent buffers. The sign-off
+  modes hold both ports by case analysis, so the flat timing check reports
+  these paths in the ``flow`` mode at slow and fast. The lane's SDC keeps
+  its ports at the functional period, which the lane meets.
 
 Flow
 ----
@@ -471,7 +513,10 @@ every item holds:
    * - Item
      - Rule
    * - utilisation
-     - lane within 50% to 54%, as counted above
+     - lane within 50% to 54% after placement, as counted above
+   * - pins on tracks
+     - every port, and every pin of a lane or FIFO macro at the top, on a
+       track of its layer; the lane spans whole tracks in both directions
    * - channel widths
      - top channels between north and south lanes at most 40 um; lane
        channels between facing macros at their planned 120 um, within one row
@@ -1250,6 +1295,14 @@ release-8's lane, legalisation moved the diodes 13.4 um on average and
 diode lie at most that far apart; one other cell moved, by 1.4 um. The project's check
 ``check-antenna-strict`` (document Project checks, section Antennas with the
 diode below the layer) runs the stricter deck on the top's GDS.
+
+On release-9's GDS that check found two gates inside the north FIFO macro
+(``u_fifo/u_fifo_lo``) at 207.2 and 206.7, first at Metal4. The macro's
+inputs carry their gate area in its LEF, so the router's check saw them,
+but the diodes that its repair adds join the net wherever the router
+reaches them. The stage now also puts a diode beside every input pin of both
+FIFO macros except the clocks, 4 um west of the pin column beyond the halo,
+so that each macro gate has a diode joined through the lower layers.
 
 Routing
 ~~~~~~~

@@ -557,9 +557,9 @@ whole sites (0.48 um) and rows (3.78 um) gives:
      - 3674.42
      - 2826.48
 
-The current die, 3626.88 x 2789.64 um, was derived from the netlist at the end
-of placement, and its lane core holds 53.6% (52.9% without decap) after
-routing.
+Both outlines are set in the flow's settings. The lane's width is 3189
+tracks of 0.48 um and its height 3222 tracks of 0.42 um, so its mirrored
+copies keep their pins on the top's tracks.
 
 Clocks
 ------
