@@ -56,22 +56,63 @@ include checks.mk
 
 # hand-off views of both levels
 # The netlists and parasitics are those that sign-off extracted, so the views
-# need a sign-off run of each level first.
+# need a sign-off run of each level first. The top's OpenROAD sessions run
+# one after another on at most four pinned threads.
 VIEWS := build/views
-.PHONY: views
+VIEW_THREADS := $(shell n=$(FLOW_CORES); echo $$(( n < 4 ? n : 4 )))
+VIEW_CPUS ?= 0-$(shell echo $$(( $(VIEW_THREADS) - 1 )))
+TOP_VIEW_WORK := $(TOP_DIR)/views
+TOP_SIGNOFF := build/signoff/jinjar_ppp
+TOP_VIEW_INPUTS := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds \
+	$(addprefix $(TOP_SIGNOFF)/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef) \
+	$(TOP_SIGNOFF)/layout/final.v build/signoff/ppp_lane/layout/final.v $(LANE_FINAL_VIEWS) \
+	$(LANE_DIR)/views/ppp_lane_antenna.lef
+
+view_session = cd $(CURDIR) && PPP_LEVEL=jinjar_ppp PROJECT_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) $(2) \
+	/usr/bin/time -f "$(3): %e s, %M kB" -o $(TOP_DIR)/logs/$(3).time \
+	taskset -c $(VIEW_CPUS) openroad -exit -no_init -threads $(VIEW_THREADS) -log $(TOP_DIR)/logs/$(3).log \
+	flow/scripts/$(1).tcl > $(TOP_DIR)/logs/$(3).out 2>&1 && \
+	cat $(TOP_DIR)/logs/$(3).time || \
+	{ tail -n 5 $(TOP_DIR)/logs/$(3).out; false; }
+
+.PHONY: views views-jinjar_ppp
 views: final-ppp_lane views-ppp_lane final-jinjar_ppp
 	mkdir -p $(VIEWS)
 	cp build/flow/ppp_lane/6_final.gds $(VIEWS)/ppp_lane.gds
 	cp build/flow/ppp_lane/views/ppp_lane_antenna.lef $(VIEWS)/ppp_lane.lef
 	cp build/flow/ppp_lane/views/ppp_lane_*.lib $(VIEWS)/
-	cp build/flow/jinjar_ppp/6_final.gds $(VIEWS)/jinjar_ppp.gds
-	for level in ppp_lane jinjar_ppp; do \
-	  cp constraints/$$level.sdc $(VIEWS)/$$level.sdc || exit 1; \
-	  cp build/signoff/$$level/layout/final.v $(VIEWS)/$$level.v || exit 1; \
-	  for spef in build/signoff/$$level/parasitics/*.spef; do \
-	    cp $$spef $(VIEWS)/$${level}_$$(basename $$spef) || exit 1; \
-	  done; \
+	cp constraints/ppp_lane.sdc $(VIEWS)/ppp_lane.sdc
+	cp build/signoff/ppp_lane/layout/final.v $(VIEWS)/ppp_lane.v
+	for spef in build/signoff/ppp_lane/parasitics/*.spef; do \
+	  cp $$spef $(VIEWS)/ppp_lane_$$(basename $$spef) || exit 1; \
 	done
+	$(MAKE) --no-print-directory views-jinjar_ppp
+
+views-jinjar_ppp:
+	@for input in $(TOP_VIEW_INPUTS); do \
+	  test -s $$input || { echo "views: missing input $$input"; exit 1; }; \
+	done
+	mkdir -p $(VIEWS) $(TOP_VIEW_WORK) $(TOP_DIR)/logs
+	rm -f $(VIEWS)/jinjar_ppp*
+	cp $(TOP_DIR)/6_final.gds $(VIEWS)/jinjar_ppp.gds
+	for spef in $(TOP_SIGNOFF)/parasitics/*.spef; do \
+	  cp $$spef $(VIEWS)/jinjar_ppp_$$(basename $$spef) || exit 1; \
+	done
+	$(call view_session,top_netlists,,views_netlists)
+	$(call view_session,top_abstract,,views_abstract)
+	$(PYTHON) flow/scripts/top_pin_antennas.py $(TOP_DIR)/6_final.def $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_SRAM)/lef/$(TOP_SRAM_NAME).lef $(LANE_DIR)/views/ppp_lane_antenna.lef \
+	  --abstract $(TOP_VIEW_WORK)/jinjar_ppp_pins.lef --lef $(VIEWS)/jinjar_ppp.lef
+	for mode in func shift bist; do \
+	  $(call view_session,top_handoff_sdc,PPP_MODE=$$mode,views_sdc_$$mode) || exit 1; \
+	done
+	for corner in slow typ fast; do \
+	  $(call view_session,top_timing_model,PPP_CORNER=$$corner,views_model_$$corner) || exit 1; \
+	done
+	$(PYTHON) tests/own/test_views_agree.py
+	$(PYTHON) scripts/own/views_agree.py $(VIEWS)
+	$(PYTHON) scripts/pin_table.py $(VIEWS)/jinjar_ppp.lef --macro jinjar_ppp --output doc/jinjar_ppp_pins.inc
+	$(PYTHON) scripts/own/model_timing.py --cpus $(VIEW_CPUS) --threads $(VIEW_THREADS) --out $(TOP_VIEW_WORK)/model_check
 
 # every level from a clean checkout to GDS, then sign-off and the project
 # checks; every step runs, and any failure fails the target at the end

@@ -50,3 +50,5 @@ check-antenna-strict:
 
 test-own-checks:
 	$(PYTHON) tests/own/test_own_checks.py
+	$(PYTHON) tests/own/test_views_agree.py
+	$(PYTHON) tests/views/test_pin_table.py
