@@ -454,6 +454,83 @@ or of a value outside its range, is ignored and sets ``STATUS.CFG_ERROR``.
 When ``CTRL.ENABLE`` falls, every stream becomes unsynchronised, and a lane in
 mid-dwell abandons it and clears its sums. A dump in progress continues.
 
+Filter taps
+-----------
+
+For pulse n (n >= 2) each lane forms y = c0 s1(n) + c1 s1(n-1) + c2 s1(n-2)
+from the first-trip samples of one gate, with the taps of the parity of pulse
+n, each tap read as value / 2^14, and rounds and saturates y to 16 bits before
+it is re-cohered to the second trip (Jinjar-PPP specification, section Lane
+arithmetic).
+
+The reset taps (4096, -8192, 4096) remove a still first trip, but they bias
+the trip-2 velocity. The term c2 s1(n-2) holds the trip-2 echo of the same
+range from two pulses earlier, re-cohered with the code's phase
+d(n) - d(n-2) instead of d(n). Its lag product therefore turns by 8N / 256
+turn against the wanted one (N from ``CODE``). The T1 and T2 lag sums of a bin
+both turn by the angle of::
+
+    c0(0) c0(1) + c2(0) c2(1) W(8N)
+
+where c(0) and c(1) are the taps of parity 0 and parity 1, so ``velocity`` is
+off by that angle. With the reset taps this is 4N / 256 turn, 64N in units of
+2^-12 turn (512 with the reset value of ``CODE``). The term c1 s1(n-1) holds
+the echo of a range G(long) - G(short) gates away, which adds its power to the
+bin's power but does not move the velocity. The design keeps this behaviour.
+
+Taps for a staggered PRT pair follow from two conditions:
+
+- c0 + c1 + c2 = 0 for each parity, so that a still first trip is removed.
+- c2 = 0 in at least one parity, so that the trip-2 velocity is unbiased.
+  With c2 = 0 in both, the parities have the same gain.
+
+This gives c1 = -c0 and c2 = 0. The value c0 = 8192 is the largest for which
+``sat16`` never clips, since each component of s1 lies within -23170 to 23170.
+The rule holds for every PRT pair with G(short) and G(long) different. With
+G(short) equal to G(long) the middle tap holds the same range, and no taps
+that remove the first trip leave the velocity unbiased.
+
+.. list-table:: Taps for the staggered PRT ratios
+   :header-rows: 1
+   :widths: 12 16 22 25 25
+
+   * - ``STAGGER``
+     - Ratio T1/T2
+     - PRT pair checked (gates)
+     - ``FILT0_C0`` to ``FILT0_C2``, ``FILT1_C0`` to ``FILT1_C2``
+     - Velocity error, reset taps and these taps (2^-12 turn)
+   * - 2
+     - 2/3
+     - 200 and 300
+     - 8192, -8192, 0
+     - +512 and 0 to +1
+   * - 3
+     - 3/4
+     - 300 and 400
+     - 8192, -8192, 0
+     - +512 and -1 to 0
+   * - 4
+     - 4/5
+     - 200 and 250
+     - 8192, -8192, 0
+     - +511 to +512 and 0 to +1
+
+The errors were computed with the reference model at ``CODE`` = 8, for one
+trip-2 target 8 dB below a still first trip in every gate, at Doppler steps of
+0.1, -0.3 and 0.45 turn per unit u over a dwell of 64 pulses. The model's
+self-test ``test_filter_taps`` repeats the check with codes 3 and 8 and holds
+the reset taps' error to 64N.
+
+These taps remove a first trip to first order only. A first trip whose phase
+turns by phi over the PRT before a pulse is passed at ``abs(sin(phi / 2))`` of its
+amplitude, where the reset taps pass about the product of the sines over the
+two PRTs. A strong first trip that moves therefore leaks into the second trip
+with either set. In the reference model, on the last dwell of the
+``staggered`` bench run, whose first trip is 30 dB above the second and turns
+by 3/256 turn per u, these taps left the trip-2 velocity of three lanes more
+than 2,000 units of 2^-12 turn off and the reset taps all four lanes at least
+370 units off.
+
 Requests that meet
 ------------------
 
