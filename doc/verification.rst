@@ -35,7 +35,9 @@ Testbench
        ``bfN_dwell`` on gate 0. In every run but ``workload`` the stream
        ports carry pseudo-random values while ``bfN_valid`` is low, and
        ``bfN_parity`` and ``bfN_dwell`` are random on the samples after gate
-       0, since the block must ignore them there.
+       0, since the block must ignore them there. A run can also send pulses
+       of its own on all four streams at once, outside the case's stimulus
+       (``bist`` does so after its second BIST run).
    * - Register host
      - Four-phase handshake on ``reg_clk`` with a 64-cycle limit on each
        phase. A request can be raised in the first ``reg_clk`` cycle after a
@@ -205,7 +207,10 @@ are those of the Jinjar-PPP design review.
        and the next two dwells are checked. Then ``reg_rst_n`` alone during a
        read while records flow, with a read of ``ID`` in the first cycle
        after it. A 6 ns ``rst_n`` pulse, with no ``clk`` edge inside it, cuts
-       the dump of lane 0, and the dwell after it is checked. Then each reset
+       the dump of lane 0 two cycles after its 30th record is taken, while
+       the words of that dump flow through the moment engine (three words a
+       record, and this cycle meets a record's last word), and the dwell
+       after it is checked. Then each reset
        at each of the four handshake steps (idle, request, acknowledge,
        closing) with the outcome of the reset table, a request raised while
        ``reg_rst_n`` is asserted (no ``rp_ack`` until the release, then the
@@ -213,14 +218,28 @@ are those of the Jinjar-PPP design review.
        edges during a read, and a 3 ns ``reg_rst_n`` pulse between two
        ``clk`` edges of a write at six points of the handshake. Whenever the
        host is reset it also changes ``rp_addr`` and ``rp_wdata``, and the
-       register they point at must not change.
+       register they point at must not change. Last, with ``rp_ack`` high and
+       ``rp_req`` held: ``rst_n`` low across one ``reg_clk`` edge, after which
+       ``rp_ack`` must be low when ``rst_n`` rises, and a 10 ns ``rst_n``
+       pulse between two edges, after which ``rp_ack`` must be low at the
+       first edge. Then a request held through ``reg_rst_n`` must get
+       ``rp_ack`` exactly two ``reg_clk`` edges later than a request raised
+       on the idle port, both sampled at the same ``clk`` phase (20
+       ``reg_clk`` cycles apart, which is 96 ``clk`` cycles), since the
+       synchronised ``reg_rst_n`` is released two edges after the pin.
      - DR-6, DR-7, R2-4, R2-5
    * - ``bist``
      - BIST started with ``ENABLE`` at 0 (``BUSY``, then ``DONE`` and
        ``PASS``, ``BIST_FAIL`` 0). While it runs, ``ENABLE``, a configuration
        write and a second start are refused. A start is refused with
        ``ENABLE`` set and again with records waiting in the FIFO. A dwell
-       after BIST gives correct records. A second BIST run passes.
+       after BIST gives correct records. A second BIST run passes. Once its
+       ``DONE`` is read, ``ENABLE`` and ``CLEAR`` are written and the
+       testbench sends a tagged pulse and, 70 cycles after its last sample,
+       a one-pulse dwell on all four streams. That dwell falls in the
+       512-cycle clear sweep that every lane runs after BIST, so it must be
+       counted once in ``LANE_DWELLS_DROPPED`` of every lane, with no tag
+       error, no record and ``RECORDS`` at 0.
      - memory BIST of the 18 macros
    * - ``throttle``
      - ``rec_ready`` low after the first dwell, so lane 0 fills the FIFO to
@@ -243,7 +262,10 @@ are those of the Jinjar-PPP design review.
      - GATES = 1 and G(short) = G(long), so every pulse reaches the same
        trip-2 bin. Pulses at the minimum gap of 64 cycles in a 100-pulse
        dwell, and one pulse at 60 (lane 1) or 63 (lane 2) cycles in the next
-       dwell, which is a tag error. N = 13.
+       dwell, which is a tag error. Lane 0 sends the tagged last pulse of
+       that dwell 63 cycles after the pulse before it: the tag error still
+       arms the resynchronisation, so lane 0's next dwell must be reported
+       with no pulse of its own to resynchronise. N = 13.
      - DR-8
    * - ``saturation``
      - GATES = 1, code off, a constant full-scale sample. Lane 0 has a
@@ -274,7 +296,9 @@ are those of the Jinjar-PPP design review.
        by parity 0 only and must show ``velocity_invalid``,
        ``width_invalid`` and a non-zero count, and ``LANE_RANGE_DROPPED``
        must match the model. Lanes 2 and 3 carry noise of a few LSB only, so
-       their records mix invalid fields with a power clamped at 0.
+       their records mix invalid fields with a power clamped at 0. At the
+       end ``CTRL.CLEAR`` must bring every lane counter, the non-zero
+       ``LANE_RANGE_DROPPED`` among them, and ``RECORDS`` to 0.
      - R2-2
 
 Figure
@@ -348,6 +372,110 @@ Not checked
   override parameters.
 - Scan, which has its own shift simulation.
 - Memory faults. The BIST runs are checked for a pass only, so the fail paths
-  and the choice of data backgrounds are not exercised.
+  and the choice of data backgrounds are not exercised, beyond the length of
+  a lane's run that ``bist`` sees through the clear sweep after it.
 - Flops without reset that the synchronised core reset reloads before the core
   runs again. No port sequence can tell them from reset flops.
+
+Mutant check
+------------
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20
+in control logic, at the top (``jinjar_ppp``) and in the lane
+(``ppp_lane``), and runs the ten runs above on each. These are the mutants
+that the runs did not catch at the last full check before the tests of this
+section, and what answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Mutant
+     - Outcome
+   * - Top: ``u_reg_reset_sync.meta`` stuck at 1
+       (``ppp_reset_sync``, line 11)
+     - Caught by ``resets``: the request held through ``reg_rst_n`` gets
+       ``rp_ack`` one edge early.
+   * - Top: ``u_reg_handshake.u_core_reset_sync.stable`` never reset
+     - Caught by ``resets``: ``rp_ack`` is still high when a core reset
+       across one ``reg_clk`` edge ends, and at the first edge after a
+       10 ns core reset.
+   * - Top: ``u_lane0.u_bist.background`` stuck at 1 after a start
+       (``ppp_lane_bist``, line 83)
+     - Caught by ``bist``: lane 0 runs one background only, finishes its
+       clear sweep long before the other lanes, and takes the dwell that
+       every lane must drop.
+   * - Top: ``beat_start`` stuck at 0 in the ``next_first`` logic of
+       stream 0 (``ppp_stream_check``, line 119)
+     - Caught by ``short_pulses``: the tagged gate 0 that breaks S2 no
+       longer arms the resynchronisation, so lane 0's last dwell never
+       comes and the watchdog ends the run.
+   * - Lane: ``u_status.clear`` stuck at 0 for ``ranges_dropped``
+       (``ppp_lane_status``, line 16)
+     - Caught by ``single_parity``: ``LANE_RANGE_DROPPED`` is not 0 after
+       ``CTRL.CLEAR``.
+   * - Lane: bit 11 of ``u_input.launch_i`` inverted while no sample is
+       launched (``ppp_lane_input``, line 174)
+     - Equivalent, shown by reasoning over the RTL (the mutant check's own
+       proof did not replace it). The bit then toggles in every cycle
+       without a launch. A launch happens only at the end of frame phase 3,
+       so in phases 0 and 2 the bit has toggled an even number of times
+       since the last launch and equals the launched value. Its only reader,
+       the cohere multiplier of ``u_cohere``, reads ``launch_i`` in steps 0
+       and 2 (phases 0 and 2) and ``launch_q`` in steps 1 and 3. After a
+       core reset mid-frame the parity can be off, but only until the next
+       launch, and ``launch_valid`` is low for every frame in between, so
+       no sum or record takes the product.
+   * - Top: ``u_spine0.dump_req`` never reset
+       (``ppp_lane_spine``, line 55)
+     - Equivalent in functional use (``test_mode`` at 0), shown by
+       reasoning over the RTL; not in scan mode, where ``test_mode``
+       bypasses the reset synchroniser. With ``test_mode`` at 0 the
+       synchronised core reset is low across at least two ``clk`` edges,
+       and at the first of them the flop takes lane 0's ``dump_req``, which
+       the reset holds at 0. Until then its only readers, the dump arbiter
+       (and through it ``STATUS``) and the register file, are held in reset
+       too.
+   * - Lane: bit 5 of the constant in ``dwells_dropped != 16'hffff``
+       inverted (``ppp_lane_status``, line 20)
+     - Still surviving. ``LANE_DWELLS_DROPPED`` would stop at 65,503
+       instead of 65,535, which needs 65,503 dropped dwells, each at least
+       one pulse and a 64-cycle gap: over 4 million ``clk`` cycles, far
+       beyond the 40 seconds that all runs share (see Not checked).
+   * - Lane: bit 0 of the constant that a start loads into
+       ``u_bist.drain`` inverted (``ppp_lane_bist``, line 159)
+     - Still surviving. It ends each lane's BIST run one cycle early, after
+       its last compare, so only the cycle in which ``BIST_STATUS`` shows
+       ``DONE`` and the clear sweep begin moves. The Lane implementation
+       document gives the run length only as about 10,250 cycles, so no
+       run can tell the two cycles apart.
+   * - Top: ``u_engine.capture_valid`` never reset
+       (``ppp_moment_engine``, line 65)
+     - Caught by ``resets``: the short core reset now falls while the words
+       of lane 0's dump flow. The flop runs on the engine's gated clock, so
+       its stale value outlives the reset, and the next dump gives records
+       that no dump expects.
+   * - Top: ``u_phase_code.look_valid`` never reset
+       (``ppp_phase_code``, line 129)
+     - Equivalent, shown by reasoning over the RTL. The flop differs only at
+       the first ``clk`` edge of a core reset (or of the first edge after
+       it, with ``test_mode`` at 1), where a lookup in flight writes one more
+       code register of one lane. After a core reset every stream is
+       unsynchronised, so no sample reaches a lane until a gate 0 with the
+       dwell tag has been followed by another gate 0. That tagged gate 0
+       comes after the reset and restarts the code of its lane, whose lookup
+       rewrites all four code registers of that lane within about 20 cycles,
+       well inside the 64-cycle minimum pulse gap, before the next gate 0
+       can use them.
+   * - Top: ``element == LAST_ELEMENT`` inverted in the logic of
+       ``u_fifo.u_bist.cursor`` (``ppp_fifo_bist``, line 67)
+     - Still surviving, and equivalent for fault-free memories. The inverted
+       compare feeds the whole end-of-run condition, so the FIFO BIST stops
+       after its first element (w0 up) and does no read. With memories
+       without faults the BIST result is the same (pass), the FIFO holds
+       zeros at the end in both cases, and the shorter run is hidden behind
+       the lanes' runs of about 10,250 cycles, which start with the same
+       strobe. Only a faulty FIFO macro shows it, and the testbench uses the
+       kit's fault-free models through the ports; the unit test ``fifo`` of
+       the Top implementation document, section Verification, forces such
+       faults but is not part of sign-off.

@@ -272,6 +272,11 @@ module jinjar_ppp_tb;
 
   // beamformer streams
   logic case_loaded = 1'b0;
+  logic raw_on = 1'b0;
+  logic raw_valid = 1'b0;
+  logic raw_pulse = 1'b0;
+  logic raw_parity = 1'b0;
+  logic raw_dwell = 1'b0;
   int stream_pulse [4];
   int pulse_started [4];
   logic [3:0] stream_done;
@@ -428,8 +433,33 @@ module jinjar_ppp_tb;
           end
         end
       end
+      // pulses that a run drives itself, outside the case's stimulus
+      if (raw_on) begin
+        valid <= raw_valid;
+        first_gate <= raw_pulse;
+        parity <= raw_parity;
+        dwell_tag <= raw_dwell;
+        sample_i <= 16'h0800;
+        sample_q <= 16'hF800;
+      end
     end
   end
+
+  // one pulse of GATES samples, 4 cycles apart, on all four streams at once
+  task automatic raw_send_pulse(int gates, logic tag, logic pulse_parity);
+    for (int g = 0; g < gates; g++) begin
+      @(posedge clk);
+      raw_valid <= 1'b1;
+      raw_pulse <= g == 0;
+      raw_dwell <= g == 0 && tag;
+      raw_parity <= pulse_parity;
+      @(posedge clk);
+      raw_valid <= 1'b0;
+      raw_pulse <= 1'b0;
+      raw_dwell <= 1'b0;
+      repeat (2) @(posedge clk);
+    end
+  endtask
 
   // rec_ready pattern
   int ready_force;
@@ -670,6 +700,12 @@ module jinjar_ppp_tb;
     run_traffic();
     checks++;
     if (low_bins_checked != 4 * param(P_TEST)) fail($sformatf("only %0d trip-2 bins of one parity checked", low_bins_checked));
+
+    // CTRL.CLEAR clears every counter, LANE_RANGE_DROPPED among them, which this run has made non-zero
+    reg_write(A_CTRL, 32'h3);
+    for (int a = 0; a < 16; a++) reg_expect(A_LANE + 8'(a), 32'd0, "lane counter after CLEAR");
+    reg_expect(A_RECORDS, 32'd0, "RECORDS after CLEAR");
+    reg_expect(A_CTRL, 32'h1, "CTRL after CLEAR");
   endtask
 
   task automatic test_bist();
@@ -719,6 +755,22 @@ module jinjar_ppp_tb;
       polls++;
     end while (value[0] && polls < 2000);
     expect_equal("BIST_STATUS after the second run", value, 32'h6);
+
+    // a dwell right after the run falls in every lane's clear sweep, which follows BIST and
+    // lasts 512 cycles, so it is dropped and counted in every lane and gives no record
+    reg_write(A_CTRL, 32'h3);
+    raw_on = 1'b1;
+    raw_send_pulse(int'(stim[P_CONFIG]), 1'b1, 1'b0);
+    repeat (70) @(posedge clk);
+    raw_send_pulse(int'(stim[P_CONFIG]), 1'b1, 1'b1);
+    @(posedge clk);
+    raw_on = 1'b0;
+    repeat (4000) @(posedge clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_expect(A_LANE + 8'(4 * lane + 1), 32'd0, $sformatf("lane %0d tag errors after a dwell in the sweep after BIST", lane));
+      reg_expect(A_LANE + 8'(4 * lane + 2), 32'd1, $sformatf("lane %0d dwells dropped after a dwell in the sweep after BIST", lane));
+    end
+    reg_expect(A_RECORDS, 32'd0, "RECORDS after a dwell in the sweep after BIST");
     reg_expect(A_BIST_FAIL, 32'd0, "BIST_FAIL after the second run");
   endtask
 
@@ -1005,6 +1057,10 @@ module jinjar_ppp_tb;
     checks++;
     if (dumps_done != param(P_TEST + 3))
       fail($sformatf("%0d dumps out when the short reset comes, expected %0d", dumps_done, param(P_TEST + 3)));
+    // in the dump of lane 0, two cycles after its 30th record is taken: the words of the dump
+    // come three to a record, and this cycle meets a record's last word in the moment engine
+    while (dump_position < 30) @(posedge clk);
+    repeat (2) @(posedge clk);
     #2.1;
     rst_n = 1'b0;
     flush_request = 1'b1;
@@ -1083,6 +1139,77 @@ module jinjar_ppp_tb;
       reg_expect(A_PRT_LONG, data, "PRT_LONG written again after a short reg_rst_n");
     end
     reg_expect(A_GATES, 32'd256, "GATES after short reg_rst_n pulses in writes to PRT_LONG");
+
+    // rst_n across one reg_clk edge while rp_ack is high and the host holds rp_req:
+    // rp_ack falls while the core is in reset
+    host_start(1'b0, A_ID, 32'd0);
+    @(posedge reg_clk);
+    host_wait_ack(value);
+    @(posedge reg_clk);
+    #5.0;
+    rst_n = 1'b0;
+    @(posedge reg_clk);
+    #10.0;
+    checks++;
+    if (rp_ack !== 1'b0) fail("rp_ack still high when rst_n rises, after a core reset across one reg_clk edge");
+    rst_n = 1'b1;
+    host_close();
+    reg_expect(A_ID, ID_VALUE, "ID after a core reset across one reg_clk edge");
+
+    // rst_n between two reg_clk edges while rp_ack is high: the controller keeps rp_ack low
+    // from the first reg_clk edge after rst_n rises
+    host_start(1'b0, A_ID, 32'd0);
+    @(posedge reg_clk);
+    host_wait_ack(value);
+    @(posedge reg_clk);
+    #5.0;
+    rst_n = 1'b0;
+    #10.0;
+    rst_n = 1'b1;
+    @(posedge reg_clk);
+    #1.0;
+    checks++;
+    if (rp_ack !== 1'b0) fail("rp_ack high at the first reg_clk edge after a short core reset");
+    host_close();
+
+    // a request held through reg_rst_n is started two reg_clk edges later than the same
+    // request raised when the port is idle, since the synchronised reg_rst_n is released two
+    // reg_clk edges after reg_rst_n rises. The idle request is sampled at an edge a multiple
+    // of 5 reg_clk cycles (24 clk cycles) later, so that both see the same clk phase.
+    begin
+      int held_edges;
+      int idle_edges;
+      realtime released_edge;
+      reg_rst_n = 1'b0;
+      host_reset_port();
+      repeat (2) @(posedge reg_clk);
+      host_start(1'b1, A_PRT_SHORT, 32'h1CD);
+      repeat (3) @(posedge reg_clk);
+      released_edge = $realtime;
+      #5.9;
+      reg_rst_n = 1'b1;
+      held_edges = 0;
+      while (rp_ack !== 1'b1 && held_edges < 64) begin
+        @(posedge reg_clk);
+        #1.0;
+        held_edges++;
+      end
+      host_close();
+      reg_expect(A_PRT_SHORT, 32'h1CD, "PRT_SHORT written by a request held through reg_rst_n");
+      while ($realtime < released_edge + 40.0 * 20 + 1.0) @(posedge reg_clk);
+      host_start(1'b0, A_ID, 32'd0);
+      idle_edges = 0;
+      while (rp_ack !== 1'b1 && idle_edges < 64) begin
+        @(posedge reg_clk);
+        #1.0;
+        idle_edges++;
+      end
+      host_close();
+      checks++;
+      if (held_edges != idle_edges + 2)
+        fail($sformatf("a request held through reg_rst_n got rp_ack %0d reg_clk edges after the release, an idle one %0d after it was raised; expected 2 more",
+                       held_edges, idle_edges));
+    end
   endtask
 
   // main

@@ -550,13 +550,14 @@ def short_pulses():
                 code=13)
     case.target(0b1111, 1, 0, 0, 15000, 23)
     case.target(0b1111, 2, 20, 20, 9000, -37)
-    short_gap = {1: 60, 2: 63}
+    # lane 0 breaks S2 with the tagged last pulse of its second dwell: that gate 0 is a tag
+    # error and still arms the synchronisation, so the third dwell starts without a new sync
+    faults = {0: {23: dict(gap=63)}, 1: {12: dict(gap=60)}, 2: {12: dict(gap=63)}, 3: {}}
     for stream in case.streams:
         stream.sync(start=100 + stream.lane)
         stream.dwell(100, gap=64)
-        faults = {12: dict(gap=short_gap[stream.lane])} if stream.lane in short_gap else {}
-        stream.dwell(24, gap=64, first_gap=300, after_dumps=4, faults=faults)
-        stream.dwell(24, gap=64 + (stream.lane == 3), first_gap=1000, after_dumps=6)
+        stream.dwell(24, gap=64, first_gap=300, after_dumps=4, faults=faults[stream.lane])
+        stream.dwell(24, gap=64 + (stream.lane == 3), first_gap=1000, after_dumps=5)
     case.strict = False
     case.records_expected = "all"
     return case
@@ -695,7 +696,7 @@ def check(case):
         assert [case.counters[(lane, "tag_errors")] for lane in range(4)] == [1, 2, 1, 2]
         assert [case.counters[(lane, "dwells_dropped")] for lane in range(4)] == [1, 1, 1, 0]
     if case.name == "short_pulses":
-        assert [case.counters[(lane, "tag_errors")] for lane in range(4)] == [0, 1, 1, 0]
+        assert [case.counters[(lane, "tag_errors")] for lane in range(4)] == [1, 1, 1, 0]
 
 
 def main():
