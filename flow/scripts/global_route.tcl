@@ -27,56 +27,62 @@ foreach inst [$block getInsts] {
       [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
-# nets across the back-to-back pair
-# A net whose pins all lie far west of the east end of u_acc_a and u_acc_b,
-# some north and some south of them, takes the straight way over the pair,
-# where no layer is free, rather than the long detour round its east end
-# (a_word[12] and three more in lane-route-6). A buffer at the pair's east
-# end gives each half a shortest path round the column.
-set pair {}
-foreach name {u_acc_a u_acc_b} {
-  lappend pair [[$block findInst $name/u_macro] getBBox]
-}
-set pair_south [tcl::mathfunc::min {*}[lmap box $pair {$box yMin}]]
-set pair_north [tcl::mathfunc::max {*}[lmap box $pair {$box yMax}]]
-set pair_east [tcl::mathfunc::max {*}[lmap box $pair {$box xMax}]]
+# nets across the macro column
+# A net whose pins all lie far west of the east end of a macro group, some
+# north and some south of it, takes the straight way over the group, where no
+# layer is free, rather than the long detour round its east end (a_word[12]
+# and three more over u_acc_a and u_acc_b in lane-route-6, and three nets
+# from the logic south of the column into the channel above u_acc_c in
+# release-10, whose Metal5 jogs shorted the macro straps in every pass). A
+# buffer at the group's east end gives each half a shortest path round it.
+# The back-to-back pair goes first, so that a net across the whole column is
+# split at both. Below u_acc_c the router crossed even with pins 72 um from
+# the east end, so every net across it is split.
 set crossing_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set crossing_reach 400
 set crossings 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-  set north {}
-  set south {}
-  set driver ""
-  set east_most 0
-  foreach pin [$net getITerms] {
-    lassign [$pin getAvgXY] found x y
-    if {!$found} continue
-    set east_most [expr {max($east_most, $x)}]
-    if {[$pin isOutputSignal]} {
-      set driver $pin
-    }
-    if {$y > $pair_north && $x < $pair_east} {
-      lappend north $pin
-    } elseif {$y < $pair_south && $x < $pair_east} {
-      lappend south $pin
-    }
+foreach {group crossing_reach} {{u_acc_a u_acc_b} 400 {u_acc_c} 0} {
+  set boxes {}
+  foreach name $group {
+    lappend boxes [[$block findInst $name/u_macro] getBBox]
   }
-  if {![llength $north] || ![llength $south] || $driver eq ""} continue
-  if {$east_most > $pair_east - round($crossing_reach * 1000)} continue
-  set far [expr {$driver in $north ? $south : $north}]
-  set buffer [odb::dbInst_create $block $crossing_buffer crossing_buffer_$crossings]
-  set far_net [odb::dbNet_create $block crossing_net_$crossings]
-  foreach pin $far {
-    $pin disconnect
-    $pin connect $far_net
+  set group_south [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set group_north [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set group_east [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set north {}
+    set south {}
+    set driver ""
+    set east_most 0
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      if {!$found} continue
+      set east_most [expr {max($east_most, $x)}]
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+      if {$y > $group_north && $x < $group_east} {
+        lappend north $pin
+      } elseif {$y < $group_south && $x < $group_east} {
+        lappend south $pin
+      }
+    }
+    if {![llength $north] || ![llength $south] || $driver eq ""} continue
+    if {$east_most > $group_east - round($crossing_reach * 1000)} continue
+    set far [expr {$driver in $north ? $south : $north}]
+    set buffer [odb::dbInst_create $block $crossing_buffer crossing_buffer_$crossings]
+    set far_net [odb::dbNet_create $block crossing_net_$crossings]
+    foreach pin $far {
+      $pin disconnect
+      $pin connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far_net
+    $buffer setLocation [expr {$group_east + round(($macro_halo + 6) * 1000)}] [expr {($group_south + $group_north) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "crossing: [$net getName] buffered at the east end of $group, [llength $far] pins beyond"
+    incr crossings
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $far_net
-  $buffer setLocation [expr {$pair_east + round(($macro_halo + 6) * 1000)}] [expr {($pair_south + $pair_north) / 2}]
-  $buffer setPlacementStatus PLACED
-  puts "crossing: [$net getName] buffered at the pair's east end, [llength $far] pins beyond"
-  incr crossings
 }
 connect_supplies
 detailed_placement
