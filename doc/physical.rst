@@ -793,6 +793,14 @@ lane-route-6, most of them ``a_word`` and ``term_a_low`` bits) get a buffer at
 the pair's east end before global routing, which gives each half a shortest
 path round the column.
 
+The same holds for ``u_acc_c`` and the logic south of the column, which the
+outline of the specification leaves 321 um tall. In release-10 three nets
+from there into the channel above ``u_acc_c``, with pins 72 to 230 um west of
+its east end, were routed across it, and their Metal5 jogs shorted the
+macro straps in each of 60 detailed routing passes (18 markers). Every net
+across ``u_acc_c`` (78 on release-10's decap stage database) therefore gets
+a buffer at its east end too, after the pair's.
+
 Global routing is followed by ``repair_design`` and setup repair, and the
 routes are then made again in full. Hold repair and antenna repair are left
 to later stages: on the congested channel mouths the router's incremental
