@@ -36,6 +36,20 @@ if {$level eq "ppp_lane"} {
       set top [expr {$y - $macro_back_gap}]
     }
   }
+
+  # below the column
+  # Logic below the column reaches the channel above u_acc_c only round the
+  # column's east end. On the outline of the specification the placer put
+  # enough there that 78 nets crossed u_acc_c (33 in release-9), and the
+  # east end of the column overflowed in global routing (331 against 24),
+  # so the area is kept free of cells.
+  set column_bottom [expr {[[[find_macro [lindex $macro_order end]] getBBox] yMin] / 1000.0 - $macro_halo}]
+  set column_east [expr {[[[find_macro [lindex $macro_order end]] getBBox] xMax] / 1000.0 + $macro_halo}]
+  if {$column_bottom > $core_bottom} {
+    odb::dbBlockage_create $block [$core xMin] [$core yMin] \
+      [expr {round($column_east * 1000)}] [expr {round($column_bottom * 1000)}]
+    puts [format "no cells below the column: %.2f x %.2f um" [expr {$column_east - [$core xMin] / 1000.0}] [expr {$column_bottom - $core_bottom}]]
+  }
 } else {
   # lanes
   # The lanes stand two by two about the spine, mirrored so that all four
