@@ -1,0 +1,117 @@
+Closure at the specification's outline
+======================================
+
+The outline derived at RTL freeze (specification, section Die outline) is
+now fixed in the settings of both levels: the lane is 1530.72 x 1353.24 um
+and the die 3674.42 x 2826.48 um. Release-9 had been built on a die derived
+from the netlist, 3626.88 x 2789.64 um. release-10 is a ``make signoff``
+from an empty build folder at b5016ee, 10 threads (``FLOW_CORES=10``), which
+holds the outline, the track grid placement, the FIFO input diodes and the
+test port constraint below.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release-9
+     - release-10
+   * - Lane die
+     - 1506.72 x 1334.34 um
+     - 1530.72 x 1353.24 um
+   * - Lane core
+     - 1497.12 x 1326.78 um (1,986,345 um\ :sup:`2`)
+     - 1521.12 x 1345.68 um (2,046,958 um\ :sup:`2`)
+   * - Lane utilisation after placement (floorplan check)
+     - 51.9%
+     - 50.4%
+   * - Lane cells after placement
+     - 31,654, 408,588 um\ :sup:`2`
+     - 31,701, 408,763 um\ :sup:`2`
+   * - Nets across ``u_acc_c`` at the decap stage
+     - 33
+     - 78
+   * - Lane global route overflow
+     - 24
+     - 331
+   * - Top die
+     - 3626.88 x 2789.64 um
+     - 3674.42 x 2826.48 um
+
+Tracks
+------
+
+On release-9's top floorplan every one of the 744 signal pins of the two
+turned FIFO macros was off its Metal2 track, while the lanes' 4 x 366 pins
+and the 381 ports were on track. The FIFO macros now move west by up to
+0.48 um until their pin column lies on a track, the lanes' origins are
+rounded to the 0.48 um and 0.42 um grids, and the lane spans whole tracks in
+both directions. The floorplan check judges every port, and every pin of a
+lane or FIFO macro at the top, and fails on a lane origin 5 nm off in its
+test.
+
+Lane routing
+------------
+
+release-10's lane kept 18 Metal5 shorts to the macro straps through 60
+detailed routing passes, on three nets (``_000_``, ``_021_``, ``_038_``)
+from logic placed below the column into the access logic in the channel
+above ``u_acc_c``:
+
+::
+
+    violation type: Short
+        srcs: net:_021_ net:VSS
+        bbox = (603.4600, 662.8200) - (603.6600, 664.8200) on Layer Metal5
+
+The column stands flush with the north core edge, so the taller core of the
+specification's outline leaves 321 um of core below ``u_acc_c``. The placer
+put more logic there than in release-9 (78 nets across ``u_acc_c`` against
+33), and the only way from there into the channels is round the column's
+east end, where global routing overflowed on 331 edges against 24.
+
+A first fix buffered every net across ``u_acc_c`` at its east end, as the
+nets across the back-to-back pair already were (commit 4d33c8c, 127
+buffers). Started from release-10's decap stage on 4 threads, its global
+route overflowed on 415 edges and detailed routing still had 101 markers,
+92 of them Metal4 shorts with the macro obstructions at the column's east
+end, after 12 passes, so it was stopped. The second fix keeps the core
+below the column free of cells (a placement blockage of 788.90 x 317.30 um),
+with the crossing buffers left in place.
+
+Test ports
+----------
+
+In the flow's own mode ``test_mode`` and ``scan_en`` are now bounded by the
+40 ns shift period. On release-9's final netlists the flat timing check in
+that mode reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Paths from ``test_mode`` and ``scan_en``
+     - Setup
+     - Hold
+   * - slow
+     - +27.796 ns
+     - +0.374 ns
+   * - fast
+     - +33.969 ns
+     - +0.176 ns
+
+Buffers on the two ports' trees (``scripts/test_port_buffers.tcl``):
+release-9 had 5 on ``test_mode`` and 784 on ``scan_en`` in its final
+database, and 5 and 782 after the clock tree.
+
+Not run or not met
+------------------
+
+- release-10's lane keeps the 18 shorts, so its sign-off fails, and the top
+  of release-10 is built on that lane.
+- The ``record`` check compares with the recorded figures of release-7 and
+  release-9, so the outline's 3% larger die and core areas fail it at both
+  levels until the figures are recorded again.

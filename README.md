@@ -54,11 +54,11 @@ stage is named.
 | Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | lane-signoff-7, 1b9dc51 |
 | Bench runs on RTL | all pass | 10 of 10 | lane-signoff-7, 1b9dc51 |
 | Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | release-9 |
-| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 95%; top 86.7% and 80% | release-9 |
+| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 100%; top 93.3% and 95%; the equivalent and still surviving mutants with their reasons in the verification plan, section Mutant check | `signoff run --only lock,design,bench,coverage,mutants` at d355d6c's tests (release-9: lane 90% and 95%, top 86.7% and 80%) |
 | Gate-level bench on the final netlists | all pass | lane 20 of 20; top 20 of 20 | release-9 |
 | Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | release-7 |
 | Lane utilisation | 52% | 53.7% with decap and spares by the own checklist (band 50 to 54%); 52.98% by sign-off | release-9 lane, d4488ab |
-| Outline at 52% and 1.3 : 1 | derived | 3674.42 x 2826.48 um from the measured areas; current die 3626.88 x 2789.64 um | specification, Die outline |
+| Outline at 52% and 1.3 : 1 (goal on `die_area_um2`) | lane 2,051,000 to 2,071,500 um2, die 10,282,000 to 10,386,000 um2 | lane 1530.72 x 1353.24 um (2,071,398 um2), die 3674.42 x 2826.48 um (10,385,594 um2), fixed in the settings since b5016ee; release-9's sign-off was on 3626.88 x 2789.64 um | release-10 floorplan, b5016ee |
 | Channels between lanes | at most 40 um | 39.90 um | own checklist on release-9 |
 | Clock skew, lane port registers | within 0.5 ns of the mean | 0.096 ns at slow (register skew 0.161 ns, mean latency 1.634 ns at slow; release-7: 0.100 ns, 0.167 ns, 1.626 ns) | release-9 lane, d4488ab |
 | Clock skew, top port registers | within 0.5 ns of the mean | 0.143 ns at slow (register skew 0.282 ns, mean latency 3.186 ns at slow; release-7: 0.171 ns, 0.295 ns, 3.184 ns) | release-9 top, d4488ab |
@@ -104,7 +104,7 @@ targets:
 | `make route-jinjar_ppp`, `make final-jinjar_ppp` | the top through routing and to its filled, merged GDS |
 | `make own-checks` | the project's own checks: flat timing and clocks, checklist, IR budget, scan flush, four-state run |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` at both levels and the project's checks |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/views/` |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/views/`; for `jinjar_ppp` the abstract with supply taps and antenna areas, Liberty at slow, typical and fast, one SDC a mode, netlists with and without physical cells, the views agreement check, the model against flat timing, and the pin table of the integration notes |
 | `make pictures`, `make pictures-route` | the layout pictures of the placed and of the routed levels in `runs/pictures/` |
 
 A flow stage reruns when the content of its sources changes. `build/` is
@@ -123,6 +123,7 @@ extra_rules = false`), to keep a run within about 20 minutes.
 | `doc/verification.rst` | testbench runs and what each covers |
 | `doc/design_review.rst` | review findings, fixes and the runs that cover them |
 | `doc/checks.rst` | the project's own checks beside sign-off |
+| `doc/integration.rst` | outline, pins, supply taps, clocks, resets, test and views for the chip team |
 | `model/README.rst` | the reference model |
 | `runs/README.rst` | the table of runs and their records |
 
@@ -165,12 +166,13 @@ extra_rules = false`), to keep a run within about 20 minutes.
 - The top's static drop now peaks in the west margin, at the input stage
   (0.617% on VDD against the top's 1.0% in release-7, as in release-6; 0.603% in
   top-signoff-7; 0.514% before the input stage moved there).
-- The router joins off-grid pins of the lanes, the FIFO macros and the ports
-  with diagonal jogs; the lanes are not placed on the top's track grid.
-- The die outline that the 52% lane utilisation gives from the measured areas
-  is 3674.42 x 2826.48 um (specification, section Die outline); the limits
-  do not yet hold an outline.
-- Trip-2 velocity with the default filter taps is biased, as described in the
-  verification plan; the trip-2 tests use taps that null the first trip.
+- Pins on tracks: every lane, FIFO macro and port pin of the top is on a
+  track of its layer on release-10's floorplan (release-9: the FIFO macros'
+  744 pins all off track); the floorplan check judges it.
+- Trip-2 velocity with the default filter taps (4096, -8192, 4096) is
+  biased by 64N units of 2^-12 turn for `CODE` = N; the interface document,
+  section Filter taps, gives the taps to program for a staggered PRT pair
+  (8192, -8192, 0) and the rule behind them. The trip-2 tests use taps that
+  null the first trip.
 - `CORDIC_STAGES` stays at 12: fewer stages do not reduce the engine's area
   (run record "CORDIC stages and the cell count").
