@@ -799,7 +799,13 @@ from there into the channel above ``u_acc_c``, with pins 72 to 230 um west of
 its east end, were routed across it, and their Metal5 jogs shorted the
 macro straps in each of 60 detailed routing passes (18 markers). Every net
 across ``u_acc_c`` (78 on release-10's decap stage database) therefore gets
-a buffer at its east end too, after the pair's.
+a buffer at its east end too, after the pair's. That alone raised the
+overflow from 331 to 415 and left 101 markers after 12 passes, because all
+those nets still met at the column's east end. The floorplan therefore
+keeps the core below the column free of cells (a placement blockage of
+788.90 x 317.30 um from the west core edge to the column's east halo). With
+it no net crosses ``u_acc_c``, 22 cross the pair, and the lane's global
+route has no overflow (lane-fix-1).
 
 Global routing is followed by ``repair_design`` and setup repair, and the
 routes are then made again in full. Hold repair and antenna repair are left
