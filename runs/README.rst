@@ -873,6 +873,26 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets, DRC and LVS clean
      - 597,099
      - d4488ab
+   * - release-10 (lane)
+     - ppp_lane
+     - ``make signoff`` from an empty ``build/`` in a fresh checkout, 10 threads, on the specification's outline; global route overflow 331; stopped by hand in the lane's second routed ECO pass with 15 Metal5 shorts to the macro straps; top not begun
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18 markers after the first route, 15 after the ECO
+     - not read
+     - b5016ee
+   * - lane-fix-1 (lane sign-off)
+     - ppp_lane
+     - lane from its floorplan at 521de1f (core below the macro column kept free of cells), 5 threads, on release-10's synthesis; overflow 0; whole ``signoff run --record``: SIGNOFF FAIL, 28 passed, slack failed (one BIST compare path); register skew 0.103 ns, port skew 0.050 ns, 44.71 mW
+     - -0.049
+     - -0.049
+     - +0.052
+     - not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 450,486
+     - 521de1f
 
 Records
 -------

@@ -80,7 +80,48 @@ route overflowed on 415 edges and detailed routing still had 101 markers,
 92 of them Metal4 shorts with the macro obstructions at the column's east
 end, after 12 passes, so it was stopped. The second fix keeps the core
 below the column free of cells (a placement blockage of 788.90 x 317.30 um),
-with the crossing buffers left in place.
+with the crossing buffers left in place (commit 521de1f).
+
+lane-fix-1 is the lane alone from its floorplan at 521de1f on 5 threads, with
+the synthesised netlist of release-10 (the lane's RTL, SDC and synthesis
+settings are unchanged). No net crossed ``u_acc_c`` and 22 crossed the pair.
+Global routing took 114 s against 644 s and ended with no overflow (331 in
+release-10, 24 in release-9), and detailed routing reached 0 markers in its
+ninth pass before the antenna rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Lane
+     - release-10
+     - lane-fix-1
+   * - Utilisation after placement
+     - 50.4%
+     - 50.4%
+   * - Global route overflow
+     - 331
+     - 0
+   * - Detailed routing markers, first route
+     - 18 after 64 passes
+     - 0 after 9 passes
+   * - Markers after the routed ECO passes
+     - 18, then 15
+     - 0, then 0 (flow setup +0.33 ns, hold +0.18 ns after the second pass)
+
+release-10 was stopped at 21:58, 3 h 13 min after it began, during its
+lane's second routed ECO pass, which still had 15 markers. Its top had not
+begun.
+
+The top of lane-fix-1 was then built from the same folder through scan
+stitching, on the placed lane's views. Its floorplan check passes the new
+rule: 0 of 381 ports and 0 of the 2,208 pins of the four lanes and two FIFO
+macros are off track. Two other items fail there. 32 lane ``scan_out``
+outputs are unconstrained, because the placed lane's views are written
+before the lane's chains are stitched (release-9's top was placed with the
+routed lane's views). One of 4,657 scan flops is on no chain, as in
+release-9's floorplan report, which the own scan shift check did not flag;
+not traced.
 
 Test ports
 ----------
@@ -105,13 +146,21 @@ that mode reads:
 
 Buffers on the two ports' trees (``scripts/test_port_buffers.tcl``):
 release-9 had 5 on ``test_mode`` and 784 on ``scan_en`` in its final
-database, and 5 and 782 after the clock tree.
+database, and 5 and 765 after scan stitching. The top of lane-fix-1 has 2
+and 764 after scan stitching. Most of the ``scan_en`` tree is the fanout
+limit's (4,661 loads at 8 a driver). The routed figures, where the repair
+buffers of release-9 were spent, are not measured yet.
 
 Not run or not met
 ------------------
 
-- release-10's lane keeps the 18 shorts, so its sign-off fails, and the top
-  of release-10 is built on that lane.
+- release-10 was stopped; its lane kept 15 shorts after the ECO and its
+  top was not begun.
+- lane-fix-1's sign-off fails on setup, -0.049 ns at slow in the func and
+  bist modes, on one BIST compare path (``u_bist/expected[1]`` to
+  ``u_bist/fail[1]``, through a ``sg13g2_buf_1`` on a long wire); the flow's
+  own figure after its second routed ECO pass was +0.33 ns.
+- The top has not been routed or signed off on the new outline.
 - The ``record`` check compares with the recorded figures of release-7 and
   release-9, so the outline's 3% larger die and core areas fail it at both
   levels until the figures are recorded again.

@@ -14,15 +14,15 @@ jinjar_ppp,synth_cells,24895
 jinjar_ppp,timed_endpoints,34731
 jinjar_ppp,wire_length_um,2.56545e+06
 ppp_lane,bench_dump_cycles,6255
-ppp_lane,cell_area_um2,453054
-ppp_lane,core_area_um2,1.98635e+06
-ppp_lane,die_area_um2,2.01048e+06
+ppp_lane,cell_area_um2,450486
+ppp_lane,core_area_um2,2.04694e+06
+ppp_lane,die_area_um2,2.07143e+06
 ppp_lane,excepted_endpoints,0
 ppp_lane,exceptions,4
-ppp_lane,hold_slack_ns,0.049931
+ppp_lane,hold_slack_ns,0.052228
 ppp_lane,period_ns,8.333
-ppp_lane,power_mw,45.4145
-ppp_lane,setup_slack_ns,0.202994
+ppp_lane,power_mw,44.7088
+ppp_lane,setup_slack_ns,-0.048528
 ppp_lane,synth_cells,28094
 ppp_lane,timed_endpoints,16393
-ppp_lane,wire_length_um,1.47712e+06
+ppp_lane,wire_length_um,1.39839e+06

@@ -15,21 +15,25 @@ the top `jinjar_ppp` with the spine logic, the record FIFO and the grid.
 
 ![Top level after routing, the layout of release-9, with the four lanes and the input stage in the west margin](runs/pictures/jinjar_ppp_route.png)
 
-Both levels are signed off on one build that `make` made from an empty
-build folder, release-9 (run record "Release run from a clean checkout",
-section Sixth release run), at commit d4488ab, which gives every gate behind
-a lane input a protection diode. The lane `ppp_lane` is SIGNOFF PASS with 29
-checks passed, setup +0.258 ns and hold +0.055 ns. The top `jinjar_ppp`,
-with that lane merged, is SIGNOFF PASS with 31 checks passed, setup +0.137 ns, hold +0.048 ns,
-register skew 0.282 ns, DRC and LVS clean. The project's own checks pass
-(flat timing setup +0.137 ns and hold +0.049 ns, flat clock skew at slow
-0.657 ns against 0.7 ns) except the new stricter antenna check, which finds
-two gates inside a FIFO macro at 207.2 and 206.7 against 200 (Open items). The run's top-level `make`
-was stopped by mistake during the top's routing; its sub-make built the top
-to the filled GDS, and the sign-off, checks and views that `make signoff`
-runs after it were started by hand. Earlier sign-offs (release-7,
-release-4 lane, release-6 top, lane-signoff-7, top-signoff-7) are in
-`runs/README.rst`.
+Both levels were last signed off on release-9 (run record "Release run
+from a clean checkout", section Sixth release run), at commit d4488ab, on a
+die of 3626.88 x 2789.64 um that the netlist gave: `ppp_lane` SIGNOFF PASS
+with 29 checks passed, setup +0.258 ns and hold +0.055 ns, and `jinjar_ppp`
+SIGNOFF PASS with 31 checks passed, setup +0.137 ns, hold +0.048 ns,
+register skew 0.282 ns, DRC and LVS clean. Its top-level `make` was stopped
+by mistake and the top's sign-off, checks and views were started by hand.
+
+The outline of the specification (lane 1530.72 x 1353.24 um, die
+3674.42 x 2826.48 um) is in the settings since commit b5016ee, and is not
+yet signed off. Its first `make signoff` from an empty build folder,
+release-10, was stopped during the lane's second routed ECO pass, because
+its lane kept 15 to 18 Metal5 shorts to the macro straps (run record
+"Closure at the specification's outline"). The lane's floorplan now keeps
+the core below the macro column free of cells (commit 521de1f). On that
+floorplan the lane alone, lane-fix-1, routes with 0 overflow and 0 router
+markers and is SIGNOFF FAIL on one check only: setup -0.049 ns at slow on
+one BIST compare path (signoff/pending). The top has not yet been signed
+off on the new outline.
 
 RTL freeze: the RTL was frozen at commit a4a21ab. One change has been made
 since, with its reason from a report: the reset of the CORDIC `z_out`
