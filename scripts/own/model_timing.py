@@ -56,11 +56,14 @@ def port_clocks(sdc):
     return clocks
 
 
-def write_sdc(path, clocks, declared):
+def write_sdc(path, clocks, declared, derate=True):
     """Both clocks at the port, every port at zero delay against its own clock, functional mode.
 
     Both sides take sign-off's derates, as the chip applies its own to the
-    model's arcs.
+    model's arcs. Without derate, neither side has them: write_timing_model
+    writes its check arcs without the derates of its session, and a session
+    that reads the model derates its delay arcs only
+    (tests/cases/model_derate), so the two sides should then agree.
     """
     inputs = [port for port in clocks if port not in ("clk", "reg_clk")]
     lines = ["create_clock -name clk -period 8.333 [get_ports clk]",
@@ -69,9 +72,9 @@ def write_sdc(path, clocks, declared):
              "set_case_analysis 0 [get_ports {test_mode scan_en}]",
              "set_false_path -from [get_clocks clk] -to [get_clocks reg_clk]",
              "set_false_path -from [get_clocks reg_clk] -to [get_clocks clk]",
-             "set_load 0.020 [all_outputs]",
-             "set_timing_derate -early 0.95",
-             "set_timing_derate -late 1.05"]
+             "set_load 0.020 [all_outputs]"]
+    if derate:
+        lines += ["set_timing_derate -early 0.95", "set_timing_derate -late 1.05"]
     outputs = {name for direction, _, name in declared if direction == "output"}
     for port in sorted(inputs):
         command = "set_output_delay" if port.split("[")[0] in outputs else "set_input_delay"
@@ -81,9 +84,9 @@ def write_sdc(path, clocks, declared):
     path.write_text("\n".join(lines) + "\n")
 
 
-def session(arguments, corner, kind, folder, declared, clocks):
+def session(arguments, corner, kind, folder, declared, clocks, derate):
     sdc = folder / f"{kind}.sdc"
-    write_sdc(sdc, clocks, declared)
+    write_sdc(sdc, clocks, declared, derate)
     environment = {"PPP_MODE": "func", "FLAT_TOP": "jinjar_ppp", "FLAT_SDC": str(sdc),
                    "FLAT_LIBERTY": " ".join(str(path) for path in liberty(corner))}
     if kind == "flat":
@@ -120,16 +123,19 @@ def compare(arguments, verdict):
     jobs = {}
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         for corner in arguments.corners:
-            folder = arguments.out / corner
-            for kind in ("model", "flat"):
-                (folder / kind).mkdir(parents=True, exist_ok=True)
-                jobs[(corner, kind)] = pool.submit(session, arguments, corner, kind, folder / kind, declared, clocks)
+            for derate in (True, False):
+                folder = arguments.out / (corner if derate else f"{corner}_underated")
+                for kind in ("model", "flat"):
+                    (folder / kind).mkdir(parents=True, exist_ok=True)
+                    jobs[(corner, derate, kind)] = pool.submit(session, arguments, corner, kind, folder / kind,
+                                                               declared, clocks, derate)
         results = {key: job.result() for key, job in jobs.items()}
 
     report = []
-    for corner in arguments.corners:
-        model, flat = results[(corner, "model")], results[(corner, "flat")]
-        report.append(f"{corner}: port, check, model slack, flat slack, difference (ns)")
+    for corner, derate in [(corner, derate) for corner in arguments.corners for derate in (True, False)]:
+        model, flat = results[(corner, derate, "model")], results[(corner, derate, "flat")]
+        name = corner if derate else f"{corner} without derates"
+        report.append(f"{name}: port, check, model slack, flat slack, difference (ns)")
         largest = (0.0, "-")
         compared = 0
         one_sided = []
@@ -148,11 +154,12 @@ def compare(arguments, verdict):
                 largest = (difference, f"{key[0]} {key[1]}")
         summary = f"{compared} arcs compared, largest difference {largest[0]:+.3f} ns at {largest[1]}, " \
                   f"{len(one_sided)} timed on one side only {one_sided[:4]}"
-        report.append(f"{corner}: {summary}")
+        report.append(f"{name}: {summary}")
+        item = f"model/{corner}" if derate else f"model/{corner}/underated"
         if arguments.limit is None:
-            verdict.item(f"model/{corner}", compared > 0, summary)
+            verdict.item(item, compared > 0, summary)
         else:
-            verdict.item(f"model/{corner}", compared > 0 and abs(largest[0]) <= arguments.limit,
+            verdict.item(item, compared > 0 and abs(largest[0]) <= arguments.limit,
                          f"{summary} (within {arguments.limit} ns)")
     (arguments.out / "arcs.txt").write_text("\n".join(report) + "\n")
     print("\n".join(line for line in report if not line.startswith("  ")))
