@@ -187,8 +187,31 @@ $(LANE_DIR)/5_5_eco2.odb: $(LANE_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(CURDIR)/flow/
 	  exit 1; \
 	fi
 
-$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_5_eco2.odb
-	cp $(LANE_DIR)/5_5_eco2.odb $@
+# third routed ECO of the lane
+# A pass repairs on the routed parasitics, but times the nets that it changes
+# on placement estimates until they are routed. In release-11's lane the
+# second pass met setup at +0.33 ns so, and its routed result missed by
+# 0.049 ns: the buffer that its repair_design put on a fanout net of
+# u_bist (9 loads, 0.33 pF) added 0.41 ns to the BIST compare path
+# u_bist/expected[1] to u_bist/fail[1] once routed, which sign-off read as
+# the flow did. A third pass therefore runs when the second leaves a
+# violation after routing, as at the top.
+$(LANE_DIR)/5_6_eco3.odb: $(LANE_DIR)/5_5_eco2.odb
+	python3 flow/scripts/route_eco_clean.py $(LANE_DIR)/logs/route_eco2.log; status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "third routed ECO pass not needed"; cp $(LANE_DIR)/5_5_eco2.odb $@; \
+	  cp $(LANE_DIR)/logs/route_eco2.log $(LANE_DIR)/logs/route_eco3.log; \
+	elif [ $$status -eq 1 ]; then \
+	  $(call stage,ppp_lane,route_eco_extract,PPP_ECO_INPUT=5_5_eco2.odb,route_eco3_extract) && \
+	  $(call stage,ppp_lane,route_eco_setup,PPP_CORNER=slow PPP_ECO_INPUT=5_5_eco2.odb,route_eco3_setup) && \
+	  $(call stage,ppp_lane,route_eco_hold,,route_eco3_hold) && \
+	  $(call stage,ppp_lane,route_eco,PPP_CORNER=slow PPP_ECO_OUTPUT=5_6_eco3.odb,route_eco3); \
+	else \
+	  exit 1; \
+	fi
+
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_6_eco3.odb
+	cp $(LANE_DIR)/5_6_eco3.odb $@
 
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_route.odb $(CURDIR)/flow/scripts/final.tcl
 	$(call stage,ppp_lane,final)

@@ -574,10 +574,14 @@ session with the pinned thread count, and saves a database:
    * - ``detail_route``
      - ``5_2_route.odb``
      - detailed routing, antenna repair rounds
-   * - (copy)
-     - ``5_route.odb``
-     - the routed database as it is; the ECO stage ``route_eco`` is not in
-       the chain
+   * - ``route_eco_clock``, ``route_eco``
+     - ``5_3_clock.odb``, ``5_4_eco_clock.odb``
+     - clock tree balance on the routed parasitics, its changes routed
+       (Clock tree balance after routing)
+   * - ``route_eco_*``
+     - ``5_3_eco.odb``, ``5_5_eco2.odb``, ``5_6_eco3.odb``, ``5_route.odb``
+     - routed ECO, and a second and a third pass, each when the pass before
+       leaves a setup, hold or limit violation after routing (Routed ECO)
    * - ``final``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``
      - filler, reports with extracted parasitics
@@ -819,16 +823,31 @@ Routed ECO
 The routed ECO repairs both levels after detailed routing, in four sessions.
 In the lane a clock stage comes first (``route_eco_clock.tcl``, then
 ``route_eco.tcl`` on its changes alone; Clock tree balance after routing),
-and at the top the four sessions run a second time on the first pass's
+and at both levels the four sessions run a second time on the first pass's
 result when the first pass leaves a setup, hold or limit violation after
 routing (``route_eco_clean.py`` reads that from the first pass's log),
 because the first pass routes the nets it changed anew: in top-signoff-3
 some of the input stage's came back round a lane, and in the third rebuild
 the first pass left 5 slew and 9 capacitance misses on channel nets, which
-the second repaired. A third run of the four sessions follows the antenna
-stage (``top_eco_antenna``), when the second pass leaves a violation: after
-the spare stage was rerun, the second pass left one input-stage flop output
-at the 0.30 pF limit in the flow, which sign-off read as 304.4 fF:
+the second repaired. A third run of the four sessions follows when the
+second pass leaves a violation: at the top after the antenna stage
+(``top_eco_antenna``), since after the spare stage was rerun the second pass
+left one input-stage flop output at the 0.30 pF limit in the flow, which
+sign-off read as 304.4 fF; in the lane directly after the second pass, since
+in release-11's lane the second pass met setup at +0.33 ns on placement
+estimates for the nets it changed, and missed by 0.049 ns once they were
+routed. Its ``repair_design`` had split a fanout net of ``u_bist`` (9 loads,
+0.33 pF) with a buffer that added 0.41 ns to the BIST compare path
+``u_bist/expected[1]`` to ``u_bist/fail[1]``; sign-off read the same
+-0.049 ns as the flow's final report.
+
+The setup and hold sessions route the whole block globally before they
+repair (``router_data`` in ``eco.tcl``). The resizer tells the global router
+of every net that it touches, and without a global route in the session it
+crashed there (signal 11 in ``GlobalRouter::addDirtyNet``) on the first
+resize of release-11's lane's third pass. The guides of that route are not
+used: the routing session routes globally again and gives every unchanged
+net its guides from the snapshot. The four sessions are:
 
 .. list-table::
    :header-rows: 1
@@ -1030,6 +1049,19 @@ where it shows. The stage ``top_eco_flat_hold`` therefore puts an
 views is under 0.14 ns and whose setup slack is over 0.6 ns (32 inputs, 30 of
 them on lane 2 and 2 on lane 0, each with about 7 ns of setup slack), about 65 ps at fast,
 and the routed ECO's routing session routes the changed nets.
+
+The cause is the model writer. ``write_timing_model`` writes a block's setup
+and hold arcs without the timing derates of the session (0.95 early, 1.05
+late), and a session that reads the model derates the model's delay arcs but
+not its check arcs. A setup or hold check at a block input therefore lacks
+5% of the block's own clock path and of its own data path from the pin. The
+case ``tests/cases/model_derate`` shows it on a register behind three buffers
+on its data input and four on its clock input, at slow: flat hold slack
+-0.068 ns and setup slack 7.874 ns with the derates, -0.039 ns and 7.902 ns
+through the model, the same as flat timing without derates
+(``tests/cases/model_derate/run.sh``, run on 2026-12-24). On the lane, 5% of a
+clock path of about 1 ns and a data path of about 0.7 ns at fast is the
+85 ps above. Clock-to-output arcs are delay arcs and are derated as flat.
 
 Lane views
 ~~~~~~~~~~

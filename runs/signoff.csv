@@ -14,15 +14,15 @@ jinjar_ppp,synth_cells,24895
 jinjar_ppp,timed_endpoints,34731
 jinjar_ppp,wire_length_um,2.56545e+06
 ppp_lane,bench_dump_cycles,6255
-ppp_lane,cell_area_um2,450486
+ppp_lane,cell_area_um2,450490
 ppp_lane,core_area_um2,2.04694e+06
 ppp_lane,die_area_um2,2.07143e+06
 ppp_lane,excepted_endpoints,0
 ppp_lane,exceptions,4
-ppp_lane,hold_slack_ns,0.052228
+ppp_lane,hold_slack_ns,0.052224
 ppp_lane,period_ns,8.333
-ppp_lane,power_mw,44.7088
-ppp_lane,setup_slack_ns,-0.048528
+ppp_lane,power_mw,44.7077
+ppp_lane,setup_slack_ns,0.163826
 ppp_lane,synth_cells,28094
 ppp_lane,timed_endpoints,16393
-ppp_lane,wire_length_um,1.39839e+06
+ppp_lane,wire_length_um,1.39832e+06

@@ -26,6 +26,25 @@ proc eco_load {database} {
   set_routing_layers -signal $min_signal_layer-$max_signal_layer
 }
 
+# global route data for every net
+# The resizer tells the global router of each net that it touches, and
+# crashed there (signal 11 in GlobalRouter::addDirtyNet) when a session had
+# loaded a routed database without routing it globally: in release-11's lane
+# a third pass crashed on its first resize. A global route in the session
+# gives every net the router's data. Its guides are not used: the routing
+# session routes globally again and gives every unchanged net its guides
+# from the snapshot.
+proc router_data {} {
+  global route_adjustments
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {[llength [info procs metal1_channels]] > 0} {
+    metal1_channels
+  }
+  global_route -allow_congestion
+}
+
 proc eco_report {tag} {
   puts "eco $tag:"
   report_worst_slack -max

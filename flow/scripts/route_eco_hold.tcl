@@ -1,6 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/scripts/eco.tcl
 eco_load 5_3_eco_setup.odb
 read_snapshot $build/eco_snapshot.tcl
+router_data
 
 # hold at the fast corner
 # Nets changed by the setup step have placement estimates here.

@@ -2,6 +2,7 @@ source $::env(PROJECT_ROOT)/flow/scripts/eco.tcl
 eco_load $eco_input
 write_snapshot $build/eco_snapshot.tcl
 read_snapshot $build/eco_snapshot.tcl
+router_data
 
 # slew, capacitance and setup at the slow corner
 # Cells in eco_dont_use are kept out of this repair: in the lane, fanout
