@@ -98,9 +98,12 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_decap* [$master getName]] || [string match sg13g2_fill* [$master getName]]} continue
   incr cell_count
   set cell_area [expr {$cell_area + $area}]
-  if {[$inst findITerm SCE] ne "NULL"} {
+  # A scan flop has a scan data input. The top's clock gate
+  # (sg13g2_slgcp_1) has a scan enable but no scan data, and was counted as
+  # the one scan flop on no chain until release-11.
+  if {[$inst findITerm SCD] ne "NULL"} {
     incr scan_flops
-  } elseif {[$inst findITerm CLK] ne "NULL"} {
+  } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm GCLK] eq "NULL"} {
     incr flops
   }
   if {[string match sg13g2_buf* [$master getName]]} {
