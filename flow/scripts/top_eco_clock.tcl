@@ -140,6 +140,16 @@ proc tree_driver {net} {
   }
   return ""
 }
+
+# driver of a tree net, the tree stage's far leaf chains included
+proc chain_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [regexp {^(clkbuf|wire|max_length|clock_far_leaf)} [[$pin getInst] getName]]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
 set gated [gated_clock_nets $clock_gate_masters]
 sta::worst_slack_cmd max
 set leaf_latest {}
@@ -159,7 +169,7 @@ set free_nets {}
 proc unloaded_tree_buffers {} {
   set unloaded {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(clkbuf|wire|max_length)} [$inst getName]]} continue
+    if {![regexp {^(clkbuf|wire|max_length|clock_far_leaf)} [$inst getName]]} continue
     set output [[$inst findITerm X] getNet]
     if {$output ne "NULL" && [$output getSigType] ne "CLOCK"} continue
     if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] < 2} {
@@ -237,8 +247,9 @@ dict for {net latest} $leaf_latest {
   # is left without a load in turn, as in the tree stage; its net leaves the
   # candidates. With wire repair buffers alone removed, release-7's stage
   # left three buffers driving nets without a load, and the router stopped
-  # on them (DRT-0222).
-  set unloaded [tree_driver $input]
+  # on them (DRT-0222), as it did on the last buffers of three far leaf
+  # chains of the tree stage in release-12's preview.
+  set unloaded [chain_driver $input]
   while {$unloaded ne "" && [llength [[[$unloaded findITerm X] getNet] getITerms]] == 1} {
     set dead_net [[$unloaded findITerm X] getNet]
     set above [[$unloaded findITerm A] getNet]
@@ -247,7 +258,7 @@ dict for {net latest} $leaf_latest {
     set free_nets [lsearch -all -inline -not -exact -index 0 $free_nets $dead_net]
     odb::dbInst_destroy $unloaded
     odb::dbNet_destroy $dead_net
-    set unloaded [tree_driver $above]
+    set unloaded [chain_driver $above]
   }
 }
 # No tree buffer may be left without a load by this stage (the tree stage
