@@ -112,6 +112,7 @@ views-jinjar_ppp:
 	$(PYTHON) tests/own/test_views_agree.py
 	$(PYTHON) scripts/own/views_agree.py $(VIEWS)
 	$(PYTHON) scripts/pin_table.py $(VIEWS)/jinjar_ppp.lef --macro jinjar_ppp --output doc/jinjar_ppp_pins.inc
+	$(PYTHON) scripts/tap_currents.py --signoff build/signoff/jinjar_ppp --output doc/jinjar_ppp_taps.inc
 	$(PYTHON) scripts/own/model_timing.py --cpus $(VIEW_CPUS) --threads $(VIEW_THREADS) --out $(TOP_VIEW_WORK)/model_check
 
 # every level from a clean checkout to GDS, then sign-off and the project

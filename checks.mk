@@ -52,3 +52,4 @@ test-own-checks:
 	$(PYTHON) tests/own/test_own_checks.py
 	$(PYTHON) tests/own/test_views_agree.py
 	$(PYTHON) tests/views/test_pin_table.py
+	$(PYTHON) tests/views/test_tap_currents.py
