@@ -113,7 +113,7 @@ views-jinjar_ppp:
 	$(PYTHON) scripts/own/views_agree.py $(VIEWS)
 	$(PYTHON) scripts/pin_table.py $(VIEWS)/jinjar_ppp.lef --macro jinjar_ppp --output doc/jinjar_ppp_pins.inc
 	$(PYTHON) scripts/tap_currents.py --signoff build/signoff/jinjar_ppp --output doc/jinjar_ppp_taps.inc
-	$(PYTHON) scripts/own/model_timing.py --cpus $(VIEW_CPUS) --threads $(VIEW_THREADS) --out $(TOP_VIEW_WORK)/model_check
+	$(PYTHON) scripts/own/model_timing.py --cpus $(VIEW_CPUS) --threads $(VIEW_THREADS) --out $(TOP_VIEW_WORK)/model_check --table doc/jinjar_ppp_model.inc
 
 # every level from a clean checkout to GDS, then sign-off and the project
 # checks; every step runs, and any failure fails the target at the end

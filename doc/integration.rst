@@ -228,26 +228,62 @@ netlists. Capture was not simulated and no ATPG patterns exist.
 Timing and layout views
 -----------------------
 
-``make views`` writes the hand-off views into ``build/views``: the filled GDS
-of both levels, the lane's LEF with its antenna figures, the lane's Liberty
-views, the netlists and the parasitics of both levels, and the SDC of each
-level. The Liberty views and the parasitics cover three corners: slow
-(1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C), with
-maximum RC at slow and minimum RC at fast. Release-9's views hold no Liberty
-view of ``jinjar_ppp``, so the chip times the block from the netlists and
-parasitics of both levels, as the project's flat timing check does.
+``make views`` writes the hand-off views of ``jinjar_ppp`` into
+``build/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``jinjar_ppp.lef``
+     - outline, every signal pin on its edge and layer, the TopMetal2 supply
+       taps as pins (five a rail on each of the north and south edges),
+       obstructions on every layer the block uses, TopMetal2 included, and
+       the antenna gate and diffusion areas of each pin
+   * - ``jinjar_ppp_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and
+       fast (1.32 V, -40 C), each written in a session with that corner
+       alone, in the ``func`` mode, with no driving cell on ``clk`` or
+       ``reg_clk``
+   * - ``jinjar_ppp_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - stand-alone constraints of each mode, every value written out
+   * - ``jinjar_ppp.v``, ``jinjar_ppp_pg.v``
+     - final netlist without and with physical cells and supplies
+   * - SPEF and GDS
+     - parasitics of both levels at each corner, and the filled, merged GDS
+
+The Liberty and the parasitics are at maximum RC at slow and minimum RC at
+fast. The timing models include the block's own clock tree, so the insertion
+delay from the ``clk`` and ``reg_clk`` pins is inside every arc. The chip
+should time the block with propagated clocks up to the pins and add no
+latency of its own for the block.
+
+The models are optimistic at the block's inputs. ``write_timing_model``
+writes its setup and hold arcs without the timing derates of its session
+(0.95 early, 1.05 late), and a session that reads a model derates the
+model's delay arcs only. A check at an input therefore lacks 5% of the
+block's own clock path and of its own data path from the pin
+(``tests/cases/model_derate``). The comparison of each model with flat
+timing of the final netlists (``scripts/own/model_timing.py``, run by
+``make views``) gives the difference with the derates on both sides and with
+none:
+
+.. include:: jinjar_ppp_model.inc
+
+The chip must therefore add the difference at its corner to the block's
+input setup and hold times, or time the block flat from the netlists and
+parasitics. Clock-to-output arcs are delay arcs and are derated as flat.
 
 The views leave out the following:
 
-- The lane's Liberty views leave out the driver of the lane's clock port, and
-  they ask for about 85 ps less hold at the lane inputs than flat timing finds
-  (Physical design, section Hold at the lane inputs). Flat timing is the
-  reference.
 - The SRAMs' fast views are at -55 C, the standard cells' at -40 C.
-- The SDC sources the sign-off tool's helper for the mean clock arrival,
-  which a plain STA session must be given.
 - Slew and capacitance limits were judged at each level by sign-off and not
-  flat, and no views hold power data.
+  flat, and no view holds power data.
+- The lane's own views (``build/flow/ppp_lane/views``) ask for about 85 ps
+  less hold at the lane inputs than flat timing finds, for the same reason
+  (Physical design, section Hold at the lane inputs).
 
 Routing over the block
 ----------------------
