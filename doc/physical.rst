@@ -1028,7 +1028,8 @@ in ``build/flow/jinjar_ppp``.
    * - ``top_eco_flat_hold``, ``route_eco``
      - ``5_8_flat_hold.odb``, ``5_route.odb``
      - a delay cell in front of each lane input with under 0.14 ns of hold
-       slack by the lane's views, routed as in the routed ECO
+       slack by the lane's views, a buffer for every 8 loads of a clock net
+       over the fanout limit (Clock fanout), routed as in the routed ECO
    * - ``top_final``
      - ``6_final.odb``, ``6_final.gds``
      - fill, netlists, extraction, GDS with the lane and SRAM GDS merged
@@ -1062,6 +1063,21 @@ through the model, the same as flat timing without derates
 (``tests/cases/model_derate/run.sh``, run on 2026-12-24). On the lane, 5% of a
 clock path of about 1 ns and a data path of about 0.7 ns at fast is the
 85 ps above. Clock-to-output arcs are delay arcs and are derated as flat.
+
+Clock fanout
+~~~~~~~~~~~~
+
+The tree builder joins the levels of an H-tree whose segments are shorter
+than its buffer distance (100 um at the top). A small sink region therefore
+gets a root with more branches than the Liberty's fanout limit of 8: on the
+preview of release-12 the 71 ``reg_clk`` sinks lay within 185 x 98 um, and
+``clkbuf_0_reg_clk`` drove all 16 level-4 buffers, which sign-off's
+electrical check failed at every mode and corner. The stage
+``top_eco_flat_hold`` gives such a net a buffer of its driver's cell for every
+8 loads, taken in order of x and placed at their centre, so that every branch
+gains the same stage. On the preview the one net got two buffers, routed with
+0 markers, and the flow's setup and hold at slow stayed at +0.07 and
++0.10 ns.
 
 Lane views
 ~~~~~~~~~~

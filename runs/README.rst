@@ -893,6 +893,26 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets, DRC and LVS clean
      - 450,486
      - 521de1f
+   * - release-11 (lane sign-off)
+     - ppp_lane
+     - ``make signoff`` from an empty ``build/`` in a fresh checkout, 10 threads, flow of 521de1f; lane identical to lane-fix-1's; whole ``signoff run``: SIGNOFF OPEN, 29 passed, slack open (pending row); stopped by hand in its top's placement
+     - -0.049
+     - -0.049
+     - +0.052
+     - 0
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 450,486
+     - cfabf3a
+   * - lane-eco3
+     - ppp_lane
+     - release-11's lane from its clock ECO database with the routed ECO passes of f7ee603 (global route in the repair sessions, third pass), 10 threads; ``signoff run --record``, then again without the pending row: SIGNOFF PASS, 30 passed
+     - +0.164
+     - 0.000
+     - +0.052
+     - 0
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 450,490
+     - f7ee603
 
 Records
 -------

@@ -107,7 +107,8 @@ ninth pass before the antenna rounds:
      - 0 after 9 passes
    * - Markers after the routed ECO passes
      - 18, then 15
-     - 0, then 0 (flow setup +0.33 ns, hold +0.18 ns after the second pass)
+     - 0, then 0 (the flow read setup -0.05 ns and hold +0.18 ns at slow
+       after the second pass's routing)
 
 release-10 was stopped at 21:58, 3 h 13 min after it began, during its
 lane's second routed ECO pass, which still had 15 markers. Its top had not
@@ -120,8 +121,79 @@ macros are off track. Two other items fail there. 32 lane ``scan_out``
 outputs are unconstrained, because the placed lane's views are written
 before the lane's chains are stitched (release-9's top was placed with the
 routed lane's views). One of 4,657 scan flops is on no chain, as in
-release-9's floorplan report, which the own scan shift check did not flag;
-not traced.
+release-9's floorplan report, which the own scan shift check did not flag.
+It was traced on the preview top below: it is the engine's clock gate
+``u_engine/u_clock_gate/u_cell`` (``sg13g2_slgcp_1``), which has a scan
+enable but no scan data input and was counted as a scan flop. The floorplan
+report now counts only cells with a scan data input (commit 3c61f63).
+
+Lane setup and a third routed ECO pass
+--------------------------------------
+
+release-11 is ``make signoff`` from an empty build folder at cfabf3a (the
+flow of 521de1f) on 10 threads, started at 02:42. Its lane came out
+identical to lane-fix-1's, which was built on 5 threads: cell area
+450,486.49 um\ :sup:`2`, setup -0.048528 ns, the same power and wire length.
+Its sign-off was SIGNOFF OPEN with slack as the one open check (the pending
+row). release-11 was then stopped by hand at 03:46 in its top's placement,
+to give the cores to the fix below.
+
+The figure of +0.33 ns given for lane-fix-1 was the second pass's setup
+session, timed on placement estimates for the nets it changed; after that
+pass's routing the flow read -0.05 ns, as its final report did and as
+sign-off did. The second pass's ``repair_design`` had split the fanout net
+of ``u_bist/fanout9586`` (9 loads, 0.330 pF) with a new buffer
+``u_bist/fanout9623``, and once routed the two stages took 0.506 and
+0.653 ns where the one had taken 0.738 ns, so the compare path
+``u_bist/expected[1]`` to ``u_bist/fail[1]`` went from +0.367 ns after the
+first pass to -0.049 ns.
+
+The lane now runs a third pass when the second leaves a violation after
+routing, as the top does (commit f7ee603). Its setup session crashed on its
+first resize (signal 11 in ``GlobalRouter::addDirtyNet``), and did not with
+the whole lane routed globally in the session first, which the setup and hold
+sessions of every pass now do. Rerun on a copy of release-11's lane from its
+clock ECO database at 10 threads, the first and second passes gave the same
+figures as before (-0.18 ns and -0.05 ns after routing), and the third
+resized one cell and read +0.16 ns after routing. That lane's sign-off
+(``signoff run --record`` at f7ee603's files; run again without the pending
+row) passes setup at +0.164 ns and hold at +0.052 ns; its figures are the
+lane's rows of ``runs/signoff.csv``.
+
+Top on the new outline
+----------------------
+
+release-12 is ``make signoff`` from an empty build folder at 3c61f63 on 10
+threads, started at 03:53. Beside it, the top was built by hand in a copy of
+release-11's folder with lane-eco3's lane (the preview, same flow files), to
+find the top's faults before release-12 reached them. The preview's
+floorplan check passed every item (0 of 381 ports and 0 of 2,208 lane and
+FIFO macro pins off track) but the scan chain count above. Global routing
+ended at setup -0.12 ns and hold -0.11 ns, and detailed routing reached 0
+markers. The clock taps stage then stopped in its routing:
+
+::
+
+    [ERROR DRT-0222] Pin clock_far_leaf_0_4/X is not visited by any guide
+    [ERROR DRT-0222] Pin clock_far_leaf_5_4/X is not visited by any guide
+    [ERROR DRT-0222] Pin clock_far_leaf_9_4/X is not visited by any guide
+
+The stage moves a late leaf buffer to an earlier tree net, and removes a
+tree buffer that is left without a load, walking up the tree. Three late
+leaves hung on the ends of far leaf chains, which the tree stage builds to
+reach a distant leaf (``clock_far_leaf_N_0`` to ``_4``), and the walk did
+not know the chains' buffers, so the last buffer of each chain was left
+driving nothing. The walk now takes the chains' buffers too, and the
+stage's check for unloaded tree buffers covers them (commit 648b2e3). On
+the preview the stage then removed the three chains, 15 buffers with
+``clkbuf_6_44_0_clk_regs`` and two wire buffers above them, and the taps
+routed with 0 markers.
+
+release-12 was stopped at 04:55 in its top's decap stage, and ``make
+signoff`` was started again at 648b2e3 in the same folder (release-12b).
+The lane's stages, and the top's through the clock tree, had been made from
+the same flow files, so make kept them; the lane's sign-off and everything
+from the top's decap stage on ran again.
 
 Test ports
 ----------

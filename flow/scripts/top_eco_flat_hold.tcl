@@ -44,6 +44,59 @@ foreach entry $delayed {
   lassign $entry pin hold setup
   puts [format "flat hold: %s, hold %.3f ns, setup %.3f ns before" $pin $hold $setup]
 }
+# clock nets over the fanout limit
+# The tree builder joins the levels of an H-tree whose segments are shorter
+# than its buffer distance, so a small sink region gets a root with more
+# branches than the Liberty's fanout limit of 8: in release-12's preview the
+# 71 reg_clk sinks lay in 185 x 98 um and clkbuf_0_reg_clk drove all 16
+# level-4 buffers, which sign-off's electrical check failed. Each such net
+# gets a buffer of its driver's cell for every 8 loads, by x, at the loads'
+# centre, so that every branch gains the same stage.
+set clock_fanout_limit 8
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $clock_fanout_limit} continue
+  if {![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {([llength $loads] + $clock_fanout_limit - 1) / $clock_fanout_limit}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    set pins {}
+    foreach member $members {
+      lassign $member member_x member_y name
+      set x [expr {$x + $member_x}]
+      set y [expr {$y + $member_y}]
+      lappend pins [get_pins [string map {\\ {}} $name]]
+    }
+    set name clock_split_[string map {/ _ [ _ ] _} [$net getName]]_$group
+    set inserted [insert_buffer -buffer_cell [[$driver getMaster] getName] -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [expr {$x / [llength $members] / 1000.0}] [expr {$y / [llength $members] / 1000.0}]] \
+      -buffer_name $name -net_name ${name}_net]
+    set buffer [$block findInst [get_full_name $inserted]]
+    if {$buffer eq "NULL"} {
+      error "clock fanout: no buffer $name after insert_buffer"
+    }
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+  }
+  puts "clock fanout: [$net getName] from [$driver getName] drove [llength $loads] loads, now $groups buffers"
+  incr split
+}
+puts "clock fanout: $split clock nets split"
+
 legalise
 estimate_parasitics -placement
 read_routed_except eco [changed_nets]
