@@ -913,6 +913,46 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets, DRC and LVS clean
      - 450,490
      - f7ee603
+   * - release-12 (lane sign-off)
+     - ppp_lane
+     - ``make signoff`` from an empty ``build/`` in a fresh checkout, 10 threads; lane identical to lane-eco3's; whole ``signoff run``: SIGNOFF PASS, 30 passed; stopped by hand in its top's decap stage to fix the clock taps stage
+     - +0.164
+     - 0.000
+     - +0.052
+     - 0
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 450,490
+     - 3c61f63
+   * - top-preview-12
+     - jinjar_ppp
+     - top built by hand on lane-eco3's lane with release-12's top flow, 10 threads, from the clock taps stage with 648b2e3's fix; whole ``signoff run --record``: SIGNOFF FAIL, 29 passed, failed electrical (``clkbuf_0_reg_clk`` fanout 16) and record (its pending row); own checks pass but for the strict antennas (232.4 and 200.1)
+     - +0.067
+     - 0.000
+     - +0.034
+     - not read
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 602,118
+     - 648b2e3
+   * - release-12c (lane sign-off)
+     - ppp_lane
+     - ``make signoff`` at 2e748e8 in release-12's build folder, 10 threads; lane stages kept from release-12 (same flow files); whole ``signoff run``: SIGNOFF PASS, 30 passed
+     - +0.164
+     - 0.000
+     - +0.052
+     - 0
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 450,490
+     - 2e748e8
+   * - release-12c (top sign-off)
+     - jinjar_ppp
+     - same run; top stages through the clock tree from release-12 (3c61f63), from the decap stage from release-12b (648b2e3), from the third routed ECO pass on at 2e748e8; whole ``signoff run``: SIGNOFF PASS, 31 passed (record within 2%); register skew 0.406 ns, port skew 0.233 ns, 214.8 mW, IR drop 0.603%; own checks pass but for the strict antennas; flat skew 0.686 ns
+     - +0.067
+     - 0.000
+     - +0.034
+     - not read
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 602,208
+     - 2e748e8
 
 Records
 -------

@@ -192,8 +192,109 @@ routed with 0 markers.
 release-12 was stopped at 04:55 in its top's decap stage, and ``make
 signoff`` was started again at 648b2e3 in the same folder (release-12b).
 The lane's stages, and the top's through the clock tree, had been made from
-the same flow files, so make kept them; the lane's sign-off and everything
-from the top's decap stage on ran again.
+the same flow files, so make kept them. The lane's sign-off ran again and
+passed as before.
+
+The preview's top was finished by hand from the clock taps stage with the
+fix, and signed off with ``--record``. Two checks failed. The record check
+failed only on its pending row, since the figures were being recorded. The
+electrical check failed on a fanout:
+
+::
+
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_reg_clk/X 16 (at most 8)
+
+The tree stage's log shows the cause: the 71 ``reg_clk`` sinks lie within
+185 x 98 um, the H-tree's segments there are shorter than its buffer
+distance, and the builder joined its levels, so the root drove all 16
+level-4 buffers (``Fanout distribution for the current clock = 4:9, 5:7``,
+path depth 2). The last ECO stage now gives a clock net over the fanout
+limit a buffer of its driver's cell for every 8 loads, at their centre
+(commit 2e748e8; Physical design, section Clock fanout). Tried on a copy of
+the preview from its third routed ECO pass, the one net got two buffers,
+routing ended with 0 markers, and the flow's setup and hold at slow stayed
+at +0.07 ns and +0.10 ns. Every other check of the preview's sign-off
+passed: setup +0.067 ns at slow, hold +0.034 ns at fast, DRC and LVS clean,
+IR drop 0.603%, 214.8 mW; its figures are the top's rows of
+``runs/signoff.csv``.
+
+A pending row of the strict antenna check was keyed
+``jinjar_ppp:check-antenna-strict``, which sign-off refuses ("must name one
+check of this configuration"), so release-12b's top sign-off would have
+stopped. The row now carries the check's own key (commit 7410ada).
+release-12b was stopped at 06:13 in its top's third routed ECO pass, and
+``make signoff`` was started once more at 2e748e8 in the same folder
+(release-12c); make ran the lane's sign-off again and the top from its third
+routed ECO pass on.
+
+release-12c ended with SIGNOFF PASS at both levels: ``ppp_lane`` 30 checks
+passed (setup +0.164 ns, hold +0.052 ns), ``jinjar_ppp`` 31 checks passed
+with the record within 2% of the preview's (setup +0.067 ns at slow, hold
++0.034 ns at fast, register skew 0.406 ns, port skew 0.233 ns, IR drop
+0.603%, 214.8 mW, DRC and LVS clean), and the electrical check met:
+
+::
+
+    PASS  electrical   28 of 28 items passed, 125 s
+    SIGNOFF PASS jinjar_ppp: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its own checks gave the preview's figures for every check but ``reg_clk``,
+whose two new buffers moved its flops from 0.508 to 0.523 ns to 0.540 to
+0.551 ns at slow (skew 0.012 ns). The flat timing, the test ports' slack,
+the ``clk`` insertion and skew, the checklist and the combined IR drop are
+those of the table below. The strict antenna check reported the same eight
+gate polygons, at 232.4 and 200.1, and failed as listed.
+
+The project's checks on the preview (by hand, before the fanout fix):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Preview of release-12
+     - release-9
+   * - Flat setup and hold, worst mode
+     - +0.067 ns at slow, +0.034 ns at fast
+     - +0.137 ns, +0.049 ns
+   * - Test ports in the flow's mode, setup at slow and fast
+     - +22.622 ns, +32.169 ns
+     - +27.796 ns, +33.969 ns
+   * - Test ports in the flow's mode, hold at slow and fast
+     - +1.115 ns, +0.341 ns
+     - +0.374 ns, +0.176 ns
+   * - Flat ``clk`` insertion and skew at slow
+     - 3.421 ns, 0.686 ns
+     - 3.517 ns, 0.657 ns
+   * - Lane utilisation by the checklist
+     - 52.1%
+     - 53.7%
+   * - Channels between the lanes
+     - 39.48 um
+     - 39.90 um
+   * - Combined IR drop at 1.25 times the workload
+     - 0.852% (VDD), 0.802% (VSS)
+     - 0.844%, 0.784%
+   * - Scan shift, four-state run
+     - 8 and 45 chains pass, 36 outputs known
+     - the same
+   * - Strict antennas
+     - two gates, 232.4 and 200.1
+     - two gates, 207.2 and 206.7
+
+The strict antenna check no longer reports the FIFO macro gates, which now
+have a diode beside each of their 616 input pins. It reports a gate inside
+the lane's histogram SRAM ``u_hist/u_macro``, behind one of its data or
+mask inputs at lane frame (391.34, 1188.3) um, at 232.4 on Metal3, and the
+input of the top's repair buffer ``wire10496`` (net ``net4770``) at 200.1 on
+Metal4. The lane gives no SRAM input a diode; that is a change of the
+lane's decap stage and needs a new lane.
+
+Buffers on the test ports' trees of the preview: ``test_mode`` 2 and
+``scan_en`` 764 after scan stitching, 775 after routing and 780 in the final
+database (release-9: 5 and 765 after stitching, 784 final). The flow's
+setup after the third routed ECO pass was +0.07 ns (release-9: -1.14 ns on
+test port paths).
 
 Test ports
 ----------
@@ -226,13 +327,16 @@ buffers of release-9 were spent, are not measured yet.
 Not run or not met
 ------------------
 
-- release-10 was stopped; its lane kept 15 shorts after the ECO and its
-  top was not begun.
-- lane-fix-1's sign-off fails on setup, -0.049 ns at slow in the func and
-  bist modes, on one BIST compare path (``u_bist/expected[1]`` to
-  ``u_bist/fail[1]``, through a ``sg13g2_buf_1`` on a long wire); the flow's
-  own figure after its second routed ECO pass was +0.33 ns.
-- The top has not been routed or signed off on the new outline.
-- The ``record`` check compares with the recorded figures of release-7 and
-  release-9, so the outline's 3% larger die and core areas fail it at both
-  levels until the figures are recorded again.
+- No ``make signoff`` has run from an empty build folder to its end at one
+  commit on the new outline. release-12c finished release-12's folder, and
+  the top's recorded figures come from the preview built by hand.
+- The strict antenna check fails (above), and stays in ``signoff/pending``.
+- The floorplan check of release-12c's top, run by hand, fails one item,
+  "constraints match": the clock taps stage's log holds STA-1650 warnings
+  ("net clock_far_leaf_9_2_clk not found") where other nets' coupling
+  capacitance in the kept SPEF names the nets that the stage removed. The
+  removed nets' own parasitics are left out; the coupling entries are not.
+  The lane's floorplan check passes, and the top's scan chain count is now
+  4656 of 4656.
+- The views of release-12c and its model comparison are in its log and in
+  the integration notes; ``signoff run --release`` was not run.
