@@ -338,5 +338,10 @@ Not run or not met
   removed nets' own parasitics are left out; the coupling entries are not.
   The lane's floorplan check passes, and the top's scan chain count is now
   4656 of 4656.
-- The views of release-12c and its model comparison are in its log and in
-  the integration notes; ``signoff run --release`` was not run.
+- ``make views`` of release-12c wrote every view and passed the views
+  agreement check (13 items). Its model comparison finds the models
+  optimistic by up to 0.467 ns at slow (``scan_in[18]`` setup), 0.097 ns
+  on average; without derates on either side the average is under 1 ps and
+  ``rec_ready`` differs by up to 0.309 ns, not traced.
+- ``signoff run --release`` was not run. ``make signoff`` of release-12c
+  ended with exit 2, because the strict antenna check failed.

@@ -155,8 +155,12 @@ extra_rules = false`), to keep a run within about 20 minutes.
   are still the lanes' macros.
 - The timing models of both levels ask for less setup and hold at the
   inputs than flat timing finds, because `write_timing_model` leaves the
-  session's derates out of check arcs (`tests/cases/model_derate`); the
-  integration notes give the difference.
+  session's derates out of check arcs (`tests/cases/model_derate`). On
+  release-12c the top's models are optimistic by up to 0.467 ns at slow
+  (0.097 ns on average); without derates on either side the average
+  difference is under 1 ps, but `rec_ready` still differs by up to 0.309 ns
+  and the scan inputs' hold by up to 0.258 ns, for a reason not traced. The
+  integration notes give the figures.
 - Stage databases are kept as secondary files, so a stage inserted between
   existing ones is not run by an incremental make until the later stage's
   database is removed; a clean build runs every stage.
