@@ -51,7 +51,7 @@ stage is named.
 | Core clock, lane | 8.333 ns, setup and hold | setup +0.164 ns at slow, hold +0.052 ns at fast, every mode and corner met (release-9: +0.258 ns, +0.055 ns) | release-12c lane, 2e748e8 (lane stages made at 3c61f63) |
 | Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.067 ns at slow, hold +0.034 ns at fast, every mode and corner met (release-9: +0.137 ns, +0.048 ns) | release-12c top, 2e748e8 |
 | Flat timing, both levels (own check) | no negative slack | met in every mode: setup +0.067 ns at slow in `func` and `bist`; hold +0.101 ns at slow and +0.034 ns at fast (release-9: setup +0.137 ns, hold +0.049 ns) | own checks on release-12c |
-| Test ports in the flow's mode at the 40 ns shift period (own check) | no negative slack | setup +22.622 ns at slow and +32.169 ns at fast, hold +1.115 ns and +0.341 ns, from `test_mode` and `scan_en`; 2 buffers on `test_mode` and 780 on `scan_en` in the final database of the preview (764 after scan stitching; release-9: 5 and 784, 765) (release-9: +27.796 and +33.969 ns; +0.374 and +0.176 ns) | own checks on release-12c |
+| Test ports in the flow's mode at the 40 ns shift period (own check) | no negative slack | setup +22.622 ns at slow and +32.169 ns at fast, hold +1.115 ns and +0.341 ns, from `test_mode` and `scan_en`; 2 buffers on `test_mode` and 780 on `scan_en` in the final database (764 after scan stitching in the preview; release-9: 5 and 784, 765) (release-9: +27.796 and +33.969 ns; +0.374 and +0.176 ns) | own checks on release-12c |
 | Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | release-12c |
 | Bench runs on RTL | all pass | 10 of 10 | lane-signoff-7, 1b9dc51 |
 | Line and branch coverage | 90% | lane 100% and 100%; top 96.6% and 93.5% | release-12c |
