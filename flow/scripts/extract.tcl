@@ -60,7 +60,11 @@ proc extract_routed {{stem extracted}} {
 # pins changed keeps its old wire in the extracted file, where a new pin has
 # no node and takes no wire delay (a clock branch read 0.35 ns early so,
 # in a trial of the clock balance on the lane). Such nets are left out of a
-# copy of the file and keep their placement estimates.
+# copy of the file and keep their placement estimates. A coupling capacitor
+# of a kept net whose other node lies on a net left out, or on a net or
+# instance that is no longer in the design, becomes a capacitor to ground on
+# the kept node: the reader would drop it, with a warning, and time the kept
+# net with less capacitance than it has.
 proc write_spef_without {input output names {renames {}} {cap_scale 1.0}} {
   set stream [open $input]
   set text [read $stream]
@@ -71,12 +75,17 @@ proc write_spef_without {input output names {renames {}} {cap_scale 1.0}} {
   }
   set map_start [string first "*NAME_MAP" $text]
   set drop {}
+  set gone {}
   set index_of {}
+  set block [ord::get_db_block]
   foreach line [split [string range $text $map_start $first] \n] {
     if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
       set name [string map {\\ {}} $name]
       if {[dict exists $names $name]} {
         dict set drop *$index 1
+        dict set gone *$index 1
+      } elseif {$block ne "NULL" && [$block findNet $name] eq "NULL" && [$block findInst $name] eq "NULL"} {
+        dict set gone *$index 1
       }
       dict set index_of $name $index
     }
@@ -104,6 +113,7 @@ proc write_spef_without {input output names {renames {}} {cap_scale 1.0}} {
   set position [expr {$first + 1}]
   set length [string length $text]
   set dropped 0
+  set grounded 0
   while {$position < $length} {
     set next [string first "\n*D_NET " $text $position]
     set end [expr {$next < 0 ? $length : $next + 1}]
@@ -112,11 +122,41 @@ proc write_spef_without {input output names {renames {}} {cap_scale 1.0}} {
     if {[dict exists $drop $index]} {
       incr dropped
     } else {
-      puts -nonewline $output_stream [string range $text $position [expr {$end - 1}]]
+      set section [string range $text $position [expr {$end - 1}]]
+      set changed 0
+      foreach {line first second} [regexp -all -inline -line {^\d+ ([^\s:]+)\S* ([^\s:]+)\S* \S+$} $section] {
+        if {[dict exists $gone $first] || [dict exists $gone $second]} {
+          set changed 1
+          break
+        }
+      }
+      if {$changed} {
+        set lines {}
+        set in_cap 0
+        foreach line [split $section \n] {
+          if {[string match {\*CAP*} $line]} {
+            set in_cap 1
+          } elseif {[string match {\*RES*} $line] || [string match {\*END*} $line]} {
+            set in_cap 0
+          } elseif {$in_cap && [regexp {^(\d+) (([^\s:]+)\S*) (([^\s:]+)\S*) (\S+)$} $line -> number node_a net_a node_b net_b value]} {
+            if {[dict exists $gone $net_b] && ![dict exists $gone $net_a]} {
+              set line "$number $node_a $value"
+              incr grounded
+            } elseif {[dict exists $gone $net_a] && ![dict exists $gone $net_b]} {
+              set line "$number $node_b $value"
+              incr grounded
+            }
+          }
+          lappend lines $line
+        }
+        set section [join $lines \n]
+      }
+      puts -nonewline $output_stream $section
     }
     set position $end
   }
   close $output_stream
+  puts "write_spef_without: [dict size $gone] names left out or not in the design, $grounded coupling capacitors to nets left out or removed taken to ground in $output"
   return $dropped
 }
 
