@@ -46,6 +46,7 @@
       "+test=staggered",
       "+test=resets",
       "+test=bist",
+      "+test=ready_after_bist",
       "+test=throttle",
       "+test=tag_errors",
       "+test=short_pulses",

@@ -241,6 +241,16 @@ are those of the Jinjar-PPP design review.
        counted once in ``LANE_DWELLS_DROPPED`` of every lane, with no tag
        error, no record and ``RECORDS`` at 0.
      - memory BIST of the 18 macros
+   * - ``ready_after_bist``
+     - GATES = 1, N = 9, m = 3. The configuration is written, BIST is run
+       and ``BIST_STATUS`` is read until ``BUSY`` is 0. ``ENABLE`` is then
+       written and stream 0 sends a tagged one-sample pulse and, 64 cycles
+       later, pulse 0 of a two-pulse dwell, which reaches the port 143
+       ``clk`` cycles after the ``rp_ack`` of the read that showed ``BUSY``
+       at 0 (checked to the cycle, with ``ENABLE`` acknowledged before the
+       tagged pulse). The lanes' clear sweep after BIST must be over by
+       then: the dwell gives its dump, and no dwell is dropped.
+     - memory BIST, integration notes: ready once ``BUSY`` has fallen
    * - ``throttle``
      - ``rec_ready`` low after the first dwell, so lane 0 fills the FIFO to
        512 (checked in ``STATUS``) and lanes 1 to 3 wait. The second dwell
@@ -382,7 +392,7 @@ Mutant check
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 in control logic, at the top (``jinjar_ppp``) and in the lane
-(``ppp_lane``), and runs the ten runs above on each. These are the mutants
+(``ppp_lane``), and runs every run above on each. These are the mutants
 that the runs did not catch at the last full check before the tests of this
 section, and what answers each.
 

@@ -774,6 +774,71 @@ module jinjar_ppp_tb;
     reg_expect(A_BIST_FAIL, 32'd0, "BIST_FAIL after the second run");
   endtask
 
+  task automatic wait_finished_within(int limit, int tail = 3000);
+    int waited;
+    waited = 0;
+    while (!(stream_done == 4'hF && dumps_done == param(P_DUMPS)) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (dumps_done < param(P_DUMPS))
+      fail($sformatf("%0d of %0d dumps out %0d cycles later", dumps_done, param(P_DUMPS), limit));
+    repeat (tail) @(posedge clk);
+  endtask
+
+  task automatic test_ready_after_bist();
+    logic [31:0] value;
+    int polls;
+    int read_cycle;
+    int enable_cycle;
+    int sync_cycle;
+    int pulse_cycle;
+
+    configure();
+    reg_write(A_BIST_CTRL, 32'd1);
+    polls = 0;
+    do begin
+      host_start(1'b0, A_BIST_STATUS, 32'd0);
+      @(posedge reg_clk);
+      host_wait_ack(value);
+      read_cycle = cycle;
+      host_close();
+      polls++;
+    end while (value[0] && polls < 2000);
+    expect_equal("BIST_STATUS after the run", value, 32'h6);
+
+    // the streams start while ENABLE is still being written, or pulse 0 could not come this early
+    fork
+      begin
+        host_start(1'b1, A_CTRL, 32'd1);
+        @(posedge reg_clk);
+        host_wait_ack(value);
+        enable_cycle = cycle;
+        host_close();
+      end
+      begin
+        // a sample of stimulus cycle s is at the port s + 2 cycles after the streams start
+        while (cycle < read_cycle + param(P_TEST + 1) - param(P_TEST) - 2) @(posedge clk);
+        start_streams();
+        while (!(bf_valid[0] && bf_pulse[0])) @(posedge clk);
+        sync_cycle = cycle;
+        @(posedge clk);
+        while (!(bf_valid[0] && bf_pulse[0])) @(posedge clk);
+        pulse_cycle = cycle;
+      end
+    join
+    checks++;
+    if (enable_cycle >= sync_cycle)
+      fail($sformatf("CTRL.ENABLE acknowledged in cycle %0d, after the sync pulse in cycle %0d", enable_cycle, sync_cycle));
+    expect_equal("cycles from the read of BUSY low to pulse 0", pulse_cycle - read_cycle, param(P_TEST + 1));
+    $display("after the read of BUSY low: ENABLE acknowledged in %0d cycles, sync pulse in %0d, pulse 0 in %0d",
+             enable_cycle - read_cycle, sync_cycle - read_cycle, pulse_cycle - read_cycle);
+
+    wait_finished_within(8000);
+    check_counters();
+    reg_expect(A_BIST_FAIL, 32'd0, "BIST_FAIL");
+  endtask
+
   task automatic test_registers();
     logic [31:0] defaults [14];
     logic [7:0] unmapped [8];
@@ -1264,6 +1329,7 @@ module jinjar_ppp_tb;
       "staggered": run_traffic();
       "resets": test_resets();
       "bist": test_bist();
+      "ready_after_bist": test_ready_after_bist();
       "throttle": test_throttle();
       "tag_errors": run_traffic();
       "short_pulses": run_traffic();

@@ -470,6 +470,21 @@ def bist():
     return case
 
 
+def ready_after_bist():
+    case = Case("ready_after_bist", watchdog=40_000, gates=1, prt_short=40, prt_long=52, trip2_base=30,
+                code=9, stagger=3, filt0=(8192, -8192, 0), filt1=(8192, -8192, 0))
+    case.target(0b0001, 1, 0, 0, 14000, 37)
+    # a sync pulse, then a two-pulse dwell at the minimum gap, on stream 0 only
+    stream = case.streams[0]
+    stream.sync(start=16)
+    dwell = stream.dwell(2, gap=64)
+    case.test[0] = stream.pulses[dwell[0]]["start"]
+    # pulse 0 comes this many cycles after the read of BIST_STATUS that shows BUSY low
+    case.test[1] = 143
+    case.records_expected = "all"
+    return case
+
+
 def throttle():
     case = Case("throttle", watchdog=250_000, gates=16, prt_short=150, prt_long=170,
                 trip2_base=140, code=21, stagger=3, filt0=(4097, -8191, 4095),
@@ -697,18 +712,23 @@ def check(case):
         assert [case.counters[(lane, "dwells_dropped")] for lane in range(4)] == [1, 1, 1, 0]
     if case.name == "short_pulses":
         assert [case.counters[(lane, "tag_errors")] for lane in range(4)] == [1, 1, 1, 0]
+    if case.name == "ready_after_bist":
+        assert [dump[1] for dump in case.dumps] == [0]
+        assert case.counters[(0, "samples_dropped")] == 1
+        first = decoded(records, trip=0, bin=0)[0]
+        assert first["count"] == 2 and not first["width_invalid"], first
 
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     write_phasors()
-    for build in (workload, staggered, resets, bist, throttle, tag_errors, short_pulses, saturation,
-                  registers, single_parity):
+    for build in (workload, staggered, resets, bist, ready_after_bist, throttle, tag_errors, short_pulses,
+                  saturation, registers, single_parity):
         case = build()
         dumps = case.write()
         check(case)
         lanes = "".join(str(d[1]) for d in dumps)
-        print(f"{case.name:13s} dumps {len(dumps):2d} order {lanes:10s} stages {case.cfg.cordic_stages} "
+        print(f"{case.name:16s} dumps {len(dumps):2d} order {lanes:10s} stages {case.cfg.cordic_stages} "
               f"last cycle {max(s.last_cycle for s in case.streams)}")
 
 
