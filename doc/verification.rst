@@ -236,10 +236,10 @@ are those of the Jinjar-PPP design review.
        after BIST gives correct records. A second BIST run passes. Once its
        ``DONE`` is read, ``ENABLE`` and ``CLEAR`` are written and the
        testbench sends a tagged pulse and, 70 cycles after its last sample,
-       a one-pulse dwell on all four streams. That dwell falls in the
-       512-cycle clear sweep that every lane runs after BIST, so it must be
-       counted once in ``LANE_DWELLS_DROPPED`` of every lane, with no tag
-       error, no record and ``RECORDS`` at 0.
+       a one-pulse dwell on all four streams. The lanes run their clear sweep
+       before ``BUSY`` falls, so every lane must take that dwell and dump it
+       (the generator runs the model on the same samples), with no tag
+       error, no dwell dropped and ``RECORDS`` at 2048.
      - memory BIST of the 18 macros
    * - ``ready_after_bist``
      - GATES = 1, N = 9, m = 3. The configuration is written, BIST is run
@@ -382,8 +382,7 @@ Not checked
   override parameters.
 - Scan, which has its own shift simulation.
 - Memory faults. The BIST runs are checked for a pass only, so the fail paths
-  and the choice of data backgrounds are not exercised, beyond the length of
-  a lane's run that ``bist`` sees through the clear sweep after it.
+  and the choice of data backgrounds are not exercised.
 - Flops without reset that the synchronised core reset reloads before the core
   runs again. No port sequence can tell them from reset flops.
 
@@ -412,9 +411,11 @@ section, and what answers each.
        10 ns core reset.
    * - Top: ``u_lane0.u_bist.background`` stuck at 1 after a start
        (``ppp_lane_bist``, line 83)
-     - Caught by ``bist``: lane 0 runs one background only, finishes its
-       clear sweep long before the other lanes, and takes the dwell that
-       every lane must drop.
+     - Caught by ``bist`` while that run expected every lane to drop the
+       dwell after BIST: lane 0 ran one background only, finished its clear
+       sweep long before the other lanes and took the dwell. The run now
+       expects every lane to take that dwell, so this mutant is to be
+       checked again.
    * - Top: ``beat_start`` stuck at 0 in the ``next_first`` logic of
        stream 0 (``ppp_stream_check``, line 119)
      - Caught by ``short_pulses``: the tagged gate 0 that breaks S2 no

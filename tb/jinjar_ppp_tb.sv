@@ -646,8 +646,21 @@ module jinjar_ppp_tb;
     while (pulse_started[lane] < pulse) @(posedge clk);
   endtask
 
-  task automatic wait_finished(int tail = 3000);
-    while (!(stream_done == 4'hF && dumps_done == param(P_DUMPS))) @(posedge clk);
+  task automatic wait_finished(int tail = 3000, int dumps = -1);
+    if (dumps < 0) dumps = param(P_DUMPS);
+    while (!(stream_done == 4'hF && dumps_done == dumps)) @(posedge clk);
+    repeat (tail) @(posedge clk);
+  endtask
+
+  task automatic wait_finished_within(int limit, int tail = 3000);
+    int waited;
+    waited = 0;
+    while (!(stream_done == 4'hF && dumps_done == param(P_DUMPS)) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (dumps_done < param(P_DUMPS))
+      fail($sformatf("%0d of %0d dumps out %0d cycles later", dumps_done, param(P_DUMPS), limit));
     repeat (tail) @(posedge clk);
   endtask
 
@@ -746,7 +759,7 @@ module jinjar_ppp_tb;
     reg_write(A_BIST_CTRL, 32'd1);
     reg_expect(A_STATUS, 32'h2, "STATUS.BIST_REFUSED with a dump waiting", 32'h3);
     reg_expect(A_BIST_STATUS, 32'h6, "BIST_STATUS after a refused START");
-    wait_finished();
+    wait_finished(3000, param(P_TEST + 1));
     check_counters(32'h2);
     reg_write(A_BIST_CTRL, 32'd1);
     polls = 0;
@@ -756,8 +769,7 @@ module jinjar_ppp_tb;
     end while (value[0] && polls < 2000);
     expect_equal("BIST_STATUS after the second run", value, 32'h6);
 
-    // a dwell right after the run falls in every lane's clear sweep, which follows BIST and
-    // lasts 512 cycles, so it is dropped and counted in every lane and gives no record
+    // a dwell right after the run, which every lane takes, since BUSY falls after the clear sweep
     reg_write(A_CTRL, 32'h3);
     raw_on = 1'b1;
     raw_send_pulse(int'(stim[P_CONFIG]), 1'b1, 1'b0);
@@ -765,25 +777,13 @@ module jinjar_ppp_tb;
     raw_send_pulse(int'(stim[P_CONFIG]), 1'b1, 1'b1);
     @(posedge clk);
     raw_on = 1'b0;
-    repeat (4000) @(posedge clk);
+    wait_finished_within(8000);
     for (int lane = 0; lane < 4; lane++) begin
-      reg_expect(A_LANE + 8'(4 * lane + 1), 32'd0, $sformatf("lane %0d tag errors after a dwell in the sweep after BIST", lane));
-      reg_expect(A_LANE + 8'(4 * lane + 2), 32'd1, $sformatf("lane %0d dwells dropped after a dwell in the sweep after BIST", lane));
+      reg_expect(A_LANE + 8'(4 * lane + 1), 32'd0, $sformatf("lane %0d tag errors after a dwell right after BIST", lane));
+      reg_expect(A_LANE + 8'(4 * lane + 2), 32'd0, $sformatf("lane %0d dwells dropped after a dwell right after BIST", lane));
     end
-    reg_expect(A_RECORDS, 32'd0, "RECORDS after a dwell in the sweep after BIST");
+    reg_expect(A_RECORDS, 32'd2048, "RECORDS after a dwell right after BIST");
     reg_expect(A_BIST_FAIL, 32'd0, "BIST_FAIL after the second run");
-  endtask
-
-  task automatic wait_finished_within(int limit, int tail = 3000);
-    int waited;
-    waited = 0;
-    while (!(stream_done == 4'hF && dumps_done == param(P_DUMPS)) && waited < limit) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (dumps_done < param(P_DUMPS))
-      fail($sformatf("%0d of %0d dumps out %0d cycles later", dumps_done, param(P_DUMPS), limit));
-    repeat (tail) @(posedge clk);
   endtask
 
   task automatic test_ready_after_bist();

@@ -207,6 +207,7 @@ class Case:
         self.counters = {}
         self.records_expected = None
         self.junk = True
+        self.raw = []
 
     def reconfigure(self, **changes):
         """Pulses built from now on follow a new configuration, written between dwells."""
@@ -261,6 +262,25 @@ class Case:
         finished.sort(key=lambda item: (item[0], item[1]))
         return self.order(finished)
 
+    def raw_dumps(self, last_lane):
+        """Dumps of the pulses in raw, which the bench sends on all four streams once the stimulus
+        is over, as (gates, dwell tag, parity): samples 4 cycles apart, 74 cycles between pulses."""
+        samples = []
+        cycle = 0
+        for gates, tag, parity in self.raw:
+            for gate in range(gates):
+                samples.append((cycle, 0x0800, -0x0800, int(gate == 0), parity, int(gate == 0 and tag)))
+                cycle += 4
+            cycle += 70
+        result = model.Distributor(self.cfg).process(samples)
+        dumps = []
+        for dwell, (_, end) in zip(result.dwells, result.dwell_cycles):
+            sums = model.Lane(self.cfg).accumulate(dwell)
+            for step in range(1, 5):
+                lane = (last_lane + step) % 4
+                dumps.append((end, lane, None, model.dump_records(self.cfg, lane, sums), sums))
+        return dumps
+
     def order(self, finished):
         """Round robin over the finished dwells, with a nominal dump time for each lane."""
         dump_cycles = RECORDS_PER_DUMP * 3 * -(-12 // self.cfg.cordic_stages) + 100
@@ -280,7 +300,8 @@ class Case:
         return dumps
 
     def write(self):
-        dumps = self.expect()
+        stimulus_dumps = self.expect()
+        dumps = stimulus_dumps + self.raw_dumps(stimulus_dumps[-1][1] if stimulus_dumps else 3)
         params = [0] * TARGET_BASE
         params[P_MAGIC] = MAGIC
         cfg = self.configs[0]
@@ -303,7 +324,7 @@ class Case:
             for offset, name in enumerate(names):
                 value = self.counters.get((lane, name), SKIP)
                 params[P_COUNTERS + 4 * lane + offset] = value
-        records_expected = len(dumps) * RECORDS_PER_DUMP
+        records_expected = len(stimulus_dumps) * RECORDS_PER_DUMP
         params[P_RECORDS] = SKIP if self.records_expected is None else self.records_expected
         if self.records_expected == "all":
             params[P_RECORDS] = records_expected
@@ -328,7 +349,7 @@ class Case:
                         target.theta | target.phase << 8]
 
         # a barrier stops the stimulus, so the dumps that it waits for must come from dwells that end before it
-        ends = sorted(dump[0] for dump in dumps)
+        ends = sorted(dump[0] for dump in stimulus_dumps)
         for stream in self.streams:
             for entry in stream.pulses:
                 if entry["wait"]:
@@ -466,6 +487,9 @@ def bist():
     hold = max(s.last_cycle for s in case.streams) + 200
     case.ready = [(0, READY_HIGH), (hold - 300, READY_LOW), (hold + 3000, READY_HIGH)]
     case.test[0] = hold
+    # after the second BIST run the bench sends a tagged pulse and then a one-pulse dwell
+    case.raw = [(case.cfg.gates, True, 0), (case.cfg.gates, True, 1)]
+    case.test[1] = len(case.expect())
     case.records_expected = "all"
     return case
 
@@ -712,6 +736,8 @@ def check(case):
         assert [case.counters[(lane, "dwells_dropped")] for lane in range(4)] == [1, 1, 1, 0]
     if case.name == "short_pulses":
         assert [case.counters[(lane, "tag_errors")] for lane in range(4)] == [1, 1, 1, 0]
+    if case.name == "bist":
+        assert [dump[1] for dump in case.dumps[case.test[1]:]] == [0, 1, 2, 3]
     if case.name == "ready_after_bist":
         assert [dump[1] for dump in case.dumps] == [0]
         assert case.counters[(0, "samples_dropped")] == 1
