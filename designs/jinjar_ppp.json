@@ -45,6 +45,7 @@
       "+test=workload",
       "+test=staggered",
       "+test=resets",
+      "+test=handshake_resets",
       "+test=bist",
       "+test=ready_after_bist",
       "+test=throttle",

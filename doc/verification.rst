@@ -79,7 +79,9 @@ included. Once the first reset has been released, ``rec_valid`` must stay high
 and ``rec_data`` must hold while ``rec_ready`` is low.
 
 On the register port, ``rp_rdata`` must be 0 while ``rp_ack`` is low and
-after a write, and ``rp_ack`` must not rise while ``rp_req`` is low.
+after a write, and ``rp_ack`` must not rise while ``rp_req`` is low. Both are
+sampled at the ``reg_clk`` edges. ``handshake_resets`` also checks ``rp_req``
+at the instant ``rp_ack`` rises.
 
 At the end of a traffic run the testbench reads the four counters of every
 lane, ``RECORDS`` and ``STATUS``. The expected counter values come from the
@@ -228,6 +230,24 @@ are those of the Jinjar-PPP design review.
        ``reg_clk`` cycles apart, which is 96 ``clk`` cycles), since the
        synchronised ``reg_rst_n`` is released two edges after the pin.
      - DR-6, DR-7, R2-4, R2-5
+   * - ``handshake_resets``
+     - Resets that reach the handshake while the host goes on, with the
+       registers at their reset values. The host is reset alone after it
+       raised a read of ``CODE`` and before ``rp_ack``, and then writes
+       ``GATES`` = 14. ``reg_rst_n`` is pulsed for 1.2 ns, 9 ns after the
+       edge that raises ``rp_ack`` of a read of ``CODE``: the host has seen
+       that acknowledge and holds ``rp_req`` four more cycles, then writes
+       ``GATES`` = 0xD3. The same pulse comes before a host that reads
+       ``rp_ack`` at the edges has seen it, for a read and a write, and each
+       must still be acknowledged. Last, a 5 ns ``rst_n`` pulse just before
+       the ``reg_rst_n`` pulse, while the host holds a write of ``GATES`` it
+       has seen acknowledged, after which ``GATES`` must read 256. Every
+       ``rp_ack`` that the host takes must come within 24 ``reg_clk``
+       cycles and carry its own transfer's ``rp_rdata`` (0 after a write),
+       an ``rp_ack`` again during a hold must carry the held transfer's
+       ``rp_rdata``, and ``rp_ack`` must not rise at any instant with
+       ``rp_req`` low. Then a traffic run.
+     - register port, resets of one domain alone
    * - ``bist``
      - BIST started with ``ENABLE`` at 0 (``BUSY``, then ``DONE`` and
        ``PASS``, ``BIST_FAIL`` 0). While it runs, ``ENABLE``, a configuration

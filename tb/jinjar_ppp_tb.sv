@@ -260,6 +260,10 @@ module jinjar_ppp_tb;
     rp_req_before <= rp_req;
   end
 
+  logic ack_rise_judged = 1'b0;
+  always @(posedge rp_ack)
+    if (ack_rise_judged && rp_req !== 1'b1) fail("rp_ack rose while rp_req is low");
+
   // stimulus time, which stops while a dwell waits for earlier dumps
   int stime = 0;
   logic running = 1'b0;
@@ -1086,6 +1090,143 @@ module jinjar_ppp_tb;
     endcase
   endtask
 
+  // limit on rp_ack in handshake_resets, about four transfers
+  localparam int ACK_LIMIT = 24;
+
+  // a host that reads rp_ack 2 ns after each reg_clk edge, and so can see an rp_ack that a
+  // reset later in the same cycle takes away
+  task automatic host_see_ack(output logic [31:0] data, input int limit);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #2.0;
+      waited++;
+    end while (rp_ack !== 1'b1 && waited < limit);
+    data = rp_rdata;
+    if (rp_ack !== 1'b1) fail($sformatf("register port: no rp_ack within %0d reg_clk cycles (addr 0x%02h)", limit, rp_addr));
+  endtask
+
+  task automatic host_hold(int cycles, logic [31:0] data);
+    repeat (cycles) begin
+      @(posedge reg_clk);
+      #2.0;
+      if (rp_ack === 1'b1) begin
+        checks++;
+        if (rp_rdata !== data) fail($sformatf("rp_ack again for the held request with rp_rdata 0x%08h, expected 0x%08h", rp_rdata, data));
+      end
+    end
+  endtask
+
+  task automatic reg_reset_blip();
+    reg_rst_n = 1'b0;
+    #0.6;
+    checks++;
+    if (rp_ack !== 1'b0) fail("rp_ack not low with reg_rst_n asserted");
+    #0.6;
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic host_transfer(logic write, logic [7:0] addr, logic [31:0] data, logic [31:0] rdata, string what);
+    logic [31:0] value;
+    host_start(write, addr, data);
+    @(posedge reg_clk);
+    host_wait_ack(value, ACK_LIMIT);
+    expect_equal({"rp_rdata of ", what}, value, rdata);
+    host_close();
+  endtask
+
+  task automatic test_handshake_resets();
+    logic [31:0] value;
+    ack_rise_judged = 1'b1;
+
+    // host reset alone between a read request and its rp_ack, then a write from the same host
+    host_start(1'b0, A_CODE, 32'd0);
+    @(posedge reg_clk);
+    #19.0;
+    host_reset_port();
+    #2.0;
+    checks++;
+    if (rp_ack !== 1'b0) fail("rp_ack already high when the host is reset in its read");
+    host_transfer(1'b1, A_GATES, 32'd14, 32'd0, "a write after a host reset in a read");
+    reg_expect(A_GATES, 32'd14, "GATES written after a host reset in a read");
+    reg_expect(A_CODE, 32'd8, "CODE after a host reset in its read");
+
+    // reg_rst_n 9 ns after the edge that raises rp_ack, which the host has seen: it holds rp_req
+    // four more cycles, and its next transfer is a write
+    host_start(1'b0, A_CODE, 32'd0);
+    host_see_ack(value, ACK_LIMIT);
+    expect_equal("rp_rdata of a read of CODE", value, 32'd8);
+    #7.0;
+    reg_reset_blip();
+    host_hold(4, 32'd8);
+    host_close();
+    host_transfer(1'b1, A_GATES, 32'hD3, 32'd0, "a write after reg_rst_n in a held read");
+    reg_expect(A_GATES, 32'hD3, "GATES written after reg_rst_n in a held read");
+    reg_expect(A_CODE, 32'd8, "CODE after reg_rst_n in its read");
+
+    // the same reg_rst_n before a host that reads rp_ack at the edges has seen it
+    reg_write(A_GATES, 32'h2B);
+    for (int k = 0; k < 2; k++) begin
+      logic write;
+      string kind;
+      int rise_edge;
+      int seen_edge;
+      write = k == 1;
+      kind = "read";
+      if (write) kind = "write";
+      host_start(write, A_GATES, write ? 32'h3C : 32'd0);
+      fork
+        begin
+          rise_edge = 0;
+          do begin
+            @(posedge reg_clk);
+            #1.0;
+            rise_edge++;
+          end while (rp_ack !== 1'b1 && rise_edge < ACK_LIMIT);
+          if (rp_ack === 1'b1) begin
+            #8.0;
+            reg_reset_blip();
+          end
+        end
+        begin
+          seen_edge = 0;
+          do begin
+            @(posedge reg_clk);
+            seen_edge++;
+          end while (rp_ack !== 1'b1 && seen_edge < 2 * ACK_LIMIT);
+        end
+      join
+      value = rp_rdata;
+      checks++;
+      if (rp_ack !== 1'b1)
+        fail($sformatf("no rp_ack for a %s held across reg_rst_n within %0d reg_clk cycles", kind, 2 * ACK_LIMIT));
+      else if (seen_edge <= rise_edge)
+        fail($sformatf("the host saw rp_ack %0d edges after its request, before reg_rst_n", seen_edge));
+      expect_equal({"rp_rdata of a ", kind, " acknowledged again after reg_rst_n"}, value, write ? 32'd0 : 32'h2B);
+      host_close();
+    end
+    reg_expect(A_GATES, 32'h3C, "GATES written by a write acknowledged again after reg_rst_n");
+
+    // a core reset just before reg_rst_n, while the host holds a write it has seen acknowledged:
+    // the core reset undoes the write, which must not be made again
+    host_start(1'b1, A_GATES, 32'h5A);
+    host_see_ack(value, ACK_LIMIT);
+    expect_equal("rp_rdata of a write of GATES", value, 32'd0);
+    #1.0;
+    rst_n = 1'b0;
+    #5.0;
+    rst_n = 1'b1;
+    #1.0;
+    reg_reset_blip();
+    host_hold(4, 32'd0);
+    host_close();
+    host_transfer(1'b0, A_GATES, 32'd0, 32'd256, "a read of GATES after a core reset in a held write");
+    reg_expect(A_GATES, 32'd256, "GATES after a core reset in a held write");
+
+    run_traffic();
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
 
@@ -1328,6 +1469,7 @@ module jinjar_ppp_tb;
       "workload": test_workload();
       "staggered": run_traffic();
       "resets": test_resets();
+      "handshake_resets": test_handshake_resets();
       "bist": test_bist();
       "ready_after_bist": test_ready_after_bist();
       "throttle": test_throttle();

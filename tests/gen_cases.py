@@ -476,6 +476,18 @@ def resets():
     return case
 
 
+def handshake_resets():
+    case = Case("handshake_resets", watchdog=60_000, gates=8, prt_short=120, prt_long=140, trip2_base=110,
+                code=8, filt0=(6007, -10011, 4003), filt1=(8191, -8193, 3))
+    case.target(0b1111, 1, 0, 7, 6000, 27)
+    case.target(0b1111, 2, 120, 147, 3000, -41)
+    for stream in case.streams:
+        stream.sync(start=100 + stream.lane)
+        stream.dwell(6)
+    case.records_expected = "all"
+    return case
+
+
 def bist():
     case = Case("bist", watchdog=150_000, gates=16, prt_short=100, prt_long=110, trip2_base=90, code=1)
     case.target(0b1111, 1, 0, 15, 7000, 11)
@@ -748,8 +760,8 @@ def check(case):
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     write_phasors()
-    for build in (workload, staggered, resets, bist, ready_after_bist, throttle, tag_errors, short_pulses,
-                  saturation, registers, single_parity):
+    for build in (workload, staggered, resets, handshake_resets, bist, ready_after_bist, throttle, tag_errors,
+                  short_pulses, saturation, registers, single_parity):
         case = build()
         dumps = case.write()
         check(case)
