@@ -51,7 +51,8 @@
       "+test=short_pulses",
       "+test=saturation",
       "+test=registers",
-      "+test=single_parity"
+      "+test=single_parity",
+      "+test=late_tag_error"
     ]
   },
   "spec": "doc/specification.rst",

@@ -300,6 +300,17 @@ are those of the Jinjar-PPP design review.
        end ``CTRL.CLEAR`` must bring every lane counter, the non-zero
        ``LANE_RANGE_DROPPED`` among them, and ``RECORDS`` to 0.
      - R2-2
+   * - ``late_tag_error``
+     - GATES = 2, G(short) = G(long) = 10, B = 0, N = 7, filter taps at
+       their reset values. Each lane sends pulses 0 to 3 of a dwell without
+       its tag and gate 0 of pulse 4, which is forwarded. A gate 0 with the
+       dwell tag follows 2, 3, 4 or 5 cycles later and breaks S1 or S2: the
+       dwell is abandoned and the tag arms the stream. The three-pulse dwell
+       that comes 1,000 cycles later carries a steady echo in both trips and
+       must match the model, with its pulse 0 cohered with W(0). The lanes
+       are 400 cycles apart in the first round and one cycle apart in the
+       second, which takes the spacings in another order.
+     - phase code after a tag error
 
 Figure
 ------

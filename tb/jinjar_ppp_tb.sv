@@ -1267,6 +1267,7 @@ module jinjar_ppp_tb;
       "throttle": test_throttle();
       "tag_errors": run_traffic();
       "short_pulses": run_traffic();
+      "late_tag_error": run_traffic();
       "saturation": test_saturation();
       "registers": test_registers();
       "single_parity": test_single_parity();

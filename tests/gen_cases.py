@@ -659,6 +659,33 @@ def single_parity():
     return case
 
 
+def late_tag_error():
+    case = Case("late_tag_error", watchdog=100_000, gates=2, prt_short=10, prt_long=10, trip2_base=0,
+                code=7)
+    case.target(0b1111, 1, 0, 1, 12000, 21)
+    case.target(0b1111, 2, 10, 11, 5000, -35)
+    # a tagged gate 0 comes 2 to 5 cycles after the forwarded gate 0 of pulse 4, with the
+    # lanes 400 cycles apart in the first round and one cycle apart in the second
+    for number, lags in enumerate(((2, 3, 4, 5), (3, 4, 5, 2))):
+        start = max(s.last_cycle for s in case.streams) + 300
+        for stream in case.streams:
+            if number == 0:
+                stream.sync(start=100 + 400 * stream.lane)
+                stream.pulse(first=True, gap=64)
+            else:
+                stream.pulse(first=True, start=start + stream.lane, after_dumps=4)
+            for _ in range(3):
+                stream.pulse(gap=64)
+
+            # abandoned after gate 0 of pulse 4
+            stream.pulse(gap=64, gates=1)
+            stream.pulse(gap=lags[stream.lane], tag=True)
+
+            stream.dwell(3, gap=64, first_gap=1000)
+    case.records_expected = "all"
+    return case
+
+
 def check(case):
     """Confirms that each case exercises what it is for."""
     records = [r for dump in case.dumps for r in dump[3]]
@@ -697,18 +724,25 @@ def check(case):
         assert [case.counters[(lane, "dwells_dropped")] for lane in range(4)] == [1, 1, 1, 0]
     if case.name == "short_pulses":
         assert [case.counters[(lane, "tag_errors")] for lane in range(4)] == [1, 1, 1, 0]
+    if case.name == "late_tag_error":
+        assert [case.counters[(lane, "tag_errors")] for lane in range(4)] == [2] * 4
+        assert len(case.dumps) == 8
+        for stream in case.streams:
+            lags = [p["start"] - q["start"] for q, p in zip(stream.pulses, stream.pulses[1:])
+                    if p["tag"] and q["gates"] == 1]
+            assert len(lags) == 2 and all(2 <= lag <= 5 for lag in lags), lags
 
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     write_phasors()
     for build in (workload, staggered, resets, bist, throttle, tag_errors, short_pulses, saturation,
-                  registers, single_parity):
+                  registers, single_parity, late_tag_error):
         case = build()
         dumps = case.write()
         check(case)
         lanes = "".join(str(d[1]) for d in dumps)
-        print(f"{case.name:13s} dumps {len(dumps):2d} order {lanes:10s} stages {case.cfg.cordic_stages} "
+        print(f"{case.name:14s} dumps {len(dumps):2d} order {lanes:10s} stages {case.cfg.cordic_stages} "
               f"last cycle {max(s.last_cycle for s in case.streams)}")
 
 
