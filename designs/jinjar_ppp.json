@@ -52,7 +52,8 @@
       "+test=saturation",
       "+test=registers",
       "+test=single_parity",
-      "+test=late_tag_error"
+      "+test=late_tag_error",
+      "+test=quick_sync"
     ]
   },
   "spec": "doc/specification.rst",

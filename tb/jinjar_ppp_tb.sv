@@ -1268,6 +1268,7 @@ module jinjar_ppp_tb;
       "tag_errors": run_traffic();
       "short_pulses": run_traffic();
       "late_tag_error": run_traffic();
+      "quick_sync": run_traffic();
       "saturation": test_saturation();
       "registers": test_registers();
       "single_parity": test_single_parity();

@@ -686,6 +686,52 @@ def late_tag_error():
     return case
 
 
+def quick_sync():
+    case = Case("quick_sync", watchdog=150_000, gates=4, prt_short=12, prt_long=14, trip2_base=8,
+                code=13, stagger=3)
+    case.target(0b1111, 1, 0, 3, 9000, -27)
+    case.target(0b1111, 2, 12, 17, 4000, 41)
+
+    # S2, short pulse, S1 and long pulse, none of them on a tagged gate 0
+    faults = ({3: dict(gap=60)}, {2: dict(gates=3)}, {3: dict(early_gate=2, early=1)},
+              {3: dict(gates=5)})
+
+    def abandon(stream, start, after_dumps):
+        for n in range(4):
+            settings = dict(start=start, after_dumps=after_dumps) if n == 0 else dict(gap=64)
+            settings.update(faults[stream.lane].get(n, {}))
+            stream.pulse(first=n == 0, **settings)
+
+    # the arming gate 0 comes without the rest of its pulse, so that the gate 0 that
+    # synchronises the stream can follow it by less than the sample spacing
+    def arm(stream, cycle, spacing, pulses=3):
+        stream.sync(start=cycle, gates=1)
+        stream.dwell(pulses, gap=64, first_gap=spacing)
+
+    # first dwell after the reset, on code registers that have no reset, lanes 200 cycles apart
+    for stream, spacing in zip(case.streams, (2, 4, 6, 9)):
+        arm(stream, 100 + 200 * stream.lane, spacing, pulses=2 if stream.lane == 1 else 3)
+
+    # all lanes armed in one cycle
+    start = max(s.last_cycle for s in case.streams) + 300
+    for stream in case.streams:
+        abandon(stream, start + stream.lane, after_dumps=4)
+    armed = max(s.last_cycle for s in case.streams) + 1000
+    for stream, spacing in zip(case.streams, (5, 12, 18, 24)):
+        arm(stream, armed, spacing)
+
+    # synchronising gate 0s in the cycles of other lanes' arming or synchronising gate 0s
+    start = max(s.last_cycle for s in case.streams) + 300
+    for stream in case.streams:
+        abandon(stream, start + stream.lane, after_dumps=8)
+    armed = max(s.last_cycle for s in case.streams) + 1000
+    for stream, offset, spacing in zip(case.streams, (0, 0, 2, 2), (2, 7, 5, 2)):
+        arm(stream, armed + offset, spacing)
+
+    case.records_expected = "all"
+    return case
+
+
 def check(case):
     """Confirms that each case exercises what it is for."""
     records = [r for dump in case.dumps for r in dump[3]]
@@ -731,13 +777,21 @@ def check(case):
             lags = [p["start"] - q["start"] for q, p in zip(stream.pulses, stream.pulses[1:])
                     if p["tag"] and q["gates"] == 1]
             assert len(lags) == 2 and all(2 <= lag <= 5 for lag in lags), lags
+    if case.name == "quick_sync":
+        assert [case.counters[(lane, "tag_errors")] for lane in range(4)] == [2] * 4
+        assert len(case.dumps) == 12
+        for stream in case.streams:
+            spacings = [stream.pulses[n]["start"] - stream.pulses[n - 1]["start"]
+                        for n in stream.dwell_starts
+                        if n and stream.pulses[n - 1]["tag"] and stream.pulses[n - 1]["gates"] == 1]
+            assert len(spacings) == 3 and max(spacings) < model.MIN_PULSE_GAP, spacings
 
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     write_phasors()
     for build in (workload, staggered, resets, bist, throttle, tag_errors, short_pulses, saturation,
-                  registers, single_parity, late_tag_error):
+                  registers, single_parity, late_tag_error, quick_sync):
         case = build()
         dumps = case.write()
         check(case)
