@@ -99,7 +99,7 @@ reason = "held in reg_clk from the start of a transfer until the core has seen t
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_file.read_data"]
-to = ["u_reg_handshake.rp_rdata"]
+to = ["u_reg_handshake.answer"]
 reason = "held in clk while acknowledge is high, and captured in reg_clk only once the synchronised acknowledge is seen"
 
 # resets

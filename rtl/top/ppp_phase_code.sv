@@ -21,9 +21,22 @@ module ppp_phase_code (
   logic       busy;
   logic [1:0] lane;
   logic [1:0] field;
-  logic       lane_done;
+  logic       serve;
+  logic [1:0] next_lane;
 
-  assign lane_done = busy && field == 2'd3;
+  assign serve = !busy && pending != 4'd0;
+
+  always_comb begin
+    if (pending[0]) begin
+      next_lane = 2'd0;
+    end else if (pending[1]) begin
+      next_lane = 2'd1;
+    end else if (pending[2]) begin
+      next_lane = 2'd2;
+    end else begin
+      next_lane = 2'd3;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
@@ -40,6 +53,8 @@ module ppp_phase_code (
   end
 
   // lookup sequencer, four table reads a lane
+  // A lane leaves the queue when its service starts, so that a restart or
+  // advance during the service queues it again.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
@@ -50,7 +65,7 @@ module ppp_phase_code (
       for (int l = 0; l < 4; l++) begin
         if (restart[l] || advance[l]) begin
           pending[l] <= 1'b1;
-        end else if (lane_done && lane == 2'(l)) begin
+        end else if (serve && next_lane == 2'(l)) begin
           pending[l] <= 1'b0;
         end
       end
@@ -60,21 +75,15 @@ module ppp_phase_code (
         if (field == 2'd3) begin
           busy <= 1'b0;
         end
-      end else if (pending != 4'd0) begin
+      end else if (serve) begin
         busy <= 1'b1;
         field <= 2'd0;
-        if (pending[0]) begin
-          lane <= 2'd0;
-        end else if (pending[1]) begin
-          lane <= 2'd1;
-        end else if (pending[2]) begin
-          lane <= 2'd2;
-        end else begin
-          lane <= 2'd3;
-        end
+        lane <= next_lane;
       end
     end
   end
+
+  localparam logic [14:0] W0_COS = 15'd32767;
 
   // W(k) = (cos, sin), with cos(k) read as sin(k + 64)
   logic [7:0] angle;
@@ -95,11 +104,12 @@ module ppp_phase_code (
   logic [6:0] rom_index;
   logic       rom_negate;
 
+  // a read made before its lane's restart is not written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rom_valid <= 1'b0;
     end else begin
-      rom_valid <= busy;
+      rom_valid <= busy && !restart[lane];
     end
   end
 
@@ -130,7 +140,7 @@ module ppp_phase_code (
     if (!rst_n) begin
       look_valid <= 1'b0;
     end else begin
-      look_valid <= rom_valid;
+      look_valid <= rom_valid && !restart[rom_lane];
     end
   end
 
@@ -145,9 +155,27 @@ module ppp_phase_code (
   end
 
   // code registers, rewritten a few cycles after the gate 0 that used them
+  // A restart writes W(0) one cycle after it arrives, when the lane has taken
+  // the codes of the tagged gate 0 and before a gate 0 two cycles after that
+  // one, which can synchronise the stream, reaches the lane.
+  logic [3:0] restart_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_late <= '0;
+    end else begin
+      restart_late <= restart;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      if (look_valid && look_lane == 2'(l)) begin
+      if (restart_late[l]) begin
+        code1_i[l] <= {1'b0, W0_COS};
+        code1_q[l] <= 16'd0;
+        code2_i[l] <= {1'b0, W0_COS};
+        code2_q[l] <= 16'd0;
+      end else if (look_valid && look_lane == 2'(l)) begin
         case (look_field)
           2'd0: code1_i[l] <= look_value;
           2'd1: code1_q[l] <= look_value;

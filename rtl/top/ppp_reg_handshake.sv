@@ -43,43 +43,68 @@ module ppp_reg_handshake (
     RETRY,
     ACK,
     CLOSE,
-    HOLD
+    HOLD,
+    DROP
   } state_t;
 
-  state_t state;
-  logic   start;
+  state_t      state;
+  logic        start;
+  logic        again;
+  logic        answered;
+  logic [31:0] answer;
 
-  assign start = state == IDLE && rp_req && core_ready && !ack_seen;
+  // A request that was acknowledged before reg_rst_n is answered again, with
+  // the same data and without a second access, since the host may not have
+  // seen rp_ack before the reset took it down.
+  assign start = state == IDLE && rp_req && core_ready && !ack_seen && !answered;
+  assign again = state == IDLE && rp_req && core_ready && answered;
+  assign rp_rdata = rp_ack ? answer : '0;
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       state <= IDLE;
       request <= 1'b0;
       rp_ack <= 1'b0;
-      rp_rdata <= '0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
             request <= 1'b1;
             state <= BUSY;
+          end else if (again) begin
+            rp_ack <= 1'b1;
+            state <= ACK;
           end
         end
 
+        // a request that the host drops is finished with the core unanswered
         BUSY: begin
           if (!core_ready) begin
             request <= 1'b0;
             state <= RETRY;
+          end else if (!rp_req) begin
+            state <= DROP;
           end else if (ack_seen) begin
             rp_ack <= 1'b1;
-            rp_rdata <= held_write ? '0 : core_rdata;
             state <= ACK;
+          end
+        end
+
+        DROP: begin
+          if (!core_ready) begin
+            request <= 1'b0;
+            state <= IDLE;
+          end else if (ack_seen) begin
+            request <= 1'b0;
+            state <= CLOSE;
           end
         end
 
         // the interrupted transfer is raised again once the core is back
         RETRY: begin
-          if (core_ready && !ack_seen) begin
+          if (!rp_req) begin
+            state <= IDLE;
+          end else if (core_ready && !ack_seen) begin
             request <= 1'b1;
             state <= BUSY;
           end
@@ -89,7 +114,6 @@ module ppp_reg_handshake (
           if (!core_ready) begin
             request <= 1'b0;
             rp_ack <= 1'b0;
-            rp_rdata <= '0;
             state <= HOLD;
           end else if (!rp_req) begin
             request <= 1'b0;
@@ -100,7 +124,6 @@ module ppp_reg_handshake (
         CLOSE: begin
           if (!core_ready || !ack_seen) begin
             rp_ack <= 1'b0;
-            rp_rdata <= '0;
             state <= IDLE;
           end
         end
@@ -115,10 +138,22 @@ module ppp_reg_handshake (
         default: begin
           request <= 1'b0;
           rp_ack <= 1'b0;
-          rp_rdata <= '0;
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // answer of the last acknowledged transfer, kept through reg_rst_n until
+  // the host drops its request
+  always_ff @(posedge reg_clk) begin
+    if (!rp_req) begin
+      answered <= 1'b0;
+    end else if (state == BUSY && core_ready && ack_seen) begin
+      answered <= 1'b1;
+    end
+    if (state == BUSY && core_ready && rp_req && ack_seen) begin
+      answer <= held_write ? '0 : core_rdata;
     end
   end
 
