@@ -47,7 +47,7 @@ Ports
    * - ``cfg_stagger``
      - in
      - 3
-     - m from ``STAGGER``, which must not change while ``dump_busy`` is high
+     - m from ``STAGGER``
    * - ``fifo_free``
      - in
      - 10
@@ -133,9 +133,9 @@ testbench.
 Dump arbiter
 ------------
 
-After the core reset the arbiter starts at lane 0. When it is idle it takes
-the first requesting lane in the order L+1, L+2, L+3, L, where L is the lane
-served last, and sets ``active``. The request of lane L is masked for 16
+When it is idle the arbiter takes the first requesting lane in the order L+1,
+L+2, L+3, L, where L is the lane served last, and sets ``active``. After the
+core reset lane 0 is first in this order. The request of lane L is masked for 16
 cycles after its last grant, because the falling ``dump_req`` needs up to
 about 10 cycles to come back through the lane and spine registers.
 ``dump_pending`` shows the requests with this mask applied.

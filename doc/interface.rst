@@ -171,20 +171,23 @@ A well-formed stream keeps these rules. The distributor checks each of them.
      - A dwell has at most 1023 pulses. A dwell in normal use has at most
        128 pulses.
 
-A breach of S1, S2 or S3 is a tag error on that stream, as is a 1024th pulse
-without a dwell tag (S4). The offending sample is dropped. The lane's current
+A breach of S1, S2 or S3 is a tag error on that stream, as is a 1024th pulse,
+whatever its tags (S4). The offending sample is dropped. The lane's current
 dwell, if any, is abandoned and gives no records. The stream then drops every
 sample until it is synchronised again. A breach of S3 by a short pulse is seen
 when the next gate 0 arrives early, so that gate 0 is the offending sample. A
 breach by a long pulse is seen at the first extra sample.
 
-A stream is synchronised at the first pulse that follows a pulse carrying the
-dwell tag. While a stream is unsynchronised no rule is checked, and the gate 0
-that synchronises it is not checked against S2. A gate 0 with the dwell tag
-arms the synchronisation even when it is itself dropped. A dwell is complete
+A gate 0 with the dwell tag arms the stream, and the next gate 0 synchronises
+it. A tag error disarms the stream unless the offending sample is itself a
+gate 0 with the dwell tag. While a stream is unsynchronised no rule is
+checked, and the gate 0 that synchronises it is not checked against S2,
+whatever its spacing from the gate 0 that armed it. A gate 0 with the dwell
+tag arms the synchronisation even when it is itself dropped, unless it comes
+in the cycle after another sample, whose channel beat it shares, so that its
+tags are lost. A dwell is complete
 once the last sample of its tagged pulse has arrived. A sample after that, and
 before the next gate 0, is a tag error that does not cancel the complete dwell.
-A 1024th pulse is a tag error whatever its tags. That pulse is pulse 0 of a dwell, and the phase code restarts there.
 A stream is unsynchronised after the core reset, while ``CTRL.ENABLE`` is 0,
 and after a tag error. Samples dropped while unsynchronised are counted, except
 while ``CTRL.ENABLE`` is 0.
@@ -208,7 +211,7 @@ Each lane that has finished a dwell is dumped whole, as 512 records in the
 order bin 0 trip 1, bin 0 trip 2, bin 1 trip 1, and so on to bin 255 trip 2.
 Lanes are dumped one at a time. After lane L the next lane dumped is the first
 lane with a finished dwell in the order L+1, L+2, L+3, L (modulo 4). After the
-core reset the order starts at lane 0.
+core reset lane 0 is first in this order.
 
 .. list-table:: Record format
    :header-rows: 1
@@ -261,9 +264,16 @@ raises ``rp_ack``, with ``rp_rdata`` valid for a read. The host then drops
 ``rp_req``, and the block drops ``rp_ack``. The host must keep ``rp_write``,
 ``rp_addr`` and ``rp_wdata`` stable while ``rp_req`` is high, and must not raise
 ``rp_req`` again before ``rp_ack`` has fallen. ``rp_rdata`` is 0 while
-``rp_ack`` is low and after a write.
+``rp_ack`` is low and after a write. ``reg_clk`` may stop while ``rp_req`` and
+``rp_ack`` are low.
 
-A transfer takes effect in the core exactly once. The handshake controller in
+A request that the host drops before ``rp_ack`` rises, as a host reset does, is
+finished with the core and not answered, and it may have taken effect. The
+host's next request is started once the core has closed the dropped one. A
+host that is reset on its own must wait for ``rp_ack`` to be low before it
+raises ``rp_req``.
+
+Outside a reset a transfer takes effect in the core exactly once. The handshake controller in
 the ``reg_clk`` domain copies the address, write flag and data into its own
 flops when it starts the transfer. It holds them until the core has seen the
 request low again, so a change on the port, or a reset of the host, cannot reach
@@ -291,20 +301,23 @@ Resets
        it again, once, after the core reset ends. The transfer then takes
        effect once, in the restarted core, and is acknowledged. A write made
        before the reset is lost with the reset and made again after it.
-     - The controller's request falls and ``rp_ack`` stays low. If the core
-       had seen the request, the access took effect once. The host must start
-       the transfer again, and the controller starts it only when the core has
-       seen the old request low.
+     - The controller's request falls and ``rp_ack`` stays low. A request that
+       is still high at the release is started again once the core has seen
+       the old request low, and is acknowledged. If the core had taken the
+       first request, a write is made twice with the same value.
    * - ``rp_req`` high, ``rp_ack`` high (waiting for the host)
      - ``rp_ack`` falls while the core is in reset. The transfer has taken
        effect before the reset.
-     - ``rp_ack`` falls. The transfer has taken effect.
+     - ``rp_ack`` falls. The transfer has taken effect and is not made again.
+       While ``rp_req`` stays high after the release, ``rp_ack`` rises again
+       with the same ``rp_rdata``, and the host closes the handshake as usual.
    * - ``rp_req`` low, ``rp_ack`` high (closing)
      - ``rp_ack`` falls. The transfer has taken effect.
      - ``rp_ack`` falls.
    * - Streams in mid-dwell
      - Every lane's sums are cleared. All streams are unsynchronised, and the
-       next records come from the first complete dwell after the reset.
+       next records come from the first complete dwell whose pulse 0 arrives
+       at least 512 ``clk`` cycles after ``rst_n`` rises.
      - No effect.
    * - Dump and records in the FIFO
      - Records in the FIFO and in flight are lost. ``rec_valid`` is low from
@@ -321,19 +334,20 @@ controller, which keeps ``rp_ack`` low and its request withdrawn until two
 
 In the first ``clk`` cycle after the core reset is released inside the block,
 the distributor drops every sample (no stream is synchronised) and
-``rec_valid`` is low. The lanes then run their 512-cycle clear sweep, which
-ends long before the first pulse of a dwell can arrive, since a dwell can start
-only after a pulse with the dwell tag and the minimum pulse gap. A pulse 0 that
-arrives during the sweep drops its dwell, which is counted.
+``rec_valid`` is low. The lanes then run their 512-cycle clear sweep. A dwell whose pulse 0 arrives
+earlier can be dropped in the sweep and is then counted in
+``LANE_DWELLS_DROPPED``.
 
 In the first ``reg_clk`` cycle after ``reg_rst_n`` is released inside the block,
-a request that is high is started if the core has seen the previous request
-low, and otherwise as soon as it has.
+a request that is high is answered again if it was acknowledged before the
+reset. Otherwise it is started if the core has seen the previous request low,
+and as soon as it has if not.
 
 Registers
 ---------
 
 Addresses are register numbers. Unlisted addresses read 0 and ignore writes.
+Writes to read-only registers are ignored and set no flag.
 Configuration registers (``GATES`` to ``FILT1_C2``) are written only while
 ``CTRL.ENABLE`` is 0 and BIST is idle. A write to one of them at any other time,
 or of a value outside its range, is ignored and sets ``STATUS.CFG_ERROR``.
@@ -393,12 +407,13 @@ or of a value outside its range, is ignored and sets ``STATUS.CFG_ERROR``.
      - RW
      - 4096, -8192, 4096
      - [15:0] filter taps c0 to c2 for pulses of parity 0, two's complement,
-       value / 2^14
+       value / 2^14, read back sign-extended to 32 bits
    * - 0x0B to 0x0D
      - ``FILT1_C0`` to ``FILT1_C2``
      - RW
      - 4096, -8192, 4096
-     - [15:0] filter taps for pulses of parity 1
+     - [15:0] filter taps for pulses of parity 1, read back sign-extended to
+       32 bits
    * - 0x10
      - ``BIST_CTRL``
      - WO
@@ -558,6 +573,9 @@ Requests that meet
      - The lane drops the whole dwell and counts it in
        ``LANE_DWELLS_DROPPED``. The dump continues, and the lane accumulates
        again from the next dwell.
+   * - ``STAGGER`` written while ``CTRL.ENABLE`` is 0 and a dump runs
+     - Taken at once. Each record uses one value of m, and every record after
+       the first with the new value uses it.
    * - Tag error (rules S1 to S4) in mid-dwell
      - The sample is dropped and counted, the tag error is counted, the lane
        abandons the dwell, clears its sums in a 512-cycle sweep and issues no

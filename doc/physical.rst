@@ -385,8 +385,9 @@ which leaves the lane 4.08 ns from its pin to its register.
 The exceptions at the top are these:
 
 - ``rst_n`` and ``reg_rst_n`` are asynchronous in assertion and released
-  through reset synchronisers. They keep a bound of 8.333 ns
-  (``set_max_delay -ignore_clock_latency``) and no hold check.
+  through reset synchronisers. They keep a bound of one ``clk`` period,
+  8.333 ns in func and bist and 40 ns in shift
+  (``set_max_delay -ignore_clock_latency``), and no hold check.
 - Every path between ``clk`` and ``reg_clk`` is bounded to 8.333 ns in both
   directions, with no hold check. The register handshake passes its request
   and acknowledge levels through ``ppp_sync`` and holds address and data

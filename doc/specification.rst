@@ -413,7 +413,7 @@ Let ``D = lm(S) - lg(nP)``, the log mean power.
 
 - ``power_invalid`` when nP = 0 or S = 0. Otherwise
   ``power = clamp(rnd(24660 D, 20), 0, 4095)``, in units of 1/32 dB, since
-  24660 / 2^20 is 10 log10(2) 32 / 4096 within 3 ppm. The power in dB of the
+  24660 / 2^20 is 10 log10(2) 32 / 4096 within 16 ppm. The power in dB of the
   mean |s|^2 is ``power / 32 + 21.07``, since each term was rounded by 2^7.
 - ``velocity_invalid`` when n1 = 0, n2 = 0, R1 = 0 or R2 = 0. Otherwise, with
   the phases z1 of R1 and z2 of R2 and m from ``STAGGER``::
@@ -440,7 +440,9 @@ Let ``D = lm(S) - lg(nP)``, the log mean power.
 - ``count`` is nP.
 
 The engine issues one CORDIC operation a cycle and so formats one record every
-3 cycles with 12 stages, and every 6 cycles with 6.
+3 cycles with 12 to 16 stages, and every 7 cycles with 6 to 11. A full dump
+takes about 6,200 cycles from the last sample with 12 stages and about 14,450
+cycles with 6, both inside the 48,000-cycle gap.
 
 Distributor and phase-code generator
 ------------------------------------

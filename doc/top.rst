@@ -110,7 +110,7 @@ with bit 19 clear and Q in bits 15 to 0. A sample that arrives in the cycle
 after a sample that sent beat 0 has no beat of its own, because the channel is
 busy with the Q beat. Bit 16 of that Q beat is set instead, and the stream
 check treats it as a sample one cycle after the previous one. It is dropped and
-counted, and it is a tag error by rule S1. The sample before it keeps its own Q.
+counted, and it is a tag error by rule S1 while the stream is synchronised. The sample before it keeps its own Q.
 
 Distributor
 -----------
@@ -203,12 +203,20 @@ with four reads of the 65-entry quarter-wave table ``ppp_sine_rom``: the cosine
 and sine of -phi for ``code1`` and of d for ``code2``. A cosine is read as the
 sine of the angle plus 64.
 
-A lane's code registers change first six cycles after the decision on its
-gate 0, which is four cycles after the distributor has presented that gate 0
-and its codes to the spine register. Each lane takes five cycles of the
-sequencer, so after gate 0s of all four lanes in one cycle the last codes are
-written 24 cycles after the decision, well inside the minimum pulse gap of
-64 cycles.
+A lane's request is cleared when its service starts, so that a restart or
+advance during the service is served again, and a table read made before the
+lane's restart is not written. After a forwarded gate 0 without the dwell tag
+the lane's code registers change first six cycles after the decision, which is
+four cycles after the distributor has presented that gate 0 and its codes to
+the spine register. Each lane takes five cycles of the sequencer, so after
+gate 0s of all four lanes in one cycle the last codes are written 24 cycles
+after the decision, inside the minimum pulse gap of 64 cycles.
+
+A gate 0 with the dwell tag writes W(0) into both codes of its lane three
+cycles after the decision, one cycle after the spine register has taken that
+gate 0's own codes. The gate 0 that synchronises the stream comes at least two
+cycles later, since a sample in the next cycle has no beat of its own, so it
+takes W(0) whatever its spacing.
 
 Spine registers
 ---------------
@@ -269,8 +277,8 @@ feeds the skid buffer, whose output register drives ``rec_valid`` and
 ``rec_data``. Because the three places (capture register, output register and
 skid register) can hold every record already read, the capture register is
 always free when a read word arrives. A record reaches the port three cycles
-after the edge that writes it into an empty FIFO. The FIFO delivers up to three
-records in four cycles.
+after the edge that writes it into an empty FIFO. The FIFO delivers at most three
+records in five cycles.
 
 ``level`` counts the records written and not yet taken at the port (0 to 512).
 It is read in ``STATUS`` and used by the BIST start check. ``fifo_free`` is
@@ -303,7 +311,9 @@ Register block
 --------------
 
 The handshake controller ``ppp_reg_handshake`` runs on ``reg_clk`` and is reset
-only by the synchronised ``reg_rst_n``. It owns ``rp_ack`` and ``rp_rdata``.
+only by the synchronised ``reg_rst_n``. It owns ``rp_ack`` and ``rp_rdata``,
+which is the answer of the last acknowledged transfer (``answer``, 0 after a
+write) while ``rp_ack`` is high and 0 otherwise.
 When it starts a transfer it loads ``rp_write``, ``rp_addr`` and
 ``rp_wdata[15:0]`` into flops without reset, and raises ``request`` from its
 own flop. No register uses write data above bit 15. The core reset is taken
@@ -320,15 +330,21 @@ at once and releases two ``reg_clk`` edges after ``rst_n`` rises. The core's
      - Next state
    * - IDLE
      - 0, 0
-     - BUSY when ``rp_req``, ``core_ready`` and not ``ack_seen``, loading the
-       held flops
+     - ACK when ``rp_req``, ``core_ready`` and ``answered``, with the same
+       ``answer``. Otherwise BUSY when ``rp_req``, ``core_ready`` and not
+       ``ack_seen``, loading the held flops
    * - BUSY
      - 1, 0
-     - RETRY when not ``core_ready``. ACK when ``ack_seen``, taking
-       ``rp_rdata`` from the core (0 after a write).
+     - RETRY when not ``core_ready``. DROP when ``rp_req`` is low. ACK when
+       ``ack_seen``, taking ``answer`` from the core (0 after a write) and
+       setting ``answered``.
+   * - DROP
+     - 1, 0
+     - CLOSE when ``ack_seen``. IDLE when not ``core_ready``.
    * - RETRY
      - 0, 0
-     - BUSY when ``core_ready`` and not ``ack_seen``, with the same held flops
+     - IDLE when ``rp_req`` is low. BUSY when ``core_ready`` and not
+       ``ack_seen``, with the same held flops
    * - ACK
      - 1, 1
      - HOLD when not ``core_ready``, clearing ``rp_ack``. CLOSE when
@@ -342,8 +358,11 @@ at once and releases two ``reg_clk`` edges after ``rst_n`` rises. The core's
      - IDLE when ``rp_req`` is low
 
 ``reg_rst_n`` returns the controller to IDLE from every state and clears
-``request``, ``rp_ack`` and ``rp_rdata``. The held flops keep their values, so
-a transfer that the core is serving is not disturbed. The controller starts
+``request`` and ``rp_ack``. The held flops, ``answer`` and ``answered`` keep
+their values, so a transfer that the core is serving is not disturbed, and a
+transfer that was acknowledged is answered again and not made again.
+``answered`` is set when ``rp_ack`` rises from BUSY and cleared whenever
+``rp_req`` is low. The controller starts
 again only when ``ack_seen`` is low, which shows that the core has seen the old
 request low. The release of ``reg_rst_n`` takes at least one ``reg_clk`` period,
 longer than the 25 ns in which the core drops an acknowledge after the request
@@ -379,9 +398,11 @@ An accepted ``BIST_CTRL.START`` gives one start strobe to the four lanes and to
 the FIFO BIST, and sets ``BIST_STATUS.BUSY``. The lanes answer through two
 spine registers and their port registers, so the sequencer waits 15 cycles
 before it reads their flags. The run ends when every lane has ``bist_busy`` low
-and ``bist_done`` high and the FIFO BIST is idle. ``BIST_FAIL`` then takes the
-fail bits, ``PASS`` is set when all are 0, and ``DONE`` stays set until the
-core reset.
+and ``bist_done`` high and the FIFO BIST is idle. The sequencer then keeps
+``BUSY`` for 528 more cycles, which cover the lanes' 512-cycle clear sweep
+after BIST and the registers between, so that a stream can start once
+``BUSY`` has fallen. ``BIST_FAIL`` then takes the fail bits, ``PASS`` is set
+when all are 0, and ``DONE`` stays set until the core reset.
 
 Verification
 ------------
