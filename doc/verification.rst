@@ -314,16 +314,16 @@ are those of the Jinjar-PPP design review.
    * - ``quick_sync``
      - GATES = 4, G = 12 and 14, B = 8, N = 13, m = 3. A gate 0 with the dwell
        tag comes alone, and the gate 0 that synchronises the stream follows it
-       2 to 24 cycles later, before the codes of pulse 0 can have been
-       written. It starts a dwell of two or three pulses, which must match the
-       model with pulse 0 cohered with W(0). First on each lane's first dwell
-       after the reset, on code registers that have no reset, with the lanes
-       200 cycles apart. Then twice after a dwell abandoned in mid-dwell by
-       S2, a short pulse, S1 or a long pulse, none of them a tagged gate 0, so
-       that the code registers hold the codes of the pulse after the last
-       forwarded gate 0: once with all four lanes armed in one cycle, once
-       with synchronising gate 0s in the cycles of other lanes' arming and
-       synchronising gate 0s.
+       2 to 24 cycles later, within the time that the sequencer may take to
+       write a lane's codes after a gate 0. It starts a dwell of two or three
+       pulses, which must match the model with pulse 0 cohered with W(0). First
+       on each lane's first dwell after the reset, on code registers that have
+       no reset, with the lanes 200 cycles apart. Then twice after a dwell
+       abandoned in mid-dwell by S2, a short pulse, S1 or a long pulse, none of
+       them a tagged gate 0, so that the code registers hold the codes of the
+       pulse after the last forwarded gate 0: once with all four lanes armed in
+       one cycle, once with synchronising gate 0s in the cycles of other lanes'
+       arming and synchronising gate 0s.
      - phase code at synchronisation, S2 not checked on the synchronising
        gate 0
 
