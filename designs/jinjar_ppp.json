@@ -51,7 +51,9 @@
       "+test=short_pulses",
       "+test=saturation",
       "+test=registers",
-      "+test=single_parity"
+      "+test=single_parity",
+      "+test=late_tag_error",
+      "+test=quick_sync"
     ]
   },
   "spec": "doc/specification.rst",
