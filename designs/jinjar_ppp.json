@@ -45,9 +45,7 @@
       "+test=workload",
       "+test=staggered",
       "+test=resets",
-      "+test=handshake_resets",
       "+test=bist",
-      "+test=ready_after_bist",
       "+test=throttle",
       "+test=tag_errors",
       "+test=short_pulses",

@@ -80,8 +80,8 @@ and ``rec_data`` must hold while ``rec_ready`` is low.
 
 On the register port, ``rp_rdata`` must be 0 while ``rp_ack`` is low and
 after a write, and ``rp_ack`` must not rise while ``rp_req`` is low. Both are
-sampled at the ``reg_clk`` edges. ``handshake_resets`` also checks ``rp_req``
-at the instant ``rp_ack`` rises.
+sampled at the ``reg_clk`` edges. The last part of ``resets`` also checks
+``rp_req`` at the instant ``rp_ack`` rises.
 
 At the end of a traffic run the testbench reads the four counters of every
 lane, ``RECORDS`` and ``STATUS``. The expected counter values come from the
@@ -229,25 +229,23 @@ are those of the Jinjar-PPP design review.
        on the idle port, both sampled at the same ``clk`` phase (20
        ``reg_clk`` cycles apart, which is 96 ``clk`` cycles), since the
        synchronised ``reg_rst_n`` is released two edges after the pin.
-     - DR-6, DR-7, R2-4, R2-5
-   * - ``handshake_resets``
-     - Resets that reach the handshake while the host goes on, with the
-       registers at their reset values. The host is reset alone after it
+       Last, resets that the host goes on through, with ``CODE`` and
+       ``GATES`` at their reset values. The host is reset alone after it
        raised a read of ``CODE`` and before ``rp_ack``, and then writes
        ``GATES`` = 14. ``reg_rst_n`` is pulsed for 1.2 ns, 9 ns after the
        edge that raises ``rp_ack`` of a read of ``CODE``: the host has seen
        that acknowledge and holds ``rp_req`` four more cycles, then writes
        ``GATES`` = 0xD3. The same pulse comes before a host that reads
        ``rp_ack`` at the edges has seen it, for a read and a write, and each
-       must still be acknowledged. Last, a 5 ns ``rst_n`` pulse just before
+       must still be acknowledged. Then a 5 ns ``rst_n`` pulse just before
        the ``reg_rst_n`` pulse, while the host holds a write of ``GATES`` it
        has seen acknowledged, after which ``GATES`` must read 256. Every
-       ``rp_ack`` that the host takes must come within 24 ``reg_clk``
+       ``rp_ack`` that the host takes there must come within 24 ``reg_clk``
        cycles and carry its own transfer's ``rp_rdata`` (0 after a write),
        an ``rp_ack`` again during a hold must carry the held transfer's
        ``rp_rdata``, and ``rp_ack`` must not rise at any instant with
-       ``rp_req`` low. Then a traffic run.
-     - register port, resets of one domain alone
+       ``rp_req`` low.
+     - DR-6, DR-7, R2-4, R2-5, register port
    * - ``bist``
      - BIST started with ``ENABLE`` at 0 (``BUSY``, then ``DONE`` and
        ``PASS``, ``BIST_FAIL`` 0). While it runs, ``ENABLE``, a configuration
@@ -255,22 +253,16 @@ are those of the Jinjar-PPP design review.
        ``ENABLE`` set and again with records waiting in the FIFO. A dwell
        after BIST gives correct records. A second BIST run passes. Once its
        ``DONE`` is read, ``ENABLE`` and ``CLEAR`` are written and the
-       testbench sends a tagged pulse and, 70 cycles after its last sample,
-       a one-pulse dwell on all four streams. The lanes run their clear sweep
-       before ``BUSY`` falls, so every lane must take that dwell and dump it
-       (the generator runs the model on the same samples), with no tag
-       error, no dwell dropped and ``RECORDS`` at 2048.
-     - memory BIST of the 18 macros
-   * - ``ready_after_bist``
-     - GATES = 1, N = 9, m = 3. The configuration is written, BIST is run
-       and ``BIST_STATUS`` is read until ``BUSY`` is 0. ``ENABLE`` is then
-       written and stream 0 sends a tagged one-sample pulse and, 64 cycles
-       later, pulse 0 of a two-pulse dwell, which reaches the port 143
-       ``clk`` cycles after the ``rp_ack`` of the read that showed ``BUSY``
-       at 0 (checked to the cycle, with ``ENABLE`` acknowledged before the
-       tagged pulse). The lanes' clear sweep after BIST must be over by
-       then: the dwell gives its dump, and no dwell is dropped.
-     - memory BIST, integration notes: ready once ``BUSY`` has fallen
+       testbench sends, on all four streams, a tagged one-sample pulse and,
+       64 cycles later, pulse 0 of a two-pulse dwell, which reaches the port
+       143 ``clk`` cycles after the ``rp_ack`` of the read that showed
+       ``BUSY`` at 0 (checked to the cycle, with ``ENABLE`` acknowledged
+       before the tagged pulse). The lanes run their clear sweep before
+       ``BUSY`` falls, so every lane must take that dwell and dump it (the
+       generator runs the model on the same samples), with no tag error, no
+       dwell dropped and ``RECORDS`` at 2048.
+     - memory BIST of the 18 macros, integration notes: ready once ``BUSY``
+       has fallen
    * - ``throttle``
      - ``rec_ready`` low after the first dwell, so lane 0 fills the FIFO to
        512 (checked in ``STATUS``) and lanes 1 to 3 wait. The second dwell

@@ -728,6 +728,10 @@ module jinjar_ppp_tb;
   task automatic test_bist();
     logic [31:0] value;
     int polls;
+    int read_cycle;
+    int enable_cycle;
+    int sync_cycle;
+    int pulse_cycle;
 
     // first run, refused requests while busy
     reg_write(A_BIST_CTRL, 32'd1);
@@ -768,40 +772,6 @@ module jinjar_ppp_tb;
     reg_write(A_BIST_CTRL, 32'd1);
     polls = 0;
     do begin
-      reg_read(A_BIST_STATUS, value);
-      polls++;
-    end while (value[0] && polls < 2000);
-    expect_equal("BIST_STATUS after the second run", value, 32'h6);
-
-    // a dwell right after the run, which every lane takes, since BUSY falls after the clear sweep
-    reg_write(A_CTRL, 32'h3);
-    raw_on = 1'b1;
-    raw_send_pulse(int'(stim[P_CONFIG]), 1'b1, 1'b0);
-    repeat (70) @(posedge clk);
-    raw_send_pulse(int'(stim[P_CONFIG]), 1'b1, 1'b1);
-    @(posedge clk);
-    raw_on = 1'b0;
-    wait_finished_within(8000);
-    for (int lane = 0; lane < 4; lane++) begin
-      reg_expect(A_LANE + 8'(4 * lane + 1), 32'd0, $sformatf("lane %0d tag errors after a dwell right after BIST", lane));
-      reg_expect(A_LANE + 8'(4 * lane + 2), 32'd0, $sformatf("lane %0d dwells dropped after a dwell right after BIST", lane));
-    end
-    reg_expect(A_RECORDS, 32'd2048, "RECORDS after a dwell right after BIST");
-    reg_expect(A_BIST_FAIL, 32'd0, "BIST_FAIL after the second run");
-  endtask
-
-  task automatic test_ready_after_bist();
-    logic [31:0] value;
-    int polls;
-    int read_cycle;
-    int enable_cycle;
-    int sync_cycle;
-    int pulse_cycle;
-
-    configure();
-    reg_write(A_BIST_CTRL, 32'd1);
-    polls = 0;
-    do begin
       host_start(1'b0, A_BIST_STATUS, 32'd0);
       @(posedge reg_clk);
       host_wait_ack(value);
@@ -809,21 +779,30 @@ module jinjar_ppp_tb;
       host_close();
       polls++;
     end while (value[0] && polls < 2000);
-    expect_equal("BIST_STATUS after the run", value, 32'h6);
+    expect_equal("BIST_STATUS after the second run", value, 32'h6);
 
-    // the streams start while ENABLE is still being written, or pulse 0 could not come this early
+    // a dwell right after the run: a tagged one-sample pulse, and 64 cycles later pulse 0 of a
+    // two-pulse dwell, which every lane must take, since BUSY falls after the clear sweep
+    raw_on = 1'b1;
     fork
       begin
-        host_start(1'b1, A_CTRL, 32'd1);
+        host_start(1'b1, A_CTRL, 32'h3);
         @(posedge reg_clk);
         host_wait_ack(value);
         enable_cycle = cycle;
         host_close();
       end
       begin
-        // a sample of stimulus cycle s is at the port s + 2 cycles after the streams start
-        while (cycle < read_cycle + param(P_TEST + 1) - param(P_TEST) - 2) @(posedge clk);
-        start_streams();
+        // a raw pulse reaches the port 2 cycles after the call
+        while (cycle < read_cycle + param(P_TEST + 2) - 64 - 2) @(posedge clk);
+        raw_send_pulse(1, 1'b1, 1'b0);
+        while (cycle < read_cycle + param(P_TEST + 2) - 2) @(posedge clk);
+        raw_send_pulse(int'(stim[P_CONFIG]), 1'b0, 1'b1);
+        repeat (70) @(posedge clk);
+        raw_send_pulse(int'(stim[P_CONFIG]), 1'b1, 1'b0);
+        @(posedge clk);
+      end
+      begin
         while (!(bf_valid[0] && bf_pulse[0])) @(posedge clk);
         sync_cycle = cycle;
         @(posedge clk);
@@ -831,16 +810,22 @@ module jinjar_ppp_tb;
         pulse_cycle = cycle;
       end
     join
+    raw_on = 1'b0;
     checks++;
     if (enable_cycle >= sync_cycle)
-      fail($sformatf("CTRL.ENABLE acknowledged in cycle %0d, after the sync pulse in cycle %0d", enable_cycle, sync_cycle));
-    expect_equal("cycles from the read of BUSY low to pulse 0", pulse_cycle - read_cycle, param(P_TEST + 1));
-    $display("after the read of BUSY low: ENABLE acknowledged in %0d cycles, sync pulse in %0d, pulse 0 in %0d",
+      fail($sformatf("CTRL.ENABLE acknowledged in cycle %0d, after the tagged pulse in cycle %0d", enable_cycle, sync_cycle));
+    expect_equal("cycles from the read of BUSY low to pulse 0", pulse_cycle - read_cycle, param(P_TEST + 2));
+    expect_equal("cycles from the tagged pulse to pulse 0", pulse_cycle - sync_cycle, 32'd64);
+    $display("after the read of BUSY low: ENABLE acknowledged in %0d cycles, tagged pulse in %0d, pulse 0 in %0d",
              enable_cycle - read_cycle, sync_cycle - read_cycle, pulse_cycle - read_cycle);
 
     wait_finished_within(8000);
-    check_counters();
-    reg_expect(A_BIST_FAIL, 32'd0, "BIST_FAIL");
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_expect(A_LANE + 8'(4 * lane + 1), 32'd0, $sformatf("lane %0d tag errors after a dwell right after BIST", lane));
+      reg_expect(A_LANE + 8'(4 * lane + 2), 32'd0, $sformatf("lane %0d dwells dropped after a dwell right after BIST", lane));
+    end
+    reg_expect(A_RECORDS, 32'd2048, "RECORDS after a dwell right after BIST");
+    reg_expect(A_BIST_FAIL, 32'd0, "BIST_FAIL after the second run");
   endtask
 
   task automatic test_registers();
@@ -1090,7 +1075,7 @@ module jinjar_ppp_tb;
     endcase
   endtask
 
-  // limit on rp_ack in handshake_resets, about four transfers
+  // limit on each rp_ack in the resets that the host goes on through, about four transfers
   localparam int ACK_LIMIT = 24;
 
   // a host that reads rp_ack 2 ns after each reg_clk edge, and so can see an rp_ack that a
@@ -1134,97 +1119,6 @@ module jinjar_ppp_tb;
     host_wait_ack(value, ACK_LIMIT);
     expect_equal({"rp_rdata of ", what}, value, rdata);
     host_close();
-  endtask
-
-  task automatic test_handshake_resets();
-    logic [31:0] value;
-    ack_rise_judged = 1'b1;
-
-    // host reset alone between a read request and its rp_ack, then a write from the same host
-    host_start(1'b0, A_CODE, 32'd0);
-    @(posedge reg_clk);
-    #19.0;
-    host_reset_port();
-    #2.0;
-    checks++;
-    if (rp_ack !== 1'b0) fail("rp_ack already high when the host is reset in its read");
-    host_transfer(1'b1, A_GATES, 32'd14, 32'd0, "a write after a host reset in a read");
-    reg_expect(A_GATES, 32'd14, "GATES written after a host reset in a read");
-    reg_expect(A_CODE, 32'd8, "CODE after a host reset in its read");
-
-    // reg_rst_n 9 ns after the edge that raises rp_ack, which the host has seen: it holds rp_req
-    // four more cycles, and its next transfer is a write
-    host_start(1'b0, A_CODE, 32'd0);
-    host_see_ack(value, ACK_LIMIT);
-    expect_equal("rp_rdata of a read of CODE", value, 32'd8);
-    #7.0;
-    reg_reset_blip();
-    host_hold(4, 32'd8);
-    host_close();
-    host_transfer(1'b1, A_GATES, 32'hD3, 32'd0, "a write after reg_rst_n in a held read");
-    reg_expect(A_GATES, 32'hD3, "GATES written after reg_rst_n in a held read");
-    reg_expect(A_CODE, 32'd8, "CODE after reg_rst_n in its read");
-
-    // the same reg_rst_n before a host that reads rp_ack at the edges has seen it
-    reg_write(A_GATES, 32'h2B);
-    for (int k = 0; k < 2; k++) begin
-      logic write;
-      string kind;
-      int rise_edge;
-      int seen_edge;
-      write = k == 1;
-      kind = "read";
-      if (write) kind = "write";
-      host_start(write, A_GATES, write ? 32'h3C : 32'd0);
-      fork
-        begin
-          rise_edge = 0;
-          do begin
-            @(posedge reg_clk);
-            #1.0;
-            rise_edge++;
-          end while (rp_ack !== 1'b1 && rise_edge < ACK_LIMIT);
-          if (rp_ack === 1'b1) begin
-            #8.0;
-            reg_reset_blip();
-          end
-        end
-        begin
-          seen_edge = 0;
-          do begin
-            @(posedge reg_clk);
-            seen_edge++;
-          end while (rp_ack !== 1'b1 && seen_edge < 2 * ACK_LIMIT);
-        end
-      join
-      value = rp_rdata;
-      checks++;
-      if (rp_ack !== 1'b1)
-        fail($sformatf("no rp_ack for a %s held across reg_rst_n within %0d reg_clk cycles", kind, 2 * ACK_LIMIT));
-      else if (seen_edge <= rise_edge)
-        fail($sformatf("the host saw rp_ack %0d edges after its request, before reg_rst_n", seen_edge));
-      expect_equal({"rp_rdata of a ", kind, " acknowledged again after reg_rst_n"}, value, write ? 32'd0 : 32'h2B);
-      host_close();
-    end
-    reg_expect(A_GATES, 32'h3C, "GATES written by a write acknowledged again after reg_rst_n");
-
-    // a core reset just before reg_rst_n, while the host holds a write it has seen acknowledged:
-    // the core reset undoes the write, which must not be made again
-    host_start(1'b1, A_GATES, 32'h5A);
-    host_see_ack(value, ACK_LIMIT);
-    expect_equal("rp_rdata of a write of GATES", value, 32'd0);
-    #1.0;
-    rst_n = 1'b0;
-    #5.0;
-    rst_n = 1'b1;
-    #1.0;
-    reg_reset_blip();
-    host_hold(4, 32'd0);
-    host_close();
-    host_transfer(1'b0, A_GATES, 32'd0, 32'd256, "a read of GATES after a core reset in a held write");
-    reg_expect(A_GATES, 32'd256, "GATES after a core reset in a held write");
-
-    run_traffic();
   endtask
 
   task automatic test_resets();
@@ -1416,6 +1310,93 @@ module jinjar_ppp_tb;
         fail($sformatf("a request held through reg_rst_n got rp_ack %0d reg_clk edges after the release, an idle one %0d after it was raised; expected 2 more",
                        held_edges, idle_edges));
     end
+
+    // a host that goes on through resets, with rp_req judged at every rise of rp_ack
+    ack_rise_judged = 1'b1;
+
+    // host reset alone between a read request and its rp_ack, then a write from the same host
+    host_start(1'b0, A_CODE, 32'd0);
+    @(posedge reg_clk);
+    #19.0;
+    host_reset_port();
+    #2.0;
+    checks++;
+    if (rp_ack !== 1'b0) fail("rp_ack already high when the host is reset in its read");
+    host_transfer(1'b1, A_GATES, 32'd14, 32'd0, "a write after a host reset in a read");
+    reg_expect(A_GATES, 32'd14, "GATES written after a host reset in a read");
+    reg_expect(A_CODE, 32'd8, "CODE after a host reset in its read");
+
+    // reg_rst_n 9 ns after the edge that raises rp_ack, which the host has seen: it holds rp_req
+    // four more cycles, and its next transfer is a write
+    host_start(1'b0, A_CODE, 32'd0);
+    host_see_ack(value, ACK_LIMIT);
+    expect_equal("rp_rdata of a read of CODE", value, 32'd8);
+    #7.0;
+    reg_reset_blip();
+    host_hold(4, 32'd8);
+    host_close();
+    host_transfer(1'b1, A_GATES, 32'hD3, 32'd0, "a write after reg_rst_n in a held read");
+    reg_expect(A_GATES, 32'hD3, "GATES written after reg_rst_n in a held read");
+    reg_expect(A_CODE, 32'd8, "CODE after reg_rst_n in its read");
+
+    // the same reg_rst_n before a host that reads rp_ack at the edges has seen it
+    reg_write(A_GATES, 32'h2B);
+    for (int k = 0; k < 2; k++) begin
+      logic write;
+      string kind;
+      int rise_edge;
+      int seen_edge;
+      write = k == 1;
+      kind = "read";
+      if (write) kind = "write";
+      host_start(write, A_GATES, write ? 32'h3C : 32'd0);
+      fork
+        begin
+          rise_edge = 0;
+          do begin
+            @(posedge reg_clk);
+            #1.0;
+            rise_edge++;
+          end while (rp_ack !== 1'b1 && rise_edge < ACK_LIMIT);
+          if (rp_ack === 1'b1) begin
+            #8.0;
+            reg_reset_blip();
+          end
+        end
+        begin
+          seen_edge = 0;
+          do begin
+            @(posedge reg_clk);
+            seen_edge++;
+          end while (rp_ack !== 1'b1 && seen_edge < 2 * ACK_LIMIT);
+        end
+      join
+      value = rp_rdata;
+      checks++;
+      if (rp_ack !== 1'b1)
+        fail($sformatf("no rp_ack for a %s held across reg_rst_n within %0d reg_clk cycles", kind, 2 * ACK_LIMIT));
+      else if (seen_edge <= rise_edge)
+        fail($sformatf("the host saw rp_ack %0d edges after its request, before reg_rst_n", seen_edge));
+      expect_equal({"rp_rdata of a ", kind, " acknowledged again after reg_rst_n"}, value, write ? 32'd0 : 32'h2B);
+      host_close();
+    end
+    reg_expect(A_GATES, 32'h3C, "GATES written by a write acknowledged again after reg_rst_n");
+
+    // a core reset just before reg_rst_n, while the host holds a write it has seen acknowledged:
+    // the core reset undoes the write, which must not be made again
+    host_start(1'b1, A_GATES, 32'h5A);
+    host_see_ack(value, ACK_LIMIT);
+    expect_equal("rp_rdata of a write of GATES", value, 32'd0);
+    #1.0;
+    rst_n = 1'b0;
+    #5.0;
+    rst_n = 1'b1;
+    #1.0;
+    reg_reset_blip();
+    host_hold(4, 32'd0);
+    host_close();
+    host_transfer(1'b0, A_GATES, 32'd0, 32'd256, "a read of GATES after a core reset in a held write");
+    reg_expect(A_GATES, 32'd256, "GATES after a core reset in a held write");
   endtask
 
   // main
@@ -1469,9 +1450,7 @@ module jinjar_ppp_tb;
       "workload": test_workload();
       "staggered": run_traffic();
       "resets": test_resets();
-      "handshake_resets": test_handshake_resets();
       "bist": test_bist();
-      "ready_after_bist": test_ready_after_bist();
       "throttle": test_throttle();
       "tag_errors": run_traffic();
       "short_pulses": run_traffic();

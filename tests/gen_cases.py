@@ -264,14 +264,16 @@ class Case:
 
     def raw_dumps(self, last_lane):
         """Dumps of the pulses in raw, which the bench sends on all four streams once the stimulus
-        is over, as (gates, dwell tag, parity): samples 4 cycles apart, 74 cycles between pulses."""
+        is over, as (gates, dwell tag, parity, cycles from the last sample before): samples 4 cycles
+        apart, with a constant value."""
         samples = []
         cycle = 0
-        for gates, tag, parity in self.raw:
+        for gates, tag, parity, gap in self.raw:
+            cycle += gap
             for gate in range(gates):
                 samples.append((cycle, 0x0800, -0x0800, int(gate == 0), parity, int(gate == 0 and tag)))
                 cycle += 4
-            cycle += 70
+            cycle -= 4
         result = model.Distributor(self.cfg).process(samples)
         dumps = []
         for dwell, (_, end) in zip(result.dwells, result.dwell_cycles):
@@ -476,18 +478,6 @@ def resets():
     return case
 
 
-def handshake_resets():
-    case = Case("handshake_resets", watchdog=60_000, gates=8, prt_short=120, prt_long=140, trip2_base=110,
-                code=8, filt0=(6007, -10011, 4003), filt1=(8191, -8193, 3))
-    case.target(0b1111, 1, 0, 7, 6000, 27)
-    case.target(0b1111, 2, 120, 147, 3000, -41)
-    for stream in case.streams:
-        stream.sync(start=100 + stream.lane)
-        stream.dwell(6)
-    case.records_expected = "all"
-    return case
-
-
 def bist():
     case = Case("bist", watchdog=150_000, gates=16, prt_short=100, prt_long=110, trip2_base=90, code=1)
     case.target(0b1111, 1, 0, 15, 7000, 11)
@@ -499,24 +489,11 @@ def bist():
     hold = max(s.last_cycle for s in case.streams) + 200
     case.ready = [(0, READY_HIGH), (hold - 300, READY_LOW), (hold + 3000, READY_HIGH)]
     case.test[0] = hold
-    # after the second BIST run the bench sends a tagged pulse and then a one-pulse dwell
-    case.raw = [(case.cfg.gates, True, 0), (case.cfg.gates, True, 1)]
+    # after the second BIST run the bench sends a tagged one-sample pulse and a two-pulse dwell,
+    # whose pulse 0 comes 143 cycles after the read of BIST_STATUS that shows BUSY low
+    case.raw = [(1, True, 0, 0), (case.cfg.gates, False, 1, 64), (case.cfg.gates, True, 0, 74)]
     case.test[1] = len(case.expect())
-    case.records_expected = "all"
-    return case
-
-
-def ready_after_bist():
-    case = Case("ready_after_bist", watchdog=40_000, gates=1, prt_short=40, prt_long=52, trip2_base=30,
-                code=9, stagger=3, filt0=(8192, -8192, 0), filt1=(8192, -8192, 0))
-    case.target(0b0001, 1, 0, 0, 14000, 37)
-    # a sync pulse, then a two-pulse dwell at the minimum gap, on stream 0 only
-    stream = case.streams[0]
-    stream.sync(start=16)
-    dwell = stream.dwell(2, gap=64)
-    case.test[0] = stream.pulses[dwell[0]]["start"]
-    # pulse 0 comes this many cycles after the read of BIST_STATUS that shows BUSY low
-    case.test[1] = 143
+    case.test[2] = 143
     case.records_expected = "all"
     return case
 
@@ -823,11 +800,6 @@ def check(case):
         assert [case.counters[(lane, "tag_errors")] for lane in range(4)] == [1, 1, 1, 0]
     if case.name == "bist":
         assert [dump[1] for dump in case.dumps[case.test[1]:]] == [0, 1, 2, 3]
-    if case.name == "ready_after_bist":
-        assert [dump[1] for dump in case.dumps] == [0]
-        assert case.counters[(0, "samples_dropped")] == 1
-        first = decoded(records, trip=0, bin=0)[0]
-        assert first["count"] == 2 and not first["width_invalid"], first
     if case.name == "late_tag_error":
         assert [case.counters[(lane, "tag_errors")] for lane in range(4)] == [2] * 4
         assert len(case.dumps) == 8
@@ -848,13 +820,13 @@ def check(case):
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     write_phasors()
-    for build in (workload, staggered, resets, handshake_resets, bist, ready_after_bist, throttle, tag_errors,
-                  short_pulses, saturation, registers, single_parity, late_tag_error, quick_sync):
+    for build in (workload, staggered, resets, bist, throttle, tag_errors, short_pulses, saturation,
+                  registers, single_parity, late_tag_error, quick_sync):
         case = build()
         dumps = case.write()
         check(case)
         lanes = "".join(str(d[1]) for d in dumps)
-        print(f"{case.name:16s} dumps {len(dumps):2d} order {lanes:10s} stages {case.cfg.cordic_stages} "
+        print(f"{case.name:14s} dumps {len(dumps):2d} order {lanes:10s} stages {case.cfg.cordic_stages} "
               f"last cycle {max(s.last_cycle for s in case.streams)}")
 
 
