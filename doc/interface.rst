@@ -317,7 +317,7 @@ Resets
    * - Streams in mid-dwell
      - Every lane's sums are cleared. All streams are unsynchronised, and the
        next records come from the first complete dwell whose pulse 0 arrives
-       at least 512 ``clk`` cycles after ``rst_n`` rises.
+       at least 508 ``clk`` cycles after ``rst_n`` rises.
      - No effect.
    * - Dump and records in the FIFO
      - Records in the FIFO and in flight are lost. ``rec_valid`` is low from
