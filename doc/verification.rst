@@ -241,7 +241,8 @@ are those of the Jinjar-PPP design review.
        the ``reg_rst_n`` pulse, while the host holds a write of ``GATES`` it
        has seen acknowledged, after which ``GATES`` must read 256. Every
        ``rp_ack`` that the host takes there must come within 24 ``reg_clk``
-       cycles and carry its own transfer's ``rp_rdata`` (0 after a write),
+       cycles (48 for the host that has not seen the first one) and carry
+       its own transfer's ``rp_rdata`` (0 after a write),
        an ``rp_ack`` again during a hold must carry the held transfer's
        ``rp_rdata``, and ``rp_ack`` must not rise at any instant with
        ``rp_req`` low.
