@@ -1428,6 +1428,7 @@ module jinjar_ppp_tb;
     host_write = 1'b0;
     rp_ack_before = 1'b0;
     rp_req_before = 1'b0;
+    ack_rise_judged = 1'b0;
     rp_req = 1'b0;
     rp_write = 1'b0;
     rp_addr = 8'd0;
