@@ -77,14 +77,26 @@ proc write_spef_without {input output names {renames {}} {cap_scale 1.0}} {
   set drop {}
   set gone {}
   set index_of {}
+
+  # names in the design, compared without escapes, since the file escapes
+  # characters that the database keeps plain
   set block [ord::get_db_block]
+  set present {}
+  if {$block ne "NULL"} {
+    foreach net [$block getNets] {
+      dict set present [string map {\\ {}} [$net getName]] 1
+    }
+    foreach inst [$block getInsts] {
+      dict set present [string map {\\ {}} [$inst getName]] 1
+    }
+  }
   foreach line [split [string range $text $map_start $first] \n] {
-    if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
-      set name [string map {\\ {}} $name]
+    if {[regexp {^\*(\d+) (\S+)$} $line -> index written]} {
+      set name [string map {\\ {}} $written]
       if {[dict exists $names $name]} {
         dict set drop *$index 1
         dict set gone *$index 1
-      } elseif {$block ne "NULL" && [$block findNet $name] eq "NULL" && [$block findInst $name] eq "NULL"} {
+      } elseif {$block ne "NULL" && ![dict exists $present $name]} {
         dict set gone *$index 1
       }
       dict set index_of $name $index
