@@ -79,7 +79,9 @@ included. Once the first reset has been released, ``rec_valid`` must stay high
 and ``rec_data`` must hold while ``rec_ready`` is low.
 
 On the register port, ``rp_rdata`` must be 0 while ``rp_ack`` is low and
-after a write, and ``rp_ack`` must not rise while ``rp_req`` is low.
+after a write, and ``rp_ack`` must not rise while ``rp_req`` is low. Both are
+sampled at the ``reg_clk`` edges. The last part of ``resets`` also checks
+``rp_req`` at the instant ``rp_ack`` rises.
 
 At the end of a traffic run the testbench reads the four counters of every
 lane, ``RECORDS`` and ``STATUS``. The expected counter values come from the
@@ -227,7 +229,24 @@ are those of the Jinjar-PPP design review.
        on the idle port, both sampled at the same ``clk`` phase (20
        ``reg_clk`` cycles apart, which is 96 ``clk`` cycles), since the
        synchronised ``reg_rst_n`` is released two edges after the pin.
-     - DR-6, DR-7, R2-4, R2-5
+       Last, resets that the host goes on through, with ``CODE`` and
+       ``GATES`` at their reset values. The host is reset alone after it
+       raised a read of ``CODE`` and before ``rp_ack``, and then writes
+       ``GATES`` = 14. ``reg_rst_n`` is pulsed for 1.2 ns, 9 ns after the
+       edge that raises ``rp_ack`` of a read of ``CODE``: the host has seen
+       that acknowledge and holds ``rp_req`` four more cycles, then writes
+       ``GATES`` = 0xD3. The same pulse comes before a host that reads
+       ``rp_ack`` at the edges has seen it, for a read and a write, and each
+       must still be acknowledged. Then a 5 ns ``rst_n`` pulse just before
+       the ``reg_rst_n`` pulse, while the host holds a write of ``GATES`` it
+       has seen acknowledged, after which ``GATES`` must read 256. Every
+       ``rp_ack`` that the host takes there must come within 24 ``reg_clk``
+       cycles (48 for the host that has not seen the first one) and carry
+       its own transfer's ``rp_rdata`` (0 after a write),
+       an ``rp_ack`` again during a hold must carry the held transfer's
+       ``rp_rdata``, and ``rp_ack`` must not rise at any instant with
+       ``rp_req`` low.
+     - DR-6, DR-7, R2-4, R2-5, register port
    * - ``bist``
      - BIST started with ``ENABLE`` at 0 (``BUSY``, then ``DONE`` and
        ``PASS``, ``BIST_FAIL`` 0). While it runs, ``ENABLE``, a configuration
@@ -235,12 +254,16 @@ are those of the Jinjar-PPP design review.
        ``ENABLE`` set and again with records waiting in the FIFO. A dwell
        after BIST gives correct records. A second BIST run passes. Once its
        ``DONE`` is read, ``ENABLE`` and ``CLEAR`` are written and the
-       testbench sends a tagged pulse and, 70 cycles after its last sample,
-       a one-pulse dwell on all four streams. That dwell falls in the
-       512-cycle clear sweep that every lane runs after BIST, so it must be
-       counted once in ``LANE_DWELLS_DROPPED`` of every lane, with no tag
-       error, no record and ``RECORDS`` at 0.
-     - memory BIST of the 18 macros
+       testbench sends, on all four streams, a tagged one-sample pulse and,
+       64 cycles later, pulse 0 of a two-pulse dwell, which reaches the port
+       143 ``clk`` cycles after the ``rp_ack`` of the read that showed
+       ``BUSY`` at 0 (checked to the cycle, with ``ENABLE`` acknowledged
+       before the tagged pulse). The lanes run their clear sweep before
+       ``BUSY`` falls, so every lane must take that dwell and dump it (the
+       generator runs the model on the same samples), with no tag error, no
+       dwell dropped and ``RECORDS`` at 2048.
+     - memory BIST of the 18 macros, integration notes: ready once ``BUSY``
+       has fallen
    * - ``throttle``
      - ``rec_ready`` low after the first dwell, so lane 0 fills the FIFO to
        512 (checked in ``STATUS``) and lanes 1 to 3 wait. The second dwell
@@ -398,8 +421,7 @@ Not checked
   override parameters.
 - Scan, which has its own shift simulation.
 - Memory faults. The BIST runs are checked for a pass only, so the fail paths
-  and the choice of data backgrounds are not exercised, beyond the length of
-  a lane's run that ``bist`` sees through the clear sweep after it.
+  and the choice of data backgrounds are not exercised.
 - Flops without reset that the synchronised core reset reloads before the core
   runs again. No port sequence can tell them from reset flops.
 
@@ -408,7 +430,7 @@ Mutant check
 
 The sign-off command's mutant check draws 30 mutants over all modules and 20
 in control logic, at the top (``jinjar_ppp``) and in the lane
-(``ppp_lane``), and runs the ten runs above on each. These are the mutants
+(``ppp_lane``), and runs every run above on each. These are the mutants
 that the runs did not catch at the last full check before the tests of this
 section, and what answers each.
 
@@ -428,9 +450,11 @@ section, and what answers each.
        10 ns core reset.
    * - Top: ``u_lane0.u_bist.background`` stuck at 1 after a start
        (``ppp_lane_bist``, line 83)
-     - Caught by ``bist``: lane 0 runs one background only, finishes its
-       clear sweep long before the other lanes, and takes the dwell that
-       every lane must drop.
+     - Caught by ``bist`` while that run expected every lane to drop the
+       dwell after BIST: lane 0 ran one background only, finished its clear
+       sweep long before the other lanes and took the dwell. The run now
+       expects every lane to take that dwell, so this mutant is to be
+       checked again.
    * - Top: ``beat_start`` stuck at 0 in the ``next_first`` logic of
        stream 0 (``ppp_stream_check``, line 119)
      - Caught by ``short_pulses``: the tagged gate 0 that breaks S2 no
