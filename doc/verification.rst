@@ -432,7 +432,8 @@ The sign-off command's mutant check draws 30 mutants over all modules and 20
 in control logic, at the top (``jinjar_ppp``) and in the lane
 (``ppp_lane``), and runs every run above on each. These are the mutants
 that the runs did not catch at the last full check before the tests of this
-section, and what answers each.
+section, or at the check of the RTL with the phase code, BIST and handshake
+changes (the mutant run of commit 792dbf6), and what answers each.
 
 .. list-table::
    :header-rows: 1
@@ -450,11 +451,12 @@ section, and what answers each.
        10 ns core reset.
    * - Top: ``u_lane0.u_bist.background`` stuck at 1 after a start
        (``ppp_lane_bist``, line 83)
-     - Caught by ``bist`` while that run expected every lane to drop the
-       dwell after BIST: lane 0 ran one background only, finished its clear
-       sweep long before the other lanes and took the dwell. The run now
-       expects every lane to take that dwell, so this mutant is to be
-       checked again.
+     - Still surviving. Lane 0 runs one background only and finishes early,
+       but ``BUSY`` now waits for the last lane and its clear sweep, so the
+       dwell after BIST is taken by every lane as in the design. With the
+       kit's fault-free SRAM models the result is the same. Only a cell fault
+       that the skipped background finds would show it, and the bench injects
+       no memory fault.
    * - Top: ``beat_start`` stuck at 0 in the ``next_first`` logic of
        stream 0 (``ppp_stream_check``, line 119)
      - Caught by ``short_pulses``: the tagged gate 0 that breaks S2 no
@@ -506,17 +508,25 @@ section, and what answers each.
        its stale value outlives the reset, and the next dump gives records
        that no dump expects.
    * - Top: ``u_phase_code.look_valid`` never reset
-       (``ppp_phase_code``, line 129)
-     - Equivalent, shown by reasoning over the RTL. The flop differs only at
-       the first ``clk`` edge of a core reset (or of the first edge after
-       it, with ``test_mode`` at 1), where a lookup in flight writes one more
-       code register of one lane. After a core reset every stream is
-       unsynchronised, so no sample reaches a lane until a gate 0 with the
-       dwell tag has been followed by another gate 0. That tagged gate 0
-       comes after the reset and restarts the code of its lane, whose lookup
-       rewrites all four code registers of that lane within about 20 cycles,
-       well inside the 64-cycle minimum pulse gap, before the next gate 0
-       can use them.
+       (``ppp_phase_code``, line 139), and ``u_phase_code.restart_late``
+       never reset (line 163)
+     - Equivalent, shown by reasoning over the RTL. Either flop differs only
+       at the first ``clk`` edge of a core reset (or of the first edge after
+       it, with ``test_mode`` at 1), where it writes one more code register
+       of one lane, or W(0) into one lane's codes. After a core reset every
+       stream is unsynchronised, so no sample reaches a lane until a gate 0
+       with the dwell tag has been followed by another gate 0. That tagged
+       gate 0 comes after the reset and writes W(0) into all four code
+       registers of its lane before the next gate 0 reaches the lane.
+   * - Top: ``state == BUSY && core_ready`` stuck at 1 in the logic of
+       ``u_reg_handshake.answer`` (``ppp_reg_handshake``, line 155)
+     - Equivalent, shown by reasoning over the RTL. ``answer`` then also
+       loads in ACK, HOLD, RETRY and IDLE whenever ``rp_req`` and
+       ``ack_seen`` are high. The core holds ``read_data`` while its
+       acknowledge is high, so in ACK and HOLD it loads the value it has.
+       In RETRY and in IDLE without ``answered`` the value is not shown,
+       because ``rp_ack`` rises only from BUSY, which loads it again, and in
+       IDLE with ``answered`` the core still answers the same transfer.
    * - Top: ``element == LAST_ELEMENT`` inverted in the logic of
        ``u_fifo.u_bist.cursor`` (``ppp_fifo_bist``, line 67)
      - Still surviving, and equivalent for fault-free memories. The inverted
