@@ -8,7 +8,7 @@ OWN_TOP_DB ?= $(OWN_FLOW)/jinjar_ppp/6_final.odb
 OWN_LANE_CHAINS ?= $(OWN_FLOW)/ppp_lane/scan_chains.json
 OWN_TOP_CHAINS ?= $(OWN_FLOW)/jinjar_ppp/scan_chains.json
 OWN_TOP_GDS ?= $(OWN_FLOW)/jinjar_ppp/6_final.gds
-OWN_CHECKS := check-flat-timing check-clocks check-checklist check-ir check-scan check-xprop check-antenna-strict
+OWN_CHECKS := check-floorplan-top check-flat-timing check-clocks check-checklist check-ir check-scan check-xprop check-antenna-strict
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS)
 
@@ -19,6 +19,11 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# the floorplan and scan targets, and constraints that match nothing in any
+# stage log of the top
+check-floorplan-top:
+	$(PYTHON) scripts/check_floorplan.py jinjar_ppp
 
 check-flat-timing:
 	$(PYTHON) scripts/own/flat_timing.py timing --lane-netlist $(OWN_LANE_NETLIST) --top-netlist $(OWN_TOP_NETLIST)
