@@ -953,6 +953,26 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets, DRC and LVS clean
      - 602,208
      - 2e748e8
+   * - release-13 (lane sign-off)
+     - ppp_lane
+     - lane stages from an empty ``build/`` in a fresh checkout, 10 threads, from 88130d2 (flow files of 1379015, run record "Repairs after RTL freeze"), then ``make signoff`` at 1379015 in the same folder; whole ``signoff run``: SIGNOFF PASS, 30 passed
+     - +0.112
+     - 0.000
+     - +0.052
+     - 0
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 450,540
+     - 1379015
+   * - release-13 (top sign-off)
+     - jinjar_ppp
+     - TOP_ROW_STAGE
+     - TOP_WNS
+     - 0.000
+     - TOP_HOLD
+     - not read
+     - TOP_DRC
+     - TOP_AREA
+     - 1379015
 
 Records
 -------
@@ -1010,3 +1030,9 @@ Each record is a file of its own in this folder.
 - Release run from a clean checkout, sections Second and Third release
   run: release-2 and release-3 at both levels with sign-off and the
   project's checks.
+- Closure at the specification's outline: the outline, pins on tracks, the
+  FIFO input diodes, the lane's third routed ECO pass and the top's last
+  stages (release-9 to release-12c).
+- Repairs after RTL freeze: the phase codes, BIST busy through the clear
+  sweep, the register handshake around resets and the SPEF copy of the ECO
+  stages (release-13).

@@ -1,0 +1,127 @@
+Repairs after RTL freeze
+========================
+
+Three faults of the top's RTL and one of the flow were found at 3744410, each
+by a case that the testbench did not yet run. The RTL was repaired in
+5ef5ad5, the flow in 88130d2 and 8f00f4c, and release-13 lays both levels out
+again from an empty build folder.
+
+Phase codes
+-----------
+
+``ppp_phase_code`` cleared a lane's request at the last table read of its
+service. A gate 0 with the dwell tag that came two to four cycles after a
+forwarded gate 0, and so was a tag error by S1 or S2, restarted the code
+while the lane was being served for the forwarded gate 0. The restart set the
+request, and the end of the same service cleared it, so ``code1`` kept the
+phasor of the old phase and the next dwell's pulse 0 was cohered with it.
+A second cause gave the same symptom at synchronisation: the codes of a
+restart reached the lane's registers 6 to 24 cycles after the decision, and
+the gate 0 that synchronises a stream is not checked against S2, so a
+synchronising gate 0 two to nine cycles after the arming one took the codes
+that were there before.
+
+The request is now cleared when the service starts, table reads made before
+the lane's restart are not written, and a restart writes W(0) into the lane's
+four code registers one cycle after it arrives. That cycle follows the spine
+register's capture of the tagged gate 0's own codes, which the lane still
+needs when the tagged gate 0 is the last pulse of a dwell. A first version
+wrote W(0) in the cycle of the restart, and nine of the ten bench runs then
+failed with wrong velocities in their first records, because every dwell's
+last pulse took W(0).
+
+The bench runs ``late_tag_error`` and ``quick_sync`` show both causes:
+
+.. code-block:: text
+
+   late_tag_error at 3744410: checks 4127 errors 11
+     record 0 of dump 1 differs: velocity 835 expected, 867 read
+   quick_sync at 3744410: checks 6175 errors 65
+     record 0 of dump 0 differs: power 1710 expected, 1685 read, with
+     velocity and width flagged invalid
+
+Both pass at 5ef5ad5.
+
+BIST and the clear sweep
+------------------------
+
+``ppp_bist_sequencer`` cleared ``BUSY`` when every lane had finished BIST.
+Each lane then ran its 512-cycle clear sweep, and a dwell whose pulse 0 came
+in it was dropped, although the integration notes state that the block is
+ready for streams once ``BUSY`` has fallen. ``BUSY`` now stays high for 528
+cycles after the last lane and the FIFO BIST have finished, which covers the
+sweep and the two register stages from the lanes. The lane's layout is
+unchanged by this. The bench run ``bist`` sends a dwell 143 cycles after the
+read that shows ``BUSY`` low:
+
+.. code-block:: text
+
+   bist at 3744410:
+     lane 0 dwells dropped after a dwell right after BIST (0x22) reads
+     0x00000001, expected 0x00000000
+     RECORDS after a dwell right after BIST (0x30) reads 0x00000000,
+     expected 0x00000800
+
+Register handshake
+------------------
+
+``ppp_reg_handshake`` did not look at ``rp_req`` while a transfer was in
+progress, so a host reset on its own left an acknowledge that the host's
+next transfer took as its own. After ``reg_rst_n`` it started any request
+that was high, including one that it had acknowledged before the reset, so
+that transfer was made twice and its acknowledge fell to the host's next
+request. A dropped request is now finished with the core without an
+acknowledge (state DROP), and a request acknowledged before ``reg_rst_n`` and
+still held is answered again with the kept answer and not made again. The
+bench run ``resets`` shows the three cases:
+
+.. code-block:: text
+
+   resets at 3744410:
+     rp_rdata of a write after a host reset in a read is 0x00000008,
+     expected 0x00000000
+     GATES written after reg_rst_n in a held read (0x02) reads 0x00000100,
+     expected 0x000000d3
+     GATES after a core reset in a held write (0x02) reads 0x0000005a,
+     expected 0x00000100
+
+SPEF copy of the ECO stages
+---------------------------
+
+The routed ECO stages and the top's clock taps stage read a copy of the
+extracted SPEF without the nets that they changed or removed. The copy kept
+other nets' coupling capacitors to those nets, which the reader dropped with
+STA-1650, so the neighbours were timed with less capacitance than they have,
+and the top's floorplan check failed its item "constraints match" on every
+build. The copy now takes such a capacitor to ground on the kept node, which
+times the same as the coupling capacitor when the other net is present
+(equal delays on ``tests/cases/spef_without`` read both ways). The names are
+compared with the design without escapes (8f00f4c): the first version
+compared them as written and counted 7,059 names of the lane as gone.
+
+Release-13
+----------
+
+The lane was built at FLOW_CORES = 10 on an empty build folder, starting at
+88130d2. Its clock balance stage and first routed ECO pass ran with the first
+version of the SPEF copy, which also grounds coupling capacitors to nets that
+are present. That times the same, so ``5_4_eco_clock.odb`` was touched once
+8f00f4c was checked out, to keep make from redoing the stages; the second and
+third ECO passes ran with 8f00f4c. ``make signoff`` then ran at 1379015 in
+the same folder. The top's placement and scan stitching, which an early start
+had made with the placed lane's views, were removed before it, so that run
+made them with the routed lane's views, as a run from an empty folder does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Figure
+     - release-12c
+     - release-13
+   * - Lane setup, hold (ns)
+     - +0.164, +0.052
+     - +0.112, +0.052
+   * - Lane cell area (um2)
+     - 450,490
+     - 450,540
