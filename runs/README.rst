@@ -965,13 +965,13 @@ completeness. Area is the standard-cell area of the level without macros.
      - 1379015
    * - release-13 (top sign-off)
      - jinjar_ppp
-     - TOP_ROW_STAGE
-     - TOP_WNS
-     - 0.000
-     - TOP_HOLD
+     - same run; top from synthesis with the routed lane's views; first routed ECO pass by the flow's final report, second pass running when the session ended; no ``signoff run``, own checks or views
+     - +0.13
+     - 0.00
+     - +0.16
      - not read
-     - TOP_DRC
-     - TOP_AREA
+     - detailed route 0 violations; sign-off DRC not run
+     - not read
      - 1379015
 
 Records

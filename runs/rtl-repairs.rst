@@ -125,3 +125,17 @@ made them with the routed lane's views, as a run from an empty folder does.
    * - Lane cell area (um2)
      - 450,490
      - 450,540
+   * - Top setup, hold by the flow after the first routed ECO pass (ns)
+     - not recorded
+     - +0.13, +0.16
+   * - Top sign-off
+     - SIGNOFF PASS, 31 passed
+     - not run
+
+The top's detailed routing took 67 minutes (release-12c's about half of
+that), and the top had not left its second routed ECO pass when the session
+ended, so its ``signoff run``, the own checks and the views were not run on
+release-13. The top's floorplan check, run by hand on it through the first
+routed ECO pass, passes every item, with no unmatched name in 23 stage logs.
+The clock taps stage's copy left out 65 names and took 2,921 coupling
+capacitors to ground.
