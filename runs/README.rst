@@ -965,7 +965,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - 1379015
    * - release-13 (top sign-off)
      - jinjar_ppp
-     - same run; top from synthesis with the routed lane's views; first routed ECO pass by the flow's final report, second pass running when the session ended; no ``signoff run``, own checks or views
+     - same run; top from synthesis with the routed lane's views; first and second routed ECO passes by the flow's final report (+0.13 ns and +0.16 ns after each), antenna stage done, third pass running when the session ended; no ``signoff run``, own checks or views
      - +0.13
      - 0.00
      - +0.16

@@ -133,8 +133,8 @@ made them with the routed lane's views, as a run from an empty folder does.
      - not run
 
 The top's detailed routing took 67 minutes (release-12c's about half of
-that), and the top had not left its second routed ECO pass when the session
-ended, so its ``signoff run``, the own checks and the views were not run on
+that), and the top was in its third routed ECO pass, after the antenna stage, when
+the session ended (the second pass also read +0.13 ns and +0.16 ns), so its ``signoff run``, the own checks and the views were not run on
 release-13. The top's floorplan check, run by hand on it through the first
 routed ECO pass, passes every item, with no unmatched name in 23 stage logs.
 The clock taps stage's copy left out 65 names and took 2,921 coupling

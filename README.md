@@ -138,7 +138,8 @@ extra_rules = false`), to keep a run within about 20 minutes.
   layout. release-13, `make signoff` at 1379015 with the lane built from an
   empty folder, gave the lane SIGNOFF PASS; its top had passed detailed
   routing and the first routed ECO pass (setup +0.13 ns and hold +0.16 ns by
-  the flow) and was in the second when this checkout was last written, so
+  the flow) and was in the third, after the second pass and the antenna stage, when
+  this checkout was last written, so
   the top's `signoff run`, the own checks and the views of release-13 were
   not run. The top's floorplan check, now one of the own checks, passed by
   hand on that top through the first ECO pass, with no unmatched name in 23
