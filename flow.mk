@@ -210,8 +210,18 @@ $(LANE_DIR)/5_6_eco3.odb: $(LANE_DIR)/5_5_eco2.odb
 	  exit 1; \
 	fi
 
-$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_6_eco3.odb
-	cp $(LANE_DIR)/5_6_eco3.odb $@
+# protection diodes beside macro input pins whose routed wire reaches the
+# driver only above the layer being etched (macro_antenna.tcl), placed,
+# routed in a session of their own, and checked again on the routed result
+$(LANE_DIR)/5_7_macro_antenna.odb: $(LANE_DIR)/5_6_eco3.odb $(ECO_SCRIPTS) \
+	$(addprefix $(CURDIR)/flow/scripts/,macro_antenna.tcl macro_pin_antennas.py diodes.tcl route_eco.tcl)
+	$(call stage,ppp_lane,macro_antenna,PPP_ANTENNA_INPUT=5_6_eco3.odb,macro_antenna_place)
+	$(call stage,ppp_lane,route_eco,PPP_CORNER=slow PPP_ECO_ROUTE_INPUT=5_7_macro_antenna_placed.odb \
+	  PPP_ECO_SNAPSHOT=macro_antenna_snapshot.tcl PPP_ECO_OUTPUT=5_7_macro_antenna.odb,macro_antenna_route)
+	$(call stage,ppp_lane,macro_antenna,PPP_MACRO_ANTENNA_CHECK=5_7_macro_antenna.odb,macro_antenna_check)
+
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_7_macro_antenna.odb
+	cp $(LANE_DIR)/5_7_macro_antenna.odb $@
 
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/5_route.odb $(CURDIR)/flow/scripts/final.tcl
 	$(call stage,ppp_lane,final)

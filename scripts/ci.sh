@@ -45,6 +45,7 @@ step floorplan_ppp_lane python3 scripts/check_floorplan.py ppp_lane
 step floorplan_check_fails python3 tests/floorplan/test_check_floorplan.py
 step own_checks_fail make test-own-checks
 step spef_without python3 tests/flow/test_spef_without.py
+step macro_pin_antennas python3 tests/flow/test_macro_pin_antennas.py
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
