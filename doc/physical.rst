@@ -583,6 +583,11 @@ session with the pinned thread count, and saves a database:
      - ``5_3_eco.odb``, ``5_5_eco2.odb``, ``5_6_eco3.odb``, ``5_route.odb``
      - routed ECO, and a second and a third pass, each when the pass before
        leaves a setup, hold or limit violation after routing (Routed ECO)
+   * - ``macro_antenna``, ``route_eco``
+     - ``5_7_macro_antenna_placed.odb``, ``5_7_macro_antenna.odb``
+     - a diode beside each macro input pin whose routed net reaches its
+       driver only above the layer being etched, the changed nets routed,
+       and the routed result checked again (Macro input antennas)
    * - ``final``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``
      - filler, reports with extracted parasitics
@@ -1232,6 +1237,20 @@ lanes 2 and 3; flat timing across both levels then read a skew of
 0.669 ns at slow (run record "Release run from a clean checkout", section
 Fifth release run).
 
+On release-13's top the stage moved 61 leaves but left several late ones
+with no earlier net within reach, and lanes 2 and 3 at -0.057 and -0.039 ns
+on the mean (4,619 registers at 2.750 to 3.147 ns, mean 2.896 ns, on
+estimates). Flat timing of release-13b then read a skew of 0.794 ns at slow,
+over the 0.7 ns limit: the earliest sink is lane 2's ``u_acc_b`` SRAM clock
+pin at 2.517 ns, whose lane leads its own registers by design, and the
+latest is a top flop at 3.311 ns, with 248 top flops later than 3.217 ns.
+The stage judges a lane by its latest register only, so a lane that is
+early on the mean brings its SRAM clock pins, 0.4 to 0.5 ns ahead of the
+mean, past the limit. The remedy, not yet made, is for the stage to also
+hold each lane's earliest SRAM clock pin within the skew limit, less a
+margin, of the top's latest register, padding the lane later where it is
+not.
+
 Subtrees of their own for the bands beyond the FIFO column's ends, as the
 lane's channels get, were tried on the same placement: the tree builder
 then clocked every register about 1.0 ns later (mean 4.11 ns against
@@ -1366,6 +1385,30 @@ but the diodes that its repair adds join the net wherever the router
 reaches them. The stage now also puts a diode beside every input pin of both
 FIFO macros except the clocks, 4 um west of the pin column beyond the halo,
 so that each macro gate has a diode joined through the lower layers.
+
+Macro input antennas
+~~~~~~~~~~~~~~~~~~~~
+
+On release-13's GDS the stricter check found one input inside the lane's
+histogram SRAM (``u_hist/u_macro``) at 232.4, first at Metal3: its address
+pin ``A_ADDR[0]`` is joined to 35 um\ :sup:`2` of Metal3 on its side of a
+Metal4 jog, and its driver lies beyond the jog, so while Metal3 is etched the
+gate has no driver or diode. The router's check counts the driver on every
+layer and passed the net. The lane's stage ``macro_antenna``, after the last
+routed ECO pass, therefore takes each macro input pin and each metal from the
+pin's layer up, follows the routed net from the pin on the layers up to that
+metal (``macro_pin_antennas.py``, from the DEF, each wire at its layer's
+width, with the macro pin's own metal from its LEF), and, where that part
+holds no driver and no diode, divides its metal area by its gate area. A pin
+over 160, 80% of the kit's limit of 200 without a diode, gets a diode beside
+it outside the macro; the changed nets are routed in a session of their own
+(``route_eco.tcl``), and the stage reads the routed result again and stops
+the build if a pin is left over 160. On release-13's lane the stage took
+``A_ADDR[0]`` at 232.0 and five more pins at 160.5 to 189.8, all inside
+``u_hist`` and ``u_acc_c``. In release-13b, with those six diodes, the
+stricter check passes on the lane's GDS and on the top's filled GDS with the
+lanes merged, and the lane's sign-off passes (setup +0.113 ns, hold
++0.052 ns).
 
 Routing
 ~~~~~~~

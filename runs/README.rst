@@ -965,14 +965,34 @@ completeness. Area is the standard-cell area of the level without macros.
      - 1379015
    * - release-13 (top sign-off)
      - jinjar_ppp
-     - same run; top from synthesis with the routed lane's views; first and second routed ECO passes by the flow's final report (+0.13 ns and +0.16 ns after each), antenna stage done, third pass running when the session ended; no ``signoff run``, own checks or views
-     - +0.13
-     - 0.00
-     - +0.16
+     - same run; top from synthesis with the routed lane's views; the third routed ECO pass, the flat hold pass and the final stage made in the next session at 42047f9 (documents only after 1379015); whole ``signoff run``: SIGNOFF FAIL, 30 passed, failed ``record`` alone (excepted endpoints 3,432 against 3,418, wire length 3.2% longer); register skew 0.399 ns, port skew 0.219 ns, 214.6 mW, IR drop 0.613%; floorplan check and checklist pass; stricter antennas fail (one lane SRAM input, 232.4)
+     - +0.233
+     - 0.000
+     - +0.035
      - not read
-     - detailed route 0 violations; sign-off DRC not run
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 608,140
+     - 42047f9
+   * - release-13b (lane sign-off)
+     - ppp_lane
+     - release-13's lane with the stage ``macro_antenna`` (e69d948) run after its third routed ECO pass in the same folder, 8 threads: 6 diodes beside SRAM inputs, 7 nets routed; whole ``signoff run``: SIGNOFF PASS, 30 passed; port skew 0.050 ns, 44.71 mW, IR drop 0.078%; stricter antenna check of the lane's GDS passes
+     - +0.113
+     - 0.000
+     - +0.052
+     - 0
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 450,575
+     - e69d948
+   * - release-13b (top sign-off)
+     - jinjar_ppp
+     - release-13's top layout (its stages marked as made, since the lane's new views differ only in the area line), GDS merged with release-13b's lane; whole ``signoff run --record``: SIGNOFF PASS, 30 passed (record written, not compared); register skew 0.399 ns, port skew 0.219 ns, 214.6 mW, IR drop 0.613%; own checks pass but for the flat clock skew (0.794 ns at slow against 0.7 ns); stricter antennas pass at both levels
+     - +0.233
+     - 0.000
+     - +0.035
      - not read
-     - 1379015
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 608,140
+     - e69d948
 
 Records
 -------
@@ -1035,4 +1055,5 @@ Each record is a file of its own in this folder.
   stages (release-9 to release-12c).
 - Repairs after RTL freeze: the phase codes, BIST busy through the clear
   sweep, the register handshake around resets and the SPEF copy of the ECO
-  stages (release-13).
+  stages (release-13), and the diodes beside the lane's SRAM inputs
+  (release-13b).

@@ -4,7 +4,8 @@ Repairs after RTL freeze
 Three faults of the top's RTL and one of the flow were found at 3744410, each
 by a case that the testbench did not yet run. The RTL was repaired in
 5ef5ad5, the flow in 88130d2 and 8f00f4c, and release-13 lays both levels out
-again from an empty build folder.
+again from an empty build folder. Release-13b then gives six of the lane's
+SRAM inputs a diode, found by the stricter antenna check on release-13.
 
 Phase codes
 -----------
@@ -112,30 +113,94 @@ the same folder. The top's placement and scan stitching, which an early start
 had made with the placed lane's views, were removed before it, so that run
 made them with the routed lane's views, as a run from an empty folder does.
 
+The top's detailed routing took 67 minutes (release-12c's about half of
+that). A session stop ended the top's run in its third routed ECO pass,
+after the antenna stage; the next session went on in the same folder at
+42047f9, whose changes after 1379015 are documents only: make redid the third
+pass, which removed the one capacitance miss that the second left
+(``u_input_stage/channel[70]``, 0.63 pF against 0.60 pF) and read setup
++0.13 ns and hold +0.16 ns, then the flat hold pass and the final stage.
+The top's floorplan check passes every item, with no unmatched name in 37
+stage logs, and the checklist passes 20 of 20. The clock taps stage's copy
+left out 65 names and took 2,921 coupling capacitors to ground.
+
+The top's whole ``signoff run`` on that layout passed 30 checks and failed
+only ``record``: the excepted endpoints (3,432 against 3,418, the new
+registers of the register block) and the wire length (2,685,379 um against
+2,602,200 um, 3.2% more) had moved beyond the record's 2%. The project's
+stricter antenna check failed on two gate polygons of one input of the
+lane's histogram SRAM at 232.4, first at Metal3, the lane input that
+release-12c had also shown; the top buffer of release-12c at 200.1 is
+gone. Release-13b then gave that input a diode (next section), so the
+record was renewed on release-13b and no own check but those three
+(floorplan, checklist, stricter antennas) was run on release-13.
+
+Release-13b: macro input antennas
+---------------------------------
+
+The SRAM input was ``A_ADDR[0]`` of ``u_hist/u_macro``: on the pin's side
+of a Metal4 jog the net holds 35 um\ :sup:`2` of Metal3 and 2.6 um\ :sup:`2`
+of Metal2, besides the macro's own 8.9 um\ :sup:`2`, and its driver lies
+beyond the jog, so while Metal3 is etched the 0.2 um\ :sup:`2` gate has no
+driver or diode. The router's antenna check counts the driver on every
+layer and passed it. The lane stage ``macro_antenna`` (e69d948, Physical
+design, section Macro input antennas) was added after the lane's third
+routed ECO pass and run in the same folder at 8 threads: it took six pins
+over 160 (``A_ADDR[0]`` at 232.0, where the deck read 232.4, and five at
+160.5 to 189.8), placed a diode beside each, routed 7 nets to 0 violations
+in 6 minutes, and read no pin over 160 after routing. By the flow, setup
+was +0.11 ns and hold +0.18 ns after routing.
+
+The lane's hand-off views from the new layout differ from release-13's only
+in the cell area line (1,186,970.5 against 1,186,926.6 um\ :sup:`2`): the
+LEF and every timing arc are the same, as is the table of lane input
+antennas that the top's antenna stage reads. The top's stages from the clock
+tree on were therefore marked as made (``make -t`` on the top's
+``6_final.odb``) and only the top's GDS was merged and filled again.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22
 
    * - Figure
      - release-12c
-     - release-13
+     - release-13b
    * - Lane setup, hold (ns)
      - +0.164, +0.052
-     - +0.112, +0.052
+     - +0.113, +0.052
    * - Lane cell area (um2)
      - 450,490
-     - 450,540
-   * - Top setup, hold by the flow after the first routed ECO pass (ns)
-     - not recorded
-     - +0.13, +0.16
+     - 450,575
+   * - Lane sign-off
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+   * - Top setup, hold (ns)
+     - +0.067, +0.034
+     - +0.233, +0.035
    * - Top sign-off
      - SIGNOFF PASS, 31 passed
-     - not run
+     - SIGNOFF PASS, 30 passed
+   * - Stricter antenna check, largest ratio
+     - 232.4 (fail)
+     - under 200 at both levels (pass)
+   * - Flat clock skew at slow (ns, limit 0.7)
+     - 0.686
+     - 0.794 (fail)
 
-The top's detailed routing took 67 minutes (release-12c's about half of
-that), and the top was in its third routed ECO pass, after the antenna stage, when
-the session ended (the second pass also read +0.13 ns and +0.16 ns), so its ``signoff run``, the own checks and the views were not run on
-release-13. The top's floorplan check, run by hand on it through the first
-routed ECO pass, passes every item, with no unmatched name in 23 stage logs.
-The clock taps stage's copy left out 65 names and took 2,921 coupling
-capacitors to ground.
+The top's whole ``signoff run --record`` on release-13b passed 30 checks
+(the record written, not compared): setup +0.233 ns, hold +0.035 ns,
+register skew 0.399 ns, port skew 0.219 ns, 214.6 mW, IR drop 0.613%, DRC
+and LVS clean. The project's checks on release-13b: flat timing passes
+(setup +0.140 ns, hold +0.035 ns), scan shift passes through the lane's 8
+chains and the top's 45, the four-state run passes 36 outputs, the
+checklist 20 of 20, the floorplan check every item, the IR budget 0.863% of
+2%, and the stricter antenna check passes on both GDS files. The flat clock
+check fails one item: the skew of ``clk`` at slow is 0.794 ns against
+0.7 ns, from lane 2's ``u_acc_b`` SRAM clock pin (2.517 ns) to
+``u_engine/u_moments/phase1[3]`` (3.311 ns). release-12c's top had 0.686 ns
+from the same pin: its SRAM pins led the flops' mean by 0.439 ns at most and
+its latest flop followed it by 0.247 ns; on release-13b these are 0.496 and
+0.298 ns. The clock taps stage left lanes 2 and 3 at -0.057 and -0.039 ns
+on the mean, and it judges a lane by its latest register only (Physical
+design, section Clock taps after routing). The miss stands in the pending
+list under ``check-clocks``.

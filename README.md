@@ -13,21 +13,19 @@ port on its own 25 MHz clock configures the block and starts memory BIST.
 The block has two levels: `ppp_lane`, hardened once and placed four times, and
 the top `jinjar_ppp` with the spine logic, the record FIFO and the grid.
 
-![Top level after routing, the layout of release-12c on the specification's outline, with the four lanes and the input stage in the west margin](runs/pictures/jinjar_ppp_route.png)
+![Top level after routing, the layout of release-13b on the specification's outline, with the four lanes and the input stage in the west margin](runs/pictures/jinjar_ppp_route.png)
 
-The block is not signed off. The RTL of the top changed in 5ef5ad5
-(phase codes, BIST busy, register handshake) and the flow's SPEF copy in
-88130d2 and 8f00f4c, so both levels are laid out again in release-13, a
-`make signoff` at 1379015 whose lane stages began from an empty build folder
-(run record "Repairs after RTL freeze"). In release-13 `ppp_lane` is SIGNOFF
-PASS with 30 checks passed, setup +0.112 ns and hold +0.052 ns. The top of
-release-13 had not finished its routed ECO passes when this checkout was
-last written, so no layout of the current top RTL has been signed off. The
-top's figures below are those of release-12c (`make signoff` at 2e748e8 in
-release-12's build folder, SIGNOFF PASS with 31 checks passed, setup
-+0.067 ns, hold +0.034 ns, DRC and LVS clean), whose top RTL predates
-5ef5ad5, and its own checks passed but for the stricter antenna check
-(Open items).
+The current layout is release-13b (run record "Repairs after RTL freeze"):
+`make signoff` at 1379015, whose lane stages began from an empty build
+folder, continued at 42047f9 after a session stop, and the lane's stage
+`macro_antenna` (e69d948) added in the same folder, which gives six SRAM
+inputs a diode. Both levels are SIGNOFF PASS: `ppp_lane` with 30 checks
+passed, setup +0.113 ns and hold +0.052 ns; `jinjar_ppp` with 30 checks passed (`--record`, which renewed the record, so the record check was not compared), setup +0.233 ns and hold +0.035 ns. The
+project's own checks pass but for one: the flat clock skew at slow is
+0.794 ns against the 0.7 ns that the requirements allow, from lane 2's
+`u_acc_b` SRAM clock pin to the top's latest flop (pending row
+`check-clocks`, Open items). The block is therefore not signed off at all
+its targets.
 
 RTL freeze: the RTL was frozen at commit a4a21ab. One change has been made
 since, with its reason from a report: the reset of the CORDIC `z_out`
@@ -51,31 +49,31 @@ stage is named.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, lane | 8.333 ns, setup and hold | setup +0.112 ns at slow, hold +0.052 ns at fast, every mode and corner met (release-12c: +0.164 ns, +0.052 ns) | release-13 lane, 1379015 |
-| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.067 ns at slow, hold +0.034 ns at fast, every mode and corner met, on the top RTL before 5ef5ad5 (release-9: +0.137 ns, +0.048 ns); release-13's top not finished | release-12c top, 2e748e8 |
-| Flat timing, both levels (own check) | no negative slack | met in every mode: setup +0.067 ns at slow in `func` and `bist`; hold +0.101 ns at slow and +0.034 ns at fast (release-9: setup +0.137 ns, hold +0.049 ns) | own checks on release-12c |
-| Test ports in the flow's mode at the 40 ns shift period (own check) | no negative slack | setup +22.622 ns at slow and +32.169 ns at fast, hold +1.115 ns and +0.341 ns, from `test_mode` and `scan_en`; 2 buffers on `test_mode` and 780 on `scan_en` in the final database (764 after scan stitching in the preview; release-9: 5 and 784, 765) (release-9: +27.796 and +33.969 ns; +0.374 and +0.176 ns) | own checks on release-12c |
-| Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | release-12c |
-| Bench runs on RTL | all pass | 12 of 12, with `late_tag_error`, `quick_sync` and the new parts of `bist` and `resets`, which failed at 3744410 | CI at 1379015 |
-| Line and branch coverage | 90% | lane 100% and 100%; top 96.4% and 93.4% | release-13 lane; top function run at 792dbf6 |
-| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 100%; top 86.7% and 90%; the equivalent and still surviving mutants with their reasons in the verification plan, section Mutant check | release-13 lane; top function run at 792dbf6 (release-12c: top 93.3% and 95%) |
-| Gate-level bench on the final netlists | all pass | lane 20 of 20 (release-13); top 20 of 20 on release-12c's netlist, before 5ef5ad5 | release-13 lane; release-12c top |
-| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | release-12c |
-| Lane utilisation | 52% +/- 1 point | 52.1% with decap and spares by the own checklist (band 51 to 53%); 51.34% by sign-off (release-9: 53.7% and 52.98% on the smaller lane) | release-12c |
-| Outline at 52% and 1.3 : 1 (goal on `die_area_um2`) | lane 2,051,000 to 2,071,500 um2, die 10,282,000 to 10,386,000 um2 | lane 1530.72 x 1353.24 um (2,071,432 um2), die 3674.42 x 2826.48 um (10,385,675 um2), both goals met by sign-off | release-12c |
-| Channels between lanes | at most 40 um | 39.48 um | own checklist on release-12c |
-| Pins on tracks | every lane, FIFO macro and port pin on a track of its layer | 0 of 381 ports and 0 of 2,208 lane and FIFO macro pins off track (release-9: the FIFO macros' 744 pins off track) | floorplan check, release-12 preview |
-| Clock skew, lane port registers | within 0.5 ns of the mean | 0.050 ns at slow (mean latency 1.627 ns, clock slew 31 ps; release-12c: 0.050 ns, 1.627 ns) | release-13 lane |
-| Clock skew, top port registers | within 0.5 ns of the mean | 0.233 ns at slow (register skew 0.406 ns, mean latency 3.025 ns at slow; release-9: 0.143 ns, 0.282 ns, 3.186 ns) | release-12c top |
-| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | insertion 3.421 ns at slow, skew 0.686 ns at slow from lane 2's `u_acc_b` clock pin to `u_spine3/lane_code1_i[6]`, 0.332 ns at fast, all met (late arrivals with the 1.05 derate; release-9: 3.517 ns, 0.657 ns); `reg_clk` 0.551 ns, skew 0.012 ns | own checks on release-12c |
-| Static IR drop | 2% at 1.25 x peak power | lane 0.078% (VDD) and 0.073% (VSS) at the workload (limit 0.6%, release-13, as release-12c); top 0.603% (VDD) and 0.568% (VSS) (limit 1.0%); combined 0.852% (VDD) and 0.802% (VSS) at 1.25 times the workload (limit 2%, own check) | release-12c, own check |
-| Decap | at least 3% | lane 3.38% of logic cells, top 3.07% | own checklist on release-12c |
-| Spares | 2%, every flop within 150 um | lane 2.08%, 117.9 um; top 2.03%, 132.7 um | own checklist on release-12c |
-| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of up to 383 and one `reg_clk` chain of 71; all chains shift correctly on the final netlists (the lane's 8 and the top's 45 with the lanes' chains among them) | own checks on release-12c |
-| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks on release-12c |
-| DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets | release-13 lane |
-| DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks), LVS clean, 0 router markers, 0 antenna nets by sign-off; the project's stricter antenna check (a diode counted only below the layer checked) fails with an input of the lane's histogram SRAM at 232.4 and a top buffer input at 200.1 against 200; the two FIFO macro gates of release-9 (207.2 and 206.7) are gone with a diode beside each FIFO input pin | release-12c top; own checks on release-12c |
-| Density fill | every layer | filled at both levels; the top's sign-off `drc` runs the density deck and passes; the lane's limits leave density out, so its sign-off did not run it ("density was not checked"), and the lane's fill was last run through the kit's density deck on lane-signoff-4 (run record "Density fill of both levels") | release-12c; lane-signoff-4 |
+| Core clock, lane | 8.333 ns, setup and hold | setup +0.113 ns at slow, hold +0.052 ns at fast, every mode and corner met (release-12c: +0.164 ns, +0.052 ns) | release-13b lane, e69d948 |
+| Core clock, top (lanes by their views) | 8.333 ns, setup and hold | setup +0.233 ns at slow, hold +0.035 ns at fast, every mode and corner met (release-12c: +0.067 ns, +0.034 ns) | release-13b top, e69d948 |
+| Flat timing, both levels (own check) | no negative slack | met in every mode: setup +0.140 ns at slow in `func` and `bist`, +0.237 ns in `shift`; hold +0.163 ns at slow and +0.035 ns at fast (release-12c: setup +0.067 ns, hold +0.034 ns) | own checks on release-13b |
+| Test ports in the flow's mode at the 40 ns shift period (own check) | no negative slack | setup +21.972 ns at slow and +32.145 ns at fast, hold +1.215 ns and +0.377 ns, from `test_mode` and `scan_en` (release-12c: +22.622 and +32.169 ns; +1.115 and +0.341 ns) | own checks on release-13b |
+| Full dump of 4 lanes x 256 bins x 2 trips | at most 48,000 cycles | 6,255 cycles (`bench_dump_cycles`) | release-13b |
+| Bench runs on RTL | all pass | 12 of 12, with `late_tag_error`, `quick_sync` and the new parts of `bist` and `resets`, which failed at 3744410 | release-13b; CI |
+| Line and branch coverage | 90% | lane 100% and 100%; top 96.4% and 93.4% | release-13b |
+| Mutants caught | 85% of 30, 70% of 20 | lane 90% and 100%; top 86.7% and 90%; the equivalent and still surviving mutants with their reasons in the verification plan, section Mutant check | release-13b (release-12c: top 93.3% and 95%) |
+| Gate-level bench on the final netlists | all pass | lane 20 of 20 items; top 24 of 24 items | release-13b |
+| Memory BIST of all 18 macros on the final netlists | passes | lane macros in the lane's gate-level `test=bist`; FIFO macros in the top's gate-level `test=bist` on the final netlist | release-13b |
+| Lane utilisation | 52% +/- 1 point | 52.1% with decap and spares by the own checklist (band 51 to 53%); 51.34% by sign-off | release-13b |
+| Outline at 52% and 1.3 : 1 (goal on `die_area_um2`) | lane 2,051,000 to 2,071,500 um2, die 10,282,000 to 10,386,000 um2 | lane 1530.72 x 1353.24 um (2,071,432 um2), die 3674.42 x 2826.48 um (10,385,675 um2), both goals met by sign-off | release-13b |
+| Channels between lanes | at most 40 um | 39.48 um | own checklist on release-13b |
+| Pins on tracks | every lane, FIFO macro and port pin on a track of its layer | 0 of 381 ports and no lane or FIFO macro pin off track | floorplan check on release-13b |
+| Clock skew, lane port registers | within 0.5 ns of the mean | 0.050 ns at slow (mean latency 1.627 ns, clock slew 31 ps) | release-13b lane |
+| Clock skew, top port registers | within 0.5 ns of the mean | 0.219 ns at slow (register skew 0.399 ns, mean latency 2.902 ns at slow; release-12c: 0.233 ns, 0.406 ns, 3.025 ns) | release-13b top |
+| Flat clock insertion and skew | at most 5.1 ns, skew within 0.7 ns | **skew not met**: 0.794 ns at slow from lane 2's `u_acc_b` SRAM clock pin (2.517 ns) to `u_engine/u_moments/phase1[3]` (3.311 ns); insertion 3.311 ns at slow, skew 0.333 ns at fast (late arrivals with the 1.05 derate; release-12c: 3.421 ns, 0.686 ns); `reg_clk` 0.514 ns, skew 0.009 ns | own checks on release-13b |
+| Static IR drop | 2% at 1.25 x peak power | lane 0.078% (VDD) and 0.073% (VSS) at the workload (limit 0.6%); top 0.613% (VDD) and 0.561% (VSS) (limit 1.0%); combined 0.863% (VDD) and 0.793% (VSS) at 1.25 times the workload (limit 2%, own check) | release-13b, own check |
+| Decap | at least 3% | lane 3.38% of logic cells, top 3.07% | own checklist on release-13b |
+| Spares | 2%, every flop within 150 um | lane 2.08%, 117.9 um; top 2.04%, 137.0 um | own checklist on release-13b |
+| Scan chains | at most 400 flops, shift through every chain | lane 8 chains of 273 to 276; top 12 `clk` chains of 384 and 385 and one `reg_clk` chain of 73; all chains shift correctly on the final netlists (the lane's 8 and the top's 45 with the lanes' chains among them) | own checks on release-13b |
+| Four-state run after reset | no control output unknown | 36 outputs known on RTL and netlist | own checks on release-13b |
+| DRC, LVS, antennas (lane) | clean | DRC clean, LVS clean, 0 router markers, 0 antenna nets; the stricter antenna check passes on the lane's GDS | release-13b lane |
+| DRC, LVS, antennas (top) | clean | DRC clean (front-end, back-end, well and density decks), LVS clean, 0 router markers, 0 antenna nets by sign-off; the project's stricter antenna check (a diode counted only below the layer checked) passes on the filled GDS with the lanes merged, now that six lane SRAM inputs have a diode (release-12c and release-13: an input of the lane's histogram SRAM at 232.4) | release-13b top; own checks on release-13b |
+| Density fill | every layer | filled at both levels; the top's sign-off `drc` runs the density deck and passes; the lane's limits leave density out, so its sign-off did not run it ("density was not checked"), and the lane's fill was last run through the kit's density deck on lane-signoff-4 (run record "Density fill of both levels") | release-13b; lane-signoff-4 |
 
 ## Using it
 
@@ -134,33 +132,23 @@ extra_rules = false`), to keep a run within about 20 minutes.
 
 ## Open items
 
-- Release: the current RTL (5ef5ad5 and later) has no signed-off top
-  layout. release-13, `make signoff` at 1379015 with the lane built from an
-  empty folder, gave the lane SIGNOFF PASS; its top had passed detailed
-  routing and the first routed ECO pass (setup +0.13 ns and hold +0.16 ns by
-  the flow) and was in the third, after the second pass and the antenna stage, when
-  this checkout was last written, so
-  the top's `signoff run`, the own checks and the views of release-13 were
-  not run. The top's floorplan check, now one of the own checks, passed by
-  hand on that top through the first ECO pass, with no unmatched name in 23
-  stage logs (the STA-1650 warnings of the clock taps stage are gone). No
-  `make signoff` has run from an empty build folder to its end at one
-  commit on the specification's outline. Release 1.0 and `signoff run
-  --release` have not been run.
-- Antennas with a diode counted only below the layer checked (the project's
-  check `check-antenna-strict`, which sign-off does not make; pending row):
-  on the preview of release-12 it finds two gates over 200, an input of the
-  lane's histogram SRAM `u_hist/u_macro` (lane frame 391.34, 1188.3 um,
-  232.4 at Metal3), which has no diode beside its input pins, and the input
-  of the top's repair buffer `wire10496` (200.1 at Metal4). The FIFO macro
-  gates of release-9 (207.2 and 206.7) are gone with a diode beside each of
-  the 616 FIFO input pins. `signoff help closing` lets a ratio up to 220
-  stand; the check holds 200. Sign-off's antenna check passes at both
-  levels.
-- Flat clock skew at slow is met with 0.014 ns to spare (0.686 ns against
-  0.7 ns, from lane 2's `u_acc_b` macro clock pin to
-  `u_spine3/lane_code1_i[6]`; release-9: 0.657 ns). The earliest clock pins
-  are still the lanes' macros.
+- Flat clock skew (the project's check `check-clocks`, pending row): on
+  release-13b the skew of `clk` at slow is 0.794 ns against the 0.7 ns that
+  the requirements allow, from lane 2's `u_acc_b` SRAM clock pin (2.517 ns)
+  to `u_engine/u_moments/phase1[3]` (3.311 ns); 248 top flops are later than
+  3.217 ns. The clock taps stage judges a lane by its latest register, and
+  left lanes 2 and 3 early on the mean, so their SRAM clock pins, which lead
+  the lane's registers by design, lead the top's latest flops by too much.
+  The remedy (Physical design, section Clock taps after routing) is not yet
+  made. Every other item of the check passes (insertion 3.311 ns at slow,
+  skew 0.333 ns at fast).
+- Release: release-13b ran in a build folder whose stages earlier
+  invocations had made (the lane from an empty folder at 88130d2, the top
+  continued after a session stop, the lane's new antenna stage added and
+  the top's stages from the clock tree on marked as made, since the lane's
+  views changed only in their area line). No `make signoff` has run from an
+  empty build folder to its end at one commit on the specification's
+  outline. Release 1.0 and `signoff run --release` have not been run.
 - The timing models of both levels ask for less setup and hold at the
   inputs than flat timing finds, because `write_timing_model` leaves the
   session's derates out of check arcs (`tests/cases/model_derate`). On
