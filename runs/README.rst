@@ -985,7 +985,7 @@ completeness. Area is the standard-cell area of the level without macros.
      - e69d948
    * - release-13b (top sign-off)
      - jinjar_ppp
-     - release-13's top layout (its stages marked as made, since the lane's new views differ only in the area line), GDS merged with release-13b's lane; whole ``signoff run --record``: SIGNOFF PASS, 30 passed (record written, not compared); register skew 0.399 ns, port skew 0.219 ns, 214.6 mW, IR drop 0.613%; own checks pass but for the flat clock skew (0.794 ns at slow against 0.7 ns); stricter antennas pass at both levels
+     - release-13's top layout (its stages marked as made, since the lane's new views differ only in the area line), GDS merged with release-13b's lane; whole ``signoff run --record``: SIGNOFF PASS, 30 passed (record written, not compared); register skew 0.399 ns, port skew 0.219 ns, 214.6 mW, IR drop 0.613%; own checks pass but for the flat clock skew (0.794 ns at slow against 0.7 ns); stricter antennas pass at both levels; ``make views``: views agree, model against flat 6 of 6
      - +0.233
      - 0.000
      - +0.035

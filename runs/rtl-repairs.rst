@@ -204,3 +204,7 @@ its latest flop followed it by 0.247 ns; on release-13b these are 0.496 and
 on the mean, and it judges a lane by its latest register only (Physical
 design, section Clock taps after routing). The miss stands in the pending
 list under ``check-clocks``.
+
+``make views`` on release-13b wrote the hand-off views; the views agreement
+check and the model comparison passed (6 of 6), and the pin, tap current and
+model tables of the integration notes were generated from them.

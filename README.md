@@ -152,11 +152,11 @@ extra_rules = false`), to keep a run within about 20 minutes.
 - The timing models of both levels ask for less setup and hold at the
   inputs than flat timing finds, because `write_timing_model` leaves the
   session's derates out of check arcs (`tests/cases/model_derate`). On
-  release-12c the top's models are optimistic by up to 0.467 ns at slow
-  (0.097 ns on average); without derates on either side the average
-  difference is under 1 ps, but `rec_ready` still differs by up to 0.309 ns
-  and the scan inputs' hold by up to 0.258 ns, for a reason not traced. The
-  integration notes give the figures.
+  release-13b the top's models are optimistic by 0.120 ns on average at slow
+  (0.025 ns without derates). The hold checks of `rp_rdata`, gated by
+  `rp_ack` since 5ef5ad5, read 0.35 to 0.94 ns more slack in the model than
+  flat at slow, with or without derates, for a reason not traced (flat
+  timing meets them). The integration notes give the figures.
 - Stage databases are kept as secondary files, so a stage inserted between
   existing ones is not run by an incremental make until the later stage's
   database is removed; a clean build runs every stage.
