@@ -1249,7 +1249,11 @@ early on the mean brings its SRAM clock pins, 0.4 to 0.5 ns ahead of the
 mean, past the limit. The remedy, not yet made, is for the stage to also
 hold each lane's earliest SRAM clock pin within the skew limit, less a
 margin, of the top's latest register, padding the lane later where it is
-not.
+not. On release-13b's flat arrivals at slow, a skew of 0.67 ns would need
+lane 2 later by 0.124 ns, lane 3 by 0.082 ns, lane 0 by 0.025 ns and the
+FIFO's clock buffers by 0.011 ns; the lanes' latest flops (2.978 to
+3.113 ns) would stay before the top's latest, 3.311 ns. The hold of the
+paths from the top into the padded lanes at fast was not analysed.
 
 Subtrees of their own for the bands beyond the FIFO column's ends, as the
 lane's channels get, were tried on the same placement: the tree builder
