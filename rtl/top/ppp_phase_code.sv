@@ -26,15 +26,15 @@ module ppp_phase_code (
 
   assign serve = !busy && pending != 4'd0;
 
+  // Pending lanes are served in turn, starting after the lane served last,
+  // so that a lane waits for at most one service of each other lane however
+  // often the others ask.
   always_comb begin
-    if (pending[0]) begin
-      next_lane = 2'd0;
-    end else if (pending[1]) begin
-      next_lane = 2'd1;
-    end else if (pending[2]) begin
-      next_lane = 2'd2;
-    end else begin
-      next_lane = 2'd3;
+    next_lane = lane;
+    for (int k = 4; k >= 1; k--) begin
+      if (pending[2'(lane + 2'(k))]) begin
+        next_lane = 2'(lane + 2'(k));
+      end
     end
   end
 
@@ -59,7 +59,7 @@ module ppp_phase_code (
     if (!rst_n) begin
       pending <= '0;
       busy <= 1'b0;
-      lane <= 2'd0;
+      lane <= 2'd3;
       field <= 2'd0;
     end else begin
       for (int l = 0; l < 4; l++) begin
