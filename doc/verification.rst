@@ -332,8 +332,17 @@ are those of the Jinjar-PPP design review.
        that comes 1,000 cycles later carries a steady echo in both trips and
        must match the model, with its pulse 0 cohered with W(0). The lanes
        are 400 cycles apart in the first round and one cycle apart in the
-       second, which takes the spacings in another order.
-     - phase code after a tag error
+       second, which takes the spacings in another order. Then one stream
+       restarts or advances its code with every sample, 2 to 4 cycles apart,
+       while other lanes send a five-pulse dwell inside that burst. Lane 0
+       sends a tagged gate 0 two cycles after each gate 0 that synchronises
+       it, with lanes 1 to 3 beside it, and then lane 2 has its tags stuck at
+       1, with lanes 1 and 3 beside it. Every dwell beside a burst must match
+       the model, each pulse cohered with its own p1(n) and p2(n), and the
+       erring lane counts a dropped dwell for each gate 0 that synchronises
+       it in its clear sweep.
+     - phase code after a tag error, code writes of the other lanes while
+       one stream errs every few cycles
    * - ``quick_sync``
      - GATES = 4, G = 12 and 14, B = 8, N = 13, m = 3. A gate 0 with the dwell
        tag comes alone, and the gate 0 that synchronises the stream follows it
