@@ -1198,15 +1198,17 @@ figures, are in the run record "Release run from a clean checkout".
 Clock taps after routing
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The lanes' and the FIFO ports' taps are set on estimated wires. On
-release-6's routed top the top's registers came out at a mean of 3.137 ns
-at slow (sign-off's latency, without the timing derates; the flat check
-reads late arrivals, 1.05 times these), 0.083 ns later than the tree
-stage's estimate, and lanes 2 and 3 about 0.1 ns before that mean, since
-the delay chains step by 0.13 ns and the tree stage stops within 0.04 ns
-of its estimate. A stage after the FIFO clock ECO (``top_eco_clock.tcl``,
-database ``5_4_eco_clock.odb``) reads the routed tree on the flow's
-extraction at slow and sets the taps again:
+The lanes' and the FIFO ports' taps are set on estimated wires, and the
+routed tree comes out later and wider than the tree stage's estimate. A
+stage after the FIFO clock ECO (``top_eco_clock.tcl``, database
+``5_4_eco_clock.odb``) reads the routed tree on the flow's extraction at
+slow and sets the taps again. It holds every sink of ``clk`` within a window
+below the latest register: the top's registers, the FIFO's SRAM clock pins,
+and each lane's sinks, which lie between the lane pin's arrival plus the
+lane view's shortest clock tree path (an SRAM clock pin) and that plus the
+view's insertion (the latest register). A lane is placed by its earliest
+sink as well as by its latest, because its SRAM pins lead its registers by
+about 0.45 ns.
 
 - A leaf buffer outside the gated branch whose latest register is more than
   0.12 ns after the top registers' mean takes its input from a net higher
@@ -1215,45 +1217,23 @@ extraction at slow and sets the taps again:
   buffer left out), the one that brings it closest to 0.05 ns after the
   mean and no more than 0.08 ns before it. A tree buffer left without a
   load goes, and the one above it in turn, and the stage stops if it has
-  left one (release-7's first run removed only wire repair buffers, and
-  three tree buffers left driving nothing stopped the router with
-  DRT-0222).
-- A lane whose latest register by the view (the pin's arrival plus the
-  view's insertion) is more than 0.04 ns after the mean loses delay buffers
-  of its chain; an early lane, and a FIFO port whose lead exceeds 0.4 ns by
-  more than 0.04 ns, gets pad buffers at its clock buffer's input, chosen
-  by measured delay as in the lane's balance.
+  left one, since the router stops on a buffer that drives nothing
+  (DRT-0222).
+- A lane whose latest register is more than 0.04 ns after the mean loses
+  delay buffers of its chain.
+- A lane, or a FIFO port, gets pad buffers at its clock buffer's input for
+  the larger of two deficits: its lead on the mean beyond plan (none for a
+  lane, 0.4 ns for a FIFO port) and its earliest sink's distance below the
+  floor of the window, which is the latest sink less 0.57 ns. Pads are
+  chosen by measured delay as in the lane's balance and end within
+  0.04 ns of their aim, so the floor's deficit is aimed past by 0.04 ns.
+- The stage stops when its own estimate of the skew after the taps is over
+  0.64 ns. Flat timing on sign-off's parasitics reads the skew up to about
+  0.05 ns wider than this estimate, and the targets allow 0.7 ns.
 
 The changed nets are routed in a run of ``route_eco.tcl`` of their own
-before the routed ECO, whose repair then times the routed clock. In a
-trial on release-6's routed top (4 threads), 20 of the 33 leaves over
-0.12 ns late moved (latest register 3.364 to 3.294 ns, mean 3.147 ns; with
-their own branch alone, 11 moved and the latest was 3.325 ns) and lanes 2
-and 3, 0.088 and 0.105 ns early, came to +0.006 and -0.011 ns on the mean,
-on estimates for the changed nets; the FIFO's south ports, 0.035 ns past
-the planned lead, were left. On release-7 the stage moved 21 leaves
-(latest register 3.402 to 3.327 ns at slow, mean 3.178 ns) and padded
-lanes 2 and 3; flat timing across both levels then read a skew of
-0.669 ns at slow (run record "Release run from a clean checkout", section
-Fifth release run).
-
-On release-13's top the stage moved 61 leaves but left several late ones
-with no earlier net within reach, and lanes 2 and 3 at -0.057 and -0.039 ns
-on the mean (4,619 registers at 2.750 to 3.147 ns, mean 2.896 ns, on
-estimates). Flat timing of release-13b then read a skew of 0.794 ns at slow,
-over the 0.7 ns limit: the earliest sink is lane 2's ``u_acc_b`` SRAM clock
-pin at 2.517 ns, whose lane leads its own registers by design, and the
-latest is a top flop at 3.311 ns, with 248 top flops later than 3.217 ns.
-The stage judges a lane by its latest register only, so a lane that is
-early on the mean brings its SRAM clock pins, 0.4 to 0.5 ns ahead of the
-mean, past the limit. The remedy, not yet made, is for the stage to also
-hold each lane's earliest SRAM clock pin within the skew limit, less a
-margin, of the top's latest register, padding the lane later where it is
-not. On release-13b's flat arrivals at slow, a skew of 0.67 ns would need
-lane 2 later by 0.124 ns, lane 3 by 0.082 ns, lane 0 by 0.025 ns and the
-FIFO's clock buffers by 0.011 ns; the lanes' latest flops (2.978 to
-3.113 ns) would stay before the top's latest, 3.311 ns. The hold of the
-paths from the top into the padded lanes at fast was not analysed.
+before the routed ECO, whose repair then times the routed clock, hold at
+fast into a lane that was clocked later included.
 
 Subtrees of their own for the bands beyond the FIFO column's ends, as the
 lane's channels get, were tried on the same placement: the tree builder

@@ -16,6 +16,13 @@ set eco_limit_cap_scale 1.03
 set clock_tap_tolerance 0.04
 set clock_pad_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set clock_pad_max 6
+# Every clock sink, the lanes' SRAM pins by the lane view's shortest clock
+# path included, is held within clock_skew_aim of the latest register, and
+# the stage stops when its estimate after the taps is over clock_skew_limit.
+# Flat timing on sign-off's parasitics read release-13b's skew 0.047 ns
+# wider than this stage's estimate, and the targets allow 0.7 ns.
+set clock_skew_aim 0.57
+set clock_skew_limit 0.64
 # A leaf of the free tree whose latest register is more than
 # clock_tail_limit after the top's mean moves up its branch to the net that
 # brings it closest to clock_tail_aim after the mean, and no more than

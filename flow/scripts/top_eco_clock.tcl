@@ -294,22 +294,113 @@ proc set_tap {buffer sink early} {
   }
 }
 
+# skew window
+# A lane's sinks lie between its pin's arrival plus the view's shortest
+# clock tree path, which ends at an SRAM clock pin, and that plus the
+# longest. A lane on the mean by its latest register can still have its SRAM
+# pins more than the skew limit before the top's latest flops, so every
+# sink, lanes' and FIFO SRAM pins included, is held within clock_skew_aim
+# of the latest one.
+proc lane_clock_path {corner kind} {
+  global lane_views
+  set stream [open $lane_views/ppp_lane_$corner.lib]
+  set text [read $stream]
+  close $stream
+  set start [string first {pin("clk")} $text]
+  set start [string first "timing_type : ${kind}_clock_tree_path" $text $start]
+  if {$start < 0 || ![regexp -start $start {values\("([-0-9.e]+)"\)} $text -> value]} {
+    error "top_eco_clock: no ${kind}_clock_tree_path on clk in the lane view at $corner"
+  }
+  return $value
+}
+set lane_earliest [lane_clock_path $corner min]
+if {[lane_clock_path $corner max] != $insertion} {
+  error "top_eco_clock: the lane view's longest clock path differs from its insertion"
+}
+
+# sinks as {name arrival}: top registers and SRAM pins, and each lane's
+# earliest and latest sink
+proc clock_sinks {} {
+  global corner lanes insertion lane_earliest
+  sta::worst_slack_cmd max
+  set sinks {}
+  dict for {pin by_corner} [dict get [::clock_arrival::latencies] clk] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] getName] eq "ppp_lane"} continue
+    dict set sinks [get_full_name $pin] [expr {[dict get $by_corner $corner] * 1e9}]
+  }
+  foreach buffer [fifo_buffers] {
+    foreach pin [[balance_output_net $buffer] getITerms] {
+      if {![$pin isInputSignal]} continue
+      set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+      dict set sinks $name [balance_pin_arrival $name $corner]
+    }
+  }
+  foreach lane $lanes {
+    set arrival [balance_pin_arrival $lane/clk $corner]
+    dict set sinks "$lane earliest" [expr {$arrival + $lane_earliest}]
+    dict set sinks "$lane latest" [expr {$arrival + $insertion}]
+  }
+  return $sinks
+}
+
+proc skew_report {tag} {
+  global corner
+  set sinks [clock_sinks]
+  set early_name ""
+  set late_name ""
+  dict for {name arrival} $sinks {
+    if {$early_name eq "" || $arrival < [dict get $sinks $early_name]} {
+      set early_name $name
+    }
+    if {$late_name eq "" || $arrival > [dict get $sinks $late_name]} {
+      set late_name $name
+    }
+  }
+  set early [dict get $sinks $early_name]
+  set late [dict get $sinks $late_name]
+  puts [format "clock taps %s: skew %.3f ns at %s, from %s at %.3f ns to %s at %.3f ns" \
+    $tag [expr {$late - $early}] $corner $early_name $early $late_name $late]
+  list $early $late
+}
+
 # early lanes and FIFO ports
+# A tap is padded to the larger of its deficit on the mean and its deficit
+# on the floor of the window. The floor's deficit is aimed past by the
+# tolerance, since padding ends within the tolerance short of its aim.
+lassign [skew_report "before the pads"] early late
+set floor [expr {$late - $clock_skew_aim}]
 foreach lane $lanes {
-  set early [expr {$mean - [balance_pin_arrival $lane/clk $corner] - $insertion}]
-  if {$early > 0} {
-    set_tap [$block findInst clock_lane_buffer_$lane] $lane/clk $early
+  set arrival [balance_pin_arrival $lane/clk $corner]
+  set on_mean [expr {$mean - $arrival - $insertion}]
+  set on_floor [expr {$floor - $arrival - $lane_earliest}]
+  if {$on_floor > 0} {
+    set on_floor [expr {$on_floor + $clock_tap_tolerance}]
+  }
+  set deficit [expr {max($on_mean, $on_floor)}]
+  if {$deficit > 0} {
+    set_tap [$block findInst clock_lane_buffer_$lane] $lane/clk $deficit
   }
 }
 foreach buffer [fifo_buffers] {
   set pin [buffer_sink $buffer]
-  set early [expr {$mean - [balance_pin_arrival $pin $corner] - $macro_clock_lead}]
-  if {$early > 0} {
-    set_tap $buffer $pin $early
+  set arrival [balance_pin_arrival $pin $corner]
+  set on_mean [expr {$mean - $arrival - $macro_clock_lead}]
+  set on_floor [expr {$floor - $arrival}]
+  if {$on_floor > 0} {
+    set on_floor [expr {$on_floor + $clock_tap_tolerance}]
+  }
+  set deficit [expr {max($on_mean, $on_floor)}]
+  if {$deficit > 0} {
+    set_tap $buffer $pin $deficit
   }
 }
 legalise
 refresh
 tap_report "after, on estimates for the changed nets"
+lassign [skew_report "after, on estimates for the changed nets"] early late
+if {$late - $early > $clock_skew_limit} {
+  error [format "top_eco_clock: skew %.3f ns is over clock_skew_limit (%.3f ns)" [expr {$late - $early}] $clock_skew_limit]
+}
 eco_report "after the clock taps at $corners"
 save_stage 5_4_clock_placed.odb
