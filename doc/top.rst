@@ -205,12 +205,21 @@ sine of the angle plus 64.
 
 A lane's request is cleared when its service starts, so that a restart or
 advance during the service is served again, and a table read made before the
-lane's restart is not written. After a forwarded gate 0 without the dwell tag
-the lane's code registers change first six cycles after the decision, which is
-four cycles after the distributor has presented that gate 0 and its codes to
-the spine register. Each lane takes five cycles of the sequencer, so after
-gate 0s of all four lanes in one cycle the last codes are written 24 cycles
-after the decision, inside the minimum pulse gap of 64 cycles.
+lane's restart is not written. Pending lanes are served in turn, starting with
+the lane after the one served last (lane 0 first after reset). A request
+therefore waits for at most one service of each other lane, whatever the
+other streams carry, and a stream with a tag error every few cycles cannot
+hold the other lanes' codes.
+
+After a forwarded gate 0 without the dwell tag the lane's code registers
+change first six cycles after the decision, which is four cycles after the
+distributor has presented that gate 0 and its codes to the spine register.
+Each service takes five cycles of the sequencer. After gate 0s of all four
+lanes in one cycle the last codes are written 24 cycles after the decision.
+The longest wait comes when a lane asks again just after its own service has
+started. It then waits for the rest of that service and one service of each
+other lane, and its last code is written 28 cycles after the decision. Both
+lie inside the minimum pulse gap of 64 cycles.
 
 A gate 0 with the dwell tag writes W(0) into both codes of its lane three
 cycles after the decision, one cycle after the spine register has taken that
