@@ -433,6 +433,12 @@ Not checked
   and the choice of data backgrounds are not exercised.
 - Flops without reset that the synchronised core reset reloads before the core
   runs again. No port sequence can tell them from reset flops.
+- An erring stream on lane 3, and a lane 0 dwell beside an erring stream.
+  ``late_tag_error`` has lane 0 and lane 2 err, with lanes 1 to 3 and lanes 1
+  and 3 beside them.
+- Dump orders that wait on the record barrier. The case generator predicts
+  the dump order without the barrier's waits, so a case must keep a lane's
+  later dwell from coming due ahead of other lanes' earlier ones.
 
 Mutant check
 ------------
