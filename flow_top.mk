@@ -136,8 +136,19 @@ $(TOP_DIR)/5_8_flat_hold.odb: $(TOP_DIR)/5_7_eco3.odb $(CURDIR)/flow/scripts/top
 	$(call stage,jinjar_ppp,route_eco,PPP_CORNER=slow PPP_ECO_ROUTE_INPUT=5_8_flat_hold_placed.odb \
 	  PPP_ECO_SNAPSHOT=flat_hold_snapshot.tcl PPP_ECO_OUTPUT=5_8_flat_hold.odb,flat_hold_route)
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_8_flat_hold.odb
-	cp $(TOP_DIR)/5_8_flat_hold.odb $@
+# split nets
+# A net whose extraction does not reach every pin from its driver is routed
+# again, and the routed result is extracted and checked once more
+# (top_eco_split_nets.tcl).
+$(TOP_DIR)/5_9_split_nets.odb: $(TOP_DIR)/5_8_flat_hold.odb $(CURDIR)/flow/scripts/top_eco_split_nets.tcl
+	$(call stage,jinjar_ppp,route_eco_extract,PPP_ECO_INPUT=5_8_flat_hold.odb,split_nets_extract) && \
+	$(call stage,jinjar_ppp,top_eco_split_nets,PPP_ECO_INPUT=5_8_flat_hold.odb,split_nets) && \
+	$(call stage,jinjar_ppp,route_eco,PPP_CORNER=slow PPP_ECO_ROUTE_INPUT=5_9_split_nets_placed.odb \
+	  PPP_ECO_SNAPSHOT=split_nets_snapshot.tcl PPP_ECO_OUTPUT=5_9_split_nets.odb,split_nets_route) && \
+	$(call stage,jinjar_ppp,top_eco_split_nets,PPP_SPLIT_CHECK=5_9_split_nets.odb,split_nets_check)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_9_split_nets.odb
+	cp $(TOP_DIR)/5_9_split_nets.odb $@
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(CURDIR)/flow/scripts/top_final.tcl
 	$(call stage,jinjar_ppp,top_final)
