@@ -147,8 +147,18 @@ $(TOP_DIR)/5_9_split_nets.odb: $(TOP_DIR)/5_8_flat_hold.odb $(CURDIR)/flow/scrip
 	  PPP_ECO_SNAPSHOT=split_nets_snapshot.tcl PPP_ECO_OUTPUT=5_9_split_nets.odb,split_nets_route) && \
 	$(call stage,jinjar_ppp,top_eco_split_nets,PPP_SPLIT_CHECK=5_9_split_nets.odb,split_nets_check)
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_9_split_nets.odb
-	cp $(TOP_DIR)/5_9_split_nets.odb $@
+# protection diodes beside the FIFO SRAM inputs, as in the lane
+# (macro_antenna.tcl); the lanes' inputs have their own stage
+$(TOP_DIR)/5_10_macro_antenna.odb: $(TOP_DIR)/5_9_split_nets.odb $(ECO_SCRIPTS) \
+	$(addprefix $(CURDIR)/flow/scripts/,macro_antenna.tcl macro_pin_antennas.py diodes.tcl route_eco.tcl)
+	$(call stage,jinjar_ppp,macro_antenna,PPP_ANTENNA_INPUT=5_9_split_nets.odb \
+	  PPP_ANTENNA_PLACED=5_10_macro_antenna_placed.odb,macro_antenna_place)
+	$(call stage,jinjar_ppp,route_eco,PPP_CORNER=slow PPP_ECO_ROUTE_INPUT=5_10_macro_antenna_placed.odb \
+	  PPP_ECO_SNAPSHOT=macro_antenna_snapshot.tcl PPP_ECO_OUTPUT=5_10_macro_antenna.odb,macro_antenna_route)
+	$(call stage,jinjar_ppp,macro_antenna,PPP_MACRO_ANTENNA_CHECK=5_10_macro_antenna.odb,macro_antenna_check)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_10_macro_antenna.odb
+	cp $(TOP_DIR)/5_10_macro_antenna.odb $@
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(CURDIR)/flow/scripts/top_final.tcl
 	$(call stage,jinjar_ppp,top_final)

@@ -21,11 +21,15 @@ set diode_master_name sg13g2_antennanp
 set macro_antenna_limit 160
 # distance of a diode from the macro's edge before legalisation, in DBU
 set macro_antenna_offset 6000
+# At the top the lanes' inputs are left to the lane pin antenna stage, which
+# reads the gate and wire areas behind them from the routed lane.
+set macro_antenna_skip {ppp_lane}
+set macro_antenna_placed [expr {[info exists ::env(PPP_ANTENNA_PLACED)] ? $::env(PPP_ANTENNA_PLACED) : "5_7_macro_antenna_placed.odb"}]
 
 proc write_macro_pin_table {block file} {
   set nets {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $::macro_antenna_skip} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       set net [$iterm getNet]
@@ -60,7 +64,7 @@ proc macro_pins_over {tag} {
   set lefs [list --lef $platform/lef/sg13g2_stdcell.lef]
   set masters {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $::macro_antenna_skip} {
       lappend masters [[$inst getMaster] getName]
     }
   }
@@ -129,4 +133,4 @@ foreach entry [macro_pins_over placed] {
 }
 puts "macro antennas: $count diodes placed"
 legalise
-save_stage 5_7_macro_antenna_placed.odb
+save_stage $macro_antenna_placed
