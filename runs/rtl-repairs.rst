@@ -6,6 +6,9 @@ by a case that the testbench did not yet run. The RTL was repaired in
 5ef5ad5, the flow in 88130d2 and 8f00f4c, and release-13 lays both levels out
 again from an empty build folder. Release-13b then gives six of the lane's
 SRAM inputs a diode, found by the stricter antenna check on release-13.
+Two more faults were found at 529f6d8: the phase-code sequencer's order of
+service, which 5ef5ad5 brought in, and release-13b's flat clock skew.
+Release-14 lays the top out again with both repaired.
 
 Phase codes
 -----------
@@ -208,3 +211,29 @@ list under ``check-clocks``.
 ``make views`` on release-13b wrote the hand-off views; the views agreement
 check and the model comparison passed (6 of 6), and the pin, tap current and
 model tables of the integration notes were generated from them.
+
+Phase code service order
+------------------------
+
+Since 5ef5ad5 a lane's request is cleared when its service starts, and the
+sequencer served the lowest-numbered pending lane. A stream with a restart
+or advance every two to four cycles (a tagged gate 0 two cycles after each
+synchronising gate 0, or pulse and dwell tags stuck at 1) was pending again
+at the end of each five-cycle service, so it was served for as long as it
+went on, and the code writes of every higher-numbered lane waited. Those
+lanes' dwells were cohered with stale codes and nothing was flagged. In
+9032553 the pending lanes are served in turn, starting after the lane
+served last, so a request waits for at most one service of each other lane
+(Top implementation, section Phase codes).
+
+The bench run ``late_tag_error`` gained two bursts of such a stream beside
+other lanes' dwells (c161c1b). With 529f6d8's ``ppp_phase_code`` it fails:
+
+.. code-block:: text
+
+   late_tag_error at 529f6d8: checks 6687 errors 16
+     expected 4000dc405f400005 lane 1 trip 0 bin 0 ... power 1762 velocity 762 width 0 count 5
+     actual   4000dc40ca62e405 lane 1 trip 0 bin 0 ... power 1762 velocity 1619 width 185 count 5
+
+It passes at 9032553, as do ``quick_sync``, ``bist`` and ``resets``, and
+the bench passes 12 of 12 runs in CI at 73967fc.

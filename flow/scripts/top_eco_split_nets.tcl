@@ -47,7 +47,7 @@ if {[info exists ::env(PPP_SPLIT_CHECK)]} {
   if {[llength $pins] > 0} {
     error "split nets: partially annotated nets left after routing"
   }
-  return
+  exit 0
 }
 
 eco_load $eco_input
