@@ -1394,6 +1394,28 @@ stricter check passes on the lane's GDS and on the top's filled GDS with the
 lanes merged, and the lane's sign-off passes (setup +0.113 ns, hold
 +0.052 ns).
 
+The top runs the same stage for the FIFO SRAMs' inputs, after its split
+nets stage (database ``5_10_macro_antenna.odb``). The lanes' inputs are
+left out there, since the lane pin antenna stage reads the gate and wire
+areas behind them from the routed lane. On release-14's top GDS the
+stricter check found two gates of ``u_fifo/u_fifo_lo/u_macro``
+``A_ADDR[6]`` at 225.1, and the stage read that pin at 224.0.
+
+Split nets
+~~~~~~~~~~
+
+The extraction can build an RC network that does not reach every pin of a
+routed net from its driver, although the wires join them and LVS passes.
+Timing then has a partially annotated driver, and sign-off's parasitics
+check fails on it. On release-14's top this was ``spare_25_830_low``, a
+spare tie net, with four of its nine pins cut off. A stage after the flat
+hold pass (``top_eco_split_nets.tcl``, database ``5_9_split_nets.odb``)
+extracts the routed top, takes the wire and the snapshot's pin list off
+every net that the timer reports as partially annotated, so that
+``route_eco.tcl`` gives it a new global route and routes it alone, and then
+extracts the routed result again and stops the build if any such net is
+left.
+
 Routing
 ~~~~~~~
 

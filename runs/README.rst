@@ -993,6 +993,16 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets, DRC and LVS clean
      - 608,140
      - e69d948
+   * - release-14 (top sign-off)
+     - jinjar_ppp
+     - top of 73967fc from synthesis, 12 threads, release-13b's lane marked as made; clock taps stage with the skew window (estimate 0.780 to 0.584 ns); whole ``signoff run --record``: SIGNOFF FAIL, 28 passed, ``parasitics`` (``spare_25_830_low`` split by the extraction) and ``levels`` (the lane's report older than the top's RTL) failed; register skew 0.386 ns, port skew 0.172 ns, 216.7 mW, IR drop 0.605%; own checks: flat clock skew 0.629 ns passes, flat timing fails its parasitics item on the same net, stricter antennas fail at 225.1 (``u_fifo/u_fifo_lo/u_macro`` ``A_ADDR[6]``), the rest pass
+     - +0.404
+     - 0.000
+     - +0.039
+     - not read
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 611,723
+     - 73967fc
 
 Records
 -------
