@@ -1003,6 +1003,26 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets, DRC and LVS clean
      - 611,723
      - 73967fc
+   * - release-14b (lane sign-off)
+     - ppp_lane
+     - release-13b's lane, its stages marked as made; whole ``signoff run`` again at a5fff3b, because the lane's bench reads the top's RTL and cases: SIGNOFF PASS, 30 passed, port skew 0.050 ns, 44.71 mW
+     - +0.113
+     - 0.000
+     - +0.052
+     - 0
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 450,575
+     - a5fff3b
+   * - release-14b (top sign-off)
+     - jinjar_ppp
+     - release-14 with the top stages ``split_nets`` (``spare_25_830_low`` routed again) and ``macro_antenna`` (one diode at ``u_fifo/u_fifo_lo/u_macro`` ``A_ADDR[6]``) at 8 threads; whole ``signoff run --record``: SIGNOFF PASS, 30 passed (record written, not compared); register skew 0.386 ns, port skew 0.172 ns, 216.7 mW, IR drop 0.605%; every own check passes (flat clock skew 0.629 ns at slow, stricter antennas under 200)
+     - +0.404
+     - 0.000
+     - +0.039
+     - not read
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 611,729
+     - a5fff3b
 
 Records
 -------

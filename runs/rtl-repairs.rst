@@ -292,3 +292,73 @@ clean. The project's stricter antenna check failed on two gates of
 checks passed: scan shift through the lane's 8 chains and the top's 45,
 the four-state run (36 outputs), the checklist (20 of 20), the floorplan
 check and the combined IR drop (0.854% and 0.793% of 2%).
+
+Release-14b: split nets and FIFO SRAM antennas
+----------------------------------------------
+
+Two top stages were added after the flat hold pass (Physical design,
+sections Split nets and Macro input antennas) and run on release-14's
+database in the same folder at FLOW_CORES = 8. ``macro_antenna.tcl`` gained
+a list of masters to leave out and a name for its placed database, which
+leave the lane's stage as it was, so the lane's stages and the top's stages
+up to the flat hold pass were marked as made again. The lane's sign-off was
+run again at a5fff3b, since its bench reads the top's RTL and cases: SIGNOFF
+PASS, 30 passed, with release-13b's figures (setup +0.113 ns, hold
++0.052 ns, 44.71 mW).
+
+.. code-block:: text
+
+   split nets: spare_25_830_low routed again
+   split nets: 1 nets to route
+   [INFO DRT-0199]   Number of violations = 0.
+   split nets: 0 pins in partially annotated nets after routing
+   macro antennas (placed): 552 nets into macro inputs, 1 pins over 160
+     u_fifo/u_fifo_lo/u_macro A_ADDR[6] u_fifo/u_fifo_lo/net13177 Metal2 224.0
+   macro antennas (routed): 552 nets into macro inputs, 0 pins over 160
+
+The split nets stage's first run stopped in its check session, on a
+``return`` at the script's top level, after it had read no partially
+annotated net; a5fff3b ends that session with ``exit``. The flow read setup
++0.08 ns and hold +0.04 ns after the final stage, as on release-14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - release-13b
+     - release-14
+     - release-14b
+   * - Top setup, hold (ns)
+     - +0.233, +0.035
+     - +0.404, +0.039
+     - +0.404, +0.039
+   * - Top sign-off
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF FAIL, 28 passed
+     - SIGNOFF PASS, 30 passed
+   * - Flat clock skew at slow (ns, limit 0.7)
+     - 0.794 (fail)
+     - 0.629
+     - 0.629
+   * - Flat timing, partially annotated drivers
+     - 0
+     - 1 (fail)
+     - 0
+   * - Stricter antenna check, largest ratio
+     - under 200 (pass)
+     - 225.1 (fail)
+     - under 200 (pass)
+
+The top's whole ``signoff run --record`` on release-14b passed 30 checks (the
+record written, not compared): setup +0.404 ns, hold +0.039 ns, register
+skew 0.386 ns, port skew 0.172 ns, mean latency 3.090 ns, 216.7 mW, IR drop
+0.605%, DRC and LVS clean, and ``parasitics`` and ``levels`` pass. Every
+project check passes on release-14b: flat timing (setup +0.137 ns, hold
++0.047 ns at fast, every loaded driver annotated), the flat clocks (skew
+0.629 ns at slow), scan shift through the lane's 8 chains and the top's 45,
+the four-state run (36 outputs), the checklist (20 of 20), the floorplan
+check, the combined IR drop (0.854% and 0.793% of 2%) and the stricter
+antenna check of the top's filled GDS with the lanes merged. The lane's
+GDS is release-13b's, on which that check passed. The pending list is
+empty.
