@@ -152,11 +152,12 @@ extra_rules = false`), to keep a run within about 20 minutes.
 - The timing models of both levels ask for less setup and hold at the
   inputs than flat timing finds, because `write_timing_model` leaves the
   session's derates out of check arcs (`tests/cases/model_derate`). On
-  release-13b the top's models are optimistic by 0.120 ns on average at slow
-  (0.025 ns without derates). The hold checks of `rp_rdata`, gated by
-  `rp_ack` since 5ef5ad5, read 0.35 to 0.94 ns more slack in the model than
+  release-14b the top's models are optimistic by 0.118 ns on average at slow
+  (0.016 ns without derates). The hold checks of `rp_rdata`, gated by
+  `rp_ack` since 5ef5ad5, read 0.10 to 0.72 ns more slack in the model than
   flat at slow, with or without derates, for a reason not traced (flat
-  timing meets them). The integration notes give the figures.
+  timing meets them). The views were each written in a session with one
+  corner loaded. The integration notes give the figures.
 - The extraction split one routed net of release-14's top in two
   (`spare_25_830_low`, a spare tie net, LVS clean), which failed sign-off's
   parasitics check. The cause inside the extractor was not traced; the top's
