@@ -8,7 +8,7 @@ OWN_TOP_DB ?= $(OWN_FLOW)/jinjar_ppp/6_final.odb
 OWN_LANE_CHAINS ?= $(OWN_FLOW)/ppp_lane/scan_chains.json
 OWN_TOP_CHAINS ?= $(OWN_FLOW)/jinjar_ppp/scan_chains.json
 OWN_TOP_GDS ?= $(OWN_FLOW)/jinjar_ppp/6_final.gds
-OWN_CHECKS := check-floorplan-top check-flat-timing check-clocks check-checklist check-ir check-scan check-xprop check-antenna-strict
+OWN_CHECKS := check-floorplan-top check-flat-timing check-clocks check-checklist check-ir check-scan check-xprop check-antenna-strict check-deck-windows
 
 .PHONY: own-checks test-own-checks $(OWN_CHECKS)
 
@@ -52,6 +52,11 @@ check-xprop:
 # on the top's filled GDS with the lanes merged (4 threads, up to 90 minutes)
 check-antenna-strict:
 	$(PYTHON) scripts/own/antenna_strict.py --gds $(OWN_TOP_GDS) --top jinjar_ppp --threads 4
+
+# the kit's main and extra decks on windows along the lanes' edges and across
+# the die's centre line, and TM2.bR without shielding on the whole GDS
+check-deck-windows:
+	$(PYTHON) scripts/own/deck_windows.py --gds $(OWN_TOP_GDS) --top jinjar_ppp --threads 4
 
 test-own-checks:
 	$(PYTHON) tests/own/test_own_checks.py

@@ -4,8 +4,9 @@ Project checks
 Sign-off of each level is made by ``signoff`` with the configurations in
 ``signoff/``. A few targets of the block are not measured there: timing and
 clock insertion across the two levels, the checklist figures, the IR drop of
-both levels together, the scan chains, unknown values after reset, and
-antennas with a diode counted only where the layers below have joined it. These
+both levels together, the scan chains, unknown values after reset,
+antennas with a diode counted only where the layers below have joined it, and
+the kit's extra rules and the wide TopMetal2 space at the top. These
 are checked by the scripts in ``scripts/own/``, which are run from
 ``checks.mk``. Each script prints one ``PASS`` or ``FAIL`` line for every item
 and ends with a verdict line. It exits with 1 on any failure.
@@ -47,6 +48,11 @@ silently.
      - ``antenna_strict.py``
      - No gate of the top's filled GDS (lanes merged) over the kit's
        antenna ratios when a diode counts only below the layer checked
+   * - ``check-deck-windows``
+     - ``deck_windows.py``
+     - No marker of the kit's main or extra deck in windows along the lanes'
+       edges and across the die's centre line, and no TopMetal2 space under
+       5 um beside a wide line (TM2.bR) anywhere on the top
    * - ``own-checks``
      - all of the above
      - Fails if any check fails
@@ -269,6 +275,35 @@ its gate polygon in that cell's coordinates, and its largest cumulative
 ratio. ``signoff help closing`` adds that a ratio up to 220 may stand; the
 check does not use that allowance.
 
+The kit's decks on windows
+--------------------------
+
+Sign-off runs the kit's main deck over the whole top and leaves out the
+extra rules (``sg13g2_maximal.drc``) at its size. The top routes inside each
+lane's outline, in the 3.15 um bands north and south of the lane's core that
+the lane's abstract leaves open (Physical design, section Lane views), and
+meets the lane's fill there. ``deck_windows.py`` cuts windows out of the
+top's filled GDS with KLayout's clip, along every edge of each ``ppp_lane``
+instance (60 um to either side, and 60 um beyond the edge's ends) and across
+the whole die at its horizontal centre line (60 um to either side), and runs
+the kit's ``ihp-sg13g2.drc`` and ``sg13g2_maximal.drc`` on them, at 4 threads
+with their default switches, the recommended rules included. The cut makes
+markers of its own: cut shapes are narrow, and latch-up ties lie beyond it
+(LU.a and LU.b reach 20 um). A marker that lies wholly within 25 um of the
+windows' outer edge is therefore not counted and is listed as a note by
+rule; every other marker fails the check. Density is not judged on windows;
+sign-off judges it on the whole die. The rest of the die is not covered by
+the extra rules.
+
+The kit's TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um, over a
+parallel run of more than 50 um) checks TopMetal2 against its own wide part
+with KLayout's default shielding, under which the wide line's own shape hides
+the pair when both lines are wide: two 6 um lines 3.6 um apart pass the kit's
+deck. The check runs that rule again, with the kit's values read from its
+``sg13g2_tech_default.json`` at run time, without shielding, on the whole GDS.
+The kit's M1.e, M1.f, Mn.e and Mn.f (wide-metal space on Metal1 to Metal5)
+are written the same way; they are not run without shielding.
+
 Tests of the checks
 -------------------
 
@@ -304,3 +339,10 @@ on a bad input from ``tests/cases/own/`` and expects it to fail:
        one gate of 0.2 um2 with a 300 um Metal2 wire and a diode that only
        Metal3 joins (cumulative ratio 301.8 at Metal2, which fails); the same
        gate with a diode joined through Metal1 beside it passes
+   * - ``deck_windows.py``
+     - A layout written at test time by
+       ``tests/cases/own/deck_windows/make_cases.py``: a macro with a Metal1
+       filler 1.5 um inside its south edge, a top wire 0.3 um from it
+       (M1Fil.c by the kit's main deck) and two 6 um TopMetal2 straps 3.6 um
+       apart (TM2.bR without shielding), which fail; with the wire 0.6 um
+       away and the straps 5.0 um apart it passes

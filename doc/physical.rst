@@ -259,7 +259,10 @@ At the top, TopMetal2 straps run north to south from the south to the north
 margin, one over every TopMetal1 strap of the lanes and of the spine, and are
 joined to them along their length. Each is drawn 6 um wide about its
 TopMetal1 strap, where the other rail's straps leave the wide-metal space of
-5 um (TM2.bR); straps of one rail that then overlap are merged. TopMetal1
+5 um (TM2.bR); straps of one rail that then overlap or stand less than 5 um
+apart are merged into one. The spine grid's TopMetal1 straps in the margins
+and channels lie 9.6 um from the west lanes' pins of the same rail, so each
+such pair carries one TopMetal2 strap 15.6 um wide. TopMetal1
 collector bars, 14.5 um wide with 3 um between them, run east to west in the
 north and south margins, VSS on the outside. Five TopMetal2 straps of each
 rail reach the north and south edges, and their last 20 um there are the
@@ -596,7 +599,8 @@ session with the pinned thread count, and saves a database:
      - KLayout merge of the DEF with the cell and SRAM layouts
    * - fill
      - ``6_final.gds``
-     - density fill in the lane's top cell
+     - density fill in the lane's top cell, inside the obstructions of the
+       placed and the routed abstract (Lane views)
    * - ``abstract``
      - ``views/ppp_lane.lef``, ``views/ppp_lane_{slow,fast,typ}.lib``
      - hand-off views of the routed lane, one corner per session
@@ -1102,7 +1106,14 @@ placed lane they begin at its core, 4.8 um in, and the first routed top ran
 wires in that band where the routed lane has its own (four LVS faults in
 top-signoff-2). The lane's pins lie on its east edge, which the obstructions
 reach already, and the 3.15 um bands north and south of the core stay open
-for the channels.
+for the channels. The top's wires in those bands lie inside the lane's
+outline, so the lane's fill (``fill.py``) stays inside the obstructions of
+both the placed abstract, which the top is routed against, and the routed
+one, which the hand-off views carry, less each layer's filler space to metal:
+0.42 um on Metal1 to Metal5 (MFil.c) and 3 um on TopMetal1 (TM1Fil.c). The
+fill step reads the obstructions from both LEF files and stops if either has
+none on a layer that it fills. The windows check of the kit's decks covers
+these bands (Project checks, section The kit's decks on windows).
 
 Scan
 ~~~~

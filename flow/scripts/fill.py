@@ -104,11 +104,57 @@ METALS = {
 }
 
 
+# Levels that the top places as a macro. The top routes wherever their
+# abstracts have no obstruction, inside the outline too (the lane's bands
+# north and south of its core), so their fill stays inside each abstract's
+# obstructions on the layer, by the layer's filler space (MFil.c, TM1Fil.c).
+ABSTRACT_LEVELS = ("ppp_lane",)
+
+
+def read_obstructions(path, macro):
+    # OBS rectangles by layer, in um, of MACRO in a LEF written by OpenROAD
+    found = False
+    section = None
+    layer = None
+    result = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                found = found or words[1] == macro
+                section = "macro" if words[1] == macro else None
+                continue
+            if section is None:
+                continue
+            if words[0] == "OBS":
+                section = "obs"
+            elif section == "obs" and words[0] == "LAYER":
+                layer = words[1]
+            elif section == "obs" and words[0] == "RECT":
+                if layer is None or len(words) != 5:
+                    fail(f"{path}:{number}: unread obstruction '{line.strip()}'")
+                result.setdefault(layer, []).append(tuple(float(value) for value in words[1:]))
+            elif section == "obs" and words[0] == "END":
+                section = "macro"
+            elif section == "obs":
+                fail(f"{path}:{number}: unread obstruction '{line.strip()}'")
+            elif words[:2] == ["END", macro]:
+                section = None
+    if not found:
+        fail(f"{path} has no macro {macro}")
+    if not result:
+        fail(f"{path} has no obstruction in macro {macro}")
+    return result
+
+
 # arguments
 input_file = globals().get("input")
 output_file = globals().get("output")
 level = globals().get("level")
 threads = int(globals().get("threads", 4))
+abstract_files = globals().get("abstracts", "").split()
 
 if not input_file or not output_file or not level:
     fail("usage: klayout -b -r fill.py -rd input=IN.gds -rd output=OUT.gds -rd level=ppp_lane|jinjar_ppp")
@@ -116,6 +162,11 @@ if level not in LEVEL_LAYERS:
     fail(f"unknown level '{level}', expected one of {', '.join(LEVEL_LAYERS)}")
 if not os.path.isfile(input_file):
     fail(f"no input file {input_file}")
+if level in ABSTRACT_LEVELS and not abstract_files:
+    fail(f"{level} is a macro of the top: give its abstracts with -rd abstracts='A.lef B.lef'")
+for abstract_file in abstract_files:
+    if not os.path.isfile(abstract_file):
+        fail(f"no abstract {abstract_file}")
 
 start = time.time()
 layout = pya.Layout()
@@ -381,10 +432,36 @@ activ_blocked += fill[ACTIV].sized(um(0.42)) + fill[GATPOLY].sized(um(1.1))
 fill[ACTIV] += fill_passes(activ_blocked, activ_inside, ACTIV_PASSES, 0.42)
 print(f"fill: front end done, {time.time() - start:.0f} s")
 
+# open ground of the abstracts
+# On each layer, everything outside the abstracts' obstructions shrunk by the
+# filler space is blocked, as four boxes about each obstruction rectangle's
+# hole, since a region with a hole slows the selection.
+obstructions = [read_obstructions(path, level) for path in abstract_files]
+
+
+def outside_abstracts(name, space):
+    allowed = pya.Region(die_box)
+    for path, layers in zip(abstract_files, obstructions):
+        if name not in layers:
+            fail(f"{path} has no obstruction on {name}")
+        layer_region = pya.Region()
+        for x1, y1, x2, y2 in layers[name]:
+            layer_region.insert(box(x1, y1, x2, y2))
+        allowed &= layer_region.merged().sized(-um(space))
+    return (pya.Region(die_box) - allowed).decompose_convex_to_region(), allowed
+
+
 # metals
 for name in LEVEL_LAYERS[level]:
     number, keepouts, passes = METALS[name]
     blocked, inside = obstacles(number, keepouts, False)
+    if abstract_files:
+        space = keepouts[0][2]
+        outside, allowed = outside_abstracts(name, space)
+        blocked += outside
+        box_text = ", ".join(f"{b.left * dbu:.2f} {b.bottom * dbu:.2f} {b.right * dbu:.2f} {b.top * dbu:.2f}"
+                             for b in (polygon.bbox() for polygon in allowed.each()))
+        print(f"fill: {name} only inside the abstracts' obstructions less {space} um: {box_text}")
     place = fill_aligned if number in (TOPMETAL1, TOPMETAL2) else fill_passes
     fill[number] = place(blocked, inside, passes, min(space for _, _, space in passes))
     print(f"fill: {name} done, {time.time() - start:.0f} s")

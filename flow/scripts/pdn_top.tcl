@@ -74,8 +74,11 @@ puts "TopMetal2 straps: [dict size $columns]"
 # strap width
 # Each TopMetal2 strap is widened about its column up to top_strap_width,
 # keeping the wide-metal space to the straps of the other rail. Straps of
-# one rail that then overlap are merged. The supply enters only at the taps,
-# so the straps carry the whole block's current from the edges.
+# one rail that then overlap, or stand closer than that space (TM2.bR), are
+# merged into one: the spine grid's TopMetal1 straps in the margins and
+# channels lie 9.6 um from the west lanes' pins of the same rail, and two
+# 6 um straps there leave 3.6 um. The supply enters only at the taps, so the
+# straps carry the whole block's current from the edges.
 set keys [lsort -integer -index 0 [dict keys $columns]]
 set count [llength $keys]
 set space [expr {round($top_strap_space * 1000)}]
@@ -107,7 +110,7 @@ dict for {net_name spans} $grown {
   set spans [lsort -integer -index 0 $spans]
   set current [lindex $spans 0]
   foreach span [concat [lrange $spans 1 end] [list {1e15 1e15}]] {
-    if {[lindex $span 0] <= [lindex $current 1]} {
+    if {[lindex $span 0] < [lindex $current 1] + $space} {
       lset current 1 [expr {max([lindex $current 1], [lindex $span 1])}]
       continue
     }

@@ -132,5 +132,31 @@ class AntennaStrictTest(unittest.TestCase):
         self.assertIn("PASS gates: 0 gate polygons", output)
 
 
+class DeckWindowsTest(unittest.TestCase):
+    """A top wire 0.3 um from a macro's Metal1 filler and two 6 um TopMetal2
+    straps 3.6 um apart fail; 0.6 um and 5.0 um pass."""
+
+    def run_case(self, name, folder):
+        subprocess.run([sys.executable, str(CASES / "deck_windows" / "make_cases.py"), folder], check=True,
+                       timeout=120)
+        return run_check("deck_windows.py", "--gds", Path(folder) / f"{name}.gds", "--top", "TOP", "--macro", "MACRO",
+                         "--margin", "40", "--band", "5", "--out", Path(folder) / name, "--threads", "2")
+
+    def test_filler_and_straps_too_close_fail(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, output = self.run_case("bad", folder)
+        self.assertEqual(code, 1, output)
+        self.assertIn("main M1Fil.c: 1 at (10.500, 1.350)", output)
+        self.assertIn("FAIL TM2.bR: 1 places", output)
+
+    def test_spaced_wire_and_straps_pass(self):
+        with tempfile.TemporaryDirectory() as folder:
+            code, output = self.run_case("good", folder)
+        self.assertEqual(code, 0, output)
+        self.assertIn("PASS main: 0 markers", output)
+        self.assertIn("PASS maximal: 0 markers", output)
+        self.assertIn("PASS TM2.bR: 0 places", output)
+
+
 if __name__ == "__main__":
     unittest.main()
