@@ -53,8 +53,8 @@ check-xprop:
 check-antenna-strict:
 	$(PYTHON) scripts/own/antenna_strict.py --gds $(OWN_TOP_GDS) --top jinjar_ppp --threads 4
 
-# the kit's main and extra decks on windows along the lanes' edges and across
-# the die's centre line, and TM2.bR without shielding on the whole GDS
+# the kit's main and extra decks on windows along the lanes' edges, and
+# TM2.bR without shielding on the whole GDS
 check-deck-windows:
 	$(PYTHON) scripts/own/deck_windows.py --gds $(OWN_TOP_GDS) --top jinjar_ppp --threads 4
 

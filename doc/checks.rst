@@ -51,8 +51,8 @@ silently.
    * - ``check-deck-windows``
      - ``deck_windows.py``
      - No marker of the kit's main or extra deck in windows along the lanes'
-       edges and across the die's centre line, and no TopMetal2 space under
-       5 um beside a wide line (TM2.bR) anywhere on the top
+       edges, and no TopMetal2 space under 5 um beside a wide line (TM2.bR)
+       anywhere on the top
    * - ``own-checks``
      - all of the above
      - Fails if any check fails
@@ -278,22 +278,27 @@ check does not use that allowance.
 The kit's decks on windows
 --------------------------
 
-Sign-off runs the kit's main deck over the whole top and leaves out the
-extra rules (``sg13g2_maximal.drc``) at its size. The top routes inside each
-lane's outline, in the 3.15 um bands north and south of the lane's core that
-the lane's abstract leaves open (Physical design, section Lane views), and
-meets the lane's fill there. ``deck_windows.py`` cuts windows out of the
-top's filled GDS with KLayout's clip, along every edge of each ``ppp_lane``
-instance (60 um to either side, and 60 um beyond the edge's ends) and across
-the whole die at its horizontal centre line (60 um to either side), and runs
-the kit's ``ihp-sg13g2.drc`` and ``sg13g2_maximal.drc`` on them, at 4 threads
-with their default switches, the recommended rules included. The cut makes
-markers of its own: cut shapes are narrow, and latch-up ties lie beyond it
-(LU.a and LU.b reach 20 um). A marker that lies wholly within 25 um of the
-windows' outer edge is therefore not counted and is listed as a note by
-rule; every other marker fails the check. Density is not judged on windows;
-sign-off judges it on the whole die. The rest of the die is not covered by
-the extra rules.
+Sign-off leaves the kit's extra rules (``sg13g2_maximal.drc``) out at the
+top's size, and its ``drc`` check of the top did not show the spacing of
+the lane's fill to the top's wires at the lanes' edges. The top routes
+inside each lane's outline, in the 3.15 um bands north and south of the
+lane's core that the lane's abstract leaves open (Physical design, section
+Lane views), and meets the lane's fill there. ``deck_windows.py`` cuts a
+window out of the top's filled GDS along every edge of each ``ppp_lane``
+instance, 15 um to either side of the edge and 15 um beyond its ends, with
+KLayout's clip, flattens the windows into one cell, the kit's SRAM macros
+included, and runs the kit's ``ihp-sg13g2.drc`` and ``sg13g2_maximal.drc``
+on it at 4 threads with their default switches, the recommended rules
+included. The cut makes markers of its own (cut shapes are narrow, cut vias
+lose their enclosure), so a marker that lies wholly within 5 um of the
+windows' outer edge is not counted. The latch-up rules (LU.*) need the ties
+of a whole well, which the cut leaves out, and are not counted on windows;
+the kit's main deck judges LU.b over the whole die in sign-off. A marker that
+lies wholly inside the outline of one of the kit's SRAM macros, less 0.5 um,
+is not counted either: that layout is the kit's, and breaks some of the
+extra rules. Markers not counted are listed as notes by rule; every other
+marker fails the check. Density is not judged on windows; sign-off judges it
+on the whole die. The extra rules are not run on the rest of the die.
 
 The kit's TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um, over a
 parallel run of more than 50 um) checks TopMetal2 against its own wide part

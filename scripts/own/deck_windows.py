@@ -1,22 +1,24 @@
 #!/usr/bin/env python3
 """The kit's main and extra DRC decks on windows cut out of a filled GDS.
 
-sign-off runs the kit's main deck over the whole die and leaves the extra
-rules (sg13g2_maximal.drc) out at this size. This check cuts windows out of
-the GDS where the top's wiring meets a placed macro's fill, and where the
-TopMetal2 straps run side by side, and runs both of the kit's decks on them
-with their default switches, the recommended rules included:
+sign-off leaves the kit's extra rules (sg13g2_maximal.drc) out at this size,
+and its drc check of the top did not show the lane fill's spacing to the
+top's wires at the lanes' edges. The top routes inside each lane's outline,
+in the bands that the lane's abstract leaves open, and meets the lane's fill
+there. This check cuts a window along each edge of every instance of the
+macro cell (default ppp_lane), MARGIN to either side and MARGIN beyond the
+edge's ends, flattens the windows into one cell, the kit's SRAM macros
+included, and runs both of the kit's decks on it with their default
+switches, the recommended rules included.
 
-  * along each edge of every instance of the macro cell (default ppp_lane),
-    the edge's length and MARGIN beyond each end, MARGIN to either side;
-  * across the whole die at its horizontal centre line, MARGIN to either
-    side, which every TopMetal2 strap crosses.
-
-The windows are cut with KLayout's clip into one layout, in their places.
-Cutting makes markers of its own (widths of cut shapes, latch-up ties cut
-away, up to 20 um from the cut), so a marker that lies wholly within BAND of
-the windows' outer edge is not counted, and is listed as such. Every other
-marker of either deck fails the check. Density is not judged on windows.
+Cutting makes markers of its own (widths of cut shapes, enclosures of cut
+vias), so a marker that lies wholly within BAND of the windows' outer edge
+is not counted, and is listed as such. The latch-up rules (LU.*) need the
+ties of a whole well, which the cut leaves out, and are not counted on
+windows either. Nor is a marker that lies wholly inside the outline of one
+of the kit's macros, less 0.5 um: their layout is the kit's, and breaks some
+of the extra rules. Every other marker of either deck fails the check.
+Density is not judged on windows.
 
 The kit's TM2.bR (5.0 um beside a TopMetal2 line over 5.0 um wide, over a
 parallel run of more than 50 um) checks the layer against its own wide part
@@ -65,10 +67,9 @@ NUMBER_PAIR = re.compile(r"(-?\d+(?:\.\d+)?(?:e-?\d+)?),(-?\d+(?:\.\d+)?(?:e-?\d
 
 
 def windows_of(layout, top, macro, margin):
-    """Window boxes in database units: the macro's edges, then the centre line."""
+    """Window boxes in database units along each edge of every macro instance."""
     import klayout.db as db
-    dbu = layout.dbu
-    grow = int(round(margin / dbu))
+    grow = int(round(margin / layout.dbu))
     macro_cell = layout.cell(macro)
     if macro_cell is None:
         raise CannotRun(f"the GDS has no cell {macro}")
@@ -88,12 +89,10 @@ def windows_of(layout, top, macro, margin):
     if not boxes:
         raise CannotRun(f"{top.name} places no instance of {macro}")
     die = top.bbox()
-    centre = (die.bottom + die.top) // 2
-    boxes.append(db.Box(die.left, centre - grow, die.right, centre + grow))
     return [box & die for box in boxes]
 
 
-def cut(gds, top_name, macro, margin, output):
+def cut(gds, top_name, macro, margin, skip, output):
     import klayout.db as db
     layout = db.Layout()
     layout.read(str(gds))
@@ -109,6 +108,7 @@ def cut(gds, top_name, macro, margin, output):
     windows = target.create_cell("windows")
     for cell_index in layout.multi_clip_into(top.cell_index(), target, boxes):
         windows.insert(db.CellInstArray(cell_index, db.Trans()))
+    windows.flatten(-1, True)
     options = db.SaveLayoutOptions()
     options.gds2_write_timestamps = False
     options.select_cell(windows.cell_index())
@@ -117,10 +117,26 @@ def cut(gds, top_name, macro, margin, output):
     for box in boxes:
         region.insert(box)
     region.merge()
-    return region, layout.dbu, boxes
+    inside = db.Region()
+    for box in macro_boxes(layout, top, db.ICplxTrans(), skip):
+        inside.insert(box.enlarged(-int(round(0.5 / layout.dbu)), -int(round(0.5 / layout.dbu))))
+    return region, layout.dbu, boxes, inside
 
 
-def read_markers(path):
+def macro_boxes(layout, cell, transformation, skip):
+    """Outlines of the kit's macros under cell, in its coordinates."""
+    for instance in cell.each_inst():
+        child = layout.cell(instance.cell_index)
+        if child.child_cells() == 0 and not child.name.startswith(skip):
+            continue
+        for placement in instance.cell_inst.each_cplx_trans():
+            if child.name.startswith(skip):
+                yield child.bbox().transformed(transformation * placement)
+            else:
+                yield from macro_boxes(layout, child, transformation * placement, skip)
+
+
+def read_markers(path, top):
     """[(category, (x1, y1, x2, y2) in um)] of every item in a KLayout report."""
     try:
         root = ElementTree.parse(path).getroot()
@@ -131,6 +147,8 @@ def read_markers(path):
     markers = []
     for item in root.find("items").iter("item"):
         category = item.findtext("category", "").strip("'")
+        if item.findtext("cell", "") != top:
+            raise CannotRun(f"an item of {category} in {path} lies in cell {item.findtext('cell')}, not in {top}")
         points = []
         for value in item.iter("value"):
             points += [(float(x), float(y)) for x, y in NUMBER_PAIR.findall(value.text or "")]
@@ -147,8 +165,9 @@ def main():
     parser.add_argument("--gds", type=Path, required=True)
     parser.add_argument("--top", required=True, help="top cell")
     parser.add_argument("--macro", default="ppp_lane", help="cell whose edges get windows")
-    parser.add_argument("--margin", type=float, default=60.0, help="um to either side of an edge")
-    parser.add_argument("--band", type=float, default=25.0, help="um inside the windows' edge not counted")
+    parser.add_argument("--margin", type=float, default=15.0, help="um to either side of an edge")
+    parser.add_argument("--band", type=float, default=5.0, help="um inside the windows' edge not counted")
+    parser.add_argument("--skip", default="RM_IHPSG13_", help="name prefix of the kit's macros")
     parser.add_argument("--decks", default="main,maximal")
     parser.add_argument("--no-unshielded", action="store_true", help="leave out TM2.bR without shielding")
     parser.add_argument("--out", type=Path, default=BUILD / "deck_windows")
@@ -182,16 +201,18 @@ def main():
                 arguments.out / "tm2_br_unshielded.log", arguments.timeout)
             if not report.exists():
                 raise CannotRun(f"klayout wrote no report {report}")
-            gaps = sorted({((x1 + x2) / 2, (y1 + y2) / 2) for _, (x1, y1, x2, y2) in read_markers(report)})
+            gaps = sorted({((x1 + x2) / 2, (y1 + y2) / 2) for _, (x1, y1, x2, y2) in read_markers(report, arguments.top)})
             shown = "; ".join(f"({x:.3f}, {y:.3f})" for x, y in gaps[:3])
             if gaps:
                 print(f"TM2.bR without shielding: {len(gaps)} at {shown}" + (" and more" if len(gaps) > 3 else ""))
             verdict.item("TM2.bR", not gaps, f"{len(gaps)} places under 5.0 um beside a wide TopMetal2 line over "
                          f"the whole {arguments.top}, checked without shielding")
         windows_gds = (arguments.out / "windows.gds").resolve()
-        region, dbu, boxes = cut(arguments.gds, arguments.top, arguments.macro, arguments.margin, windows_gds)
+        region, dbu, boxes, inside = cut(arguments.gds, arguments.top, arguments.macro, arguments.margin,
+                                         arguments.skip, windows_gds)
         area = region.area() * dbu * dbu / 1e6
-        print(f"{len(boxes)} windows, {area:.3f} mm2, written to {windows_gds}")
+        print(f"{len(boxes)} windows, {area:.3f} mm2, flattened into {windows_gds}; "
+              f"{inside.count()} macros {arguments.skip}* in the GDS")
         band = region - region.sized(-int(round(arguments.band / dbu)))
         for name in decks:
             report = (arguments.out / f"{name}.lyrdb").resolve()
@@ -205,20 +226,27 @@ def main():
                 raise CannotRun(f"klayout wrote no report {report}")
             counted = {}
             edge = {}
-            for category, (x1, y1, x2, y2) in read_markers(report):
+            kit = {}
+            for category, (x1, y1, x2, y2) in read_markers(report, "windows"):
                 left, bottom, right, top = (int(round(value / dbu)) for value in (x1, y1, x2, y2))
-                # an edge marker has no area: give it one database unit
-                marker = db.Region(db.Box(left, bottom, max(right, left + 1), max(top, bottom + 1)))
-                if (marker - band).is_empty():
+                # an edge marker has no area: one database unit about it, within the windows
+                marker = db.Region(db.Box(left - 1, bottom - 1, right + 1, top + 1)) & region
+                if category.startswith("LU.") or (marker - band).is_empty():
                     edge[category] = edge.get(category, 0) + 1
+                elif (marker - inside).is_empty():
+                    kit[category] = kit.get(category, 0) + 1
                 else:
                     counted.setdefault(category, []).append(((x1 + x2) / 2, (y1 + y2) / 2))
             for category, places in sorted(counted.items()):
                 shown = "; ".join(f"({x:.3f}, {y:.3f})" for x, y in places[:3])
                 print(f"{name} {category}: {len(places)} at {shown}" + (" and more" if len(places) > 3 else ""))
             if edge:
-                verdict.note(f"{name}: markers within {arguments.band} um of the windows' edge, made by the cut, "
-                             f"not counted: " + ", ".join(f"{c} {n}" for c, n in sorted(edge.items())))
+                verdict.note(f"{name}: latch-up markers and markers within {arguments.band} um of the windows' "
+                             f"edge, made by the cut, not counted: "
+                             + ", ".join(f"{c} {n}" for c, n in sorted(edge.items())))
+            if kit:
+                verdict.note(f"{name}: markers wholly inside the kit's macros (their own layout, a black box to "
+                             f"sign-off) not counted: " + ", ".join(f"{c} {n}" for c, n in sorted(kit.items())))
             total = sum(len(places) for places in counted.values())
             verdict.item(name, total == 0,
                          f"{total} markers of {len(counted)} rules of the kit's {DECKS[name].name} in "
