@@ -157,8 +157,23 @@ $(TOP_DIR)/5_10_macro_antenna.odb: $(TOP_DIR)/5_9_split_nets.odb $(ECO_SCRIPTS) 
 	  PPP_ECO_SNAPSHOT=macro_antenna_snapshot.tcl PPP_ECO_OUTPUT=5_10_macro_antenna.odb,macro_antenna_route)
 	$(call stage,jinjar_ppp,macro_antenna,PPP_MACRO_ANTENNA_CHECK=5_10_macro_antenna.odb,macro_antenna_check)
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_10_macro_antenna.odb
-	cp $(TOP_DIR)/5_10_macro_antenna.odb $@
+# slew and capacitance limits on the finished routed top, read with margin,
+# since sign-off's extraction reads some nets higher than the flow's
+# (top_eco_limits.tcl), in two rounds, since routing the first round's
+# buffers moves the nets beside them
+$(TOP_DIR)/5_11_limits.odb: $(TOP_DIR)/5_10_macro_antenna.odb $(CURDIR)/flow/scripts/top_eco_limits.tcl
+	$(call stage,jinjar_ppp,route_eco_extract,PPP_ECO_INPUT=5_10_macro_antenna.odb,limits_extract) && \
+	$(call stage,jinjar_ppp,top_eco_limits,PPP_CORNER=slow PPP_ECO_INPUT=5_10_macro_antenna.odb PPP_LIMITS_ROUND=1,limits) && \
+	$(call stage,jinjar_ppp,route_eco,PPP_CORNER=slow PPP_ECO_ROUTE_INPUT=5_11_limits_placed_1.odb \
+	  PPP_ECO_SNAPSHOT=limits_snapshot_1.tcl PPP_ECO_OUTPUT=5_11_limits_1.odb,limits_route) && \
+	$(call stage,jinjar_ppp,route_eco_extract,PPP_ECO_INPUT=5_11_limits_1.odb,limits2_extract) && \
+	$(call stage,jinjar_ppp,top_eco_limits,PPP_CORNER=slow PPP_ECO_INPUT=5_11_limits_1.odb PPP_LIMITS_ROUND=2,limits2) && \
+	$(call stage,jinjar_ppp,route_eco,PPP_CORNER=slow PPP_ECO_ROUTE_INPUT=5_11_limits_placed_2.odb \
+	  PPP_ECO_SNAPSHOT=limits_snapshot_2.tcl PPP_ECO_OUTPUT=5_11_limits.odb,limits2_route) && \
+	$(call stage,jinjar_ppp,top_eco_limits,PPP_CORNER=slow PPP_LIMITS_CHECK=5_11_limits.odb,limits_check)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_11_limits.odb
+	cp $(TOP_DIR)/5_11_limits.odb $@
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(CURDIR)/flow/scripts/top_final.tcl
 	$(call stage,jinjar_ppp,top_final)

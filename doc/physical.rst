@@ -1036,10 +1036,21 @@ in ``build/flow/jinjar_ppp``.
      - ``5_7_eco3.odb``
      - a third routed ECO pass when the second leaves a violation
    * - ``top_eco_flat_hold``, ``route_eco``
-     - ``5_8_flat_hold.odb``, ``5_route.odb``
+     - ``5_8_flat_hold.odb``
      - a delay cell in front of each lane input with under 0.14 ns of hold
        slack by the lane's views, a buffer for every 8 loads of a clock net
        over the fanout limit (Clock fanout), routed as in the routed ECO
+   * - ``top_eco_split_nets``, ``route_eco``
+     - ``5_9_split_nets.odb``
+     - nets whose extraction is split routed again (Split nets)
+   * - ``macro_antenna``, ``route_eco``
+     - ``5_10_macro_antenna.odb``
+     - diodes beside the FIFO SRAM inputs (Macro input antennas)
+   * - ``top_eco_limits``, ``route_eco``
+     - ``5_11_limits.odb``, ``5_route.odb``
+     - a buffer on each net over a slew or capacitance limit with the
+       extracted capacitance times 1.08, routed, and checked again at 1.05
+       (Limits after routing)
    * - ``top_final``
      - ``6_final.odb``, ``6_final.gds``
      - fill, netlists, extraction, GDS with the lane and SRAM GDS merged
@@ -1432,6 +1443,22 @@ every net that the timer reports as partially annotated, so that
 ``route_eco.tcl`` gives it a new global route and routes it alone, and then
 extracts the routed result again and stops the build if any such net is
 left.
+
+Limits after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The routed ECO passes repair slew and capacitance on the flow's own
+extraction, which reads some routed nets lower than sign-off's. The last
+routed stage (``top_eco_limits.tcl``, database ``5_11_limits.odb``) extracts
+the routed top, reads it with every capacitance times 1.08, and gives each
+net over a slew or capacitance limit at slow an ``sg13g2_buf_8`` next to its
+driver, which then drives only the buffer (``buffer_violators``, as the
+lane's routed ECO does). ``route_eco.tcl`` routes the changed nets, and a
+last session extracts the routed result, reads it with every capacitance
+times 1.05 and stops the build if any pin is over a limit. The repair reads
+more margin than the check because routing the new buffers moves the
+neighbouring nets. Sign-off read 300.2 fF against 300 fF on one flop output
+of release-15 before this stage, which the flow read under the limit.
 
 Routing
 ~~~~~~~
