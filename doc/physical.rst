@@ -1257,11 +1257,12 @@ The changed nets are routed in a run of ``route_eco.tcl`` of their own
 before the routed ECO, whose repair then times the routed clock, hold at
 fast into a lane that was clocked later included.
 
-On release-14's routed top the stage read a skew of 0.780 ns before its
-pads, from lane 3's earliest sink to a top flop, padded the four lanes by
-0.215 to 0.234 ns, and read 0.584 ns after them. Flat timing on sign-off's
-parasitics then read 0.629 ns at slow and 0.311 ns at fast (run record
-"Repairs after RTL freeze", section Release-14).
+On release-15's routed top the stage read a skew of 0.849 ns before its
+pads, from lane 1's earliest sink to a top flop, padded the four lanes by
+0.215 to 0.288 ns, and read 0.587 ns after them. Flat timing on sign-off's
+parasitics of the finished top then read 0.633 ns at slow and 0.291 ns at
+fast (run record "Lane fill at the open bands and TopMetal2 strap space";
+on release-14, 0.780, 0.584, 0.629 and 0.311 ns).
 
 Subtrees of their own for the bands beyond the FIFO column's ends, as the
 lane's channels get, were tried on the same placement: the tree builder

@@ -1023,6 +1023,36 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets, DRC and LVS clean
      - 611,729
      - a5fff3b
+   * - release-15 (lane sign-off)
+     - ppp_lane
+     - new machine, empty build folder, 10 threads; fill inside the abstracts' obstructions; whole ``signoff run``: SIGNOFF PASS, 30 passed, port skew 0.050 ns, 44.71 mW, IR drop 0.078%
+     - +0.156
+     - 0.000
+     - +0.052
+     - 0
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 450,523
+     - e1566cc
+   * - release-15 (top, first sign-off)
+     - jinjar_ppp
+     - top from synthesis at 12 threads with the merged TopMetal2 straps, release-15's lane; whole ``signoff run --record``: SIGNOFF FAIL, 29 passed, ``electrical`` failed (``u_distributor/g_stream[2].u_stream/beat_word[15]$_DFF_P_/Q`` 300.2 fF against 300 fF); register skew 0.433 ns, port skew 0.195 ns, 216.76 mW, IR drop 0.517%
+     - +0.321
+     - 0.000
+     - +0.045
+     - not read
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 611,930
+     - e1566cc
+   * - release-15 (top sign-off)
+     - jinjar_ppp
+     - the first top with the limits stage (two rounds, 21 and 2 buffers); whole ``signoff run --record``: SIGNOFF PASS, 30 passed (record written, not compared); register skew 0.432 ns, port skew 0.195 ns, 216.76 mW, IR drop 0.517%; own checks pass but for the stricter antennas (220.2 and 215.6 behind two lane inputs); windows of the kit's decks clean, and failing with the earlier lane fill swapped in (6,633 filler-space markers)
+     - +0.321
+     - 0.000
+     - +0.045
+     - not read
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 612,472
+     - 916b231
 
 Records
 -------
@@ -1087,3 +1117,6 @@ Each record is a file of its own in this folder.
   sweep, the register handshake around resets and the SPEF copy of the ECO
   stages (release-13), and the diodes beside the lane's SRAM inputs
   (release-13b).
+- Lane fill at the open bands and TopMetal2 strap space: the lane's fill
+  kept inside its abstracts' obstructions, merged TopMetal2 straps, the
+  windows check of the kit's decks and the top's limits stage (release-15).
