@@ -179,7 +179,10 @@ Project checks on release-15
    * - stricter antennas
      - fail: four gate polygons at 220.2 and 215.6 (Metal3), the inputs of
        ``hold9519`` behind ``u_lane0`` ``cfg_prt_short[0]`` and ``hold9529``
-       behind ``u_lane1`` ``cfg_prt_short[4]``
+       behind ``u_lane1`` ``cfg_prt_short[4]``, delay cells of the lane's
+       routed ECO on input nets that also hold the diodes
+       ``input_antenna_117`` and ``input_antenna_122``, placed earlier beside
+       the input buffers; not repaired
 
 The windows check was also run on a copy of release-15's top GDS whose lane
 carries the earlier fill, written by ``tests/cases/own/deck_windows/swap_lane_fill.py``

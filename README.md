@@ -152,11 +152,14 @@ the rest of the die.
   200 at Metal3 when a diode counts only below the layer checked:
   `hold9519` behind `u_lane0` `cfg_prt_short[0]` at 220.2 and `hold9529`
   behind `u_lane1` `cfg_prt_short[4]` at 215.6 (release-14b's layout passed
-  this check). Sign-off's antenna check and the router's check in the top's
-  lane pin antenna stage pass them; the wires behind them were not traced.
-  That stage judges the lane inputs by the router's check, not layer by
-  layer as the top's macro antenna stage does for the FIFO SRAM inputs. No
-  repair has been made.
+  this check). Both are delay cells that the lane's routed ECO put on the
+  input nets, after the lane's diode stage had placed a diode beside each
+  input's first gate; the diodes (`input_antenna_117`, `input_antenna_122`)
+  are still on those nets, next to the input buffers behind the delay cells.
+  How the routed nets join gate and diode was not traced. Sign-off's
+  antenna check and the router's check in the top's lane pin antenna stage
+  pass them; that stage judges the lane inputs by the router's check, not
+  layer by layer as the macro antenna stages do. No repair has been made.
 
 ## Open items
 
