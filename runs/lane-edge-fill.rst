@@ -184,6 +184,12 @@ Project checks on release-15
        ``input_antenna_117`` and ``input_antenna_122``, placed earlier beside
        the input buffers; not repaired
 
+``make views`` on release-15 (its make began at 916b231's flow with the
+records being written) passed: views agree 13 of 13, model against flat 6
+of 6, the largest difference +0.685 ns at ``rp_rdata[29]`` hold at slow with
+derates. It renewed the integration notes' pin, tap current and model
+tables.
+
 The windows check was also run on a copy of release-15's top GDS whose lane
 carries the earlier fill, written by ``tests/cases/own/deck_windows/swap_lane_fill.py``
 from a lane filled by ``fill.py`` of 2706a74. It failed, with the markers

@@ -175,9 +175,9 @@ the rest of the die.
 - The timing models of both levels ask for less setup and hold at the
   inputs than flat timing finds, because `write_timing_model` leaves the
   session's derates out of check arcs (`tests/cases/model_derate`). On
-  release-14b the top's models are optimistic by 0.118 ns on average at slow
+  release-15 the top's models are optimistic by 0.120 ns on average at slow
   (0.016 ns without derates). The hold checks of `rp_rdata`, gated by
-  `rp_ack` since 5ef5ad5, read 0.10 to 0.72 ns more slack in the model than
+  `rp_ack` since 5ef5ad5, read 0.12 to 0.72 ns more slack in the model than
   flat at slow, with or without derates, for a reason not traced (flat
   timing meets them). The views were each written in a session with one
   corner loaded. The integration notes give the figures.
