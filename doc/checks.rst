@@ -280,8 +280,8 @@ The kit's decks on windows
 
 Sign-off leaves the kit's extra rules (``sg13g2_maximal.drc``) out at the
 top's size, and its ``drc`` check of the top notes the lanes as black boxes,
-not checked inside, since the lane passed its own sign-off; it did not show
-the spacing of the lane's fill to the top's wires at the lanes' edges. The top routes
+not checked inside, since the lane passed its own sign-off, so it does not
+judge the spacing of the lane's fill to the top's wires at the lanes' edges. The top routes
 inside each lane's outline, in the 3.15 um bands north and south of the
 lane's core that the lane's abstract leaves open (Physical design, section
 Lane views), and meets the lane's fill there. ``deck_windows.py`` cuts a

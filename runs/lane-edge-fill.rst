@@ -130,8 +130,9 @@ tried three ways on the same database (``5_10_macro_antenna.odb``):
        flow reads setup +0.06 ns and hold +0.18 ns at slow
        (``limits2_route.log``)
 
-The stage runs the third way. With it the top's ``signoff run --record``
-(at 916b231, 28 minutes at ``-j 8``) passed:
+The stage runs the third way (916b231; later commits change only its
+comments). With it the top's ``signoff run --record`` (at 916b231, 28
+minutes at ``-j 8``) passed:
 
 .. code-block:: text
 

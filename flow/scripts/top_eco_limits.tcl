@@ -2,21 +2,16 @@ source $::env(PROJECT_ROOT)/flow/scripts/eco.tcl
 # Capacitance and slew limits of the finished routed top.
 #
 # The routed ECO passes repair the limits on the flow's own extraction, which
-# reads some nets lower than sign-off's: on release-15's routed top sign-off
-# read 300.2 fF on the output of
-# u_distributor/g_stream[2].u_stream/beat_word[15]$_DFF_P_ (sg13g2_sdfrbpq_1,
-# at most 300 fF), which the flow read under its limit. This stage reads the
+# reads some routed nets lower than sign-off's. This stage reads the
 # extraction with every capacitance times limits_repair_scale, gives each net
 # over a slew or capacitance limit a buffer next to its driver
 # (buffer_violators), and route_eco.tcl routes the changed nets. With
 # PPP_LIMITS_CHECK set, the session reads the routed result with every
 # capacitance times limits_cap_scale and fails if any limit is over. The
-# repair reads more margin than the check, because routing the new buffers
-# moves the neighbouring nets: repaired at 1.05, two other flop outputs were
-# over their limits at 1.05 after routing (0.62 pF against 0.6 pF), and
-# repaired at 1.08 one was (u_input_stage/channel[53]). The stage therefore
-# runs two rounds, each on the routed result of the one before; the round's
-# placed database and snapshot are named by PPP_LIMITS_ROUND.
+# repair reads more margin than the check, and the stage runs two rounds,
+# each on the routed result of the one before, because routing a round's
+# buffers moves the nets beside them. The round's placed database and
+# snapshot are named by PPP_LIMITS_ROUND.
 set limits_cap_scale 1.05
 set limits_repair_scale 1.08
 set limits_buffer sg13g2_buf_8

@@ -3,8 +3,8 @@
 
 sign-off leaves the kit's extra rules (sg13g2_maximal.drc) out at this size,
 and its drc check of the top notes the lanes as black boxes, not checked
-inside; it did not show the lane fill's spacing to the top's wires at the
-lanes' edges. The top routes inside each lane's outline,
+inside, so it does not judge the lane fill's spacing to the top's wires at
+the lanes' edges. The top routes inside each lane's outline,
 in the bands that the lane's abstract leaves open, and meets the lane's fill
 there. This check cuts a window along each edge of every instance of the
 macro cell (default ppp_lane), MARGIN to either side and MARGIN beyond the
