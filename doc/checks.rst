@@ -299,7 +299,10 @@ lies wholly inside the outline of one of the kit's SRAM macros, less 0.5 um,
 is not counted either: that layout is the kit's, and breaks some of the
 extra rules. Markers not counted are listed as notes by rule; every other
 marker fails the check. Density is not judged on windows; sign-off judges it
-on the whole die. The extra rules are not run on the rest of the die.
+on the whole die. The extra rules are not run on the rest of the die by
+this check; run once by hand on release-15's whole top GDS they found no
+marker (run record "Lane fill at the open bands and TopMetal2 strap
+space").
 
 The kit's TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um, over a
 parallel run of more than 50 um) checks TopMetal2 against its own wide part

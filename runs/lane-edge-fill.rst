@@ -207,3 +207,8 @@ at the places reported for release-14b:
 
 The extra deck found no counted marker on that copy either: it holds no
 filler-to-metal rule.
+
+The kit's ``sg13g2_maximal.drc`` was also run once by hand on release-15's
+whole filled top GDS, lanes included (``klayout -b -r sg13g2_maximal.drc``
+with its default switches, 8 threads, deep mode): ``Number of DRC errors
+for maximum rule set: 0``, in 5,495 s.

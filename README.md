@@ -127,8 +127,9 @@ windows check (`make check-deck-windows`) runs the kit's main and extra decks
 on windows along the lanes' edges of the top's filled GDS, where the top's
 wires meet the lanes' fill, and TM2.bR without shielding on the whole top,
 since the kit's deck passes two wide TopMetal2 lines 3.6 um apart (Project
-checks, section The kit's decks on windows). The extra rules are not run on
-the rest of the die.
+checks, section The kit's decks on windows). The extra rules were run once
+by hand on release-15's whole top GDS, lanes included, and found no marker
+(92 minutes at 8 threads); no make target runs them on the whole die.
 
 ## Documents
 
