@@ -28,7 +28,8 @@ so the record check was not compared), setup +0.321 ns and hold
 +0.045 ns. The project's own checks pass on release-15, the kit's decks on
 windows along the lanes' edges among them, but for the stricter antenna
 check, which two delay cells behind lane inputs fail at 220.2 and 215.6
-against 200 (Known issues). The stages ran from an empty build folder in
+against 200 (Known issues). While that miss stands in `signoff/pending`,
+the design is not signed off. The stages ran from an empty build folder in
 several make invocations at three commits, with the lane at 10 threads and
 the top at 12, so no single `make signoff` has yet run to its end at one
 commit (Open items).
@@ -161,6 +162,8 @@ by hand on release-15's whole top GDS, lanes included, and found no marker
   antenna check and the router's check in the top's lane pin antenna stage
   pass them; that stage judges the lane inputs by the router's check, not
   layer by layer as the macro antenna stages do. No repair has been made.
+  The miss stands in `signoff/pending` under `check-antenna-strict`, and
+  the design is not signed off while it stands.
 
 ## Open items
 
