@@ -211,13 +211,27 @@ $(LANE_DIR)/5_6_eco3.odb: $(LANE_DIR)/5_5_eco2.odb
 	fi
 
 # protection diodes beside macro input pins whose routed wire reaches the
-# driver only above the layer being etched (macro_antenna.tcl), placed,
-# routed in a session of their own, and checked again on the routed result
+# driver only above the layer being etched, and beside gates behind input
+# ports whose routed wire reaches the port first (macro_antenna.tcl), placed,
+# routed in a session of their own, and checked again on the routed result.
+# The detailed router also routes some untouched nets anew, among them nets
+# of other input ports, so a check that finds pins left starts another
+# round on the routed result, up to three rounds; the last check stops the
+# build if a pin is left.
 $(LANE_DIR)/5_7_macro_antenna.odb: $(LANE_DIR)/5_6_eco3.odb $(ECO_SCRIPTS) \
 	$(addprefix $(CURDIR)/flow/scripts/,macro_antenna.tcl macro_pin_antennas.py diodes.tcl route_eco.tcl)
 	$(call stage,ppp_lane,macro_antenna,PPP_ANTENNA_INPUT=5_6_eco3.odb,macro_antenna_place)
 	$(call stage,ppp_lane,route_eco,PPP_CORNER=slow PPP_ECO_ROUTE_INPUT=5_7_macro_antenna_placed.odb \
 	  PPP_ECO_SNAPSHOT=macro_antenna_snapshot.tcl PPP_ECO_OUTPUT=5_7_macro_antenna.odb,macro_antenna_route)
+	for round in 2 3; do \
+	  if $(call stage,ppp_lane,macro_antenna,PPP_MACRO_ANTENNA_CHECK=5_7_macro_antenna.odb,macro_antenna_check_$$round); then \
+	    break; \
+	  fi; \
+	  cp $(LANE_DIR)/5_7_macro_antenna.odb $(LANE_DIR)/5_7_macro_antenna_round_$$round.odb && \
+	  $(call stage,ppp_lane,macro_antenna,PPP_ANTENNA_INPUT=5_7_macro_antenna_round_$$round.odb,macro_antenna_place_$$round) && \
+	  $(call stage,ppp_lane,route_eco,PPP_CORNER=slow PPP_ECO_ROUTE_INPUT=5_7_macro_antenna_placed.odb \
+	    PPP_ECO_SNAPSHOT=macro_antenna_snapshot.tcl PPP_ECO_OUTPUT=5_7_macro_antenna.odb,macro_antenna_route_$$round) || exit 1; \
+	done
 	$(call stage,ppp_lane,macro_antenna,PPP_MACRO_ANTENNA_CHECK=5_7_macro_antenna.odb,macro_antenna_check)
 
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_7_macro_antenna.odb

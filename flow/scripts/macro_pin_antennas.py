@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Macro input pins that need a protection diode beside them, layer by layer.
+"""Macro input pins, and gates behind the block's input ports, that need a
+protection diode beside them, layer by layer.
 
 The router's antenna check counts the diffusion of a net's driver for every
 layer. While a metal layer is etched, only a driver or diode that the layers
@@ -15,12 +16,22 @@ cumulative metal area over its gate area is the ratio that the layer's etch
 sees: wires from the DEF at each layer's width, vias as their cut's landing
 squares, and the macro pins' own metal (ANTENNAPARTIALMETALAREA) from their
 LEF; the gate area is that of every input pin in the part (ANTENNAGATEAREA).
-A pin whose ratio exceeds the limit less the margin is printed, one line a
-pin: instance, pin, net, layer and ratio.
+A pin whose ratio exceeds the limit is printed, one line a pin: instance,
+pin, net, layer and ratio.
+
+A net with rows of master PORT in the pin table is a net of one of the
+block's input ports, whose wire outside the block a parent level routes. On
+such a net every input pin but a diode's is judged, standard cells' too.
+When the part joined to a pin up to a layer reaches a PORT row's shape and
+holds no output pin and no diode, the parent's wire on the layers up to that
+one counts in full, whatever its length, so the pin is printed with the
+ratio 'port' at the first such layer.
 
 Inputs: the DEF of the routed block, the table of pins that the stage
-writes (net, instance/pin, direction, layer, box in DBU, for every pin of
-every net that reaches a macro input), and the LEFs of the macros and the
+writes (net, instance, pin, master, direction, 1 for a macro, layer and box
+in DBU, for every pin of every net that reaches a macro input or comes from a
+judged input port; a port's row has instance PIN and master PORT), and the
+LEFs of the macros and the
 standard cells. Exit 0 with the list (empty or not), 2 when an input cannot
 be read or a line of it is not understood.
 """
@@ -30,6 +41,8 @@ import re
 import sys
 
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+# master of a block port's rows in the pin table
+PORT = "PORT"
 CUT_BELOW = {"Via1": "Metal1", "Via2": "Metal2", "Via3": "Metal3", "Via4": "Metal4", "TopVia1": "Metal5"}
 
 
@@ -192,8 +205,11 @@ def judge(nets, routes, antennas, limit, diodes):
         if net not in routes:
             raise Unreadable(f"net {net} has no route in the DEF")
         rects, links, dbu = routes[net]
+        from_port = any(other[2] == PORT for other in pins)
         for instance, pin, master, direction, is_block, layer, box in pins:
-            if not is_block or direction != "INPUT":
+            if direction != "INPUT" or master == PORT or master in diodes:
+                continue
+            if not is_block and not from_port:
                 continue
             if (master, pin) not in antennas:
                 raise Unreadable(f"no LEF pin {master} {pin}")
@@ -210,6 +226,9 @@ def judge(nets, routes, antennas, limit, diodes):
                 if not any(other == (instance, pin, master, direction, is_block, layer, box) for other in touched):
                     touched.append((instance, pin, master, direction, is_block, layer, box))
                 if any(other[3] != "INPUT" or other[2] in diodes for other in touched):
+                    break
+                if any(other[2] == PORT for other in touched):
+                    worst = (top, float("inf"))
                     break
                 gate = 0.0
                 metal = 0.0
@@ -249,7 +268,7 @@ def main():
         print(f"macro_pin_antennas: {error}", file=sys.stderr)
         return 2
     for instance, pin, net, layer, ratio in found:
-        print(f"{instance} {pin} {net} {layer} {ratio:.1f}")
+        print(f"{instance} {pin} {net} {layer} {'port' if ratio == float('inf') else f'{ratio:.1f}'}")
     return 0
 
 
