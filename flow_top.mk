@@ -148,13 +148,27 @@ $(TOP_DIR)/5_9_split_nets.odb: $(TOP_DIR)/5_8_flat_hold.odb $(CURDIR)/flow/scrip
 	$(call stage,jinjar_ppp,top_eco_split_nets,PPP_SPLIT_CHECK=5_9_split_nets.odb,split_nets_check)
 
 # protection diodes beside the FIFO SRAM inputs, as in the lane
-# (macro_antenna.tcl); the lanes' inputs have their own stage
+# (macro_antenna.tcl); the lanes' inputs have their own stage. As in the
+# lane, a check that finds a pin left starts another round on the routed
+# result, up to three rounds: in release-16 the routing of the first round
+# took u_fifo/u_fifo_lo/u_macro A_ADDR[6], which had a diode, down 115 um of
+# Metal2 and joined its diodes only through Metal3 (190.1 at Metal2).
 $(TOP_DIR)/5_10_macro_antenna.odb: $(TOP_DIR)/5_9_split_nets.odb $(ECO_SCRIPTS) \
 	$(addprefix $(CURDIR)/flow/scripts/,macro_antenna.tcl macro_pin_antennas.py diodes.tcl route_eco.tcl)
 	$(call stage,jinjar_ppp,macro_antenna,PPP_ANTENNA_INPUT=5_9_split_nets.odb \
 	  PPP_ANTENNA_PLACED=5_10_macro_antenna_placed.odb,macro_antenna_place)
 	$(call stage,jinjar_ppp,route_eco,PPP_CORNER=slow PPP_ECO_ROUTE_INPUT=5_10_macro_antenna_placed.odb \
 	  PPP_ECO_SNAPSHOT=macro_antenna_snapshot.tcl PPP_ECO_OUTPUT=5_10_macro_antenna.odb,macro_antenna_route)
+	for round in 2 3; do \
+	  if $(call stage,jinjar_ppp,macro_antenna,PPP_MACRO_ANTENNA_CHECK=5_10_macro_antenna.odb,macro_antenna_check_$$round); then \
+	    break; \
+	  fi; \
+	  cp $(TOP_DIR)/5_10_macro_antenna.odb $(TOP_DIR)/5_10_macro_antenna_round_$$round.odb && \
+	  $(call stage,jinjar_ppp,macro_antenna,PPP_ANTENNA_INPUT=5_10_macro_antenna_round_$$round.odb \
+	    PPP_ANTENNA_PLACED=5_10_macro_antenna_placed.odb,macro_antenna_place_$$round) && \
+	  $(call stage,jinjar_ppp,route_eco,PPP_CORNER=slow PPP_ECO_ROUTE_INPUT=5_10_macro_antenna_placed.odb \
+	    PPP_ECO_SNAPSHOT=macro_antenna_snapshot.tcl PPP_ECO_OUTPUT=5_10_macro_antenna.odb,macro_antenna_route_$$round) || exit 1; \
+	done
 	$(call stage,jinjar_ppp,macro_antenna,PPP_MACRO_ANTENNA_CHECK=5_10_macro_antenna.odb,macro_antenna_check)
 
 # slew and capacitance limits on the finished routed top, read with margin,
