@@ -589,8 +589,10 @@ session with the pinned thread count, and saves a database:
    * - ``macro_antenna``, ``route_eco``
      - ``5_7_macro_antenna_placed.odb``, ``5_7_macro_antenna.odb``
      - a diode beside each macro input pin whose routed net reaches its
-       driver only above the layer being etched, the changed nets routed,
-       and the routed result checked again (Macro input antennas)
+       driver only above the layer being etched, and beside each gate
+       behind an input port whose routed net reaches the port first, the
+       changed nets routed and the routed result checked again, in up to
+       three rounds (Macro input antennas)
    * - ``final``
      - ``6_final.odb``, ``6_final.def``, ``6_final.v``
      - filler, reports with extracted parasitics
@@ -1045,7 +1047,8 @@ in ``build/flow/jinjar_ppp``.
      - nets whose extraction is split routed again (Split nets)
    * - ``macro_antenna``, ``route_eco``
      - ``5_10_macro_antenna.odb``
-     - diodes beside the FIFO SRAM inputs (Macro input antennas)
+     - diodes beside the FIFO SRAM inputs, in up to three rounds (Macro
+       input antennas)
    * - ``top_eco_limits``, ``route_eco``
      - ``5_11_limits.odb``, ``5_route.odb``
      - a buffer on each net over a slew or capacitance limit with the
@@ -1381,15 +1384,28 @@ stricter deck still found five lane input gates over 200 in release-7's
 GDS (203.2 to 342.8): a diode at the top joins a gate inside the lane only
 through the pin's layer, whatever the top's router does, so the lane's own
 wire below the pin and the top's wire on the pin's layer count in full. The
-lane's decap and spare stage therefore puts a diode beside each gate behind
-a lane input port, joined through Metal1 (``diodes.tcl``, 253 diodes per
-lane; the ``clk`` port, the root of the lane's tree, and ``test_mode``,
-which drives no gate, have none). Tried on the clock tree database of
-release-8's lane, legalisation moved the diodes 13.4 um on average and
-60.9 um at most (the input buffers sit in dense rows), so a gate and its
-diode lie at most that far apart; one other cell moved, by 1.4 um. The project's check
-``check-antenna-strict`` (document Project checks, section Antennas with the
-diode below the layer) runs the stricter deck on the top's GDS.
+lane's decap and spare stage therefore puts a diode beside each gate that a
+lane input port drives at that stage, the input buffers, to be joined
+through Metal1 (``diodes.tcl``, 253 diodes per lane; the ``clk`` port, the
+root of the lane's tree, and ``test_mode``, which drives no gate, have
+none). Tried on the clock tree database of release-8's lane, legalisation
+moved the diodes 13.4 um on average and 60.9 um at most (the input buffers
+sit in dense rows), so a gate and its diode lie at most that far apart; one
+other cell moved, by 1.4 um.
+
+The routed ECO passes come after that stage and put delay cells between
+input ports and their buffers (125 of the 254 judged ports in release-15's
+lane), so the diode placed for a port may stand beside a gate that the port
+no longer drives. The lane's ``macro_antenna`` stage, after the last routed
+ECO pass, therefore judges every gate behind a lane input port but
+``clk`` layer by layer on the routed lane, and gives a diode beside it to
+each gate whose routed net reaches the port's pin before any diode (section
+Macro input antennas). It checks the routed result again and stops the
+build if such a gate is left. No stage after it adds a gate inside the lane;
+the top's stages add gates only on the top's side of the lane pins. The
+project's check ``check-antenna-strict`` (document Project checks, section
+Antennas with the diode below the layer) runs the stricter deck on the
+top's GDS with the lanes merged.
 
 On release-9's GDS that check found two gates inside the north FIFO macro
 (``u_fifo/u_fifo_lo``) at 207.2 and 206.7, first at Metal4. The macro's
@@ -1415,16 +1431,47 @@ width, with the macro pin's own metal from its LEF), and, where that part
 holds no driver and no diode, divides its metal area by its gate area. A pin
 over 160, 80% of the kit's limit of 200 without a diode, gets a diode beside
 it outside the macro; the changed nets are routed in a session of their own
-(``route_eco.tcl``), and the stage reads the routed result again and stops
-the build if a pin is left over 160. On release-13's lane the stage took
+(``route_eco.tcl``), and the stage reads the routed result again; a pin
+left over 160 starts another round, and after the third round it stops the
+build. On release-13's lane the stage took
 ``A_ADDR[0]`` at 232.0 and five more pins at 160.5 to 189.8, all inside
 ``u_hist`` and ``u_acc_c``. In release-13b, with those six diodes, the
 stricter check passes on the lane's GDS and on the top's filled GDS with the
 lanes merged, and the lane's sign-off passes (setup +0.113 ns, hold
 +0.052 ns).
 
+In the lane the stage also takes the nets of the lane's input ports, all
+but ``clk``, and judges every input on them, standard cells' included, in
+the same way. A port's pin stands for the top's wire beyond it, whose area
+the lane cannot know: a part that reaches the pin with no diode is reported
+at that layer with the ratio ``port``, whatever its area. Each gate so
+reported gets a diode on the site grid within 8 um of it (the gap along the
+row plus the rows between), in its own row or within two rows; the cells
+between that place and the nearest free sites in its row are pushed aside
+by at most 10 um in all, with cells that drive a clock net, fixed cells,
+macros and blockages left where they are, and the place with the least
+displacement plus distance is taken. The rows near the lane's inputs are
+full: on release-15's lane, diodes placed at such gates and legalised
+landed 23 to 62 um away. The detailed router also routes some untouched
+nets again, among them nets of other input ports, so a check that finds
+a pin left starts another round on the routed result, up to three rounds,
+and the last check stops the build.
+
+On release-15's lane database (``5_6_eco3.odb``) the first round judged 14
+gates behind ports, first at Metal3 or Metal4: nine delay cells of the
+routed ECO (``hold9519`` and ``hold9529`` among them) and five input
+buffers whose diodes join only above the pin's layer. Their diodes stand
+0 to 7.56 um from them, with 1 to 10 cells moved by 0.96 to 7.2 um in all
+for each. The check after routing found one more (``hold9385``, whose net
+the router had routed again), and the second round left none (release-16).
+
 The top runs the same stage for the FIFO SRAMs' inputs, after its split
-nets stage (database ``5_10_macro_antenna.odb``). The lanes' inputs are
+nets stage (database ``5_10_macro_antenna.odb``), without the ports'
+nets, in up to three rounds as well. In release-16 the first round put
+diodes at three FIFO inputs, and its routing took
+``u_fifo/u_fifo_lo/u_macro`` ``A_ADDR[6]``, one of them, down 115 um of
+Metal2 with its diodes joined only through Metal3 (190.1 at Metal2); the
+second round's routing left no pin over 160. The lanes' inputs are
 left out there, since the lane pin antenna stage reads the gate and wire
 areas behind them from the routed lane. On release-14's top GDS the
 stricter check found two gates of ``u_fifo/u_fifo_lo/u_macro``

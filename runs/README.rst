@@ -1053,6 +1053,26 @@ completeness. Area is the standard-cell area of the level without macros.
      - 0 router markers, 0 antenna nets, DRC and LVS clean
      - 612,472
      - 916b231
+   * - release-16 (lane sign-off)
+     - ppp_lane
+     - release-15's lane from its antenna stage at 12 threads, gates behind input ports judged layer by layer, two rounds, 16 diodes beside them; whole ``signoff run``: SIGNOFF PASS, 30 passed, port skew 0.050 ns, 44.71 mW, IR drop 0.078%
+     - +0.156
+     - 0.000
+     - +0.052
+     - 0
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 450,610
+     - 88711fe
+   * - release-16 (top sign-off)
+     - jinjar_ppp
+     - top from its clock tree stage at 12 threads with release-16's lane, the FIFO antenna stage in two rounds; whole ``signoff run --record``: SIGNOFF PASS, 30 passed (record written, not compared); register skew 0.429 ns, port skew 0.184 ns, 216.70 mW, IR drop 0.516%; every own check passes, the stricter antennas among them (release-15: 220.2 and 215.6 behind two lane inputs)
+     - +0.215
+     - 0.000
+     - +0.045
+     - not read
+     - 0 router markers, 0 antenna nets, DRC and LVS clean
+     - 612,870
+     - 9870499
 
 Records
 -------
@@ -1120,3 +1140,6 @@ Each record is a file of its own in this folder.
 - Lane fill at the open bands and TopMetal2 strap space: the lane's fill
   kept inside its abstracts' obstructions, merged TopMetal2 straps, the
   windows check of the kit's decks and the top's limits stage (release-15).
+- Diodes beside the gates behind the lane's inputs: the lane's antenna
+  stage judging the gates behind its input ports, the diodes' room, the
+  rounds of both antenna stages, and release-16 at both levels.

@@ -1,18 +1,18 @@
 name,figure,value
 jinjar_ppp,bench_dump_cycles,6255
-jinjar_ppp,cell_area_um2,612472
+jinjar_ppp,cell_area_um2,612870
 jinjar_ppp,core_area_um2,1.00711e+07
 jinjar_ppp,die_area_um2,1.03857e+07
 jinjar_ppp,excepted_endpoints,3432
 jinjar_ppp,exceptions,10
-jinjar_ppp,hold_slack_ns,0.045145
+jinjar_ppp,hold_slack_ns,0.045106
 jinjar_ppp,max_delays_ns,48.333
 jinjar_ppp,period_ns,8.333
-jinjar_ppp,power_mw,216.764
-jinjar_ppp,setup_slack_ns,0.320826
+jinjar_ppp,power_mw,216.696
+jinjar_ppp,setup_slack_ns,0.21494
 jinjar_ppp,synth_cells,25443
 jinjar_ppp,timed_endpoints,34956
-jinjar_ppp,wire_length_um,2.68037e+06
+jinjar_ppp,wire_length_um,2.68299e+06
 ppp_lane,bench_dump_cycles,6255
 ppp_lane,cell_area_um2,450490
 ppp_lane,core_area_um2,2.04694e+06
