@@ -140,9 +140,8 @@ ECO_SCRIPTS := $(addprefix $(CURDIR)/flow/scripts/,eco.tcl extract.tcl clock_bal
 # Stage results made by pattern rules are kept, not removed as intermediate.
 .SECONDARY:
 # A stage whose recipe fails loses its result, so that the next make runs
-# it again: the antenna stages write their database before their last check
-# (in release-16 the top's stopped on a pin left, and a second make would
-# have gone on from its database).
+# it again: the antenna stages write their database before their last
+# check.
 .DELETE_ON_ERROR:
 
 # A database saved after the ECO's global route crashed the resizer in a

@@ -150,9 +150,8 @@ $(TOP_DIR)/5_9_split_nets.odb: $(TOP_DIR)/5_8_flat_hold.odb $(CURDIR)/flow/scrip
 # protection diodes beside the FIFO SRAM inputs, as in the lane
 # (macro_antenna.tcl); the lanes' inputs have their own stage. As in the
 # lane, a check that finds a pin left starts another round on the routed
-# result, up to three rounds: in release-16 the routing of the first round
-# took u_fifo/u_fifo_lo/u_macro A_ADDR[6], which had a diode, down 115 um of
-# Metal2 and joined its diodes only through Metal3 (190.1 at Metal2).
+# result, up to three rounds, since a round's routing can join a pin's
+# diodes only above the layer that its long wire is on.
 $(TOP_DIR)/5_10_macro_antenna.odb: $(TOP_DIR)/5_9_split_nets.odb $(ECO_SCRIPTS) \
 	$(addprefix $(CURDIR)/flow/scripts/,macro_antenna.tcl macro_pin_antennas.py diodes.tcl route_eco.tcl)
 	$(call stage,jinjar_ppp,macro_antenna,PPP_ANTENNA_INPUT=5_9_split_nets.odb \

@@ -1,17 +1,19 @@
 source $::env(PROJECT_ROOT)/flow/scripts/eco.tcl
 source $root/flow/scripts/diodes.tcl
-# Protection diodes beside macro input pins, on the routed block.
+# Protection diodes beside macro input pins, and in the lane beside the
+# gates behind its input ports, on the routed block.
 #
 # The router's antenna check counts a net's driver for every layer, but
 # while a layer is etched only a driver or diode that the layers up to it
-# join protects a gate. In release-13 the project's stricter antenna check
-# found the lane's histogram SRAM address input A_ADDR[0] at a ratio of
-# 232.4 against 200: 35 um2 of Metal3 on the pin's side of a Metal4 jog,
-# with the driver only beyond it. macro_pin_antennas.py finds such pins
-# layer by layer from the routed DEF; each gets a diode of diode_master
-# beside it, outside the macro, and route_eco.tcl then routes the changed
-# nets in a session of its own. With PPP_MACRO_ANTENNA_CHECK set, the
-# session reads the routed result instead and fails if any pin is left.
+# join protects a gate; a macro input joined to its driver only through a
+# higher metal, or a gate joined to the block's port pin before any diode,
+# can break the kit's limit while the router's check passes it.
+# macro_pin_antennas.py finds such pins layer by layer from the routed DEF;
+# each gets a diode of diode_master beside it, outside the macro or next to
+# the gate, and route_eco.tcl then routes the changed nets in a session of
+# its own. With PPP_MACRO_ANTENNA_CHECK set, the session reads the routed
+# result instead and fails if any pin is left; the make rules run the stage
+# in up to three rounds.
 
 set diode_master_name sg13g2_antennanp
 # A pin is taken from 80% of the kit's limit of 200 without a diode, so that
@@ -25,12 +27,10 @@ set macro_antenna_offset 6000
 # reads the gate and wire areas behind them from the routed lane.
 set macro_antenna_skip {ppp_lane}
 # In the lane, every gate behind an input port is judged too, since the top
-# routes the rest of the net. The decap and spare stage put a diode beside
-# each gate that an input port drove then (diodes.tcl), but the routed ECO
-# passes come later: in release-15 their hold repair put a delay cell between
-# 125 input ports and their input buffers, with the diode left beside the
-# buffer, and the project's stricter antenna check found two of those delay
-# cells at 220.2 and 215.6 at Metal3. A gate whose part of the net reaches the
+# routes the rest of the net. The decap and spare stage puts a diode beside
+# each gate that an input port drives at that stage (diodes.tcl); the routed
+# ECO passes come later and put delay cells between ports and their input
+# buffers, away from those diodes. A gate whose part of the net reaches the
 # port pin with no diode, up to some layer, gets a diode beside it here, and
 # the check of the routed result stops the build if one is left. Clock
 # ports, whose nets are the clock tree's root, are left out, as in diodes.tcl.
@@ -113,12 +113,12 @@ proc write_macro_pin_table {block file} {
 }
 
 # room for a diode beside a gate
-# Near the lane's inputs the rows are full: on release-15's lane the
-# legaliser put diodes placed at their gates 23 to 62 um away. The diode
-# therefore goes on the site grid in the gate's row or within two rows of
-# it, with at most diode_beside between the two cells (the gap along the
-# row plus the rows between, in DBU), and the cells between it and the
-# nearest free sites in its row are pushed aside, by at most
+# Near the lane's inputs the rows are full, and the legaliser alone puts a
+# diode placed at its gate tens of um away. The diode therefore goes on the
+# site grid in the gate's row or within two rows of it, with at most
+# diode_beside between the two cells (the gap along the row plus the rows
+# between, in DBU), and the cells between it and the nearest free sites in
+# its row are pushed aside, by at most
 # diode_room_reach in all. Cells that drive a clock net (the tree's buffers
 # and gates), cells that are not PLACED, macros and hard placement
 # blockages are not moved; a flop may move, and its wires are routed again.
